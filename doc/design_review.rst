@@ -1,0 +1,172 @@
+..
+   ===========================================================================
+   design_review.rst : design review findings and their coverage
+   ===========================================================================
+
+######################################
+AZP Azimuth Processor: Design Review
+######################################
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second review of the plan added rows R12
+to R17, and rows from R18 on were found while the specification was written.
+Each row gives the failing case, its severity, the fix in the specification
+and the test or run that covers it. A row whose cover does not exist yet says
+so.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Parameters change every group, walk rate 0 then 3. Stage 2 of line n
+       runs after line n+1 has latched its own word, so line n would be
+       focused with its neighbour's walk and correction rates.
+     - high
+     - Deramp fields latched at line start. Walk and correction fields copied
+       at the line's first store write into a register of that bank
+       (specification 2.1).
+     - bench run ``params``
+   * - R2
+     - Tones at 0, fs/16 and 2fs/16 with walk and chirp 0 appear twice, since
+       FFT 2 spans two coarse bins when subarrays hop by half their length.
+     - high
+     - Only the central half of each FFT 2 frame is kept, 128 cells per group
+       in ascending frequency (specification 2.7).
+     - model tone check, bench run ``tones``
+   * - R3
+     - Frequency word 2^32 with no chirp: 15 resolved phase bits give a spur
+       at -86.4 dBc, against better than 90 dBc.
+     - high
+     - Seven correction bits, 17 resolved phase bits (specification 2.2).
+     - model SFDR measurement (specification 14.1)
+   * - R4
+     - ``FFT_LENGTH`` 8 gives a 32-point FFT 2 that two 16-entry reorder buffers
+       cannot hold.
+     - medium
+     - Reorder buffers of ``256 / FFT_LENGTH`` entries.
+     - engine synthesis and engine bench at 8, 16 and 32
+   * - R5
+     - Power good falls at full rate. Through a synchronizer and a register
+       the clamps close three cycles late, and unknown engine outputs reach
+       always-on flops. After power-up the distributor resumes mid-group. A
+       one-cycle high power good during the ramp releases reset onto a low
+       rail.
+     - high
+     - Asynchronous loss flag ORed into the clamp enable, bounded by a
+       maximum delay. Power good must be stable for 64 cycles. A loss stops
+       the pass, clears the counts and drops the switch (specification 4.2).
+     - bench run ``powerloss``; four-state netlist run (not built yet)
+   * - R6
+     - BIST started during traffic: ``A_MEN`` high next to an ``A_BIST_EN``
+       change, and both tables overwritten and used afterwards.
+     - high
+     - BIST refused during a pass, guard cycles around ``A_BIST_EN``, valid
+       flags cleared, engines reset after BIST (specification 7).
+     - bench run ``bist``
+   * - R7
+     - ``rst_n`` during beat 141: the count restarts and every later line is
+       misaligned. The table select resets too.
+     - medium
+     - ``in_ready`` low after ``rst_n`` until a new start, whose first beat is
+       the first beat of a group. Valid flags cleared by ``rst_n``.
+     - bench run ``core_reset``
+   * - R8
+     - Swap requested during the last group of a pass: the read-ahead has
+       already fetched the next pass's first word from the old table.
+     - medium
+     - A pending swap is applied at the start command, before the read of the
+       pass's first group (specification 3.2).
+     - bench run ``swap``
+   * - R9
+     - A power estimate of 42 mW on VDD_AZ is below what the store SRAMs and
+       the flops draw. At about 100 mW a TopMetal1 strap in the 40 um channel
+       drops 1.3%, above the top's share.
+     - high
+     - Estimate 100 mW on VDD_AZ and 15 mW on VDD_AO. TopMetal2 straps over
+       each engine column, joined to the engine's TopMetal1 pins. Drop split
+       1.2% top and 0.4% engine (specification 12).
+     - top drop run on the first floorplan; combined drop on the final run
+       (not built yet)
+   * - R10
+     - A 300 um spine leaves the top at about 80% density.
+     - medium
+     - Spine about 400 um, ring and BIST in the west band.
+     - top placement run
+   * - R11
+     - The plan's utilization and the sign-off figure differ by 4 points.
+     - medium
+     - Utilization counted as cells and SRAMs over the engine core, the
+       sign-off basis (specification 11.1).
+     - floorplan check in CI; final engine run
+   * - R12
+     - A target that walks from bin 3 to bin 4 in mid-line gets a phase step
+       of -168.75 degrees at the walk, which a chirp cannot remove. The two
+       halves nearly cancel.
+     - high
+     - Oscillator 2's phase includes ``-walk(s) (N - 1) / (2 N)`` of a turn
+       (specification 2.6).
+     - model point-target check
+   * - R13
+     - Power-up requested soon after a power-down: the board still holds
+       power good high, and a sequencer that raises the switch before waiting
+       for a low power good hangs.
+     - high
+     - The sequencer waits for a synchronized low power good before it raises
+       the switch, also after ``rst_n`` (specification 4.1).
+     - bench run ``powercycle``
+   * - R14
+     - A pass resumed after a loss restarts at group 0 with word 0, and the
+       groups still inside the engines are lost.
+     - high
+     - The start command carries the first group. ``NEXT_GROUP`` counts groups
+       fully output, and the upstream resends from it (specification 3.3).
+     - bench runs ``powercycle`` and ``powerloss``
+   * - R15
+     - A load interrupted by ``ring_rst_n``, or a BIST in mid-load, leaves a
+       valid flag over a partly loaded or overwritten table.
+     - high
+     - The flag is cleared at ``LOAD_START`` and set only after word 255. A
+       reset or a BIST start aborts the load (specification 3.2).
+     - bench runs ``ring_reset`` and ``bist``
+   * - R16
+     - During scan shift ``az_switch_en`` follows the pattern and turns the
+       engines' supply off. Power good then sets the loss flag asynchronously.
+     - high
+     - ``az_switch_en`` forced high and the loss flag's set blocked while
+       ``scan_mode`` is high (specification 4.3).
+     - bench run with ``scan_mode`` high (not built yet); scan shift
+       simulation of the netlist (not built yet)
+   * - R17
+     - An output group cut short leaves the receiver, which counts 128 beats,
+       displaced for every later group.
+     - high
+     - Output ``out_first`` with beat 0 of every group (interface 1).
+     - bench runs ``powerloss`` and ``core_reset``
+   * - R18
+     - A ring command acknowledged by the core just before ``rst_n`` is taken
+       again after the reset, because the ring side has not yet seen the
+       acknowledge.
+     - medium
+     - The core discards a request in flight while ``rst_n`` is asserted
+       (specification 5).
+     - bench run ``core_reset``
+   * - R19
+     - The cell at -fs/2 lies in the middle of coarse bin ``N/2``, so that bin's
+       central half is split across the start and the end of a group.
+     - medium
+     - The reorder holds the lower quarter of bin ``N/2`` to the end of the
+       line (specification 2.7).
+     - model tone check, bench run ``tones``
+   * - R20
+     - The BIST fail flag of a powered-off engine is clamped to 0, which reads
+       as a pass.
+     - medium
+     - Engines that are off, or lose power during BIST, report not tested,
+       from the sequencer's state (specification 7).
+     - bench run ``bist``

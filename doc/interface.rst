@@ -1,0 +1,196 @@
+..
+   ===========================================================================
+   interface.rst : AZP ports, ring registers and access rules
+   ===========================================================================
+
+#################################
+AZP Azimuth Processor: Interface
+#################################
+
+This document gives what is seen at the ports and in the ring registers of
+``azp_top``, and at the ports of the engine partition ``azp_engine``. The
+function behind them is in the specification (AZP Azimuth Processor:
+Specification). All ``clk`` ports are sampled and launched on the rising edge.
+
+1. Top Ports
+============
+
+The ports of ``azp_top`` are listed in the following table, grouped by
+interface and die edge.
+
+==================== ===== ====== ======= ============ =====================================================
+Port                 Dir   Width  Edge    Clock        Description
+==================== ===== ====== ======= ============ =====================================================
+``clk``              in    1      west                 core clock, 140 MHz
+``rst_n``            in    1      west    async        core reset, active low
+``in_data``          in    48     west    clk          two samples: ``[23:0]`` then ``[47:24]``, I in the low 12 bits
+``in_valid``         in    1      west    clk          beat offered
+``in_ready``         out   1      west    clk          beat accepted when ``in_valid`` and ``in_ready`` are high
+``out_data``         out   64     east    clk          lane ``k`` = ``[16k+15:16k]``, intensity of engine ``k``
+``out_valid``        out   1      east    clk          beat offered
+``out_first``        out   1      east    clk          beat 0 of a range group, valid with ``out_valid``
+``out_ready``        in    1      east    clk          beat taken when ``out_valid`` and ``out_ready`` are high
+``az_switch_en``     out   1      east    clk          enable of the board's VDD_AZ load switch
+``az_power_good``    in    1      east    async        VDD_AZ power good from the board
+``ring_clk``         in    1      north                ring clock, 25 MHz, asynchronous to ``clk``
+``ring_rst_n``       in    1      north   async        ring reset, active low
+``ring_sel``         in    1      north   ring_clk     frame select
+``ring_in``          in    1      north   ring_clk     serial data in, MSB first
+``ring_out``         out   1      north   ring_clk     serial read data
+``scan_mode``        in    1      west    static       test mode: resets held, clamps open, switch on
+``scan_en``          in    1      west    static       scan shift enable
+``scan_in``          in    20     west    clk/ring     chain inputs
+``scan_out``         out   20     west    clk/ring     chain outputs
+==================== ===== ====== ======= ============ =====================================================
+
+Scan chains ``4k`` to ``4k+3`` run through engine ``k``, chains 16 to 18
+through the top's ``clk`` domain and chain 19 through the ``ring_clk``
+domain. In functional mode ``scan_mode`` and ``scan_en`` are low.
+
+1.1 Link Rules
+--------------
+
+* A beat is transferred in every cycle with ``in_valid`` and ``in_ready``
+  high. ``in_valid`` may rise and fall freely, and ``in_data`` is read only
+  with a transfer.
+* ``in_ready`` is low while ``rst_n`` is asserted, in every power state but
+  ``RUN``, and outside a pass. The first beat after a start command is beat 0
+  of group ``first_group``. ``in_ready`` may be high in the first cycle after
+  the start command reaches the core.
+* On the output, ``out_valid`` stays high and ``out_data`` and ``out_first``
+  stay unchanged until the beat is taken. ``out_valid`` may be high in the
+  first cycle after ``rst_n`` ends only if no pass runs, so it is low then.
+
+2. Engine Ports
+===============
+
+The engine partition's ports are listed below. Every engine port is
+registered inside the engine. Every engine output enters the top through a
+clamp to 0.
+
+======================= ===== ====== ==========================================================
+Port                    Dir   Width  Description
+======================= ===== ====== ==========================================================
+``clk``                 in    1      engine clock, from the engine's clock gate in the top
+``rst_n``               in    1      engine reset from the sequencer, active low
+``scan_mode``           in    1      test mode
+``scan_en``             in    1      scan shift enable
+``scan_in``             in    4      chain inputs
+``scan_out``            out   4      chain outputs
+``beat_data``           in    48     one link beat for this engine
+``beat_valid``          in    1      beat offered
+``beat_first``          in    1      first beat of a line; ``param_word`` is latched with it
+``beat_ready``          out   1      beat taken when ``beat_valid`` and ``beat_ready`` are high
+``param_word``          in    64     parameter word, stable while a ``beat_first`` beat is offered
+``detect_shift``        in    4      intensity shift, static during a pass
+``cell_data``           out   16     intensity of one azimuth cell, in output order
+``cell_valid``          out   1      cell offered
+``cell_ready``          in    1      cell taken when ``cell_valid`` and ``cell_ready`` are high
+``idle``                out   1      no sample, line or cell in flight in the engine
+``bist_enable``         in    1      ``A_BIST_EN`` of both store SRAMs
+``bist_men``            in    1      BIST memory enable of both SRAMs
+``bist_write``          in    1      write when ``bist_men`` is high, else read
+``bist_addr``           in    8      BIST address
+``bist_background``     in    2      0 zeros, 1 ones, 2 checkerboard, 3 inverse checkerboard
+``bist_invert``         in    1      inverts the background data
+``bist_compare``        in    1      compares the read issued in the previous cycle with its pattern
+``bist_clear``          in    1      clears ``bist_fail``
+``bist_fail``           out   2      sticky mismatch flag per SRAM (bank 0, bank 1)
+======================= ===== ====== ==========================================================
+
+The checkerboard background is 0x5555_5555 at even addresses and
+0xAAAA_AAAA at odd ones. The pattern of a compared read is the one given
+with the read itself, one cycle earlier.
+
+3. Ring Registers
+=================
+
+The registers are 32 bits wide and addressed by 7 bits. Addresses not listed
+read as 0 and ignore writes. All fields reset to 0 on ``ring_rst_n`` unless
+stated.
+
+============ ============== ===== ==================================================================
+Address      Name           Acc   Description
+============ ============== ===== ==================================================================
+0x00         ``ID``         R     0x415A_0100
+0x01         ``COMMAND``    W     one command bit, section 3.1; reads as 0
+0x02         ``PASS``       RW    ``[7:0]`` first_group, ``[15:8]`` group_count - 1, ``[19:16]`` detect_shift
+0x03         ``TABLE_LOW``  RW    bits 31:0 of the next table word
+0x04         ``TABLE_HIGH`` RW    bits 63:32; a write sends ``{TABLE_HIGH, TABLE_LOW}`` to the table being loaded
+0x05         ``STATUS``     R     core status, section 3.2
+0x06         ``BIST``       R     ``[9:0]`` pass per SRAM, ``[19:10]`` tested per SRAM, ``[20]`` done
+0x07         ``PROGRESS``   R     ``[8:0]`` words loaded, ``[23:16]`` next_group
+============ ============== ===== ==================================================================
+
+3.1 Commands
+------------
+
+A write to ``COMMAND`` with exactly one of the bits below set sends that
+command to the core. Any other value is ignored and sets ``REFUSED``.
+
+===== ================ ==========================================================================
+Bit   Command          Accepted when (otherwise ignored, ``REFUSED`` set)
+===== ================ ==========================================================================
+0     ``START``        power state ``RUN``, no pass running, table valid after any pending swap,
+                       no load into that table, ``first_group + group_count <= 256``
+1     ``POWER_UP``     power state ``OFF``
+2     ``POWER_DOWN``   power state ``RUN``, no BIST running
+3     ``SWAP``         no load in progress, the other table valid, no swap pending
+4     ``LOAD_START``   no swap pending, no BIST running
+5     ``BIST_START``   no pass running, power state ``OFF`` or ``RUN``, no BIST running; aborts a load
+6     ``CLEAR``        always; clears ``REFUSED``, ``OVERRUN`` and ``POWER_LOSS``
+===== ================ ==========================================================================
+
+3.2 Status
+----------
+
+``STATUS`` holds the fields in the following table. It is a copy of the core
+state taken at most about 2 us before the read.
+
+======== ================ ===================================================================
+Bits     Field            Meaning
+======== ================ ===================================================================
+3:0      ``POWER_STATE``  0 OFF, 1 WAIT_LOW, 2 RAMP, 3 RESET, 4 RELEASE, 5 RUN, 6 DRAIN,
+                          7 ISOLATE, 8 SHUTDOWN
+4        ``PASS``         a pass is running
+5        ``VALID0``       table 0 valid
+6        ``VALID1``       table 1 valid
+7        ``IN_USE``       table in use
+8        ``SWAP_PENDING`` a swap waits for the next start
+9        ``LOADING``      a load is in progress
+10       ``POWER_LOSS``   power good was lost while the engines were on (sticky)
+11       ``REFUSED``      a command was refused (sticky)
+12       ``OVERRUN``      a ring write came while a transfer was pending (sticky, ring side)
+13       ``BIST_BUSY``    BIST running
+14       ``BIST_DONE``    BIST finished since the last ``BIST_START``
+======== ================ ===================================================================
+
+4. Requests That Meet
+=====================
+
+The outcome of every pair of requests that can meet on one resource is given
+in the following table.
+
+============================================ ===============================================================
+Case                                         Outcome
+============================================ ===============================================================
+``TABLE_HIGH`` write without a load          ignored; no flag set
+``TABLE_HIGH`` write after word 255          ignored; the table stays valid
+``LOAD_START`` during a load                 restarts the load at word 0
+``SWAP`` during a load                       refused
+``LOAD_START`` with a swap pending           refused
+load against the read-ahead                  no conflict: a load writes only the table not in use
+``SWAP`` during a pass                       accepted; applied at the next ``START``
+``START`` during a pass                      refused
+``START`` before ``RUN``                     refused
+``POWER_UP`` in any state but ``OFF``        refused
+``POWER_DOWN`` outside ``RUN``                 refused
+``POWER_DOWN`` during a pass                 accepted; the pass closes at the next group boundary
+``BIST_START`` during a pass                 refused
+``BIST_START`` during a load                 accepted; the load is aborted and its table stays invalid
+any command during BIST                      refused, except ``CLEAR``
+ring write during a pending transfer         dropped; ``OVERRUN`` set
+ring command during ``rst_n``                discarded
+loss of power good during a load             the load goes on; the tables are on VDD_AO
+loss of power good during BIST               BIST goes on; the engines' SRAMs report not tested
+============================================ ===============================================================
