@@ -95,6 +95,13 @@ All values are two's complement unless stated. ``sat16(v)`` limits ``v`` to
 right shift (floor). Rounding constants are added before the shift, so every
 rounding is half up.
 
+The limits ``sat16`` and ``sat15`` never act for any input at the ports. A
+deramped sample has a magnitude of at most 23,171, each butterfly halves a
+sum, and the twiddles, the ``-j`` and the correction have a magnitude of at
+most one, so no later value reaches 2^15. The engine therefore carries these
+values in 16 bits without limiting, and the model checks the bound. Only the
+detect saturates.
+
 2.1 Parameter Word
 ------------------
 
@@ -149,11 +156,11 @@ q     cosine       sine
 3     ``sn``       ``-cs``
 ===== ============ ============
 
-Seventeen phase bits are resolved. The worst phase-truncation spur of this
-scheme is near -98 dBc and the residual of the first-order correction near
--94 dBc, where 15 resolved bits would give -86 dBc. The model measures the
-spurious-free dynamic range over frequency words that include the worst
-case (a word of 2^32 with no chirp) and reports it in section 14.1.
+Seventeen phase bits are resolved. The model measures the spurious-free
+dynamic range over frequency words that include the worst cases of phase
+truncation and of table rounding, and section 14.1 gives the figures. A word
+of 2^32 with no chirp, which would reach -86 dBc with 15 resolved bits, has no
+truncation error with 17.
 
 2.3 Deramp
 ----------
@@ -637,10 +644,21 @@ through every chain, flat timing across the hierarchy, the combined IR drop at
 14.1 Oscillator SFDR
 --------------------
 
-The model measures the spurious-free dynamic range of the oscillator
-(section 2.2) over frequency words that include the worst case. The figure
-is given in the model's report (``model/report.txt``), produced by
-``make model-report``.
+The model (``model/sfdr.py``) measures the oscillator without chirp over
+coherent records of at least 2^16 samples and no window, on 57 listed words
+and every word with a period of 8 to 256 samples. The results are given in
+the following table, from ``model/report.txt``.
+
+========================== ============ =========================================
+Frequency word             SFDR         Note
+========================== ============ =========================================
+0x2000_0000_0000 (fs/8)    95.9 dBc     worst case, table rounding in few spurs
+odd multiples of 2^30      98.4 dBc     worst phase truncation
+2^32                       113.8 dBc    no truncation with 17 resolved bits
+2^32, 15 bits resolved     86.4 dBc     for comparison only
+========================== ============ =========================================
+
+The requirement of better than 90 dBc is met with 5.9 dB of margin.
 
 14.2 Sizes and Budgets
 ----------------------
