@@ -24,7 +24,7 @@ so.
      - Fix
      - Covered by
    * - R1
-     - Parameters change every group, walk rate 0 then 3. Stage 2 of line n
+     - Parameters change every group, walk 0 then 3 bins over the line. Stage 2 of line n
        runs after line n+1 has latched its own word, so line n would be
        focused with its neighbour's walk and correction rates.
      - high
@@ -131,8 +131,9 @@ so.
      - A load interrupted by ``ring_rst_n``, or a BIST in mid-load, leaves a
        valid flag over a partly loaded or overwritten table.
      - high
-     - The flag is cleared at ``LOAD_START`` and set only after word 255. A
-       reset or a BIST start aborts the load (specification 3.2).
+     - The flag is cleared at ``LOAD_START`` and set only after word 255.
+       Either reset aborts the load, and BIST is refused during a load
+       (specification 3.2).
      - bench runs ``ring_reset`` and ``bist``
    * - R16
      - During scan shift ``az_switch_en`` follows the pattern and turns the

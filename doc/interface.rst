@@ -105,6 +105,10 @@ with the read itself, one cycle earlier.
 3. Ring Registers
 =================
 
+Frames may start two ``ring_clk`` cycles after ``ring_rst_n`` is released,
+because the ring reset is released through a two-stage synchronizer. A frame
+that is already running at that point is ignored until ``ring_sel`` falls.
+
 The registers are 32 bits wide and addressed by 7 bits. Addresses not listed
 read as 0 and ignore writes. All fields reset to 0 on ``ring_rst_n`` unless
 stated.
@@ -125,8 +129,10 @@ Address      Name           Acc   Description
 3.1 Commands
 ------------
 
-A write to ``COMMAND`` with exactly one of the bits below set sends that
-command to the core. Any other value is ignored and sets ``REFUSED``.
+A write to ``COMMAND`` with exactly one of the bits below set, and bits 31:7
+clear, sends that command to the core. Any other value is ignored and sets
+``REFUSED``. While a ``POWER_DOWN`` waits for the group boundary, ``START``,
+``POWER_DOWN`` and ``BIST_START`` are refused.
 
 ===== ================ ==========================================================================
 Bit   Command          Accepted when (otherwise ignored, ``REFUSED`` set)
@@ -137,7 +143,7 @@ Bit   Command          Accepted when (otherwise ignored, ``REFUSED`` set)
 2     ``POWER_DOWN``   power state ``RUN``, no BIST running
 3     ``SWAP``         no load in progress, the other table valid, no swap pending
 4     ``LOAD_START``   no swap pending, no BIST running
-5     ``BIST_START``   no pass running, power state ``OFF`` or ``RUN``, no BIST running; aborts a load
+5     ``BIST_START``   no pass running, no load in progress, power state ``OFF`` or ``RUN``, no BIST running
 6     ``CLEAR``        always; clears ``REFUSED``, ``OVERRUN`` and ``POWER_LOSS``
 ===== ================ ==========================================================================
 
@@ -185,11 +191,12 @@ load against the read-ahead                  no conflict: a load writes only the
 ``START`` before ``RUN``                     refused
 ``POWER_UP`` in any state but ``OFF``        refused
 ``POWER_DOWN`` outside ``RUN``                 refused
-``POWER_DOWN`` during a pass                 accepted; the pass closes at the next group boundary
-``BIST_START`` during a pass                 refused
-``BIST_START`` during a load                 accepted; the load is aborted and its table stays invalid
+``POWER_DOWN`` during a pass                 accepted; the state stays ``RUN`` until the group
+                                             boundary, then ``DRAIN``
+``BIST_START`` during a pass or a load       refused
 any command during BIST                      refused, except ``CLEAR``
-ring write during a pending transfer         dropped; ``OVERRUN`` set
+ring write during a pending transfer         a write to ``COMMAND``, ``PASS``, ``TABLE_LOW``
+                                             or ``TABLE_HIGH`` is dropped; ``OVERRUN`` set
 ring command during ``rst_n``                discarded
 loss of power good during a load             the load goes on; the tables are on VDD_AO
 loss of power good during BIST               BIST goes on; the engines' SRAMs report not tested

@@ -306,8 +306,9 @@ table has a valid flag.
 * ``LOAD_START`` clears the other table's valid flag and sets its load address
   to 0. Each write of ``TABLE_HIGH`` then stores ``{TABLE_HIGH, TABLE_LOW}`` at
   the load address and increments it. The flag is set when word 255 is
-  stored. A load is aborted by ``rst_n``, by ``ring_rst_n`` and by a BIST start,
-  and the flag then stays clear.
+  stored. A load is aborted by ``rst_n`` and by ``ring_rst_n``, and the flag
+  then stays clear. BIST is refused during a load, so the march never
+  overwrites a table that a load later marks valid.
 * ``SWAP`` sets a pending swap. It is applied at the next start command, before
   the read that fetches the pass's first group, so no group of a pass uses the
   other table's word.
@@ -335,8 +336,9 @@ output once, with its own word.
 
 The pass ends when its last group has been output, or at once after a loss of
 power good. A power-down in mid-pass closes the pass at the next group
-boundary: no beat of the next group is accepted, and the pass ends when the
-groups already accepted have been output.
+boundary: the state stays ``RUN`` until the group in progress has been
+accepted, no beat of the next group is accepted, and the sequencer enters
+``DRAIN``, where the groups already accepted are output.
 
 3.4 Merge
 ---------
@@ -386,7 +388,9 @@ clamps at once, ORed with the isolation register. The path from the pin to the
 clamps is bounded by a maximum delay. On a loss the sequencer stops the pass,
 clears the beat count, the merge lanes and the read-ahead, sets
 ``POWER_LOSS`` in the status, drops the switch and enters ``OFF``. The group
-in flight is lost. The loss flag is cleared on entry to ``RESET``.
+in flight is lost. A low power good in ``RESET`` or ``RELEASE`` also enters
+``OFF`` with ``POWER_LOSS`` set, and one in ``RAMP`` restarts the 64-cycle count.
+The loss flag is set by ``rst_n`` and cleared on entry to ``RESET``.
 
 4.3 Scan
 --------
@@ -455,8 +459,11 @@ pins from a narrow bus and compares locally. ``A_MEN`` and ``A_BIST_MEN`` are
 low for one cycle on each side of every ``A_BIST_EN`` change, as the SRAM
 datasheet requires.
 
-A BIST start is accepted only with no pass running and the power state
-``OFF`` or ``RUN``. It aborts a load in progress. Engines that are off report not tested. The
+A BIST start is accepted only with no pass running, no load in progress and
+the power state ``OFF`` or ``RUN``. The parameter tables are always tested. An engine is reported tested only if
+the power state was ``RUN`` when BIST started and stayed ``RUN`` to its end, and
+a pass bit means tested with no mismatch. Engines that are off report not
+tested. The
 march destroys both tables, so BIST clears their valid flags. After BIST
 with the engines on, the sequencer holds the engine reset for 16 cycles
 before traffic can resume. SRAM numbering: engine ``k`` banks 0 and 1 are

@@ -1,0 +1,230 @@
+// ============================================================================
+// azp_distributor.sv : link input, skid buffer and beat routing
+// ============================================================================
+
+module azp_distributor (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [47:0] in_data,
+  input  logic        in_valid,
+  output logic        in_ready,
+
+  input  logic        start,
+  input  logic [7:0]  count_m1,
+  input  logic        power_run,
+  input  logic        down_requested,
+  input  logic        loss,
+
+  input  logic        word_valid,
+  input  logic [63:0] word,
+  output logic        word_take,
+
+  output logic [47:0] beat_data,
+  output logic [3:0]  beat_valid,
+  output logic        beat_first,
+  input  logic [3:0]  beat_ready,
+  output logic [63:0] param_word,
+
+  output logic        input_done,
+  output logic        input_stopped,
+  output logic        group_accepted,
+  output logic        empty
+);
+
+  localparam logic [8:0] LAST_BEAT = 9'd271;
+
+  logic        accept;
+  logic [8:0]  beat;
+  logic [8:0]  beat_next;
+  logic        group_end;
+  logic [8:0]  groups_left;
+  logic [8:0]  groups_left_next;
+
+  // Tags hold the first-beat flag and the target engine
+  logic        pin_valid;
+  logic [47:0] pin_data;
+  logic [2:0]  pin_tag;
+  logic        pin_valid_next;
+  logic        pin_move;
+
+  logic [1:0]  count;
+  logic [1:0]  count_next;
+  logic [47:0] entry_data [2];
+  logic [2:0]  entry_tag [2];
+  logic [1:0]  after_pop;
+  logic        pop;
+  logic        head_ready;
+  logic        head_allowed;
+  logic        word_loaded;
+  logic        in_ready_next;
+
+  // ==========================================================================
+  // Beat and group count at the pins
+  // ==========================================================================
+
+  assign accept    = in_valid & in_ready;
+  assign group_end = beat == LAST_BEAT;
+
+  always_comb begin
+    beat_next = beat;
+    if (loss) begin
+      beat_next = '0;
+    end else if (accept && group_end) begin
+      beat_next = '0;
+    end else if (accept) begin
+      beat_next = beat + 9'd1;
+    end
+  end
+
+  always_comb begin
+    groups_left_next = groups_left;
+    if (start) begin
+      groups_left_next = {1'b0, count_m1} + 9'd1;
+    end else if (loss || !power_run) begin
+      groups_left_next = '0;
+    end else if (accept && group_end) begin
+      groups_left_next = groups_left - 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat           <= '0;
+      groups_left    <= '0;
+      group_accepted <= 1'b0;
+    end else begin
+      beat           <= beat_next;
+      groups_left    <= groups_left_next;
+      group_accepted <= accept && group_end && !loss;
+    end
+  end
+
+  assign input_done    = groups_left == '0;
+  assign input_stopped = beat == '0 && !in_ready;
+
+  // ==========================================================================
+  // Pin register
+  // ==========================================================================
+
+  assign pop        = head_allowed & head_ready;
+  assign after_pop  = count - {1'b0, pop};
+  assign pin_move   = pin_valid && after_pop != 2'd2;
+  assign count_next = after_pop + {1'b0, pin_move};
+
+  assign pin_valid_next = accept | (pin_valid & ~pin_move);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+    end else if (loss) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= pin_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_data <= '0;
+      pin_tag  <= '0;
+    end else if (accept) begin
+      pin_data <= in_data;
+      pin_tag  <= {beat < 9'd4, beat[1:0]};
+    end
+  end
+
+  // A beat accepted now must find the pin register free or moving, even if
+  // nothing leaves the skid buffer in the next cycle
+  assign in_ready_next = !loss && power_run && groups_left_next != '0
+                         && !(down_requested && beat_next == '0)
+                         && !(pin_valid_next && count_next == 2'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= in_ready_next;
+    end
+  end
+
+  // ==========================================================================
+  // Skid buffer, entry 0 at the head
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (loss) begin
+      count <= '0;
+    end else begin
+      count <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_data[0] <= '0;
+      entry_tag[0]  <= '0;
+    end else if (pop && count == 2'd2) begin
+      entry_data[0] <= entry_data[1];
+      entry_tag[0]  <= entry_tag[1];
+    end else if (pin_move && after_pop == 2'd0) begin
+      entry_data[0] <= pin_data;
+      entry_tag[0]  <= pin_tag;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_data[1] <= '0;
+      entry_tag[1]  <= '0;
+    end else if (pin_move && after_pop == 2'd1) begin
+      entry_data[1] <= pin_data;
+      entry_tag[1]  <= pin_tag;
+    end
+  end
+
+  // ==========================================================================
+  // Parameter broadcast
+  // ==========================================================================
+
+  // A first beat leaves only with its group's word in the broadcast register
+  assign head_allowed = count != '0 && (!entry_tag[0][2] || word_loaded);
+  assign head_ready   = beat_ready[entry_tag[0][1:0]];
+  assign word_take    = word_valid && !word_loaded && !start && !loss;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_loaded <= 1'b0;
+    end else if (start || loss) begin
+      word_loaded <= 1'b0;
+    end else if (word_take) begin
+      word_loaded <= 1'b1;
+    end else if (pop && entry_tag[0] == 3'b111) begin
+      word_loaded <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      param_word <= '0;
+    end else if (word_take) begin
+      param_word <= word;
+    end
+  end
+
+  // ==========================================================================
+  // Engine links
+  // ==========================================================================
+
+  assign beat_data  = entry_data[0];
+  assign beat_first = entry_tag[0][2];
+
+  for (genvar k = 0; k < 4; k++) begin : g_engine
+    assign beat_valid[k] = head_allowed && entry_tag[0][1:0] == k;
+  end
+
+  assign empty = !pin_valid && count == '0;
+
+endmodule

@@ -1,0 +1,133 @@
+// ============================================================================
+// azp_merge.sv : lane buffers and 64-bit output stream
+// ============================================================================
+
+module azp_merge (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [15:0] cell_data [4],
+  input  logic [3:0]  cell_valid,
+  output logic [3:0]  cell_ready,
+
+  output logic [63:0] out_data,
+  output logic        out_valid,
+  output logic        out_first,
+  input  logic        out_ready,
+
+  input  logic        loss,
+  output logic        group_done,
+  output logic        empty
+);
+
+  logic [15:0] lane [4][16];
+  logic [4:0]  write_ptr [4];
+  logic [4:0]  read_ptr;
+  logic [4:0]  fill [4];
+  logic [3:0]  push;
+  logic [3:0]  lane_holds;
+  logic        pop;
+  logic [6:0]  beat;
+  logic        out_last;
+
+  // ==========================================================================
+  // Lane buffers
+  // ==========================================================================
+
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    assign fill[k]       = write_ptr[k] - read_ptr;
+    assign lane_holds[k] = fill[k] != '0;
+    assign push[k]       = cell_valid[k] & cell_ready[k];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_ptr[k] <= '0;
+      end else if (loss) begin
+        write_ptr[k] <= '0;
+      end else if (push[k]) begin
+        write_ptr[k] <= write_ptr[k] + 5'd1;
+      end
+    end
+
+    // Ready ignores the pop of this cycle to keep out_ready off the path
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cell_ready[k] <= 1'b0;
+      end else if (loss) begin
+        cell_ready[k] <= 1'b1;
+      end else begin
+        cell_ready[k] <= fill[k] + {4'd0, push[k]} < 5'd16;
+      end
+    end
+
+    for (genvar e = 0; e < 16; e++) begin : g_entry
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          lane[k][e] <= '0;
+        end else if (push[k] && write_ptr[k][3:0] == e) begin
+          lane[k][e] <= cell_data[k];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+
+  assign pop = (&lane_holds) & (~out_valid | out_ready) & ~loss;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ptr <= '0;
+    end else if (loss) begin
+      read_ptr <= '0;
+    end else if (pop) begin
+      read_ptr <= read_ptr + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat <= '0;
+    end else if (loss) begin
+      beat <= '0;
+    end else if (pop) begin
+      beat <= beat + 7'd1;
+    end
+  end
+
+  // A beat held at a loss stays offered until taken
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (pop) begin
+      out_valid <= 1'b1;
+    end else if (out_ready) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data  <= '0;
+      out_first <= 1'b0;
+      out_last  <= 1'b0;
+    end else if (pop) begin
+      out_data  <= {lane[3][read_ptr[3:0]], lane[2][read_ptr[3:0]], lane[1][read_ptr[3:0]], lane[0][read_ptr[3:0]]};
+      out_first <= beat == 7'd0;
+      out_last  <= beat == 7'd127;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_done <= 1'b0;
+    end else begin
+      group_done <= out_valid && out_ready && out_last;
+    end
+  end
+
+  assign empty = !out_valid && lane_holds == '0;
+
+endmodule
