@@ -1,0 +1,206 @@
+// ============================================================================
+// azp_fft.sv : radix-2^2 single-path delay feedback FFT
+// ============================================================================
+
+module azp_fft
+  import azp_engine_pkg::*;
+#(
+  parameter int LENGTH    = 16,
+  parameter int TAG_WIDTH = 1
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic [$clog2(LENGTH)-1:0]     in_position,
+  input  logic signed [15:0]            in_real,
+  input  logic signed [15:0]            in_imag,
+  input  logic [TAG_WIDTH-1:0]          in_tag,
+  output logic [$clog2(LENGTH)-1:0]     out_position,
+  output logic signed [15:0]            out_real,
+  output logic signed [15:0]            out_imag,
+  output logic [TAG_WIDTH-1:0]          out_tag,
+  output logic                          idle
+);
+
+  // Frames follow in_position, which the feeder advances by one per cycle
+  // except while the FFT is idle. The tag's top bit marks a valid frame; the
+  // tag given at position 0 comes out with the frame's results. Output
+  // position p holds frequency bin bitrev(p).
+
+  localparam int BITS = $clog2(LENGTH);
+
+  localparam int LATENCY = fft_latency(LENGTH);
+
+  // --------------------------------------------------------------------------
+  // Butterfly arithmetic
+  // --------------------------------------------------------------------------
+
+  // h(v) of two 16-bit operands never leaves -32768..32767, so it needs no
+  // saturation.
+  function automatic logic signed [15:0] halve(input logic signed [16:0] sum);
+    return 16'((sum + 17'sd1) >>> 1);
+  endfunction
+
+  function automatic logic signed [15:0] negate_16(input logic signed [15:0] value);
+    if (value == -16'sd32768) begin
+      return 16'sd32767;
+    end
+    return -value;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Stages
+  // --------------------------------------------------------------------------
+
+  logic signed [15:0] stage_real [BITS+1];
+  logic signed [15:0] stage_imag [BITS+1];
+
+  assign stage_real[0] = in_real;
+  assign stage_imag[0] = in_imag;
+
+  for (genvar stage = 0; stage < BITS; stage++) begin : g_stage
+    localparam int D          = fft_delay(LENGTH, stage);
+    localparam int OFFSET     = fft_offset(LENGTH, stage);
+    localparam bit SECOND     = (stage % 2 == 1);
+
+    logic [BITS-1:0]    position;
+    logic               combine;
+    logic               rotate;
+    logic signed [15:0] b_real;
+    logic signed [15:0] b_imag;
+    logic signed [15:0] a_real;
+    logic signed [15:0] a_imag;
+    logic signed [15:0] sum_real;
+    logic signed [15:0] sum_imag;
+    logic signed [15:0] difference_real;
+    logic signed [15:0] difference_imag;
+    logic signed [15:0] result_real;
+    logic signed [15:0] result_imag;
+    logic [31:0]        fifo [D];
+
+    assign position = in_position - BITS'(OFFSET);
+    assign combine  = position[$clog2(D)];
+
+    // -j on b in the second half of each sub-frame
+    if (SECOND) begin : g_rotate
+      assign rotate = combine & position[$clog2(D) + 1];
+    end else begin : g_plain
+      assign rotate = 1'b0;
+    end
+
+    assign b_real = rotate ? stage_imag[stage] : stage_real[stage];
+    assign b_imag = rotate ? negate_16(stage_real[stage]) : stage_imag[stage];
+    assign a_real = fifo[D-1][15:0];
+    assign a_imag = fifo[D-1][31:16];
+
+    assign sum_real        = halve(17'(a_real) + 17'(b_real));
+    assign sum_imag        = halve(17'(a_imag) + 17'(b_imag));
+    assign difference_real = halve(17'(a_real) - 17'(b_real));
+    assign difference_imag = halve(17'(a_imag) - 17'(b_imag));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int i = 0; i < D; i++) begin
+          fifo[i] <= '0;
+        end
+        result_real <= '0;
+        result_imag <= '0;
+      end else begin
+        fifo[0] <= combine ? {difference_imag, difference_real} : {stage_imag[stage], stage_real[stage]};
+        for (int i = 1; i < D; i++) begin
+          fifo[i] <= fifo[i-1];
+        end
+        result_real <= combine ? sum_real : a_real;
+        result_imag <= combine ? sum_imag : a_imag;
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Twiddle between stage pairs
+    // ------------------------------------------------------------------------
+
+    if (fft_has_twiddle(LENGTH, stage)) begin : g_twiddle
+      localparam int SIZE         = 4 * D;
+      localparam int SIZE_BITS    = $clog2(SIZE);
+      localparam int INPUT_OFFSET = OFFSET + D + 1;
+
+      localparam int SIZE_WORDS   = SIZE * 32;
+      localparam logic [SIZE_WORDS-1:0] TWIDDLES = SIZE_WORDS'(fft_twiddles(D));
+
+      logic [SIZE_BITS-1:0] table_index;
+      logic signed [15:0]   twiddle_cosine;
+      logic signed [15:0]   twiddle_sine;
+
+      // looked up one cycle ahead so the multiplier starts from registers
+      assign table_index = SIZE_BITS'(in_position) - SIZE_BITS'(INPUT_OFFSET - 1);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          twiddle_cosine <= '0;
+          twiddle_sine   <= '0;
+        end else begin
+          twiddle_cosine <= TWIDDLES[table_index*32 +: 16];
+          twiddle_sine   <= TWIDDLES[table_index*32 + 16 +: 16];
+        end
+      end
+
+      azp_complex_multiplier #(
+        .DATA_WIDTH(16),
+        .SHIFT     (15)
+      ) u_twiddle (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .data_real       (result_real),
+        .data_imag       (result_imag),
+        .coefficient_real(twiddle_cosine),
+        .coefficient_imag(twiddle_sine),
+        .product_real    (stage_real[stage+1]),
+        .product_imag    (stage_imag[stage+1])
+      );
+    end else begin : g_direct
+      assign stage_real[stage+1] = result_real;
+      assign stage_imag[stage+1] = result_imag;
+    end
+  end
+
+  assign out_real     = stage_real[BITS];
+  assign out_imag     = stage_imag[BITS];
+  assign out_position = in_position - BITS'(LATENCY);
+
+  // --------------------------------------------------------------------------
+  // Frame tags
+  // --------------------------------------------------------------------------
+
+  localparam int HISTORY = (LATENCY - 2) / LENGTH + 1;
+
+  logic [TAG_WIDTH-1:0] history [HISTORY];
+  logic                 history_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < HISTORY; i++) begin
+        history[i] <= '0;
+      end
+      out_tag <= '0;
+    end else begin
+      if (in_position == '0) begin
+        history[0] <= in_tag;
+        for (int i = 1; i < HISTORY; i++) begin
+          history[i] <= history[i-1];
+        end
+      end
+      if (out_position == BITS'(LENGTH - 1)) begin
+        out_tag <= history[HISTORY-1];
+      end
+    end
+  end
+
+  always_comb begin
+    history_valid = 1'b0;
+    for (int i = 0; i < HISTORY; i++) begin
+      history_valid = history_valid | history[i][TAG_WIDTH-1];
+    end
+  end
+
+  assign idle = ~history_valid & ~out_tag[TAG_WIDTH-1];
+
+endmodule

@@ -1,0 +1,116 @@
+// ============================================================================
+// azp_input_stage.sv : beat capture, parameter latch and unpacking
+// ============================================================================
+
+module azp_input_stage #(
+  parameter int FFT_LENGTH = 16,
+  parameter int SLOT_BITS  = 6
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // link
+  input  logic [47:0]          beat_data,
+  input  logic                 beat_valid,
+  input  logic                 beat_first,
+  output logic                 beat_ready,
+  input  logic [63:0]          param_word,
+
+  // overlap buffer credit
+  input  logic [SLOT_BITS-1:0] slots_free,
+  output logic                 reserve,
+  output logic                 reserve_last,
+
+  // samples
+  output logic                 sample_valid,
+  output logic                 sample_first,
+  output logic signed [11:0]   sample_real,
+  output logic signed [11:0]   sample_imag,
+  output logic [63:0]          param,
+  output logic                 busy
+);
+
+  // For N = 32 the last beat of a line also reserves the eight zero samples.
+  localparam int PAD       = (FFT_LENGTH == 32) ? 8 : 0;
+  localparam int LAST_BEAT = 67;
+
+  // --------------------------------------------------------------------------
+  // Boundary registers
+  // --------------------------------------------------------------------------
+
+  logic        capture;
+  logic [47:0] beat;
+  logic        beat_is_first;
+  logic        beat_loaded;
+  logic [6:0]  beat_index;
+  logic        second_half;
+  logic        room;
+
+  assign capture = beat_valid & beat_ready;
+
+  // A beat takes two cycles to unpack, so ready drops for one cycle after a transfer.
+  assign room = slots_free >= SLOT_BITS'(2 + ((beat_index == 7'(LAST_BEAT - 1)) ? PAD : 0));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_ready    <= 1'b0;
+      beat          <= '0;
+      beat_is_first <= 1'b0;
+      beat_loaded   <= 1'b0;
+      param         <= '0;
+    end else begin
+      beat_ready  <= room & ~capture;
+      beat_loaded <= capture;
+      if (capture) begin
+        beat          <= beat_data;
+        beat_is_first <= beat_first;
+      end
+      if (capture & beat_first) begin
+        param <= param_word;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Beat count and credit
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_index <= '0;
+    end else if (capture) begin
+      beat_index <= beat_first ? 7'd0 : beat_index + 7'd1;
+    end
+  end
+
+  assign reserve      = beat_loaded;
+  assign reserve_last = beat_loaded & (beat_index == 7'(LAST_BEAT));
+
+  // --------------------------------------------------------------------------
+  // Unpacking
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_half  <= 1'b0;
+      sample_valid <= 1'b0;
+      sample_first <= 1'b0;
+      sample_real  <= '0;
+      sample_imag  <= '0;
+    end else begin
+      second_half  <= beat_loaded;
+      sample_valid <= beat_loaded | second_half;
+      sample_first <= beat_loaded & beat_is_first;
+      if (beat_loaded) begin
+        sample_real <= beat[11:0];
+        sample_imag <= beat[23:12];
+      end else if (second_half) begin
+        sample_real <= beat[35:24];
+        sample_imag <= beat[47:36];
+      end
+    end
+  end
+
+  assign busy = beat_loaded;
+
+endmodule

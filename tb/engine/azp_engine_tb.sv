@@ -1,0 +1,285 @@
+// ============================================================================
+// azp_engine_tb.sv : engine testbench against the model's engine cases
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module azp_engine_tb #(
+  parameter int FFT_LENGTH = 16
+);
+
+  localparam int LINE_BEATS = 68;
+  localparam int LINE_CELLS = 128;
+  localparam int MAX_LINES  = 16;
+  localparam int REPEATS    = 6;
+
+  // --------------------------------------------------------------------------
+  // Case files
+  // --------------------------------------------------------------------------
+
+  logic [47:0] line_input  [MAX_LINES*LINE_BEATS];
+  logic [63:0] line_params [MAX_LINES];
+  logic [15:0] line_expect [MAX_LINES*LINE_CELLS];
+  logic [31:0] config_words [5];
+  string       folder;
+  string       test;
+  int          lines;
+  real         period_ns;
+
+  initial begin
+    if (!$value$plusargs("cases=%s", folder)) begin
+      folder = $sformatf("tests/cases/engine_n%0d", FFT_LENGTH);
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "fullrate";
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 7.142;
+    end
+    $readmemh({folder, "/config.hex"}, config_words);
+    $readmemh({folder, "/line_input.hex"}, line_input);
+    $readmemh({folder, "/line_params.hex"}, line_params);
+    $readmemh({folder, "/line_expect.hex"}, line_expect);
+    lines = int'(config_words[3]);
+    if (config_words[4] != 32'(FFT_LENGTH) || lines < 1 || lines > MAX_LINES) begin
+      $display("BENCH FAIL case %s is for FFT_LENGTH %0d with %0d lines", folder, config_words[4], lines);
+      $finish;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Engine
+  // --------------------------------------------------------------------------
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [47:0] beat_data = '0;
+  logic        beat_valid = 1'b0;
+  logic        beat_first = 1'b0;
+  logic        beat_ready;
+  logic [63:0] param_word = '0;
+  logic [15:0] cell_data;
+  logic        cell_valid;
+  logic        cell_ready = 1'b0;
+  logic        idle;
+  logic [3:0]  scan_out;
+  logic        bist_enable = 1'b0;
+  logic        bist_men = 1'b0;
+  logic        bist_write = 1'b0;
+  logic [7:0]  bist_addr = '0;
+  logic [1:0]  bist_background = '0;
+  logic        bist_invert = 1'b0;
+  logic        bist_compare = 1'b0;
+  logic        bist_clear = 1'b0;
+  logic [1:0]  bist_fail;
+
+  azp_engine #(
+    .FFT_LENGTH(FFT_LENGTH)
+  ) dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (4'd0),
+    .scan_out       (scan_out),
+    .beat_data      (beat_data),
+    .beat_valid     (beat_valid),
+    .beat_first     (beat_first),
+    .beat_ready     (beat_ready),
+    .param_word     (param_word),
+    .detect_shift   (config_words[2][3:0]),
+    .cell_data      (cell_data),
+    .cell_valid     (cell_valid),
+    .cell_ready     (cell_ready),
+    .idle           (idle),
+    .bist_enable    (bist_enable),
+    .bist_men       (bist_men),
+    .bist_write     (bist_write),
+    .bist_addr      (bist_addr),
+    .bist_background(bist_background),
+    .bist_invert    (bist_invert),
+    .bist_compare   (bist_compare),
+    .bist_clear     (bist_clear),
+    .bist_fail      (bist_fail)
+  );
+
+  initial begin
+    #1;
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  int  cycle;
+  int  errors;
+  int  cells_seen;
+  int  stalls;
+  int  line_done [MAX_LINES*REPEATS];
+  bit  random_ready;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst_n && beat_valid && !beat_ready && test == "fullrate") begin
+      stalls <= stalls + 1;
+    end
+    if (rst_n && cell_valid && cell_ready) begin
+      if (cell_data !== line_expect[(cells_seen / LINE_CELLS) % lines * LINE_CELLS + cells_seen % LINE_CELLS]) begin
+        if (errors < 10) begin
+          $display("mismatch line %0d cell %0d: got %04h expected %04h", cells_seen / LINE_CELLS,
+                   cells_seen % LINE_CELLS,
+                   cell_data, line_expect[(cells_seen / LINE_CELLS) % lines * LINE_CELLS + cells_seen % LINE_CELLS]);
+        end
+        errors <= errors + 1;
+      end
+      if (cells_seen % LINE_CELLS == LINE_CELLS - 1) begin
+        line_done[cells_seen / LINE_CELLS] <= cycle;
+      end
+      cells_seen <= cells_seen + 1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      cell_ready = random_ready ? ($urandom_range(0, 3) != 0) : 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Link driver
+  // --------------------------------------------------------------------------
+
+  // One beat per four cycles at full rate, as the distributor hands them out;
+  // the stall run adds random gaps. Inputs change on the falling edge.
+  task automatic send_lines(input int count, input bit gaps);
+    for (int n = 0; n < count; n++) begin
+      for (int m = 0; m < LINE_BEATS; m++) begin
+        beat_data  = line_input[(n % lines) * LINE_BEATS + m];
+        beat_first = (m == 0);
+        param_word = (m == 0) ? line_params[n % lines] : {$urandom(), $urandom()};
+        beat_valid = 1'b1;
+        while (!beat_ready) begin
+          @(negedge clk);
+        end
+        @(negedge clk);
+        beat_valid = 1'b0;
+        beat_first = 1'b0;
+        repeat (3 + (gaps ? $urandom_range(0, 6) : 0)) begin
+          @(negedge clk);
+        end
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Memory BIST
+  // --------------------------------------------------------------------------
+
+  task automatic bist_access(input bit write, input int address, input int background, input bit invert);
+    bist_men        = 1'b1;
+    bist_write      = write;
+    bist_addr       = 8'(address);
+    bist_background = 2'(background);
+    bist_invert     = invert;
+    bist_compare    = 1'b0;
+    @(negedge clk);
+    bist_men     = 1'b0;
+    bist_compare = !write;
+    @(negedge clk);
+    bist_compare = 1'b0;
+  endtask
+
+  task automatic bist_run();
+    @(negedge clk);
+    bist_enable = 1'b1;
+    repeat (2) @(negedge clk);
+    for (int background = 0; background < 4; background++) begin
+      for (int a = 0; a < 256; a++) begin
+        bist_access(1'b1, a, background, 1'b0);
+      end
+      for (int a = 0; a < 256; a++) begin
+        bist_access(1'b0, a, background, 1'b0);
+      end
+    end
+    repeat (4) @(negedge clk);
+    if (bist_fail != 2'b00) begin
+      $display("BIST reported a fail on a clean march: %b", bist_fail);
+      errors = errors + 1;
+    end
+    bist_access(1'b0, 5, 1, 1'b0);
+    repeat (4) @(negedge clk);
+    if (bist_fail != 2'b11) begin
+      $display("BIST missed a wrong pattern: %b", bist_fail);
+      errors = errors + 1;
+    end
+    bist_clear = 1'b1;
+    @(negedge clk);
+    bist_clear = 1'b0;
+    repeat (3) @(negedge clk);
+    if (bist_fail != 2'b00) begin
+      $display("BIST clear failed: %b", bist_fail);
+      errors = errors + 1;
+    end
+    bist_enable = 1'b0;
+    repeat (2) @(negedge clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+
+  initial begin
+    int count;
+    int start_cycle;
+    random_ready = (test == "stalls");
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (5) @(negedge clk);
+    if (test == "bist") begin
+      bist_run();
+      count = lines;
+    end else begin
+      count = (test == "fullrate") ? lines * REPEATS : lines * 2;
+    end
+    start_cycle = cycle;
+    send_lines(count, test == "stalls");
+    while (cells_seen < count * LINE_CELLS) begin
+      @(negedge clk);
+    end
+    repeat (4) @(negedge clk);
+    if (!idle) begin
+      $display("idle low after the last cell");
+      errors = errors + 1;
+    end
+    if (test == "fullrate") begin
+      $display("FIGURE range_bin_cycles %0d", (line_done[count-1] - line_done[lines-1]) / (4 * (count - lines)));
+      for (int n = 1; n < count; n++) begin
+        $display("line %0d done %0d after the previous", n, line_done[n] - line_done[n-1]);
+      end
+      $display("link stalls %0d", stalls);
+      // With the link never held, the engine took every beat at full rate;
+      // the completion times may still move by a frame between lines.
+      if (stalls != 0) begin
+        $display("rate below one line per 272 cycles");
+        errors = errors + 1;
+      end
+    end
+    $display("lines %0d cells %0d errors %0d, link started at cycle %0d", count, cells_seen, errors, start_cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    #(period_ns * 200000);
+    $display("BENCH FAIL watchdog, %0d cells", cells_seen);
+    $finish;
+  end
+
+endmodule
