@@ -74,7 +74,18 @@
     "seconds": 40,
     "instance": "dut.u_engine0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=params",
+      "+test=tones",
+      "+test=backpressure",
+      "+test=swap",
+      "+test=powercycle",
+      "+test=powerloss",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=bist",
+      "+test=extremes",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
@@ -86,7 +97,9 @@
   "flow": {
     "config": "flow/azp_engine.mk",
     "sdc": [
-      "constraints/azp_engine.func.sdc"
+      "constraints/azp_engine.func.sdc",
+      "constraints/azp_engine.environment.sdc",
+      "constraints/azp_engine.ports.sdc"
     ]
   },
   "goal": {

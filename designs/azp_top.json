@@ -67,7 +67,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=params",
+      "+test=tones",
+      "+test=backpressure",
+      "+test=swap",
+      "+test=powercycle",
+      "+test=powerloss",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=bist",
+      "+test=extremes",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
@@ -80,7 +91,9 @@
   "flow": {
     "config": "flow/azp_top.mk",
     "sdc": [
-      "constraints/azp_top.func.sdc"
+      "constraints/azp_top.func.sdc",
+      "constraints/azp_top.environment.sdc",
+      "constraints/azp_top.ports.sdc"
     ]
   },
   "goal": {
