@@ -160,7 +160,10 @@ module azp_reorder #(
   logic                   skid_valid;
   logic [15:0]            skid_data;
 
-  assign fetch_slot  = ((read_slot == '0) & region_first[read_region]) ? SLOT_BITS'(QUARTER) : read_slot;
+  // The first region of a line starts past its lower quarter, which went to
+  // the hold. While the hold is read, the next line's first region may
+  // already be written, so the skip must not apply there.
+  assign fetch_slot  = (~in_hold & (read_slot == '0) & region_first[read_region]) ? SLOT_BITS'(QUARTER) : read_slot;
   assign fetch       = ~skid_valid & (in_hold | (ready_regions != '0));
   assign fetched     = in_hold ? hold[read_parity][QUARTER_BITS'(read_slot)] : ring[read_region][fetch_slot];
   assign region_done = fetch & ~in_hold & (fetch_slot == SLOT_BITS'(KEEP - 1));
