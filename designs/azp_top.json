@@ -85,7 +85,8 @@
   "model": "model/azp_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "azp_engine"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

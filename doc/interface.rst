@@ -197,7 +197,7 @@ load against the read-ahead                  no conflict: a load writes only the
 any command during BIST                      refused, except ``CLEAR``
 ring write during a pending transfer         a write to ``COMMAND``, ``PASS``, ``TABLE_LOW``
                                              or ``TABLE_HIGH`` is dropped; ``OVERRUN`` set
-ring command during ``rst_n``                discarded
+ring command during ``rst_n``                discarded; ``REFUSED`` set
 loss of power good during a load             the load goes on; the tables are on VDD_AO
 loss of power good during BIST               BIST goes on; the engines' SRAMs report not tested
 ============================================ ===============================================================

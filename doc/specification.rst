@@ -329,7 +329,9 @@ any pending swap, and only if ``first_group + group_count <= 256``. The pass
 processes groups ``first_group`` to ``first_group + group_count - 1``.
 
 ``NEXT_GROUP`` in the status counts up each time the last output beat of a
-group is accepted at ``out_ready``, starting from ``first_group``. After a
+group is accepted at ``out_ready``, starting from ``first_group``. The ring
+side copies it from the core only while a pass has been started since the
+last core reset, so a core reset does not clear it. ``ring_rst_n`` clears it. After a
 power-down, a loss of power good or a core reset, the upstream resends from
 ``NEXT_GROUP`` by a start command with that first group, so every group is
 output once, with its own word.
@@ -409,8 +411,10 @@ Each reset acts alone.
   dropped, engines clamped and in reset), both table valid flags and any load
   are cleared, the pass ends and the merge is emptied. Beats accepted before
   the reset are lost. ``in_ready`` stays low until a start command after a new
-  power-up. A ring command whose transfer is in flight while ``rst_n`` is
-  asserted is discarded.
+  power-up. A ring command that reaches the core while ``rst_n`` is asserted,
+  or within four ``clk`` cycles after its release, is discarded and sets
+  ``REFUSED``. ``NEXT_GROUP`` is kept on the ring side and keeps its value
+  until the next accepted start command.
 * ``ring_rst_n`` clears the ring registers and the ring side of the crossing.
   The core keeps its state, except that a table load in progress is aborted.
 * The engine reset comes from the sequencer only.

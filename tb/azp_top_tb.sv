@@ -1345,7 +1345,9 @@ module azp_top_tb;
     close_link();
     driver_new_pass(0, resume, first + count - resume);
 
-    // a command whose transfer falls inside the reset is discarded
+    // a command whose transfer falls inside the reset is discarded and
+    // leaves REFUSED set
+    refusal_expected = 1'b1;
     send_command(CMD_POWER_UP);
     repeat (20) @(negedge clk);
     rst_n = 1'b1;
@@ -1353,6 +1355,10 @@ module azp_top_tb;
     if (status[3:0] != STATE_OFF[3:0] || status[BIT_VALID0] || status[BIT_VALID1] || status[BIT_PASS] || status[BIT_LOADING]) begin
       fail($sformatf("STATUS 0x%08h after rst_n: OFF with no valid table, pass or load expected, and the POWER_UP sent during the reset discarded", status));
     end
+    if (!status[BIT_REFUSED]) begin
+      fail($sformatf("STATUS 0x%08h after rst_n: REFUSED not set by the POWER_UP discarded during the reset", status));
+    end
+    clear_flags();
     read_progress(progress);
     if (int'(progress[23:16]) != resume) begin
       fail($sformatf("PROGRESS.next_group %0d after rst_n, but group %0d is the first not delivered", progress[23:16], resume));
@@ -1360,10 +1366,12 @@ module azp_top_tb;
     bench_in_use = status[BIT_IN_USE];
     bench_swap_pending = 1'b0;
 
-    // a second reset, with a command that reaches the core right after it
+    // a second reset, with a command that reaches the core in the first
+    // cycle after it: discarded with REFUSED set, then the next one is taken
     @(negedge clk);
     rst_n = 1'b0;
     ring_bit = -1;
+    refusal_expected = 1'b1;
     fork
       send_command(CMD_POWER_UP);
     join_none
@@ -1371,12 +1379,13 @@ module azp_top_tb;
     @(negedge clk);
     rst_n = 1'b1;
     wait (ring_active == 1'b0);
-    expect_refused(CMD_START, "START right after rst_n, before RUN and with no valid table");
     settle_status(status);
-    if (status[3:0] == STATE_OFF[3:0]) begin
-      fail("POWER_UP completed in the first clk cycle after rst_n was discarded");
-      send_command(CMD_POWER_UP);
+    if (status[3:0] != STATE_OFF[3:0] || !status[BIT_REFUSED]) begin
+      fail($sformatf("STATUS 0x%08h: the POWER_UP that reached the core in the first cycle after rst_n must be discarded with REFUSED set", status));
     end
+    clear_flags();
+    expect_refused(CMD_START, "START right after rst_n, before RUN and with no valid table");
+    send_command(CMD_POWER_UP);
     wait_state(STATE_RUN, rail_hold_ns / 1000.0 + 60.0, "RUN after a POWER_UP that followed rst_n");
 
     // reload and restart with the first beat waiting
@@ -1425,8 +1434,11 @@ module azp_top_tb;
         fail("ring_out high during ring_rst_n");
       end
     end
+    // A frame that starts with the release is ignored until ring_sel falls,
+    // and one that starts two cycles later is taken.
     release_ring_reset_at_frame = 1'b1;
-    ring_read_expect(REG_ID, ID_VALUE, "ID read in the first frame after ring_rst_n");
+    ring_read_expect(REG_ID, 32'h0, "ID read in a frame that starts in the first cycle after ring_rst_n");
+    ring_read_expect(REG_ID, ID_VALUE, "ID read in the next frame after ring_rst_n");
     ring_read_expect(REG_PASS, 32'h0, "PASS after ring_rst_n");
     ring_write(REG_PASS, 32'h0002_0304);
     ring_read_expect(REG_PASS, 32'h0002_0304, "PASS written after ring_rst_n");
@@ -1441,7 +1453,6 @@ module azp_top_tb;
   task automatic test_bist();
     logic [31:0] status;
     logic [31:0] bist;
-    real         deadline;
     int          first;
     int          count;
 
@@ -1465,23 +1476,24 @@ module azp_top_tb;
     end
     ring_read_expect(REG_BIST, 32'h001F_FFFF, "BIST with engines on");
 
-    // a start during a load aborts the load
+    // BIST_START during a load is refused and the load goes on; once the
+    // load is complete, BIST runs and clears both valid flags
     send_command(CMD_LOAD_START);
     write_table_words(0, 0, 10);
     wait_status(32'h1 << BIT_LOADING, 32'h1 << BIT_LOADING, 20.0, "LOADING", status);
-    refusal_expected = 1'b1;
-    send_command(CMD_BIST_START);
-    deadline = $realtime + 20000.0;
-    do begin
-      ring_read(REG_STATUS, status);
-    end while (!status[BIT_REFUSED] && status[BIT_LOADING] && $realtime < deadline);
-    if (status[BIT_REFUSED] || status[BIT_LOADING]) begin
-      fail($sformatf("BIST_START during a load not accepted or the load not aborted (STATUS 0x%08h)", status));
-      clear_flags();
-    end else begin
-      refusal_expected = 1'b0;
-      wait_status(32'h1 << BIT_BIST_DONE | 32'h1 << BIT_BIST_BUSY, 32'h1 << BIT_BIST_DONE, 300.0, "BIST done after a start during a load", status);
+    expect_refused(CMD_BIST_START, "BIST_START during a load");
+    settle_status(status);
+    if (!status[BIT_LOADING] || status[BIT_BIST_BUSY]) begin
+      fail($sformatf("STATUS 0x%08h: the load must go on after a refused BIST_START", status));
     end
+    write_table_words(0, 10, 246);
+    wait_status(32'h1 << BIT_LOADING, 32'h0, 20.0, "load complete after a refused BIST_START", status);
+    if (!(status[BIT_VALID0] || status[BIT_VALID1])) begin
+      fail($sformatf("STATUS 0x%08h: a complete load must leave its table valid", status));
+    end
+    send_command(CMD_BIST_START);
+    wait_status(32'h1 << BIT_BIST_BUSY, 32'h1 << BIT_BIST_BUSY, 20.0, "BIST_BUSY after a complete load", status);
+    wait_status(32'h1 << BIT_BIST_DONE | 32'h1 << BIT_BIST_BUSY, 32'h1 << BIT_BIST_DONE, 300.0, "BIST done after a complete load", status);
     if (status[BIT_VALID0] || status[BIT_VALID1]) begin
       fail($sformatf("STATUS 0x%08h after BIST: both tables must be invalid", status));
     end
