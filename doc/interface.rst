@@ -190,14 +190,16 @@ load against the read-ahead                  no conflict: a load writes only the
 ``START`` during a pass                      refused
 ``START`` before ``RUN``                     refused
 ``POWER_UP`` in any state but ``OFF``        refused
-``POWER_DOWN`` outside ``RUN``                 refused
+``POWER_DOWN`` outside ``RUN``               refused
 ``POWER_DOWN`` during a pass                 accepted; the state stays ``RUN`` until the group
                                              boundary, then ``DRAIN``
 ``BIST_START`` during a pass or a load       refused
 any command during BIST                      refused, except ``CLEAR``
 ring write during a pending transfer         a write to ``COMMAND``, ``PASS``, ``TABLE_LOW``
                                              or ``TABLE_HIGH`` is dropped; ``OVERRUN`` set
-ring command during ``rst_n``                discarded; ``REFUSED`` set
+ring command or table word during ``rst_n``  discarded; ``REFUSED`` set
+command taken just before ``rst_n``          carried out; it may also set ``REFUSED`` after
+                                             the reset, because the ring side still offers it
 loss of power good during a load             the load goes on; the tables are on VDD_AO
 loss of power good during BIST               BIST goes on; the engines' SRAMs report not tested
 ============================================ ===============================================================

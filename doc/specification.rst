@@ -411,9 +411,9 @@ Each reset acts alone.
   dropped, engines clamped and in reset), both table valid flags and any load
   are cleared, the pass ends and the merge is emptied. Beats accepted before
   the reset are lost. ``in_ready`` stays low until a start command after a new
-  power-up. A ring command that reaches the core while ``rst_n`` is asserted,
-  or within four ``clk`` cycles after its release, is discarded and sets
-  ``REFUSED``. ``NEXT_GROUP`` is kept on the ring side and keeps its value
+  power-up. A ring command or table word that reaches the core while
+  ``rst_n`` is asserted, or within four ``clk`` cycles after its release, is
+  discarded and sets ``REFUSED``. ``NEXT_GROUP`` is kept on the ring side and keeps its value
   until the next accepted start command.
 * ``ring_rst_n`` clears the ring registers and the ring side of the crossing.
   The core keeps its state, except that a table load in progress is aborted.

@@ -7,6 +7,7 @@ module azp_pass_control (
   input  logic       rst_n,
 
   input  logic       command_valid,
+  input  logic       command_discarded,
   input  logic [7:0] command,
   input  logic [7:0] first_group,
   input  logic [7:0] count_m1,
@@ -35,6 +36,7 @@ module azp_pass_control (
   output logic       table_write,
 
   output logic       pass_running,
+  output logic       pass_started,
   output logic       refused,
   output logic [7:0] next_group,
   output logic [3:0] detect_shift
@@ -101,7 +103,7 @@ module azp_pass_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       refused <= 1'b0;
-    end else if (command_valid && (command[5:0] & ~accept[5:0]) != '0) begin
+    end else if (command_discarded || (command_valid && (command[5:0] & ~accept[5:0]) != '0)) begin
       refused <= 1'b1;
     end else if (clear) begin
       refused <= 1'b0;
@@ -134,6 +136,14 @@ module azp_pass_control (
       pass_running <= 1'b1;
     end else if (loss || pass_end) begin
       pass_running <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_started <= 1'b0;
+    end else if (start) begin
+      pass_started <= 1'b1;
     end
   end
 

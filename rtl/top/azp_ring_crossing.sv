@@ -16,17 +16,21 @@ module azp_ring_crossing #(
   input  logic [3:0]              ring_detect_shift,
   input  logic [63:0]             ring_table_word,
   output logic [STATUS_WIDTH-1:0] ring_status,
+  output logic [7:0]              ring_next_group,
 
   // core side
   input  logic                    clk,
   input  logic                    rst_n,
   output logic                    command_valid,
+  output logic                    command_discarded,
   output logic [7:0]              command,
   output logic [7:0]              first_group,
   output logic [7:0]              count_m1,
   output logic [3:0]              detect_shift,
   output logic [63:0]             table_word,
   input  logic [STATUS_WIDTH-1:0] core_status,
+  input  logic [7:0]              core_next_group,
+  input  logic                    core_pass_started,
   output logic                    ring_in_reset
 );
 
@@ -37,12 +41,15 @@ module azp_ring_crossing #(
   logic [1:0]              settle;
   logic                    armed;
   logic                    take;
+  logic                    discard;
 
   logic                    status_request;
   logic                    status_request_ring;
   logic                    status_acknowledge;
   logic                    status_acknowledge_core;
   logic [STATUS_WIDTH-1:0] status_snapshot;
+  logic [7:0]              next_group_snapshot;
+  logic                    pass_started_snapshot;
 
   logic                    ring_alive;
   logic                    ring_alive_core;
@@ -82,7 +89,8 @@ module azp_ring_crossing #(
   );
 
   // A request already high when the synchronizer has settled after rst_n is
-  // acknowledged without being taken, so a command sent during reset is lost
+  // acknowledged without being taken, so a command sent during reset is lost.
+  // The discard is reported as a refusal.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle      <= '0;
@@ -97,7 +105,8 @@ module azp_ring_crossing #(
     end
   end
 
-  assign take = settle[1] & armed & request_core & ~acknowledge;
+  assign take    = settle[1] & armed & request_core & ~acknowledge;
+  assign discard = settle[1] & ~armed & request_core & ~acknowledge;
 
   // Ring registers are stable while the request is pending
   always_ff @(posedge clk or negedge rst_n) begin
@@ -118,9 +127,11 @@ module azp_ring_crossing #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      command_valid <= 1'b0;
+      command_valid     <= 1'b0;
+      command_discarded <= 1'b0;
     end else begin
-      command_valid <= take;
+      command_valid     <= take;
+      command_discarded <= discard;
     end
   end
 
@@ -137,13 +148,17 @@ module azp_ring_crossing #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_request  <= 1'b0;
-      status_snapshot <= '0;
+      status_request        <= 1'b0;
+      status_snapshot       <= '0;
+      next_group_snapshot   <= '0;
+      pass_started_snapshot <= 1'b0;
     end else if (!status_request && !status_acknowledge_core) begin
-      status_request  <= 1'b1;
-      status_snapshot <= core_status;
+      status_request        <= 1'b1;
+      status_snapshot       <= core_status;
+      next_group_snapshot   <= core_next_group;
+      pass_started_snapshot <= core_pass_started;
     end else if (status_request && status_acknowledge_core) begin
-      status_request  <= 1'b0;
+      status_request        <= 1'b0;
     end
   end
 
@@ -167,6 +182,16 @@ module azp_ring_crossing #(
       if (status_request_ring && !status_acknowledge) begin
         ring_status <= status_snapshot;
       end
+    end
+  end
+
+  // The next group is kept through a core reset, so the copy follows the
+  // core only once a pass has been started since that reset
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_next_group <= '0;
+    end else if (status_request_ring && !status_acknowledge && pass_started_snapshot) begin
+      ring_next_group <= next_group_snapshot;
     end
   end
 

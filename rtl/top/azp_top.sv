@@ -26,7 +26,10 @@ module azp_top (
 
   input  logic        scan_en,
   input  logic        scan_mode,
+  // Bits 19:16 are connected when scan insertion stitches the top chains
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [19:0] scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [19:0] scan_out
 );
 
@@ -34,7 +37,7 @@ module azp_top (
   // Signals
   // ==========================================================================
 
-  localparam int STATUS_WIDTH = 43;
+  localparam int STATUS_WIDTH = 35;
 
   logic                    core_rst_n;
   logic                    ring_rst_sync_n;
@@ -48,8 +51,10 @@ module azp_top (
   logic [3:0]              ring_detect_shift;
   logic [63:0]             ring_table_word;
   logic [STATUS_WIDTH-1:0] ring_status;
+  logic [7:0]              ring_next_group;
   logic [STATUS_WIDTH-1:0] core_status;
   logic                    command_valid;
+  logic                    command_discarded;
   logic [7:0]              command;
   logic [7:0]              first_group;
   logic [7:0]              count_m1;
@@ -69,6 +74,7 @@ module azp_top (
 
   // pass
   logic                    pass_running;
+  logic                    pass_started;
   logic                    refused;
   logic [7:0]              next_group;
   logic [3:0]              detect_shift;
@@ -176,7 +182,7 @@ module azp_top (
     .table_word  (ring_table_word),
     .core_status (ring_status[13:0]),
     .bist_result (ring_status[25:14]),
-    .progress    (ring_status[42:26])
+    .progress    ({ring_next_group, ring_status[34:26]})
   );
 
   azp_ring_crossing #(
@@ -192,21 +198,24 @@ module azp_top (
     .ring_detect_shift(ring_detect_shift),
     .ring_table_word  (ring_table_word),
     .ring_status      (ring_status),
+    .ring_next_group  (ring_next_group),
     .clk              (clk),
     .rst_n            (core_rst_n),
     .command_valid    (command_valid),
+    .command_discarded(command_discarded),
     .command          (command),
     .first_group      (first_group),
     .count_m1         (count_m1),
     .detect_shift     (command_shift),
     .table_word       (table_word),
     .core_status      (core_status),
+    .core_next_group  (next_group),
+    .core_pass_started(pass_started),
     .ring_in_reset    (ring_in_reset)
   );
 
-  // Status word: STATUS bits, BIST results, PROGRESS fields
-  assign core_status = {next_group,
-                        words_loaded,
+  // Status word: STATUS bits, BIST results, words loaded
+  assign core_status = {words_loaded,
                         bist_tested_engines,
                         bist_tested_tables,
                         bist_pass,
@@ -226,37 +235,39 @@ module azp_top (
   // ==========================================================================
 
   azp_pass_control u_pass_control (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .command_valid  (command_valid),
-    .command        (command),
-    .first_group    (first_group),
-    .count_m1       (count_m1),
-    .detect_shift_in(command_shift),
-    .power_run      (power_run),
-    .power_off      (power_off),
-    .down_requested (down_requested),
-    .loss           (loss),
-    .bist_busy      (bist_running | reset_hold),
-    .table_valid    (table_valid),
-    .in_use         (in_use),
-    .swap_pending   (swap_pending),
-    .loading        (loading),
-    .input_done     (input_done),
-    .group_accepted (group_accepted),
-    .group_done     (group_done),
-    .start          (start),
-    .power_up       (power_up),
-    .power_down     (power_down),
-    .swap           (swap),
-    .load_start     (load_start),
-    .bist_start     (bist_start),
-    .clear          (clear),
-    .table_write    (table_write),
-    .pass_running   (pass_running),
-    .refused        (refused),
-    .next_group     (next_group),
-    .detect_shift   (detect_shift)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .command_valid    (command_valid),
+    .command_discarded(command_discarded),
+    .command          (command),
+    .first_group      (first_group),
+    .count_m1         (count_m1),
+    .detect_shift_in  (command_shift),
+    .power_run        (power_run),
+    .power_off        (power_off),
+    .down_requested   (down_requested),
+    .loss             (loss),
+    .bist_busy        (bist_running | reset_hold),
+    .table_valid      (table_valid),
+    .in_use           (in_use),
+    .swap_pending     (swap_pending),
+    .loading          (loading),
+    .input_done       (input_done),
+    .group_accepted   (group_accepted),
+    .group_done       (group_done),
+    .start            (start),
+    .power_up         (power_up),
+    .power_down       (power_down),
+    .swap             (swap),
+    .load_start       (load_start),
+    .bist_start       (bist_start),
+    .clear            (clear),
+    .table_write      (table_write),
+    .pass_running     (pass_running),
+    .pass_started     (pass_started),
+    .refused          (refused),
+    .next_group       (next_group),
+    .detect_shift     (detect_shift)
   );
 
   // ==========================================================================
