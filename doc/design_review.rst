@@ -171,3 +171,12 @@ so.
      - Engines that are off, or lose power during BIST, report not tested,
        from the sequencer's state (specification 7).
      - bench run ``bist``
+   * - R21
+     - ``rst_n`` asserted at the ``ring_clk`` edge that captures a status
+       snapshot resets the snapshot flops while they are sampled. The ring
+       side can then keep a ``NEXT_GROUP`` with some bits cleared until the
+       next start command.
+     - low
+     - None yet. A fix would update the ring-side copy only when two
+       successive snapshots agree.
+     - open; no test yet
