@@ -1332,7 +1332,7 @@ module azp_top_tb;
     end
     start_pass(0, first, count, case_shift(0));
     wait_outputs(first + 1, 200.0, "the first output group");
-    while (!(mon_open && mon_beat >= 20 && mon_beat < 100)) begin
+    while (!(mon_open && mon_beat >= 70 && mon_beat < 120)) begin
       @(negedge clk);
     end
 
@@ -1517,6 +1517,13 @@ module azp_top_tb;
     end
     finish_pass(400.0 + count * 20.0);
 
+    // both tables valid before the next BIST, so that it must clear each
+    install_table(0);
+    settle_status(status);
+    if (!status[BIT_VALID0] || !status[BIT_VALID1]) begin
+      fail($sformatf("STATUS 0x%08h: both tables should be valid before BIST", status));
+    end
+
     // loss of power good during BIST
     send_command(CMD_BIST_START);
     wait_status(32'h1 << BIT_BIST_BUSY, 32'h1 << BIT_BIST_BUSY, 20.0, "BIST_BUSY before a loss", status);
@@ -1526,6 +1533,9 @@ module azp_top_tb;
     wait_status(32'h1 << BIT_BIST_DONE | 32'h1 << BIT_BIST_BUSY | MASK_STATE, 32'h1 << BIT_BIST_DONE | STATE_OFF, 300.0, "BIST done and power OFF after a loss during BIST", status);
     if (!status[BIT_POWER_LOSS]) begin
       fail($sformatf("STATUS 0x%08h: POWER_LOSS not set by a loss during BIST", status));
+    end
+    if (status[BIT_VALID0] || status[BIT_VALID1]) begin
+      fail($sformatf("STATUS 0x%08h after BIST: both tables were valid and must be cleared", status));
     end
     ring_read(REG_BIST, bist);
     if (bist[20] !== 1'b1 || bist[19:10] !== 10'h300 || bist[9:8] !== 2'b11) begin
