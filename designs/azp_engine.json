@@ -17,7 +17,9 @@
     "rtl/engine/azp_input_stage.sv",
     "rtl/engine/azp_oscillator.sv",
     "rtl/engine/azp_overlap_buffer.sv",
+    "rtl/engine/azp_phase_lookup.sv",
     "rtl/engine/azp_reorder.sv",
+    "rtl/engine/azp_serial_oscillator.sv",
     "rtl/engine/azp_store.sv"
   ],
   "inc": [],
@@ -53,7 +55,9 @@
       "rtl/engine/azp_input_stage.sv",
       "rtl/engine/azp_oscillator.sv",
       "rtl/engine/azp_overlap_buffer.sv",
+      "rtl/engine/azp_phase_lookup.sv",
       "rtl/engine/azp_reorder.sv",
+      "rtl/engine/azp_serial_oscillator.sv",
       "rtl/engine/azp_store.sv",
       "rtl/top/azp_clamp.sv",
       "rtl/top/azp_distributor.sv",

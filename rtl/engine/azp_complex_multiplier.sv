@@ -1,107 +1,88 @@
 // ============================================================================
-// azp_complex_multiplier.sv : product with a conjugate, rounded and saturated
+// azp_complex_multiplier.sv : product with a conjugate, three multipliers
 // ============================================================================
 
-module azp_complex_multiplier #(
-  parameter int DATA_WIDTH = 16,
-  parameter int SHIFT      = 15
-) (
-  input  logic                         clk,
-  input  logic                         rst_n,
-  input  logic signed [DATA_WIDTH-1:0] data_real,
-  input  logic signed [DATA_WIDTH-1:0] data_imag,
-  input  logic signed [15:0]           coefficient_real,
-  input  logic signed [15:0]           coefficient_imag,
-  output logic signed [15:0]           product_real,
-  output logic signed [15:0]           product_imag
+module azp_complex_multiplier (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic signed [15:0] data_real,
+  input  logic signed [15:0] data_imag,
+  input  logic signed [16:0] data_sum,
+  input  logic signed [15:0] coefficient_real,
+  input  logic signed [16:0] coefficient_sum,
+  input  logic signed [16:0] coefficient_difference,
+  output logic signed [15:0] product_real,
+  output logic signed [15:0] product_imag
 );
 
-  // (data_real + j data_imag) (coefficient_real - j coefficient_imag), two cycles
-
-  localparam int PART_WIDTH = DATA_WIDTH + 9;
-  localparam int SUM_WIDTH  = DATA_WIDTH + 18;
+  // (a + jb) (c - jd) = (ac + bd) + j (bc - ad), rounded by 2^-15, in two
+  // cycles. With k1 = c (a + b), k2 = a (c + d) and k3 = b (c - d) the real
+  // part is k1 - k3 and the imaginary part k1 - k2, the same integers as the
+  // four products give. The caller supplies a + b, c + d and c - d. No
+  // result reaches 2^15 in magnitude, so sat16 is left out.
 
   // --------------------------------------------------------------------------
-  // Partial products on coefficient bytes
+  // Products on coefficient bytes
   // --------------------------------------------------------------------------
 
-  logic signed [8:0] real_low;
-  logic signed [8:0] imag_low;
-  logic signed [7:0] real_high;
-  logic signed [7:0] imag_high;
+  logic signed [8:0]  real_low;
+  logic signed [7:0]  real_high;
+  logic signed [8:0]  sum_low;
+  logic signed [8:0]  sum_high;
+  logic signed [8:0]  difference_low;
+  logic signed [8:0]  difference_high;
 
-  assign real_low  = $signed({1'b0, coefficient_real[7:0]});
-  assign imag_low  = $signed({1'b0, coefficient_imag[7:0]});
-  assign real_high = coefficient_real[15:8];
-  assign imag_high = coefficient_imag[15:8];
+  assign real_low        = $signed({1'b0, coefficient_real[7:0]});
+  assign real_high       = coefficient_real[15:8];
+  assign sum_low         = $signed({1'b0, coefficient_sum[7:0]});
+  assign sum_high        = coefficient_sum[16:8];
+  assign difference_low  = $signed({1'b0, coefficient_difference[7:0]});
+  assign difference_high = coefficient_difference[16:8];
 
-  logic signed [PART_WIDTH-1:0] dr_cr_low;
-  logic signed [PART_WIDTH-1:0] dr_cr_high;
-  logic signed [PART_WIDTH-1:0] di_ci_low;
-  logic signed [PART_WIDTH-1:0] di_ci_high;
-  logic signed [PART_WIDTH-1:0] di_cr_low;
-  logic signed [PART_WIDTH-1:0] di_cr_high;
-  logic signed [PART_WIDTH-1:0] dr_ci_low;
-  logic signed [PART_WIDTH-1:0] dr_ci_high;
+  logic signed [25:0] common_low;
+  logic signed [24:0] common_high;
+  logic signed [24:0] real_term_low;
+  logic signed [24:0] real_term_high;
+  logic signed [24:0] imag_term_low;
+  logic signed [24:0] imag_term_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dr_cr_low  <= '0;
-      dr_cr_high <= '0;
-      di_ci_low  <= '0;
-      di_ci_high <= '0;
-      di_cr_low  <= '0;
-      di_cr_high <= '0;
-      dr_ci_low  <= '0;
-      dr_ci_high <= '0;
+      common_low     <= '0;
+      common_high    <= '0;
+      real_term_low  <= '0;
+      real_term_high <= '0;
+      imag_term_low  <= '0;
+      imag_term_high <= '0;
     end else begin
-      dr_cr_low  <= data_real * real_low;
-      dr_cr_high <= data_real * real_high;
-      di_ci_low  <= data_imag * imag_low;
-      di_ci_high <= data_imag * imag_high;
-      di_cr_low  <= data_imag * real_low;
-      di_cr_high <= data_imag * real_high;
-      dr_ci_low  <= data_real * imag_low;
-      dr_ci_high <= data_real * imag_high;
+      common_low     <= data_sum * real_low;
+      common_high    <= data_sum * real_high;
+      real_term_low  <= data_imag * difference_low;
+      real_term_high <= data_imag * difference_high;
+      imag_term_low  <= data_real * sum_low;
+      imag_term_high <= data_real * sum_high;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Sum, round and saturate
+  // Sum and round
   // --------------------------------------------------------------------------
 
-  localparam logic signed [SUM_WIDTH-1:0] ROUNDING = SUM_WIDTH'(1) <<< (SHIFT - 1);
+  logic signed [34:0] common;
+  logic signed [34:0] sum_real;
+  logic signed [34:0] sum_imag;
 
-  logic signed [SUM_WIDTH-1:0] sum_real;
-  logic signed [SUM_WIDTH-1:0] sum_imag;
-  logic signed [SUM_WIDTH-1:0] shifted_real;
-  logic signed [SUM_WIDTH-1:0] shifted_imag;
-
-  assign sum_real = (SUM_WIDTH'(dr_cr_high) <<< 8) + SUM_WIDTH'(dr_cr_low)
-                  + (SUM_WIDTH'(di_ci_high) <<< 8) + SUM_WIDTH'(di_ci_low) + ROUNDING;
-  assign sum_imag = (SUM_WIDTH'(di_cr_high) <<< 8) + SUM_WIDTH'(di_cr_low)
-                  - (SUM_WIDTH'(dr_ci_high) <<< 8) - SUM_WIDTH'(dr_ci_low) + ROUNDING;
-
-  assign shifted_real = sum_real >>> SHIFT;
-  assign shifted_imag = sum_imag >>> SHIFT;
-
-  function automatic logic signed [15:0] saturate_16(input logic signed [SUM_WIDTH-1:0] value);
-    if (value > SUM_WIDTH'(32767)) begin
-      return 16'sd32767;
-    end
-    if (value < -SUM_WIDTH'(32768)) begin
-      return -16'sd32768;
-    end
-    return value[15:0];
-  endfunction
+  assign common   = (35'(common_high) <<< 8) + 35'(common_low) + 35'sd16384;
+  assign sum_real = common - (35'(real_term_high) <<< 8) - 35'(real_term_low);
+  assign sum_imag = common - (35'(imag_term_high) <<< 8) - 35'(imag_term_low);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_real <= '0;
       product_imag <= '0;
     end else begin
-      product_real <= saturate_16(shifted_real);
-      product_imag <= saturate_16(shifted_imag);
+      product_real <= 16'(sum_real >>> 15);
+      product_imag <= 16'(sum_imag >>> 15);
     end
   end
 

@@ -20,25 +20,57 @@ module azp_detect #(
   localparam int LATENCY = 3;
 
   // --------------------------------------------------------------------------
-  // Squares on operand bytes
+  // Squares
   // --------------------------------------------------------------------------
 
-  logic signed [24:0] real_low;
-  logic signed [24:0] real_high;
-  logic signed [24:0] imag_low;
-  logic signed [24:0] imag_high;
+  // x^2 of a 16-bit value from its ones' complement magnitude m and sign s is
+  // m^2 + s (2m + 1). Row i of m^2 is m_i (1 + 4 (m >> (i + 1))) 4^i, which
+  // folds the equal cross products. Rows 8 to 14 start at bit 16, so each
+  // square is kept as two partial sums until the next cycle.
+  function automatic logic [29:0] square_row(input logic [14:0] magnitude, input int i);
+    return (30'({magnitude >> (i + 1), 2'b01}) << (2 * i)) & {30{magnitude[i]}};
+  endfunction
+
+  logic [14:0] real_magnitude;
+  logic [14:0] imag_magnitude;
+  logic [24:0] real_low_rows;
+  logic [24:0] imag_low_rows;
+  logic [29:0] real_high_rows;
+  logic [29:0] imag_high_rows;
+  logic [24:0] real_low_partial;
+  logic [24:0] imag_low_partial;
+  logic [13:0] real_high_partial;
+  logic [13:0] imag_high_partial;
+
+  assign real_magnitude = in_real[14:0] ^ {15{in_real[15]}};
+  assign imag_magnitude = in_imag[14:0] ^ {15{in_imag[15]}};
+
+  always_comb begin
+    real_low_rows  = 25'({real_magnitude, 1'b1}) & {25{in_real[15]}};
+    imag_low_rows  = 25'({imag_magnitude, 1'b1}) & {25{in_imag[15]}};
+    real_high_rows = '0;
+    imag_high_rows = '0;
+    for (int i = 0; i < 8; i++) begin
+      real_low_rows = real_low_rows + 25'(square_row(real_magnitude, i));
+      imag_low_rows = imag_low_rows + 25'(square_row(imag_magnitude, i));
+    end
+    for (int i = 8; i < 15; i++) begin
+      real_high_rows = real_high_rows + square_row(real_magnitude, i);
+      imag_high_rows = imag_high_rows + square_row(imag_magnitude, i);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      real_low  <= '0;
-      real_high <= '0;
-      imag_low  <= '0;
-      imag_high <= '0;
+      real_low_partial  <= '0;
+      imag_low_partial  <= '0;
+      real_high_partial <= '0;
+      imag_high_partial <= '0;
     end else begin
-      real_low  <= in_real * $signed({1'b0, in_real[7:0]});
-      real_high <= in_real * $signed(in_real[15:8]);
-      imag_low  <= in_imag * $signed({1'b0, in_imag[7:0]});
-      imag_high <= in_imag * $signed(in_imag[15:8]);
+      real_low_partial  <= real_low_rows;
+      imag_low_partial  <= imag_low_rows;
+      real_high_partial <= real_high_rows[29:16];
+      imag_high_partial <= imag_high_rows[29:16];
     end
   end
 
@@ -46,19 +78,20 @@ module azp_detect #(
   // Power and rounding
   // --------------------------------------------------------------------------
 
-  // I^2 + Q^2 reaches 2^31 for -32768 on both parts, so the sum keeps 33 bits.
-  logic signed [32:0] power;
-  logic [32:0]        rounded;
-  logic [32:0]        rounding;
+  // I^2 + Q^2 stays below 2^31 because no part reaches -32768.
+  logic [30:0] power;
+  logic [30:0] rounded;
+  logic [30:0] rounding;
 
-  assign rounding = (detect_shift == 4'd0) ? 33'd0 : (33'd1 << (detect_shift - 4'd1));
-  assign power    = (33'(real_high) <<< 8) + 33'(real_low) + (33'(imag_high) <<< 8) + 33'(imag_low);
+  assign rounding = (detect_shift == 4'd0) ? 31'd0 : (31'd1 << (detect_shift - 4'd1));
+  assign power    = 31'(real_low_partial) + {1'b0, real_high_partial, 16'd0}
+                  + 31'(imag_low_partial) + {1'b0, imag_high_partial, 16'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rounded <= '0;
     end else begin
-      rounded <= $unsigned(power) + rounding;
+      rounded <= power + rounding;
     end
   end
 
@@ -66,7 +99,7 @@ module azp_detect #(
   // Shift and limit
   // --------------------------------------------------------------------------
 
-  logic [32:0] shifted;
+  logic [30:0] shifted;
 
   assign shifted = rounded >> detect_shift;
 
@@ -74,7 +107,7 @@ module azp_detect #(
     if (!rst_n) begin
       intensity <= '0;
     end else begin
-      intensity <= (shifted > 33'd65535) ? 16'hFFFF : shifted[15:0];
+      intensity <= (shifted > 31'd65535) ? 16'hFFFF : shifted[15:0];
     end
   end
 

@@ -133,7 +133,7 @@ module azp_engine
   logic                     claim;
   logic                     claim_bank;
   logic                     fft1_idle;
-  logic [BIN_BITS-1:0]      fft1_in_position;
+  logic [BIN_BITS-1:0]      fft1_in_position_next;
   logic signed [15:0]       fft1_in_real;
   logic signed [15:0]       fft1_in_imag;
   logic [FFT1_TAG-1:0]      fft1_in_tag;
@@ -144,24 +144,24 @@ module azp_engine
     .SLOT_BITS (SLOT_BITS),
     .TAG_WIDTH (FFT1_TAG)
   ) u_overlap_buffer (
-    .clk           (clk),
-    .rst_n         (reset_n),
-    .reserve       (reserve),
-    .reserve_last  (reserve_last),
-    .slots_free    (slots_free),
-    .write_valid   (deramped_valid),
-    .write_first   (deramped_first),
-    .write_real    (deramped_real),
-    .write_imag    (deramped_imag),
-    .bank_claimable(bank_claimable),
-    .claim         (claim),
-    .claim_bank    (claim_bank),
-    .fft_idle      (fft1_idle),
-    .fft_position  (fft1_in_position),
-    .fft_real      (fft1_in_real),
-    .fft_imag      (fft1_in_imag),
-    .fft_tag       (fft1_in_tag),
-    .busy          (overlap_busy)
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .reserve          (reserve),
+    .reserve_last     (reserve_last),
+    .slots_free       (slots_free),
+    .write_valid      (deramped_valid),
+    .write_first      (deramped_first),
+    .write_real       (deramped_real),
+    .write_imag       (deramped_imag),
+    .bank_claimable   (bank_claimable),
+    .claim            (claim),
+    .claim_bank       (claim_bank),
+    .fft_idle         (fft1_idle),
+    .fft_position_next(fft1_in_position_next),
+    .fft_real         (fft1_in_real),
+    .fft_imag         (fft1_in_imag),
+    .fft_tag          (fft1_in_tag),
+    .busy             (overlap_busy)
   );
 
   logic [BIN_BITS-1:0] fft1_out_position;
@@ -173,17 +173,17 @@ module azp_engine
     .LENGTH   (N),
     .TAG_WIDTH(FFT1_TAG)
   ) u_fft1 (
-    .clk         (clk),
-    .rst_n       (reset_n),
-    .in_position (fft1_in_position),
-    .in_real     (fft1_in_real),
-    .in_imag     (fft1_in_imag),
-    .in_tag      (fft1_in_tag),
-    .out_position(fft1_out_position),
-    .out_real    (fft1_out_real),
-    .out_imag    (fft1_out_imag),
-    .out_tag     (fft1_out_tag),
-    .idle        (fft1_idle)
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .in_position_next(fft1_in_position_next),
+    .in_real         (fft1_in_real),
+    .in_imag         (fft1_in_imag),
+    .in_tag          (fft1_in_tag),
+    .out_position    (fft1_out_position),
+    .out_real        (fft1_out_real),
+    .out_imag        (fft1_out_imag),
+    .out_tag         (fft1_out_tag),
+    .idle            (fft1_idle)
   );
 
   // --------------------------------------------------------------------------
@@ -301,7 +301,7 @@ module azp_engine
     .busy            (reader_busy)
   );
 
-  logic [SUBARRAY_BITS-1:0] fft2_in_position;
+  logic [SUBARRAY_BITS-1:0] fft2_in_position_next;
   logic signed [15:0]       fft2_in_real;
   logic signed [15:0]       fft2_in_imag;
   logic [3:0]               fft2_in_tag;
@@ -309,21 +309,21 @@ module azp_engine
   azp_correction #(
     .FFT_LENGTH(N)
   ) u_correction (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .advance        (advance),
-    .restart        (restart),
-    .phase_offset   (phase_offset),
-    .correction_rate(correction_rate),
-    .read_bank      (read_bank),
-    .position       (reader_position),
-    .tag            (reader_tag),
-    .read_data      (read_data),
-    .out_position   (fft2_in_position),
-    .out_real       (fft2_in_real),
-    .out_imag       (fft2_in_imag),
-    .out_tag        (fft2_in_tag),
-    .idle           (correction_idle)
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .advance          (advance),
+    .restart          (restart),
+    .phase_offset     (phase_offset),
+    .correction_rate  (correction_rate),
+    .read_bank        (read_bank),
+    .position         (reader_position),
+    .tag              (reader_tag),
+    .read_data        (read_data),
+    .out_position_next(fft2_in_position_next),
+    .out_real         (fft2_in_real),
+    .out_imag         (fft2_in_imag),
+    .out_tag          (fft2_in_tag),
+    .idle             (correction_idle)
   );
 
   logic [SUBARRAY_BITS-1:0] fft2_out_position;
@@ -335,17 +335,17 @@ module azp_engine
     .LENGTH   (S),
     .TAG_WIDTH(4)
   ) u_fft2 (
-    .clk         (clk),
-    .rst_n       (reset_n),
-    .in_position (fft2_in_position),
-    .in_real     (fft2_in_real),
-    .in_imag     (fft2_in_imag),
-    .in_tag      (fft2_in_tag),
-    .out_position(fft2_out_position),
-    .out_real    (fft2_out_real),
-    .out_imag    (fft2_out_imag),
-    .out_tag     (fft2_out_tag),
-    .idle        (fft2_idle)
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .in_position_next(fft2_in_position_next),
+    .in_real         (fft2_in_real),
+    .in_imag         (fft2_in_imag),
+    .in_tag          (fft2_in_tag),
+    .out_position    (fft2_out_position),
+    .out_real        (fft2_out_real),
+    .out_imag        (fft2_out_imag),
+    .out_tag         (fft2_out_tag),
+    .idle            (fft2_idle)
   );
 
   logic [3:0]               shift;

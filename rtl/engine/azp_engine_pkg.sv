@@ -45,6 +45,13 @@ package azp_engine_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Latencies
+  // --------------------------------------------------------------------------
+
+  localparam int OSCILLATOR_LATENCY = 5;
+  localparam int MULTIPLIER_LATENCY = 2;
+
+  // --------------------------------------------------------------------------
   // FFT structure
   // --------------------------------------------------------------------------
 
@@ -63,7 +70,7 @@ package azp_engine_pkg;
     int offset;
     offset = 0;
     for (int i = 0; i < stage; i++) begin
-      offset = offset + fft_delay(length, i) + 1 + (fft_has_twiddle(length, i) ? 2 : 0);
+      offset = offset + fft_delay(length, i) + 1 + (fft_has_twiddle(length, i) ? MULTIPLIER_LATENCY : 0);
     end
     return offset;
   endfunction
@@ -72,20 +79,41 @@ package azp_engine_pkg;
     return fft_offset(length, $clog2(length));
   endfunction
 
-  // Twiddles {sin, cos} of a stage pair with second delay D, indexed by the
-  // position in its frame of 4D: W(n3 (k1 + 2 k2)) with p = 2D k1 + D k2 + n3.
-  function automatic logic [32*32-1:0] fft_twiddles(input int delay);
-    logic [32*32-1:0] table_bits;
-    int               size;
-    int               rotation;
-    table_bits = '0;
-    size       = 4 * delay;
+  // Twiddle entry {cos - sin, cos + sin, cos} of a stage pair with second
+  // delay D, indexed by the position in its frame of 4D: W(n3 (k1 + 2 k2))
+  // with p = 2D k1 + D k2 + n3. Entries from 4D up are unused.
+  typedef logic [49:0] twiddle_table_t [32];
+
+  function automatic twiddle_table_t fft_twiddles(input int delay);
+    twiddle_table_t table_words;
+    int             size;
+    int             rotation;
+    int             cosine;
+    int             sine;
+    table_words = '{default: '0};
+    size        = 4 * delay;
     for (int p = 0; p < size; p++) begin
-      rotation = (p % delay) * ((p / (2 * delay)) % 2 + 2 * ((p / delay) % 2));
-      table_bits[p*32 +: 16]      = 16'(scaled_sine(4 * rotation + size, 4 * size));
-      table_bits[p*32 + 16 +: 16] = 16'(scaled_sine(rotation, size));
+      rotation       = (p % delay) * ((p / (2 * delay)) % 2 + 2 * ((p / delay) % 2));
+      cosine         = scaled_sine(4 * rotation + size, 4 * size);
+      sine           = scaled_sine(rotation, size);
+      table_words[p] = {17'(cosine - sine), 17'(cosine + sine), 16'(cosine)};
     end
-    return table_bits;
+    return table_words;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Oscillator table
+  // --------------------------------------------------------------------------
+
+  // T[i] = round(32767 sin(2 pi (i + 0.5) / 1024))
+  typedef logic [14:0] sine_table_t [256];
+
+  function automatic sine_table_t quarter_sine_table();
+    sine_table_t table_words;
+    for (int i = 0; i < 256; i++) begin
+      table_words[i] = 15'(scaled_sine(2 * i + 1, 2048));
+    end
+    return table_words;
   endfunction
 
 endpackage

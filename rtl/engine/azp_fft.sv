@@ -10,7 +10,7 @@ module azp_fft
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic [$clog2(LENGTH)-1:0]     in_position,
+  input  logic [$clog2(LENGTH)-1:0]     in_position_next,
   input  logic signed [15:0]            in_real,
   input  logic signed [15:0]            in_imag,
   input  logic [TAG_WIDTH-1:0]          in_tag,
@@ -21,30 +21,41 @@ module azp_fft
   output logic                          idle
 );
 
-  // Frames follow in_position, which the feeder advances by one per cycle
-  // except while the FFT is idle. The tag's top bit marks a valid frame; the
-  // tag given at position 0 comes out with the frame's results. Output
-  // position p holds frequency bin bitrev(p).
+  // Frames follow the input position, which the feeder gives one cycle ahead
+  // of its sample and advances by one per cycle except while the FFT is idle.
+  // The tag's top bit marks a valid frame; the tag given at position 0 comes
+  // out with the frame's results. Output position p holds frequency bin
+  // bitrev(p).
 
   localparam int BITS = $clog2(LENGTH);
 
   localparam int LATENCY = fft_latency(LENGTH);
 
+  logic [BITS-1:0] in_position;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_position <= '0;
+    end else begin
+      in_position <= in_position_next;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Butterfly arithmetic
   // --------------------------------------------------------------------------
 
-  // h(v) of two 16-bit operands never leaves -32768..32767, so it needs no
-  // saturation.
+  // h(v) of two 16-bit operands never leaves -32768..32767, and no value
+  // reaches -32768, so the -j rotation needs no limit either.
   function automatic logic signed [15:0] halve(input logic signed [16:0] sum);
     return 16'((sum + 17'sd1) >>> 1);
   endfunction
 
-  function automatic logic signed [15:0] negate_16(input logic signed [15:0] value);
-    if (value == -16'sd32768) begin
-      return 16'sd32767;
-    end
-    return -value;
+  // h(a + b) with the rounding unit as the carry out of an added low bit
+  function automatic logic signed [15:0] half_sum(input logic signed [15:0] a, input logic signed [15:0] b);
+    logic signed [17:0] total;
+    total = {a[15], a, 1'b1} + {b[15], b, 1'b1};
+    return 16'(total >>> 2);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -62,7 +73,7 @@ module azp_fft
     localparam int OFFSET     = fft_offset(LENGTH, stage);
     localparam bit SECOND     = (stage % 2 == 1);
 
-    logic [BITS-1:0]    position;
+    logic [BITS-1:0]    position_next;
     logic               combine;
     logic               rotate;
     logic signed [15:0] b_real;
@@ -77,23 +88,37 @@ module azp_fft
     logic signed [15:0] result_imag;
     logic [31:0]        fifo [D];
 
-    assign position = in_position - BITS'(OFFSET);
-    assign combine  = position[$clog2(D)];
+    // Butterfly controls are decoded a cycle ahead, as they steer 64 bits.
+    assign position_next = in_position_next - BITS'(OFFSET);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        combine <= 1'b0;
+      end else begin
+        combine <= position_next[$clog2(D)];
+      end
+    end
 
     // -j on b in the second half of each sub-frame
     if (SECOND) begin : g_rotate
-      assign rotate = combine & position[$clog2(D) + 1];
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          rotate <= 1'b0;
+        end else begin
+          rotate <= position_next[$clog2(D)] & position_next[$clog2(D) + 1];
+        end
+      end
     end else begin : g_plain
       assign rotate = 1'b0;
     end
 
     assign b_real = rotate ? stage_imag[stage] : stage_real[stage];
-    assign b_imag = rotate ? negate_16(stage_real[stage]) : stage_imag[stage];
+    assign b_imag = rotate ? -stage_real[stage] : stage_imag[stage];
     assign a_real = fifo[D-1][15:0];
     assign a_imag = fifo[D-1][31:16];
 
-    assign sum_real        = halve(17'(a_real) + 17'(b_real));
-    assign sum_imag        = halve(17'(a_imag) + 17'(b_imag));
+    assign sum_real        = half_sum(a_real, b_real);
+    assign sum_imag        = half_sum(a_imag, b_imag);
     assign difference_real = halve(17'(a_real) - 17'(b_real));
     assign difference_imag = halve(17'(a_imag) - 17'(b_imag));
 
@@ -119,42 +144,50 @@ module azp_fft
     // ------------------------------------------------------------------------
 
     if (fft_has_twiddle(LENGTH, stage)) begin : g_twiddle
-      localparam int SIZE         = 4 * D;
-      localparam int SIZE_BITS    = $clog2(SIZE);
+      localparam int SIZE_BITS    = $clog2(4 * D);
       localparam int INPUT_OFFSET = OFFSET + D + 1;
 
-      localparam int SIZE_WORDS   = SIZE * 32;
-      localparam logic [SIZE_WORDS-1:0] TWIDDLES = SIZE_WORDS'(fft_twiddles(D));
+      localparam twiddle_table_t TWIDDLES = fft_twiddles(D);
 
       logic [SIZE_BITS-1:0] table_index;
       logic signed [15:0]   twiddle_cosine;
-      logic signed [15:0]   twiddle_sine;
+      logic signed [16:0]   twiddle_sum;
+      logic signed [16:0]   twiddle_difference;
+      logic                 both_even;
+      logic signed [17:0]   pair_total;
+      logic signed [16:0]   result_sum;
 
       // looked up one cycle ahead so the multiplier starts from registers
       assign table_index = SIZE_BITS'(in_position) - SIZE_BITS'(INPUT_OFFSET - 1);
 
+      // h(x) + h(y) is floor((x + y + 2) / 2), less one when x and y are
+      // both even, taken as one sum in parallel with the butterfly.
+      assign both_even  = (a_real[0] == b_real[0]) & (a_imag[0] == b_imag[0]);
+      assign pair_total = 18'(a_real) + 18'(b_real) + 18'(a_imag) + 18'(b_imag) + 18'sd2 - {16'd0, both_even, 1'b0};
+
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          twiddle_cosine <= '0;
-          twiddle_sine   <= '0;
+          twiddle_cosine     <= '0;
+          twiddle_sum        <= '0;
+          twiddle_difference <= '0;
+          result_sum         <= '0;
         end else begin
-          twiddle_cosine <= TWIDDLES[table_index*32 +: 16];
-          twiddle_sine   <= TWIDDLES[table_index*32 + 16 +: 16];
+          {twiddle_difference, twiddle_sum, twiddle_cosine} <= TWIDDLES[5'(table_index)];
+          result_sum         <= combine ? 17'(pair_total >>> 1) : 17'(a_real) + 17'(a_imag);
         end
       end
 
-      azp_complex_multiplier #(
-        .DATA_WIDTH(16),
-        .SHIFT     (15)
-      ) u_twiddle (
-        .clk             (clk),
-        .rst_n           (rst_n),
-        .data_real       (result_real),
-        .data_imag       (result_imag),
-        .coefficient_real(twiddle_cosine),
-        .coefficient_imag(twiddle_sine),
-        .product_real    (stage_real[stage+1]),
-        .product_imag    (stage_imag[stage+1])
+      azp_complex_multiplier u_twiddle (
+        .clk                   (clk),
+        .rst_n                 (rst_n),
+        .data_real             (result_real),
+        .data_imag             (result_imag),
+        .data_sum              (result_sum),
+        .coefficient_real      (twiddle_cosine),
+        .coefficient_sum       (twiddle_sum),
+        .coefficient_difference(twiddle_difference),
+        .product_real          (stage_real[stage+1]),
+        .product_imag          (stage_imag[stage+1])
       );
     end else begin : g_direct
       assign stage_real[stage+1] = result_real;

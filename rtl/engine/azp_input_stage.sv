@@ -42,13 +42,16 @@ module azp_input_stage #(
   logic [47:0] beat;
   logic        beat_is_first;
   logic        beat_loaded;
+  logic        beat_waiting;
   logic [6:0]  beat_index;
   logic        second_half;
   logic        room;
 
   assign capture = beat_valid & beat_ready;
 
-  // A beat takes two cycles to unpack, so ready drops for one cycle after a transfer.
+  // The two samples of a beat leave two cycles apart, as the deramp needs, so
+  // ready stays low for three cycles after a transfer. The link brings one
+  // beat per engine every four cycles at most.
   assign room = slots_free >= SLOT_BITS'(2 + ((beat_index == 7'(LAST_BEAT - 1)) ? PAD : 0));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -59,7 +62,7 @@ module azp_input_stage #(
       beat_loaded   <= 1'b0;
       param         <= '0;
     end else begin
-      beat_ready  <= room & ~capture;
+      beat_ready  <= room & ~capture & ~beat_loaded & ~beat_waiting;
       beat_loaded <= capture;
       if (capture) begin
         beat          <= beat_data;
@@ -92,13 +95,15 @@ module azp_input_stage #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      beat_waiting <= 1'b0;
       second_half  <= 1'b0;
       sample_valid <= 1'b0;
       sample_first <= 1'b0;
       sample_real  <= '0;
       sample_imag  <= '0;
     end else begin
-      second_half  <= beat_loaded;
+      beat_waiting <= beat_loaded;
+      second_half  <= beat_waiting;
       sample_valid <= beat_loaded | second_half;
       sample_first <= beat_loaded & beat_is_first;
       if (beat_loaded) begin

@@ -28,7 +28,7 @@ module azp_overlap_buffer #(
 
   // FFT 1 input
   input  logic                               fft_idle,
-  output logic [$clog2(FFT_LENGTH)-1:0]      fft_position,
+  output logic [$clog2(FFT_LENGTH)-1:0]      fft_position_next,
   output logic signed [15:0]                 fft_real,
   output logic signed [15:0]                 fft_imag,
   output logic [TAG_WIDTH-1:0]               fft_tag,
@@ -178,12 +178,10 @@ module azp_overlap_buffer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fft_position <= '0;
       fft_real     <= '0;
       fft_imag     <= '0;
       fft_tag      <= '0;
     end else begin
-      fft_position <= position;
       if (zero_sample) begin
         fft_real <= '0;
         fft_imag <= '0;
@@ -195,6 +193,7 @@ module azp_overlap_buffer #(
     end
   end
 
-  assign busy = (occupied != '0) | active;
+  assign fft_position_next = position;
+  assign busy              = (occupied != '0) | active;
 
 endmodule

@@ -153,8 +153,10 @@ module azp_engine_tb #(
   // --------------------------------------------------------------------------
 
   // One beat per four cycles at full rate, as the distributor hands them out;
-  // the stall run adds random gaps. Inputs change on the falling edge.
-  task automatic send_lines(input int count, input bit gaps);
+  // the stall run adds random gaps, and the burst run offers the next beat at
+  // once, so the engine's own ready paces the link. Inputs change on the
+  // falling edge.
+  task automatic send_lines(input int count, input bit gaps, input bit burst);
     for (int n = 0; n < count; n++) begin
       for (int m = 0; m < LINE_BEATS; m++) begin
         beat_data  = line_input[(n % lines) * LINE_BEATS + m];
@@ -167,7 +169,7 @@ module azp_engine_tb #(
         @(negedge clk);
         beat_valid = 1'b0;
         beat_first = 1'b0;
-        repeat (3 + (gaps ? $urandom_range(0, 6) : 0)) begin
+        repeat (burst ? 0 : 3 + (gaps ? $urandom_range(0, 6) : 0)) begin
           @(negedge clk);
         end
       end
@@ -234,7 +236,7 @@ module azp_engine_tb #(
   initial begin
     int count;
     int start_cycle;
-    random_ready = (test == "stalls");
+    random_ready = (test == "stalls") || (test == "burst");
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     repeat (5) @(negedge clk);
@@ -245,7 +247,7 @@ module azp_engine_tb #(
       count = (test == "fullrate") ? lines * REPEATS : lines * 2;
     end
     start_cycle = cycle;
-    send_lines(count, test == "stalls");
+    send_lines(count, test == "stalls", test == "burst");
     while (cells_seen < count * LINE_CELLS) begin
       @(negedge clk);
     end
