@@ -177,6 +177,7 @@ so.
        side can then keep a ``NEXT_GROUP`` with some bits cleared until the
        next start command.
      - low
-     - None yet. A fix would update the ring-side copy only when two
-       successive snapshots agree.
-     - open; no test yet
+     - The ring-side copy is updated only when two successive snapshots
+       agree on it (specification 3.3).
+     - no directed test: a reset at the capture edge cannot be placed in a
+       zero-delay simulation

@@ -331,7 +331,9 @@ processes groups ``first_group`` to ``first_group + group_count - 1``.
 ``NEXT_GROUP`` in the status counts up each time the last output beat of a
 group is accepted at ``out_ready``, starting from ``first_group``. The ring
 side copies it from the core only while a pass has been started since the
-last core reset, so a core reset does not clear it. ``ring_rst_n`` clears it. After a
+last core reset, and only when two successive status snapshots agree on it,
+so a core reset does not clear it or leave it half cleared. It can therefore
+be one snapshot older than the rest of the status. ``ring_rst_n`` clears it. After a
 power-down, a loss of power good or a core reset, the upstream resends from
 ``NEXT_GROUP`` by a start command with that first group, so every group is
 output once, with its own word.
@@ -544,7 +546,10 @@ the mean length of its level. No chain ends on the first stage of a
 synchronizer. Scan shift runs both clocks at 25 MHz. ``scan_mode`` holds the
 resets inactive, opens the clamps and the engine clock gates, forces
 ``az_switch_en`` high and blocks the asynchronous loss flag. The clock gates
-are ``sg13g2_slgcp_1`` cells with their test enable driven from ``scan_mode``.
+are ``sg13g2_slgcp_1`` cells behind a wrapper. The four engine clock gates in
+the top take ``scan_mode`` as their test enable. Every register clock gate in
+the engines and the top takes ``scan_en``, so every flop is clocked during
+shift and the functional enable acts during capture.
 Memory BIST covers all ten SRAMs (section 7).
 
 10. Power Intent
@@ -612,9 +617,12 @@ times the full-rate workload's power, which is 1.6% at the workload's power.
 It is shared as 1.2% in the top (taps to engine pins) and 0.4% in the engine
 (pins to cells), because the two drops add and the engine is fed along its
 whole TopMetal1 straps. The store SRAMs draw 7.8 mW per engine at full rate
-(33.5 pJ per write and 26.0 pJ per read, typical). With about 1,300 flops
-clocked in every cycle per engine, VDD_AZ is estimated at 100 mW for all four
-engines and VDD_AO at 15 mW. These estimates are replaced by the power of the
+(33.5 pJ per write and 26.0 pJ per read, typical). The plan assumed about
+1,300 flops clocked in every cycle per engine. The RTL has 5,322 flops per
+engine at ``FFT_LENGTH`` 16, of which about 3,350 are clocked in every cycle
+once the rarely loaded words are clock gated, so the plan's estimate of
+100 mW on VDD_AZ for all four engines and 15 mW on VDD_AO is low and is kept
+only until the first routed run gives the workload's power. These estimates are replaced by the power of the
 first routed run.
 
 13. Verification

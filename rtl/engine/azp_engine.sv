@@ -9,9 +9,9 @@ module azp_engine
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
   input  logic        scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]  scan_out,
@@ -93,6 +93,7 @@ module azp_engine
   ) u_input_stage (
     .clk         (clk),
     .rst_n       (reset_n),
+    .scan_en     (scan_en),
     .beat_data   (beat_data),
     .beat_valid  (beat_valid),
     .beat_first  (beat_first),
@@ -146,6 +147,7 @@ module azp_engine
   ) u_overlap_buffer (
     .clk              (clk),
     .rst_n            (reset_n),
+    .scan_en          (scan_en),
     .reserve          (reserve),
     .reserve_last     (reserve_last),
     .slots_free       (slots_free),
@@ -212,6 +214,7 @@ module azp_engine
   ) u_store (
     .clk            (clk),
     .rst_n          (reset_n),
+    .scan_en        (scan_en),
     .write_position (fft1_out_position),
     .write_real     (fft1_out_real),
     .write_imag     (fft1_out_imag),
@@ -384,6 +387,7 @@ module azp_engine
   ) u_reorder (
     .clk             (clk),
     .rst_n           (reset_n),
+    .scan_en         (scan_en),
     .in_intensity    (intensity),
     .in_position     (detect_position),
     .in_tag          (detect_tag),

@@ -8,6 +8,7 @@ module azp_input_stage #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // link
   input  logic [47:0]          beat_data,
@@ -56,21 +57,49 @@ module azp_input_stage #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_ready    <= 1'b0;
-      beat          <= '0;
-      beat_is_first <= 1'b0;
-      beat_loaded   <= 1'b0;
-      param         <= '0;
+      beat_ready  <= 1'b0;
+      beat_loaded <= 1'b0;
     end else begin
       beat_ready  <= room & ~capture & ~beat_loaded & ~beat_waiting;
       beat_loaded <= capture;
-      if (capture) begin
-        beat          <= beat_data;
-        beat_is_first <= beat_first;
-      end
-      if (capture & beat_first) begin
-        param <= param_word;
-      end
+    end
+  end
+
+  // beat register
+  logic beat_clk;
+
+  azp_clock_gate u_gate_beat (
+    .clk        (clk),
+    .enable     (capture),
+    .test_enable(scan_en),
+    .gated_clk  (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat          <= '0;
+      beat_is_first <= 1'b0;
+    end else begin
+      beat          <= beat_data;
+      beat_is_first <= beat_first;
+    end
+  end
+
+  // line parameters
+  logic param_clk;
+
+  azp_clock_gate u_gate_param (
+    .clk        (clk),
+    .enable     (capture & beat_first),
+    .test_enable(scan_en),
+    .gated_clk  (param_clk)
+  );
+
+  always_ff @(posedge param_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      param <= '0;
+    end else begin
+      param <= param_word;
     end
   end
 

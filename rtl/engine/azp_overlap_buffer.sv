@@ -9,6 +9,7 @@ module azp_overlap_buffer #(
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   // credit
   input  logic                               reserve,
@@ -84,15 +85,11 @@ module azp_overlap_buffer #(
     if (!rst_n) begin
       sample_index  <= '0;
       write_pointer <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        memory[i] <= '0;
-      end
     end else begin
       if (write_valid) begin
         sample_index <= index_now + 8'd1;
       end
       if (write_enable) begin
-        memory[write_pointer[ADDRESS_BITS-1:0]] <= {write_imag, write_real};
         // The zero samples after the line take slots without a write.
         if (index_now == 8'd135) begin
           write_pointer <= write_pointer + SLOT_BITS'(1 + PAD);
@@ -101,6 +98,28 @@ module azp_overlap_buffer #(
         end
       end
     end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    logic        word_clk;
+    logic [31:0] word;
+
+    azp_clock_gate u_gate_word (
+      .clk        (clk),
+      .enable     (write_enable & (write_pointer[ADDRESS_BITS-1:0] == ADDRESS_BITS'(i))),
+      .test_enable(scan_en),
+      .gated_clk  (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= {write_imag, write_real};
+      end
+    end
+
+    assign memory[i] = word;
   end
 
   // --------------------------------------------------------------------------

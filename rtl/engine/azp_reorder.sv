@@ -8,6 +8,7 @@ module azp_reorder #(
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   // detected results
   input  logic [15:0]                       in_intensity,
@@ -114,28 +115,61 @@ module azp_reorder #(
   assign to_hold       = write_first & (slot < POSITION_BITS'(QUARTER));
   assign frame_written = write_valid & (in_position == POSITION_BITS'(S - 1));
 
+  for (genvar r = 0; r < REGIONS; r++) begin : g_region
+    for (genvar i = 0; i < KEEP; i++) begin : g_entry
+      logic        entry_clk;
+      logic [15:0] entry;
+
+      azp_clock_gate u_gate_region_entry (
+        .clk        (clk),
+        .enable     (kept & ~to_hold & (write_region == REGION_BITS'(r)) & (SLOT_BITS'(slot) == SLOT_BITS'(i))),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry <= '0;
+        end else begin
+          entry <= in_intensity;
+        end
+      end
+
+      assign ring[r][i] = entry;
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_hold
+    for (genvar i = 0; i < QUARTER; i++) begin : g_entry
+      logic        entry_clk;
+      logic [15:0] entry;
+
+      azp_clock_gate u_gate_hold_entry (
+        .clk        (clk),
+        .enable     (kept & to_hold & (write_parity == 1'(p)) & (QUARTER_BITS'(slot) == QUARTER_BITS'(i))),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry <= '0;
+        end else begin
+          entry <= in_intensity;
+        end
+      end
+
+      assign hold[p][i] = entry;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int r = 0; r < REGIONS; r++) begin
-        for (int i = 0; i < KEEP; i++) begin
-          ring[r][i] <= '0;
-        end
-      end
-      for (int p = 0; p < 2; p++) begin
-        for (int i = 0; i < QUARTER; i++) begin
-          hold[p][i] <= '0;
-        end
-      end
       region_first <= '0;
       region_last  <= '0;
       write_region <= '0;
       write_parity <= 1'b0;
     end else begin
-      if (kept & to_hold) begin
-        hold[write_parity][QUARTER_BITS'(slot)] <= in_intensity;
-      end else if (kept) begin
-        ring[write_region][SLOT_BITS'(slot)] <= in_intensity;
-      end
       if (frame_written) begin
         region_first[write_region] <= write_first;
         region_last[write_region]  <= write_last;
@@ -196,6 +230,11 @@ module azp_reorder #(
   // Output register and skid entry
   // --------------------------------------------------------------------------
 
+  logic skid_load;
+  logic skid_clk;
+
+  assign skid_load = cell_valid & ~cell_ready & fetch;
+
   // A fetch goes ahead only with the skid entry empty, so cell_ready steers
   // just the two registers below.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -203,7 +242,6 @@ module azp_reorder #(
       cell_valid <= 1'b0;
       cell_data  <= '0;
       skid_valid <= 1'b0;
-      skid_data  <= '0;
     end else begin
       if (!cell_valid || cell_ready) begin
         if (skid_valid) begin
@@ -214,9 +252,23 @@ module azp_reorder #(
         end
         cell_valid <= skid_valid | fetch;
       end else if (fetch) begin
-        skid_data  <= fetched;
         skid_valid <= 1'b1;
       end
+    end
+  end
+
+  azp_clock_gate u_gate_skid (
+    .clk        (clk),
+    .enable     (skid_load),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= '0;
+    end else begin
+      skid_data <= fetched;
     end
   end
 

@@ -8,6 +8,7 @@ module azp_store #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // FFT 1 results
   input  logic [$clog2(FFT_LENGTH)-1:0] write_position,
@@ -84,10 +85,6 @@ module azp_store #(
     if (!rst_n) begin
       claimed   <= '0;
       bank_full <= '0;
-      for (int i = 0; i < 2; i++) begin
-        bank_walk_rate[i]       <= '0;
-        bank_correction_rate[i] <= '0;
-      end
     end else begin
       for (int i = 0; i < 2; i++) begin
         if (claim && claim_bank == 1'(i)) begin
@@ -100,12 +97,32 @@ module azp_store #(
         end else if (read_release && read_bank == 1'(i)) begin
           bank_full[i] <= 1'b0;
         end
-        if (first_write && write_bank == 1'(i)) begin
-          bank_walk_rate[i]       <= param_fields[9:0];
-          bank_correction_rate[i] <= param_fields[23:10];
-        end
       end
     end
+  end
+
+  // stage 2 parameters per bank
+  for (genvar i = 0; i < 2; i++) begin : g_bank_param
+    logic        param_clk;
+    logic [23:0] fields;
+
+    azp_clock_gate u_gate_bank_param (
+      .clk        (clk),
+      .enable     (first_write & (write_bank == 1'(i))),
+      .test_enable(scan_en),
+      .gated_clk  (param_clk)
+    );
+
+    always_ff @(posedge param_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fields <= '0;
+      end else begin
+        fields <= param_fields;
+      end
+    end
+
+    assign bank_walk_rate[i]       = fields[9:0];
+    assign bank_correction_rate[i] = fields[23:10];
   end
 
   always_comb begin

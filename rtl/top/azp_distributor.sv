@@ -5,6 +5,7 @@
 module azp_distributor (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [47:0] in_data,
   input  logic        in_valid,
@@ -50,8 +51,10 @@ module azp_distributor (
 
   logic [1:0]  count;
   logic [1:0]  count_next;
-  logic [47:0] entry_data [2];
-  logic [2:0]  entry_tag [2];
+  logic [47:0] head_data;
+  logic [2:0]  head_tag;
+  logic [47:0] tail_data;
+  logic [2:0]  tail_tag;
   logic [1:0]  after_pop;
   logic        pop;
   logic        head_ready;
@@ -149,7 +152,7 @@ module azp_distributor (
   end
 
   // ==========================================================================
-  // Skid buffer, entry 0 at the head
+  // Skid buffer, head and tail
   // ==========================================================================
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,24 +167,34 @@ module azp_distributor (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_data[0] <= '0;
-      entry_tag[0]  <= '0;
+      head_data <= '0;
+      head_tag  <= '0;
     end else if (pop && count == 2'd2) begin
-      entry_data[0] <= entry_data[1];
-      entry_tag[0]  <= entry_tag[1];
+      head_data <= tail_data;
+      head_tag  <= tail_tag;
     end else if (pin_move && after_pop == 2'd0) begin
-      entry_data[0] <= pin_data;
-      entry_tag[0]  <= pin_tag;
+      head_data <= pin_data;
+      head_tag  <= pin_tag;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The tail fills only while the head waits for its engine
+  logic tail_clk;
+
+  azp_clock_gate u_gate_tail (
+    .clk        (clk),
+    .enable     (pin_move && after_pop == 2'd1),
+    .test_enable(scan_en),
+    .gated_clk  (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_data[1] <= '0;
-      entry_tag[1]  <= '0;
-    end else if (pin_move && after_pop == 2'd1) begin
-      entry_data[1] <= pin_data;
-      entry_tag[1]  <= pin_tag;
+      tail_data <= '0;
+      tail_tag  <= '0;
+    end else begin
+      tail_data <= pin_data;
+      tail_tag  <= pin_tag;
     end
   end
 
@@ -190,8 +203,8 @@ module azp_distributor (
   // ==========================================================================
 
   // A first beat leaves only with its group's word in the broadcast register
-  assign head_allowed = count != '0 && (!entry_tag[0][2] || word_loaded);
-  assign head_ready   = beat_ready[entry_tag[0][1:0]];
+  assign head_allowed = count != '0 && (!head_tag[2] || word_loaded);
+  assign head_ready   = beat_ready[head_tag[1:0]];
   assign word_take    = word_valid && !word_loaded && !start && !loss;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -201,15 +214,24 @@ module azp_distributor (
       word_loaded <= 1'b0;
     end else if (word_take) begin
       word_loaded <= 1'b1;
-    end else if (pop && entry_tag[0] == 3'b111) begin
+    end else if (pop && head_tag == 3'b111) begin
       word_loaded <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic param_clk;
+
+  azp_clock_gate u_gate_param_word (
+    .clk        (clk),
+    .enable     (word_take),
+    .test_enable(scan_en),
+    .gated_clk  (param_clk)
+  );
+
+  always_ff @(posedge param_clk or negedge rst_n) begin
     if (!rst_n) begin
       param_word <= '0;
-    end else if (word_take) begin
+    end else begin
       param_word <= word;
     end
   end
@@ -218,11 +240,11 @@ module azp_distributor (
   // Engine links
   // ==========================================================================
 
-  assign beat_data  = entry_data[0];
-  assign beat_first = entry_tag[0][2];
+  assign beat_data  = head_data;
+  assign beat_first = head_tag[2];
 
   for (genvar k = 0; k < 4; k++) begin : g_engine
-    assign beat_valid[k] = head_allowed && entry_tag[0][1:0] == k;
+    assign beat_valid[k] = head_allowed && head_tag[1:0] == k;
   end
 
   assign empty = !pin_valid && count == '0;

@@ -5,6 +5,7 @@
 module azp_mbist (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic       start,
   input  logic       engines_on,
@@ -169,27 +170,43 @@ module azp_mbist (
   // Results
   // ==========================================================================
 
+  logic march_begin;
+  logic march_finish;
+  logic result_clk;
+
+  assign march_begin  = state == IDLE && start;
+  assign march_finish = state == FLUSH && flush_count == FLUSH_CYCLES;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      done           <= 1'b0;
       finished       <= 1'b0;
-      result_pass    <= '0;
       tested_engines <= 1'b0;
       tested_tables  <= 1'b0;
     end else begin
-      finished <= 1'b0;
-      if (state == IDLE && start) begin
-        done           <= 1'b0;
-        result_pass    <= '0;
+      finished <= march_finish;
+      if (march_begin) begin
         tested_engines <= engines_on;
         tested_tables  <= 1'b1;
-      end else if (state == FLUSH && flush_count == FLUSH_CYCLES) begin
-        done        <= 1'b1;
-        finished    <= 1'b1;
-        result_pass <= {~table_fail, ~engine_fail & {8{tested_engines & engines_on}}};
-      end else if (busy) begin
+      end else if (busy && !march_finish) begin
         tested_engines <= tested_engines & engines_on;
       end
+    end
+  end
+
+  azp_clock_gate u_gate_result (
+    .clk        (clk),
+    .enable     (march_begin || march_finish),
+    .test_enable(scan_en),
+    .gated_clk  (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done        <= 1'b0;
+      result_pass <= '0;
+    end else begin
+      done        <= march_finish;
+      result_pass <= march_finish ? {~table_fail, ~engine_fail & {8{tested_engines & engines_on}}} : '0;
     end
   end
 

@@ -5,6 +5,7 @@
 module azp_merge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [15:0] cell_data [4],
   input  logic [3:0]  cell_valid,
@@ -61,13 +62,25 @@ module azp_merge (
     end
 
     for (genvar e = 0; e < 16; e++) begin : g_entry
-      always_ff @(posedge clk or negedge rst_n) begin
+      logic        entry_clk;
+      logic [15:0] entry;
+
+      azp_clock_gate u_gate_lane_entry (
+        .clk        (clk),
+        .enable     (push[k] && write_ptr[k][3:0] == e),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
         if (!rst_n) begin
-          lane[k][e] <= '0;
-        end else if (push[k] && write_ptr[k][3:0] == e) begin
-          lane[k][e] <= cell_data[k];
+          entry <= '0;
+        end else begin
+          entry <= cell_data[k];
         end
       end
+
+      assign lane[k][e] = entry;
     end
   end
 

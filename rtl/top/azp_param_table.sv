@@ -5,6 +5,7 @@
 module azp_param_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [7:0]  first_group,
@@ -79,15 +80,31 @@ module azp_param_table (
   // A load fills the table not in use, which no pass reads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      loading      <= 1'b0;
+      loading <= 1'b0;
+    end else if (load_start) begin
+      loading <= 1'b1;
+    end else if (ring_in_reset) begin
+      loading <= 1'b0;
+    end else if (table_write) begin
+      loading <= words_loaded != 9'd255;
+    end
+  end
+
+  logic count_clk;
+
+  azp_clock_gate u_gate_word_count (
+    .clk        (clk),
+    .enable     (load_start || (table_write && !ring_in_reset)),
+    .test_enable(scan_en),
+    .gated_clk  (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
       words_loaded <= '0;
     end else if (load_start) begin
-      loading      <= 1'b1;
       words_loaded <= '0;
-    end else if (ring_in_reset) begin
-      loading      <= 1'b0;
-    end else if (table_write) begin
-      loading      <= words_loaded != 9'd255;
+    end else begin
       words_loaded <= words_loaded + 9'd1;
     end
   end
@@ -112,12 +129,21 @@ module azp_param_table (
 
   assign read_issue = start | word_take;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic group_clk;
+
+  azp_clock_gate u_gate_read_group (
+    .clk        (clk),
+    .enable     (read_issue),
+    .test_enable(scan_en),
+    .gated_clk  (group_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_group <= '0;
     end else if (start) begin
       read_group <= first_group;
-    end else if (word_take) begin
+    end else begin
       read_group <= read_group + 8'd1;
     end
   end
@@ -150,21 +176,37 @@ module azp_param_table (
     assign table_read[t] = read_issue && in_use_next == t;
     assign table_load[t] = table_write && !ring_in_reset && in_use != t;
 
+    logic       address_clk;
+    logic [7:0] address;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         sram_enable[t] <= 1'b0;
         sram_write[t]  <= 1'b0;
-        sram_addr[t]   <= '0;
       end else begin
         sram_enable[t] <= table_read[t] | table_load[t];
         sram_write[t]  <= table_load[t];
-        if (table_load[t]) begin
-          sram_addr[t] <= words_loaded[7:0];
-        end else if (table_read[t]) begin
-          sram_addr[t] <= start ? first_group : read_group + 8'd1;
-        end
       end
     end
+
+    azp_clock_gate u_gate_address (
+      .clk        (clk),
+      .enable     (table_read[t] | table_load[t]),
+      .test_enable(scan_en),
+      .gated_clk  (address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        address <= '0;
+      end else if (table_load[t]) begin
+        address <= words_loaded[7:0];
+      end else begin
+        address <= start ? first_group : read_group + 8'd1;
+      end
+    end
+
+    assign sram_addr[t] = address;
 
     azp_sram_256x64 u_sram (
       .clk        (clk),
@@ -180,13 +222,25 @@ module azp_param_table (
       .bist_wdata (bist_wdata)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic        capture_clk;
+    logic [63:0] captured;
+
+    azp_clock_gate u_gate_capture (
+      .clk        (clk),
+      .enable     ((read_return && in_use == t) || bist_read_return),
+      .test_enable(scan_en),
+      .gated_clk  (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
       if (!rst_n) begin
-        capture[t] <= '0;
-      end else if ((read_return && in_use == t) || bist_read_return) begin
-        capture[t] <= sram_rdata[t];
+        captured <= '0;
+      end else begin
+        captured <= sram_rdata[t];
       end
     end
+
+    assign capture[t] = captured;
   end
 
   assign word = in_use ? capture[1] : capture[0];

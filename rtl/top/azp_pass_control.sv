@@ -5,6 +5,7 @@
 module azp_pass_control (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic       command_valid,
   input  logic       command_discarded,
@@ -147,12 +148,21 @@ module azp_pass_control (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic next_group_clk;
+
+  azp_clock_gate u_gate_next_group (
+    .clk        (clk),
+    .enable     (start || group_done),
+    .test_enable(scan_en),
+    .gated_clk  (next_group_clk)
+  );
+
+  always_ff @(posedge next_group_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_group <= '0;
     end else if (start) begin
       next_group <= first_group;
-    end else if (group_done) begin
+    end else begin
       next_group <= next_group + 8'd1;
     end
   end

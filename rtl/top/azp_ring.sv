@@ -5,6 +5,7 @@
 module azp_ring (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        scan_en,
   input  logic        ring_sel,
   input  logic        ring_in,
   output logic        ring_out,
@@ -90,12 +91,21 @@ module azp_ring (
   assign read_addr    = {addr[5:0], ring_in};
   assign capture_read = ring_sel && bit_index == 6'd7 && !write_frame;
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  logic shift_clk;
+
+  azp_clock_gate u_gate_shift (
+    .clk        (ring_clk),
+    .enable     (ring_sel),
+    .test_enable(scan_en),
+    .gated_clk  (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       shift <= '0;
     end else if (capture_read) begin
       shift <= read_value[30:0];
-    end else if (ring_sel) begin
+    end else begin
       shift <= {shift[29:0], ring_in};
     end
   end
@@ -141,50 +151,98 @@ module azp_ring (
   // Exactly one command bit and nothing above it
   assign command_valid = write_data[31:7] == '0 && write_data[6:0] != '0 && (write_data[6:0] & (write_data[6:0] - 7'd1)) == '0;
 
+  logic [31:0] table_low;
+  logic [31:0] table_high;
+  logic        pass_write;
+  logic        table_low_write;
+  logic        table_high_write;
+  logic        command_write;
+  logic        pass_clk;
+  logic        table_low_clk;
+  logic        table_high_clk;
+  logic        command_clk;
+
   // Every write waits for the transfer in flight, because the core may still
   // be sampling these registers
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  assign pass_write       = write_now && !pending && addr == ADDR_PASS;
+  assign table_low_write  = write_now && !pending && addr == ADDR_TABLE_LOW;
+  assign table_high_write = write_now && !pending && addr == ADDR_TABLE_HIGH;
+  assign command_write    = table_high_write || (write_now && !pending && addr == ADDR_COMMAND && command_valid);
+
+  azp_clock_gate u_gate_pass (
+    .clk        (ring_clk),
+    .enable     (pass_write),
+    .test_enable(scan_en),
+    .gated_clk  (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       first_group  <= '0;
       count_m1     <= '0;
       detect_shift <= '0;
-    end else if (write_now && !pending && addr == ADDR_PASS) begin
+    end else begin
       first_group  <= write_data[7:0];
       count_m1     <= write_data[15:8];
       detect_shift <= write_data[19:16];
     end
   end
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  azp_clock_gate u_gate_table_low (
+    .clk        (ring_clk),
+    .enable     (table_low_write),
+    .test_enable(scan_en),
+    .gated_clk  (table_low_clk)
+  );
+
+  always_ff @(posedge table_low_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      table_word[31:0] <= '0;
-    end else if (write_now && !pending && addr == ADDR_TABLE_LOW) begin
-      table_word[31:0] <= write_data;
+      table_low <= '0;
+    end else begin
+      table_low <= write_data;
     end
   end
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  azp_clock_gate u_gate_table_high (
+    .clk        (ring_clk),
+    .enable     (table_high_write),
+    .test_enable(scan_en),
+    .gated_clk  (table_high_clk)
+  );
+
+  always_ff @(posedge table_high_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      table_word[63:32] <= '0;
-    end else if (write_now && !pending && addr == ADDR_TABLE_HIGH) begin
-      table_word[63:32] <= write_data;
+      table_high <= '0;
+    end else begin
+      table_high <= write_data;
     end
   end
+
+  assign table_word = {table_high, table_low};
 
   // Command bit 7 marks a table word
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  azp_clock_gate u_gate_command (
+    .clk        (ring_clk),
+    .enable     (command_write),
+    .test_enable(scan_en),
+    .gated_clk  (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       command <= '0;
-      send    <= 1'b0;
+    end else if (table_high_write) begin
+      command <= 8'h80;
     end else begin
+      command <= {1'b0, write_data[6:0]};
+    end
+  end
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       send <= 1'b0;
-      if (write_now && !pending && addr == ADDR_TABLE_HIGH) begin
-        command <= 8'h80;
-        send    <= 1'b1;
-      end else if (write_now && !pending && addr == ADDR_COMMAND && command_valid) begin
-        command <= {1'b0, write_data[6:0]};
-        send    <= 1'b1;
-      end
+    end else begin
+      send <= command_write;
     end
   end
 

@@ -5,6 +5,8 @@
 module azp_ring_crossing #(
   parameter int STATUS_WIDTH = 43
 ) (
+  input  logic                    scan_en,
+
   // ring side
   input  logic                    ring_clk,
   input  logic                    ring_rst_n,
@@ -109,14 +111,23 @@ module azp_ring_crossing #(
   assign discard = settle[1] & ~armed & request_core & ~acknowledge;
 
   // Ring registers are stable while the request is pending
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic command_clk;
+
+  azp_clock_gate u_gate_command (
+    .clk        (clk),
+    .enable     (take),
+    .test_enable(scan_en),
+    .gated_clk  (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       command      <= '0;
       first_group  <= '0;
       count_m1     <= '0;
       detect_shift <= '0;
       table_word   <= '0;
-    end else if (take) begin
+    end else begin
       command      <= ring_command;
       first_group  <= ring_first_group;
       count_m1     <= ring_count_m1;
@@ -146,19 +157,37 @@ module azp_ring_crossing #(
     .q    (status_acknowledge_core)
   );
 
+  logic snapshot_load;
+  logic snapshot_clk;
+
+  assign snapshot_load = !status_request && !status_acknowledge_core;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_request        <= 1'b0;
+      status_request <= 1'b0;
+    end else if (snapshot_load) begin
+      status_request <= 1'b1;
+    end else if (status_request && status_acknowledge_core) begin
+      status_request <= 1'b0;
+    end
+  end
+
+  azp_clock_gate u_gate_snapshot (
+    .clk        (clk),
+    .enable     (snapshot_load),
+    .test_enable(scan_en),
+    .gated_clk  (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
+    if (!rst_n) begin
       status_snapshot       <= '0;
       next_group_snapshot   <= '0;
       pass_started_snapshot <= 1'b0;
-    end else if (!status_request && !status_acknowledge_core) begin
-      status_request        <= 1'b1;
+    end else begin
       status_snapshot       <= core_status;
       next_group_snapshot   <= core_next_group;
       pass_started_snapshot <= core_pass_started;
-    end else if (status_request && status_acknowledge_core) begin
-      status_request        <= 1'b0;
     end
   end
 
@@ -173,24 +202,56 @@ module azp_ring_crossing #(
     .q    (status_request_ring)
   );
 
+  logic       status_capture;
+  logic       status_clk;
+  logic [8:0] progress_previous;
+  logic       progress_agrees;
+  logic       next_group_clk;
+
+  assign status_capture = status_request_ring && !status_acknowledge;
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       status_acknowledge <= 1'b0;
-      ring_status        <= '0;
     end else begin
       status_acknowledge <= status_request_ring;
-      if (status_request_ring && !status_acknowledge) begin
-        ring_status <= status_snapshot;
-      end
+    end
+  end
+
+  azp_clock_gate u_gate_status (
+    .clk        (ring_clk),
+    .enable     (status_capture),
+    .test_enable(scan_en),
+    .gated_clk  (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_status       <= '0;
+      progress_previous <= '0;
+    end else begin
+      ring_status       <= status_snapshot;
+      progress_previous <= {pass_started_snapshot, next_group_snapshot};
     end
   end
 
   // The next group is kept through a core reset, so the copy follows the
-  // core only once a pass has been started since that reset
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  // core only once a pass has been started since that reset. A core reset
+  // at the capture edge can clear some snapshot bits as they are sampled,
+  // so the copy takes a value only when two successive snapshots agree.
+  assign progress_agrees = pass_started_snapshot && progress_previous == {1'b1, next_group_snapshot};
+
+  azp_clock_gate u_gate_next_group (
+    .clk        (ring_clk),
+    .enable     (status_capture && progress_agrees),
+    .test_enable(scan_en),
+    .gated_clk  (next_group_clk)
+  );
+
+  always_ff @(posedge next_group_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       ring_next_group <= '0;
-    end else if (status_request_ring && !status_acknowledge && pass_started_snapshot) begin
+    end else begin
       ring_next_group <= next_group_snapshot;
     end
   end

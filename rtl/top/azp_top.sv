@@ -170,6 +170,7 @@ module azp_top (
   azp_ring u_ring (
     .ring_clk    (ring_clk),
     .ring_rst_n  (ring_rst_sync_n),
+    .scan_en     (scan_en),
     .ring_sel    (ring_sel),
     .ring_in     (ring_in),
     .ring_out    (ring_out),
@@ -190,6 +191,7 @@ module azp_top (
   ) u_ring_crossing (
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_rst_sync_n),
+    .scan_en          (scan_en),
     .send             (ring_send),
     .pending          (ring_pending),
     .ring_command     (ring_command),
@@ -237,6 +239,7 @@ module azp_top (
   azp_pass_control u_pass_control (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .command_valid    (command_valid),
     .command_discarded(command_discarded),
     .command          (command),
@@ -307,6 +310,7 @@ module azp_top (
   azp_param_table u_param_table (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .start            (start),
     .first_group      (first_group),
     .swap             (swap),
@@ -342,6 +346,7 @@ module azp_top (
   azp_distributor u_distributor (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .in_data       (in_data),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
@@ -371,6 +376,7 @@ module azp_top (
   azp_merge u_merge (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .cell_data (cell_data),
     .cell_valid(cell_valid),
     .cell_ready(cell_ready),
@@ -390,6 +396,7 @@ module azp_top (
   azp_mbist u_mbist (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .start            (bist_start),
     .engines_on       (power_run),
     .engine_fail      (engine_fail),

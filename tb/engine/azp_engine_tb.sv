@@ -52,7 +52,9 @@ module azp_engine_tb #(
   // --------------------------------------------------------------------------
 
   logic        clk = 1'b0;
+  /* verilator lint_off SYNCASYNCNET */
   logic        rst_n = 1'b0;
+  /* verilator lint_on SYNCASYNCNET */
   logic [47:0] beat_data = '0;
   logic        beat_valid = 1'b0;
   logic        beat_first = 1'b0;
@@ -60,9 +62,11 @@ module azp_engine_tb #(
   logic [63:0] param_word = '0;
   logic [15:0] cell_data;
   logic        cell_valid;
-  logic        cell_ready = 1'b0;
+  logic        cell_ready;
   logic        idle;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]  scan_out;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        bist_enable = 1'b0;
   logic        bist_men = 1'b0;
   logic        bist_write = 1'b0;
@@ -103,12 +107,14 @@ module azp_engine_tb #(
     .bist_fail      (bist_fail)
   );
 
+  /* verilator lint_off ZERODLY */
   initial begin
     #1;
     forever begin
       #(period_ns / 2.0) clk = ~clk;
     end
   end
+  /* verilator lint_on ZERODLY */
 
   // --------------------------------------------------------------------------
   // Checks
@@ -143,8 +149,10 @@ module azp_engine_tb #(
   end
 
   always @(negedge clk) begin
-    if (rst_n) begin
-      cell_ready = random_ready ? ($urandom_range(0, 3) != 0) : 1'b1;
+    if (!rst_n) begin
+      cell_ready <= 1'b0;
+    end else begin
+      cell_ready <= random_ready ? ($urandom_range(0, 3) != 0) : 1'b1;
     end
   end
 
@@ -180,11 +188,11 @@ module azp_engine_tb #(
   // Memory BIST
   // --------------------------------------------------------------------------
 
-  task automatic bist_access(input bit write, input int address, input int background, input bit invert);
+  task automatic bist_access(input bit write, input logic [7:0] address, input logic [1:0] background, input bit invert);
     bist_men        = 1'b1;
     bist_write      = write;
-    bist_addr       = 8'(address);
-    bist_background = 2'(background);
+    bist_addr       = address;
+    bist_background = background;
     bist_invert     = invert;
     bist_compare    = 1'b0;
     @(negedge clk);
@@ -200,10 +208,10 @@ module azp_engine_tb #(
     repeat (2) @(negedge clk);
     for (int background = 0; background < 4; background++) begin
       for (int a = 0; a < 256; a++) begin
-        bist_access(1'b1, a, background, 1'b0);
+        bist_access(1'b1, 8'(a), 2'(background), 1'b0);
       end
       for (int a = 0; a < 256; a++) begin
-        bist_access(1'b0, a, background, 1'b0);
+        bist_access(1'b0, 8'(a), 2'(background), 1'b0);
       end
     end
     repeat (4) @(negedge clk);
@@ -211,7 +219,7 @@ module azp_engine_tb #(
       $display("BIST reported a fail on a clean march: %b", bist_fail);
       errors = errors + 1;
     end
-    bist_access(1'b0, 5, 1, 1'b0);
+    bist_access(1'b0, 8'd5, 2'd1, 1'b0);
     repeat (4) @(negedge clk);
     if (bist_fail != 2'b11) begin
       $display("BIST missed a wrong pattern: %b", bist_fail);
@@ -278,10 +286,12 @@ module azp_engine_tb #(
     $finish;
   end
 
+  /* verilator lint_off ZERODLY */
   initial begin
     #(period_ns * 200000);
     $display("BENCH FAIL watchdog, %0d cells", cells_seen);
     $finish;
   end
+  /* verilator lint_on ZERODLY */
 
 endmodule
