@@ -1332,7 +1332,7 @@ module azp_top_tb;
     end
     start_pass(0, first, count, case_shift(0));
     wait_outputs(first + 1, 200.0, "the first output group");
-    while (!(mon_open && mon_beat >= 70 && mon_beat < 120)) begin
+    while (!(mon_open && mon_beat >= 100 && mon_beat < 124)) begin
       @(negedge clk);
     end
 
