@@ -98,6 +98,10 @@ Port                    Dir   Width  Description
 ``bist_fail``           out   2      sticky mismatch flag per SRAM (bank 0, bank 1)
 ======================= ===== ====== ==========================================================
 
+``beat_ready`` stays low for three cycles after each accepted beat, so an
+engine takes at most one beat every four cycles, which is the link's full
+rate for one engine.
+
 The checkerboard background is 0x5555_5555 at even addresses and
 0xAAAA_AAAA at odd ones. The pattern of a compared read is the one given
 with the read itself, one cycle earlier.

@@ -223,7 +223,11 @@ reads line ``n`` while stage 1 writes line ``n+1`` into the other bank.
 
 A bank is released by stage 2 when its last read has been issued. Stage 1
 starts writing a line only into a released bank, and otherwise waits, which
-fills the overlap buffer and lowers ``beat_ready``. Stage 2 starts a line only
+fills the overlap buffer and lowers ``beat_ready``. To keep the rate at
+``N = 32``, stage 1 may claim a bank while stage 2 still drains it, when the
+last read falls within FFT 1's latency and the reorder already has room for
+every frame left in the line. The first write then still lands after the
+last read. Stage 2 starts a line only
 when all ``S x N`` words of it have been written. At full rate stage 2 of line
 ``n`` ends about 515 cycles after the first write of line ``n``, and the first
 write of line ``n+2`` into the same bank comes 544 cycles after it, so the
@@ -278,6 +282,12 @@ frequency ``(b S/2 + o) / 128`` of the sample rate. The engine emits the
 The reorder therefore holds the lower quarter of bin ``N/2`` until the end of
 the line. For ``N = 16`` each bin gives 8 cells and the first and last four
 come from bin 8.
+
+Stage 2 issues whole FFT 2 frames only, when the reorder is sure to have room
+for the frame's cells on arrival. Because the FFT 2 latency exceeds ``S / 2``
+cycles, two frame buffers would not keep the rate, so the reorder is a ring
+of regions of ``S / 2`` cells (4, 5 and 10 regions for ``N`` = 8, 16 and 32)
+with two holds of ``S / 4`` cells, one for each line parity.
 
 3. Top Units
 ============

@@ -38,7 +38,7 @@ ENGINE_BENCH_FILES = rtl/engine/azp_engine_pkg.sv \
                      $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                      tb/engine/azp_engine_tb.sv
 ENGINE_LENGTHS     = 8 16 32
-ENGINE_TESTS       = fullrate stalls bist burst
+ENGINE_TESTS       = fullrate stalls bist burst spaced handover
 
 .PHONY: bench-engine
 bench-engine: $(foreach n,$(ENGINE_LENGTHS),bench-engine-$(n))
@@ -46,7 +46,7 @@ bench-engine: $(foreach n,$(ENGINE_LENGTHS),bench-engine-$(n))
 bench-engine-%:
 	rm -rf $(BUILD)/bench/engine_n$*
 	mkdir -p $(BUILD)/bench
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -O2 -GFFT_LENGTH=$* -DFUNCTIONAL \
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -O2 -GFFT_LENGTH=$* -DENGINE_LENGTH=$* -DFUNCTIONAL \
 	  --top-module azp_engine_tb -Mdir $(BUILD)/bench/engine_n$* $(ENGINE_BENCH_FILES) \
 	  > $(BUILD)/bench/engine_n$*.build.log 2>&1
 	for test in $(ENGINE_TESTS); do \

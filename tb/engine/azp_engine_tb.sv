@@ -13,6 +13,20 @@ module azp_engine_tb #(
   localparam int MAX_LINES  = 16;
   localparam int REPEATS    = 6;
 
+  // Sign-off builds the engine at its default length, with no parameter
+  // given. Any other length is given to the engine as ENGINE_LENGTH and to
+  // the bench as FFT_LENGTH, and the two must agree.
+`ifdef ENGINE_LENGTH
+  localparam int BUILT_LENGTH = `ENGINE_LENGTH;
+`else
+  localparam int BUILT_LENGTH = 16;
+`endif
+
+  // The handover run holds the output this long at the first cell of every
+  // line, so stage 2 falls behind and stage 1 waits for a bank every line.
+  localparam int HANDOVER_HOLD   = 200;
+  localparam int HANDOVER_SETTLE = 5;
+
   // --------------------------------------------------------------------------
   // Case files
   // --------------------------------------------------------------------------
@@ -41,6 +55,10 @@ module azp_engine_tb #(
     $readmemh({folder, "/line_params.hex"}, line_params);
     $readmemh({folder, "/line_expect.hex"}, line_expect);
     lines = int'(config_words[3]);
+    if (BUILT_LENGTH != FFT_LENGTH) begin
+      $display("BENCH FAIL bench built for FFT_LENGTH %0d, engine for %0d", FFT_LENGTH, BUILT_LENGTH);
+      $finish;
+    end
     if (config_words[4] != 32'(FFT_LENGTH) || lines < 1 || lines > MAX_LINES) begin
       $display("BENCH FAIL case %s is for FFT_LENGTH %0d with %0d lines", folder, config_words[4], lines);
       $finish;
@@ -77,9 +95,13 @@ module azp_engine_tb #(
   logic        bist_clear = 1'b0;
   logic [1:0]  bist_fail;
 
+`ifdef ENGINE_LENGTH
   azp_engine #(
-    .FFT_LENGTH(FFT_LENGTH)
+    .FFT_LENGTH(`ENGINE_LENGTH)
   ) dut (
+`else
+  azp_engine dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
@@ -125,12 +147,27 @@ module azp_engine_tb #(
   int  cells_seen;
   int  stalls;
   int  line_done [MAX_LINES*REPEATS];
+  int  line_first_cell [MAX_LINES*REPEATS];
+  int  line_first_beat [MAX_LINES*REPEATS];
+  int  line_stalls [MAX_LINES*REPEATS];
+  int  input_line;
+  int  held_line;
+  int  held;
   bit  random_ready;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n && beat_valid && !beat_ready && test == "fullrate") begin
       stalls <= stalls + 1;
+    end
+    if (rst_n && beat_valid && !beat_ready) begin
+      line_stalls[input_line] <= line_stalls[input_line] + 1;
+    end
+    if (rst_n && beat_valid && beat_ready && beat_first) begin
+      line_first_beat[input_line] <= cycle;
+    end
+    if (rst_n && cell_valid && cells_seen % LINE_CELLS == 0 && line_first_cell[cells_seen / LINE_CELLS] == 0) begin
+      line_first_cell[cells_seen / LINE_CELLS] <= cycle;
     end
     if (rst_n && cell_valid && cell_ready) begin
       if (cell_data !== line_expect[(cells_seen / LINE_CELLS) % lines * LINE_CELLS + cells_seen % LINE_CELLS]) begin
@@ -148,9 +185,21 @@ module azp_engine_tb #(
     end
   end
 
+  // output hold at the first cell of every line in the handover run
   always @(negedge clk) begin
     if (!rst_n) begin
       cell_ready <= 1'b0;
+      held_line  <= -1;
+      held       <= 0;
+    end else if (test == "handover" && cell_valid && cells_seen % LINE_CELLS == 0
+                 && held_line != cells_seen / LINE_CELLS) begin
+      cell_ready <= 1'b0;
+      if (held == HANDOVER_HOLD - 1) begin
+        held_line <= cells_seen / LINE_CELLS;
+        held      <= 0;
+      end else begin
+        held <= held + 1;
+      end
     end else begin
       cell_ready <= random_ready ? ($urandom_range(0, 3) != 0) : 1'b1;
     end
@@ -164,23 +213,39 @@ module azp_engine_tb #(
   // the stall run adds random gaps, and the burst run offers the next beat at
   // once, so the engine's own ready paces the link. Inputs change on the
   // falling edge.
+  task automatic send_line(input int n, input bit gaps, input bit burst);
+    input_line = n;
+    for (int m = 0; m < LINE_BEATS; m++) begin
+      beat_data  = line_input[(n % lines) * LINE_BEATS + m];
+      beat_first = (m == 0);
+      param_word = (m == 0) ? line_params[n % lines] : {$urandom(), $urandom()};
+      beat_valid = 1'b1;
+      while (!beat_ready) begin
+        @(negedge clk);
+      end
+      @(negedge clk);
+      beat_valid = 1'b0;
+      beat_first = 1'b0;
+      repeat (burst ? 0 : 3 + (gaps ? $urandom_range(0, 6) : 0)) begin
+        @(negedge clk);
+      end
+    end
+  endtask
+
   task automatic send_lines(input int count, input bit gaps, input bit burst);
     for (int n = 0; n < count; n++) begin
-      for (int m = 0; m < LINE_BEATS; m++) begin
-        beat_data  = line_input[(n % lines) * LINE_BEATS + m];
-        beat_first = (m == 0);
-        param_word = (m == 0) ? line_params[n % lines] : {$urandom(), $urandom()};
-        beat_valid = 1'b1;
-        while (!beat_ready) begin
-          @(negedge clk);
-        end
+      send_line(n, gaps, burst);
+    end
+  endtask
+
+  // Each line goes to an idle engine after a pause of a different length.
+  task automatic send_spaced_lines(input int count);
+    for (int n = 0; n < count; n++) begin
+      while (cells_seen < n * LINE_CELLS || !idle) begin
         @(negedge clk);
-        beat_valid = 1'b0;
-        beat_first = 1'b0;
-        repeat (burst ? 0 : 3 + (gaps ? $urandom_range(0, 6) : 0)) begin
-          @(negedge clk);
-        end
       end
+      repeat (3 + 5 * n) @(negedge clk);
+      send_line(n, 1'b0, 1'b0);
     end
   endtask
 
@@ -200,6 +265,47 @@ module azp_engine_tb #(
     bist_compare = !write;
     @(negedge clk);
     bist_compare = 1'b0;
+  endtask
+
+  function automatic logic [31:0] bist_pattern(input logic [1:0] background, input bit invert, input logic [7:0] address);
+    logic [31:0] word;
+    case (background)
+      2'd0:    word = 32'h0000_0000;
+      2'd1:    word = 32'hFFFF_FFFF;
+      2'd2:    word = address[0] ? 32'hAAAA_AAAA : 32'h5555_5555;
+      default: word = address[0] ? 32'h5555_5555 : 32'hAAAA_AAAA;
+    endcase
+    return invert ? ~word : word;
+  endfunction
+
+  task automatic bist_clear_fail();
+    bist_clear = 1'b1;
+    @(negedge clk);
+    bist_clear = 1'b0;
+    repeat (3) @(negedge clk);
+  endtask
+
+  // Every background and inversion is compared against the words written
+  // with each background, so a wrong pattern shows even on a good SRAM.
+  task automatic bist_cross_check();
+    logic [1:0] expected;
+    for (int written = 0; written < 4; written++) begin
+      for (int a = 6; a < 8; a++) begin
+        bist_access(1'b1, 8'(a), 2'(written), 1'b0);
+        for (int compared = 0; compared < 8; compared++) begin
+          bist_access(1'b0, 8'(a), 2'(compared % 4), compared >= 4);
+          repeat (4) @(negedge clk);
+          expected = (bist_pattern(2'(compared % 4), compared >= 4, 8'(a)) != bist_pattern(2'(written), 1'b0, 8'(a)))
+                   ? 2'b11 : 2'b00;
+          if (bist_fail != expected) begin
+            $display("BIST flags %b at address %0d written with background %0d, compared with %0d invert %0d",
+                     bist_fail, a, written, compared % 4, compared >= 4);
+            errors = errors + 1;
+          end
+          bist_clear_fail();
+        end
+      end
+    end
   endtask
 
   task automatic bist_run();
@@ -225,14 +331,12 @@ module azp_engine_tb #(
       $display("BIST missed a wrong pattern: %b", bist_fail);
       errors = errors + 1;
     end
-    bist_clear = 1'b1;
-    @(negedge clk);
-    bist_clear = 1'b0;
-    repeat (3) @(negedge clk);
+    bist_clear_fail();
     if (bist_fail != 2'b00) begin
       $display("BIST clear failed: %b", bist_fail);
       errors = errors + 1;
     end
+    bist_cross_check();
     bist_enable = 1'b0;
     repeat (2) @(negedge clk);
   endtask
@@ -252,10 +356,14 @@ module azp_engine_tb #(
       bist_run();
       count = lines;
     end else begin
-      count = (test == "fullrate") ? lines * REPEATS : lines * 2;
+      count = (test == "fullrate" || test == "handover") ? lines * REPEATS : lines * 2;
     end
     start_cycle = cycle;
-    send_lines(count, test == "stalls", test == "burst");
+    if (test == "spaced") begin
+      send_spaced_lines(count);
+    end else begin
+      send_lines(count, test == "stalls", test == "burst");
+    end
     while (cells_seen < count * LINE_CELLS) begin
       @(negedge clk);
     end
@@ -275,6 +383,34 @@ module azp_engine_tb #(
       if (stalls != 0) begin
         $display("rate below one line per 272 cycles");
         errors = errors + 1;
+      end
+    end
+    // A line started in an idle engine always takes the same time to its
+    // first cell, whatever the pause before it.
+    if (test == "spaced") begin
+      for (int n = 0; n < count; n++) begin
+        $display("line %0d first cell %0d cycles after its first beat", n, line_first_cell[n] - line_first_beat[n]);
+        if (line_first_cell[n] - line_first_beat[n] != line_first_cell[0] - line_first_beat[0]) begin
+          $display("latency of line %0d differs from line 0", n);
+          errors = errors + 1;
+        end
+      end
+    end
+    // Both banks are handed over alike, so once settled every line holds the
+    // link for the same number of cycles.
+    if (test == "handover") begin
+      for (int n = 0; n < count; n++) begin
+        $display("line %0d link stalls %0d", n, line_stalls[n]);
+      end
+      if (line_stalls[count-1] == 0) begin
+        $display("the output hold never reached the link");
+        errors = errors + 1;
+      end
+      for (int n = HANDOVER_SETTLE; n < count; n++) begin
+        if (line_stalls[n] != line_stalls[n-1]) begin
+          $display("link stalls of line %0d differ from the line before", n);
+          errors = errors + 1;
+        end
       end
     end
     $display("lines %0d cells %0d errors %0d, link started at cycle %0d", count, cells_seen, errors, start_cycle);
