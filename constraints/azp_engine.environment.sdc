@@ -1,0 +1,13 @@
+# ------------------------------------------------------------------------------
+# azp_engine.environment.sdc: engine drive, load and on-chip variation
+# ------------------------------------------------------------------------------
+
+# drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay

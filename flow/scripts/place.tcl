@@ -1,0 +1,54 @@
+# ------------------------------------------------------------------------------
+# place.tcl: global placement, repair and detailed placement
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+load_stage $::env(LEVEL_DIR)/2_3_pdn.odb
+
+# The kit's clock gates and its weak-hold and double-drive cells are kept out
+# of repair, as the platform keeps them out of synthesis.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ==============================================================================
+# Global placement
+# ==============================================================================
+
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -skip_io
+write_db $::env(LEVEL_DIR)/3_1_place_gp.odb
+
+# ==============================================================================
+# Electrical repair
+# ==============================================================================
+
+# Every switching port gets a buffer of its own, so the outside drive and
+# load meet one cell beside the pin.
+buffer_ports
+
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+write_db $::env(LEVEL_DIR)/3_2_place_repair.odb
+
+# ==============================================================================
+# Timing repair
+# ==============================================================================
+
+# The iteration bound stops a run whose RTL misses the period by far, where
+# repair cannot converge; such a run is judged by its report.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) \
+  -max_iterations $::env(REPAIR_ITERATIONS)
+detailed_placement
+check_placement -verbose
+
+# Every placed cell reaches the grid.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] && [$net getSigType] in {POWER GROUND}} {
+    check_power_grid -net [$net getName]
+  }
+}
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+write_db $::env(LEVEL_DIR)/3_3_place.odb

@@ -1,0 +1,13 @@
+run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+001,2026-12-20,4a96a33,azp_engine,synthesis,,,,,,990441,72099 cells at FFT_LENGTH 16 (area includes both SRAMs)
+002,2026-12-20,4a96a33,azp_engine,3_2_place_repair,-14.272,-1371.883,-0.427,,,1024733,repair_timing stopped; oscillator sine-table path 20.8 ns
+003,2026-12-20,4a96a33+wt,azp_engine,3_3_place,-1.146,-27.445,-0.420,,,782563,revised engine RTL (uncommitted diff 62fec5b82b); repair bounded to 100 iterations
+004,2026-12-20,4a96a33+wt,azp_engine,3_3_place,-0.954,-15.165,-0.365,,,787000,sizing growth 1.08; utilization 50.4%; RTL working tree not pinned
+005,2026-12-20,4a96a33+wt,azp_engine,3_3_place,-0.382,-3.883,-0.425,,,792441,RTL pinned (sources hash 877b160fbe); 55226 cells; utilization 50.4%
+006,2026-12-20,4a96a33+wt,azp_engine,3_3_place,-0.321,-3.146,-0.399,,,792572,die width on the 100 um strap pitch; RTL pinned (877b160fbe); utilization 50.3%
+007,2026-12-20,4a96a33+wt,azp_top,3_3_place,-0.813,-48.704,-0.251,,,213341,die 3010 x 3152 um; no port buffers; worst from out_ready into u_merge
+008,2026-12-20,4a96a33+wt,azp_top,3_3_place ir,,,,,,,static drop at taps: VDD_AZ 0.121% VSS 1.087% VDD_AO 9.779% (limit 1.2%)
+009,2026-12-20,4a96a33+wt,azp_engine,3_3_place,-0.296,-3.148,-0.399,,,794274,port buffers; utilization 50.4%; RTL pinned (877b160fbe)
+009,2026-12-20,4a96a33+wt,azp_top,3_3_place,-0.500,-18.680,-0.251,,,208351,port buffers; worst in_valid to u_distributor.in_ready; IR VDD_AO 8.957% VSS 1.087% VDD_AZ 0.121%
+010,2026-12-20,3075acc,azp_engine,3_3_place,-0.502,-7.449,-0.342,,,749088,45857 synthesized cells; die 1360.00 x 1285.20 um; utilization 50.1%
+010,2026-12-20,3075acc,azp_top,3_3_place,-0.256,-1.034,-0.426,,,178417,die 3010 x 3031 um; IR VDD_AZ 0.121% VSS 1.104% VDD_AO 6.797% (limit 1.2%)

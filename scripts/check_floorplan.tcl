@@ -1,0 +1,296 @@
+# ------------------------------------------------------------------------------
+# check_floorplan.tcl: placed layouts against the floorplan and scan targets
+# ------------------------------------------------------------------------------
+
+set failures 0
+
+proc result {ok item detail} {
+  global failures
+  if {$ok} {
+    puts [format "PASS  %-32s %s" $item $detail]
+  } else {
+    puts [format "FAIL  %-32s %s" $item $detail]
+    incr failures
+  }
+}
+
+proc microns {value} {
+  expr {double($value) / [$::block getDbUnitsPerMicron]}
+}
+
+# Each level is read into a database of its own.
+proc load_level {file} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $file
+  set ::block [[$db getChip] getBlock]
+  return $::block
+}
+
+proc area {master} {
+  expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+# Die edge that a pin lies on
+proc pin_edge {bterm} {
+  set die [$::block getDieArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box yMax] == [$die yMax]} { return north }
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  return inside
+}
+
+proc pin_layer {bterm} {
+  set pin [lindex [$bterm getBPins] 0]
+  return [[[lindex [$pin getBoxes] 0] getTechLayer] getName]
+}
+
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Signal wires stay on Metal1 to Metal5, and the grid on its planned layers.
+proc check_layers {level supply_layers} {
+  set found {}
+  foreach net [$::block getNets] {
+    set special [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia]} { dict set found $special [[$box getTechLayer] getName] 1 }
+      }
+    }
+    if {[$net getWire] ne "NULL"} { dict set found routed 1 }
+  }
+  # Placed layouts have no signal wires, so the router's layer setting stands
+  # for them. Routed ones are beyond this check.
+  if {[dict exists $found routed]} {
+    result 0 "$level layers" "the database is routed; this check reads placed layouts only"
+    return
+  }
+  result [expr {$::env(MAX_ROUTING_LAYER) eq "Metal5"}] "$level routing layer" \
+    "signal routing up to $::env(MAX_ROUTING_LAYER), Metal5 planned"
+  set supply [expr {[dict exists $found 1] ? [dict keys [dict get $found 1]] : {}}]
+  set bad {}
+  foreach layer $supply { if {$layer ni $supply_layers} { lappend bad $layer } }
+  result [expr {[llength $supply] && ![llength $bad]}] "$level grid layers" \
+    "grid on [lsort $supply], planned [join $supply_layers {, }]"
+}
+
+# Scan chains are counted once stitched: each scan input must reach a scan
+# flop's SCD pin, through buffers at most.
+proc chain_reaches_flop {bterm} {
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "SCD"} { return 1 }
+        if {[string match sg13g2_buf* [$master getName]]} {
+          foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+proc check_chains {expected} {
+  if {!$::env(SCAN_STITCHED)} {
+    puts [format "NOTE  %-32s %s" "scan chains" \
+      "not checked: scan chains are not stitched yet, so their count is not judged"]
+    return
+  }
+  set found 0
+  foreach bterm [$::block getBTerms] {
+    if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL" && [chain_reaches_flop $bterm]} {
+      incr found
+    }
+  }
+  result [expr {$found == $expected}] "scan chains" "$found stitched, $expected expected"
+}
+
+foreach key {ENGINE_ODB TOP_ODB} {
+  if {![file exists $::env($key)]} {
+    result 0 "database" "$::env($key) is missing"
+  }
+}
+if {$failures} {
+  exit 1
+}
+
+# ==============================================================================
+# Engine
+# ==============================================================================
+
+set block [load_level $::env(ENGINE_ODB)]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+puts "Engine: $::env(ENGINE_ODB)"
+
+# utilization
+set cells 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {![$master isFiller]} {
+    set cells [expr {$cells + [area $master]}]
+  }
+}
+set macro_area 0.0
+foreach inst $macros { set macro_area [expr {$macro_area + [area [$inst getMaster]]}] }
+set core_area   [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {100.0 * ($cells + $macro_area) / $core_area}]
+result [expr {abs($utilization - $::env(UTILIZATION)) <= $::env(UTIL_TOLERANCE)}] "engine utilization" \
+  [format "%.1f %% (standard cells and SRAMs over core), target %s +- %s points" \
+    $utilization $::env(UTILIZATION) $::env(UTIL_TOLERANCE)]
+
+# store SRAMs
+result [expr {[llength $macros] == 2}] "engine SRAM count" "[llength $macros] found, 2 expected"
+foreach inst $macros {
+  set box [$inst getBBox]
+  set north_gap [microns [expr {[$core yMax] - [$box yMax]}]]
+  result [expr {[$inst getOrient] eq "R0"}] "engine SRAM orientation" \
+    "[$inst getName] is [$inst getOrient]; R0 puts its pins toward the logic"
+  result [expr {$north_gap < 25.0}] "engine SRAM at north edge" \
+    [format "%s is %.1f um below the core's north edge" [$inst getName] $north_gap]
+}
+
+# pins
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set edge [pin_edge $bterm]
+  set x    [[[lindex [$bterm getBPins] 0] getBBox] xCenter]
+  set half [expr {$x < $middle ? "west" : "east"}]
+  set want [expr {[$bterm getIoType] eq "INPUT" ? "west" : "east"}]
+  if {$edge ne "south" || $half ne $want || [pin_layer $bterm] ni $signal_layers} {
+    lappend misplaced "[$bterm getName] ($edge edge, $half half, [pin_layer $bterm])"
+  }
+}
+result [expr {![llength $misplaced]}] "engine signal pins" \
+  [expr {[llength $misplaced] ? "misplaced: [lrange $misplaced 0 9]" : "south edge, inputs west, outputs east, Metal1 to Metal5"}]
+
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] { lappend supply_layers [[$box getTechLayer] getName] }
+  }
+}
+set supply_layers [lsort -unique $supply_layers]
+result [expr {$supply_layers eq "TopMetal1"}] "engine supply pins" "on $supply_layers"
+
+check_layers "engine" {Metal1 Metal5 TopMetal1}
+
+check_chains 4
+
+# ==============================================================================
+# Top
+# ==============================================================================
+
+set block [load_level $::env(TOP_ODB)]
+set die   [$block getDieArea]
+puts "Top: $::env(TOP_ODB)"
+
+set width  [microns [$die dx]]
+set height [microns [$die dy]]
+set aspect [expr {max($width, $height) / min($width, $height)}]
+result [expr {$aspect <= 1.3}] "top aspect" [format "%.0f x %.0f um, %.3f:1" $width $height $aspect]
+
+# keep-out
+set intruders {}
+set unplaced   0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+    continue
+  }
+  set box [$inst getBBox]
+  if {[microns [$box xMin]] < 200.0 && [microns [$box yMin]] < 200.0} { lappend intruders [$inst getName] }
+}
+foreach net [$block getNets] {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[microns [$box xMin]] < 200.0 && [microns [$box yMin]] < 200.0} { lappend intruders [$net getName] }
+    }
+  }
+}
+result [expr {!$unplaced}] "top placement" "$unplaced instances not placed"
+result [expr {![llength $intruders]}] "top keep-out" \
+  [expr {[llength $intruders] ? "occupied by [lrange [lsort -unique $intruders] 0 9]" : "200 x 200 um at the southwest corner is empty"}]
+
+# engines
+set engines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "azp_engine"} { lappend engines $inst }
+}
+result [expr {[llength $engines] == 4}] "top engine count" "[llength $engines] found"
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set columns {}
+foreach inst $engines {
+  set box  [$inst getBBox]
+  set row  [expr {([$box yMin] + [$box yMax]) / 2 > $middle_y ? "north" : "south"}]
+  set want [expr {$row eq "north" ? "R0" : "MX"}]
+  result [expr {[$inst getOrient] eq $want}] "top engine orientation" \
+    "[$inst getName] in the $row row is [$inst getOrient], $want faces its pins to the spine"
+  lappend columns [list [$box xMin] [$box xMax]]
+}
+set columns [lsort -unique -integer -index 0 $columns]
+if {[llength $columns] == 2} {
+  set channel [microns [expr {[lindex $columns 1 0] - [lindex $columns 0 1]}]]
+  result [expr {$channel <= 40.0}] "top column channel" [format "%.1f um, at most 40" $channel]
+} else {
+  result 0 "top column channel" "engines are not in two columns"
+}
+
+# pins
+set sides {
+  west  {in_* clk rst_n scan_en scan_mode scan_in* scan_out*}
+  east  {out_* az_*}
+  north {ring_*}
+}
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set want ""
+  dict for {side patterns} $sides {
+    foreach pattern $patterns { if {[string match $pattern $name]} { set want $side } }
+  }
+  if {[pin_edge $bterm] ne $want || [pin_layer $bterm] ni $signal_layers} {
+    lappend misplaced "$name ([pin_edge $bterm], [pin_layer $bterm])"
+  }
+}
+result [expr {![llength $misplaced]}] "top signal pins" \
+  [expr {[llength $misplaced] ? "misplaced: [lrange $misplaced 0 9]" : "west, east and north as planned, Metal1 to Metal5"}]
+
+set taps {}
+set bad_taps {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  dict incr taps [[$bterm getNet] getName]
+  if {[pin_edge $bterm] ni {north south} || [pin_layer $bterm] ne "TopMetal2"} { lappend bad_taps [$bterm getName] }
+}
+set want_taps {VDD_AO 5 VDD_AZ 5 VSS 10}
+set counts_ok 1
+dict for {net count} $want_taps {
+  if {![dict exists $taps $net] || [dict get $taps $net] != $count} { set counts_ok 0 }
+}
+result [expr {$counts_ok && ![llength $bad_taps]}] "top supply taps" \
+  "counts $taps (VDD_AO 5, VDD_AZ 5, VSS 10 wanted), off edge or layer: [llength $bad_taps]"
+
+check_layers "top" {Metal1 Metal5 TopMetal1 TopMetal2}
+check_chains 20
+
+if {$failures} {
+  puts "Floorplan check: $failures failed"
+  exit 1
+}
+puts "Floorplan check: all passed"
