@@ -1,0 +1,57 @@
+011 Mutants and coverage at both levels
+=======================================
+
+The function checks were run with ``signoff run --only bench,mutants`` (and
+``coverage`` at the top) on commit c3347ec, the first with clock gating. The
+engine's own bench was then added as an extra bench of the engine's
+configuration (commit 7b6c545) and the engine's draw was run again.
+
+Result
+------
+
+==========================  ==================  ==================
+figure                      top                 engine
+==========================  ==================  ==================
+bench items                 16 of 16            15 of 15
+full draw caught            28 of 30 (93.3%)    25 of 30 (83.3%)
+control draw caught         17 of 20 (85%)      19 of 20 (95%)
+line coverage               98.5%               not run
+branch coverage             98.2%               not run
+==========================  ==================  ==================
+
+The bars are 85% of the full draw and 70% of the control draw. The top
+passes both. The engine misses the full draw by one mutant.
+
+Survivors and their cause
+-------------------------
+
+At the top, a surviving mutant of the merge's last-beat compare
+(``beat == 127`` read as ``beat == 63``) showed that the core-reset run cut the
+output at beat 71, before two agreeing status snapshots could carry the early
+count to the ring side. The run now cuts from beat 100, and the mutant
+planted by hand fails it. The other top survivors change nothing at the
+ports: the march order of a fault-free SRAM model (``going_down``), a capture
+of a table word that is stable while it is pending, a pipeline tag whose
+reset value is flushed during the engine's reset, and one reorder entry's
+gate enable.
+
+In the engine, three survivors were answered by new runs of the engine bench:
+the BIST background pattern (write and read back every background against
+every other), the stage 2 frame wait (``spaced``: single lines to an idle
+engine, with a fixed latency of 368 cycles) and the early bank claim
+(``handover``: the output held at each line's first cell, with one stall count
+per line). Five remain, and no input sequence at the engine's ports shows
+them:
+
+* ``u_correction.position_delay`` without reset: its values are flushed in 7
+  cycles while the tags, which are reset, mark every frame invalid.
+* bit 2 of ``write_pointer - base`` in the overlap buffer's fill count:
+  ``base`` moves in steps of 8, so the compare depends only on bits 3 and up.
+* ``issue_first`` stuck low in the bin reader: with five reorder regions the
+  hold of line ``n`` is always read before line ``n+2`` can issue.
+* ``A_REN`` high during writes: the write-through data is never captured.
+* bit 0 of ``write_pointer + 1``: the pointer is even at every line start,
+  because each beat carries two samples.
+
+The engine's full draw therefore stays at 25 of 30 and is listed in
+``signoff/pending``. The design and the draw were not changed.
