@@ -585,9 +585,12 @@ area over the engine's core area, on the final layout. Both store SRAMs
 (416.64 x 118.78 um each) lie side by side along the north edge with their
 pins facing the logic below them. All engine signal pins are on the south
 edge, inputs in the west half and outputs in the east half. Signals use
-Metal1 to Metal5. The planned engine is about 1090 x 1090 um for an estimated
-520,000 um2 of cells and SRAMs after scan and repair. The measured size is
-given in section 14.
+Metal1 to Metal5. The plan's engine of about 1090 x 1090 um, for an
+estimated 520,000 um2 of cells and SRAMs, is too small for the measured
+engine (section 14.2). The flow sizes the core from the synthesized area,
+the scan flops' growth and 8% for repair and the clock tree, and rounds the
+width so that an engine and the 40 um channel are a whole number of 100 um
+strap pitches.
 
 11.2 Die
 --------
@@ -603,8 +606,8 @@ lies at the southwest corner. It pushes the south-west engine east, and the
 array is aligned to it, which leaves a 210 um band on the west side for the
 west pins, the ring and the BIST controller.
 
-With a 1090 um engine the die is about 2470 x 2620 um, an aspect of 1.06,
-inside the required 1:1 to 1.3:1. Pins: link input, clock, resets and scan on
+With the measured engine of 1360.00 x 1285.20 um the die is 3010.08 x
+3031.14 um, an aspect of 1.007, inside the required 1:1 to 1.3:1 (run 010). Pins: link input, clock, resets and scan on
 the west edge, output, switch enable and power good on the east edge, the ring
 on the north edge, and the supply taps on the north and south edges.
 
@@ -689,10 +692,31 @@ odd multiples of 2^30      98.4 dBc     worst phase truncation
 
 The requirement of better than 90 dBc is met with 5.9 dB of margin.
 
-14.2 Sizes and Budgets
-----------------------
+14.2 Sizes
+----------
 
-The planned sizes are about 20,000 cells per engine and 12,000 in the top.
-The measured figures, the chosen ``FFT_LENGTH``, the engine and die outline
-and the timing and IR-drop figures are given in the run records and carried
-here as runs land.
+The planned sizes were about 20,000 cells per engine and 12,000 in the top.
+The synthesized engine is more than twice the plan, and the planned size is
+corrected here. A 16 x 16 multiplication takes about 1,500 to 1,800 cells in
+this kit, which has no full-adder cell, and the engine holds the equivalent of
+about twelve: three complex multiplications of three products each, the
+deramp's two, the two oscillators' corrections and the detect's squarers. Its
+5,322 flops, all scan flops, and their selects make up most of the rest.
+
+The cell counts of the ORFS synthesis are given in the following table (ABC
+buffers removed). ``FFT_LENGTH`` 16 gives the smallest engine, because it has
+one twiddle multiplier in each FFT where 8 and 32 need two in one of them, so
+16 is the chosen length.
+
+=================== =========== =========== =========== ========================
+Level               8           16          32          Run
+=================== =========== =========== =========== ========================
+engine              58,092      50,722      61,729      005 (earlier RTL)
+engine                          45,857                  010 (clock gated RTL)
+top, placed                     7,529                   010
+=================== =========== =========== =========== ========================
+
+The engine is therefore specified at about 46,000 cells and 740,000 um2 of
+cells and SRAMs, and the top at about 7,500 cells. The engine is above the
+40,000 cells that the limits name as twice the first estimate, and within the
+1.5 times of that figure which the size check allows a synthesized netlist.
