@@ -1659,6 +1659,23 @@ module azp_top_tb;
     end
     scan_mode = 1'b0;
     repeat (3) @(negedge clk);
+
+    // scan mode blocks the loss flag: power good low during scan_mode in RUN
+    // leaves no POWER_LOSS once power good is back before scan_mode falls
+    power_up();
+    @(negedge clk);
+    scan_mode = 1'b1;
+    repeat (3) @(negedge clk);
+    force_low = 1'b1;
+    repeat (50) @(negedge clk);
+    force_low = 1'b0;
+    repeat (50) @(negedge clk);
+    scan_mode = 1'b0;
+    settle_status(status);
+    if (status[BIT_POWER_LOSS] || status[3:0] != STATE_RUN[3:0]) begin
+      fail($sformatf("STATUS 0x%08h: power good low during scan_mode must not set POWER_LOSS or leave RUN", status));
+    end
+    power_down();
   endtask
 
   // ==========================================================================
