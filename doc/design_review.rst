@@ -50,7 +50,8 @@ so.
        cannot hold.
      - medium
      - Reorder buffers of ``256 / FFT_LENGTH`` entries.
-     - engine synthesis and engine bench at 8, 16 and 32
+     - engine synthesis at 8, 16 and 32 (run 005); engine bench at 8, 16
+       and 32 (``make bench-engine``)
    * - R5
      - Power good falls at full rate. Through a synchronizer and a register
        the clamps close three cycles late, and unknown engine outputs reach
@@ -91,19 +92,19 @@ so.
      - Estimate 100 mW on VDD_AZ and 15 mW on VDD_AO. TopMetal2 straps over
        each engine column, joined to the engine's TopMetal1 pins. Drop split
        1.2% top and 0.4% engine (specification 12).
-     - top drop run on the first floorplan; combined drop on the final run
-       (not built yet)
+     - top drop on the first floorplan (runs 008 and 010, VDD_AO open);
+       combined drop on the final run (not built yet)
    * - R10
      - A 300 um spine leaves the top at about 80% density.
      - medium
      - Spine about 400 um, ring and BIST in the west band.
-     - top placement run
+     - top placement (run 010)
    * - R11
      - The plan's utilization and the sign-off figure differ by 4 points.
      - medium
      - Utilization counted as cells and SRAMs over the engine core, the
        sign-off basis (specification 11.1).
-     - floorplan check in CI; final engine run
+     - floorplan check (run 010); final engine run (not built yet)
    * - R12
      - A target that walks from bin 3 to bin 4 in mid-line gets a phase step
        of -168.75 degrees at the walk, which a chirp cannot remove. The two
@@ -141,8 +142,9 @@ so.
      - high
      - ``az_switch_en`` forced high and the loss flag's set blocked while
        ``scan_mode`` is high (specification 4.3).
-     - bench run with ``scan_mode`` high (not built yet); scan shift
-       simulation of the netlist (not built yet)
+     - bench run ``registers`` (switch enable held and no loss flag with
+       ``scan_mode`` high); scan shift simulation of the netlist (not built
+       yet)
    * - R17
      - An output group cut short leaves the receiver, which counts 128 beats,
        displaced for every later group.
