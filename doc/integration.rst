@@ -1,0 +1,78 @@
+..
+   ===========================================================================
+   integration.rst : AZP integration notes
+   ===========================================================================
+
+###################################
+AZP Azimuth Processor: Integration
+###################################
+
+AZP is a hard block for the quicklook chip, with the always-on top and four
+engine partitions placed inside it. These notes give what chip integration
+needs beyond the ports of the interface description (AZP Azimuth Processor:
+Interface).
+
+1. Views
+========
+
+The hand-off views are listed in the following table. The build writes them
+under ``build/``. Only views of the placed design exist so far, and the GDS,
+the routed netlist and the SPEF follow the first routed run.
+
+==================== =============================================== ==============
+View                 Content                                         State
+==================== =============================================== ==============
+UPF                  ``upf/azp_top.upf``, domains PD_AO and PD_AZ    written
+constraints          ``constraints/azp_top.<mode>.sdc`` and the      written
+                     environment and port files
+engine LEF           abstract with TopMetal1 supply pins             placed design
+engine Liberty       one view per corner, each from its own session  placed design
+GDS, LEF, Liberty    of ``azp_top``                                  not built yet
+netlist, SPEF        of ``azp_top`` and ``azp_engine``               not built yet
+==================== =============================================== ==============
+
+2. Supplies
+===========
+
+VDD_AO feeds the top and must stay on whenever the chip is on, because it
+holds the parameter tables and the ring state. VDD_AZ feeds the four engines
+through the board's load switch, whose enable is ``az_switch_en``. Both rails
+are 1.2 V nominal and VSS is common. Each supply enters at TopMetal2 taps on
+the north and south edges: five for VDD_AO, five for VDD_AZ and ten for VSS.
+The block's share of the static drop is 1.6% per rail at the full-rate
+workload's power, 1.2% in the top and 0.4% in the engines. The chip grid must
+hold its own drop to the taps within the rest of the chip's budget.
+
+The board must raise ``az_power_good`` only when VDD_AZ is within its limits,
+and lower it at once when the rail falls. The sequencer waits for a low power
+good before it raises the switch, so a board whose power good stays high for
+a while after the switch opens only delays the next power-up.
+
+3. Floorplan
+============
+
+The block is a rectangle with a 200 x 200 um keep-out at its southwest corner
+for the process and temperature monitor. No cell, wire or pin of the block
+lies in the keep-out. The sample link enters on the west edge next to the
+upstream store controller, the output stream and the switch enable leave on
+the east edge towards the formatter, and the ring enters on the north edge.
+The block routes signals up to Metal5 and uses TopMetal1 and TopMetal2 for
+its grid. Chip routing may cross it on TopMetal2 only where the block's
+straps leave room, which the LEF gives.
+
+4. Clocks and Resets
+====================
+
+``clk`` is 140 MHz and ``ring_clk`` 25 MHz, asynchronous to each other. The
+scan shift runs both at 25 MHz. ``rst_n`` and ``ring_rst_n`` are asynchronous
+and act alone, with the effects given in the specification (AZP Azimuth
+Processor: Specification, section 5). A ring frame must start at least two
+``ring_clk`` cycles after ``ring_rst_n`` rises.
+
+5. Test
+=======
+
+``scan_mode`` high holds every reset inactive, opens the clamps and the
+engine clock gates, and forces ``az_switch_en`` high, so the engines keep
+their supply through the whole scan test. The twenty chains enter and leave
+on the west edge. Memory BIST is started and read over the ring.
