@@ -52,14 +52,14 @@ module azp_deramp
   // Sample delay to meet the oscillator
   // --------------------------------------------------------------------------
 
-  logic signed [11:0]  delayed_real [OSCILLATOR_LATENCY+1];
-  logic signed [11:0]  delayed_imag [OSCILLATOR_LATENCY+1];
+  logic signed [11:0]  delayed_real [OSCILLATOR_LATENCY];
+  logic signed [11:0]  delayed_imag [OSCILLATOR_LATENCY];
   logic [LATENCY-1:0]  valid_delay;
   logic [LATENCY-1:0]  first_delay;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i <= OSCILLATOR_LATENCY; i++) begin
+      for (int i = 0; i < OSCILLATOR_LATENCY; i++) begin
         delayed_real[i] <= '0;
         delayed_imag[i] <= '0;
       end
@@ -68,7 +68,7 @@ module azp_deramp
     end else begin
       delayed_real[0] <= sample_real;
       delayed_imag[0] <= sample_imag;
-      for (int i = 1; i <= OSCILLATOR_LATENCY; i++) begin
+      for (int i = 1; i < OSCILLATOR_LATENCY; i++) begin
         delayed_real[i] <= delayed_real[i-1];
         delayed_imag[i] <= delayed_imag[i-1];
       end
@@ -84,23 +84,26 @@ module azp_deramp
   // (a + jb) (cos - j sin) is a cos + b sin and b cos - a sin, each the sum
   // of one product from either cycle. The sample moves one place along the
   // delay between the two cycles.
-  logic               second_cycle;
-  logic signed [11:0] first_real;
-  logic signed [11:0] first_imag;
-  logic signed [11:0] second_real;
-  logic signed [11:0] second_imag;
   logic signed [11:0] real_operand;
   logic signed [12:0] imag_operand;
   logic signed [8:0]  coefficient_low;
   logic signed [7:0]  coefficient_high;
 
-  assign second_cycle     = valid_delay[OSCILLATOR_LATENCY];
-  assign first_real       = delayed_real[OSCILLATOR_LATENCY-1];
-  assign first_imag       = delayed_imag[OSCILLATOR_LATENCY-1];
-  assign second_real      = delayed_real[OSCILLATOR_LATENCY];
-  assign second_imag      = delayed_imag[OSCILLATOR_LATENCY];
-  assign real_operand     = second_cycle ? second_imag : first_real;
-  assign imag_operand     = second_cycle ? -13'(second_real) : 13'(first_imag);
+  // Operands are selected a cycle ahead, from the delay one place earlier,
+  // so the select leaves the multiplier's path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      real_operand <= '0;
+      imag_operand <= '0;
+    end else if (valid_delay[OSCILLATOR_LATENCY-1]) begin
+      real_operand <= delayed_imag[OSCILLATOR_LATENCY-1];
+      imag_operand <= -13'(delayed_real[OSCILLATOR_LATENCY-1]);
+    end else begin
+      real_operand <= delayed_real[OSCILLATOR_LATENCY-2];
+      imag_operand <= 13'(delayed_imag[OSCILLATOR_LATENCY-2]);
+    end
+  end
+
   assign coefficient_low  = $signed({1'b0, coefficient[7:0]});
   assign coefficient_high = coefficient[15:8];
 

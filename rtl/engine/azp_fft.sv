@@ -58,6 +58,13 @@ module azp_fft
     return 16'(total >>> 2);
   endfunction
 
+  // -h(a + b) is floor(-(a + b) / 2), one sum in parallel with h(a + b)
+  function automatic logic signed [15:0] negated_half_sum(input logic signed [15:0] a, input logic signed [15:0] b);
+    logic signed [17:0] total;
+    total = 18'(~a) + 18'(~b) + 18'sd2;
+    return 16'(total >>> 1);
+  endfunction
+
   // --------------------------------------------------------------------------
   // Stages
   // --------------------------------------------------------------------------
@@ -75,7 +82,7 @@ module azp_fft
 
     logic [BITS-1:0]    position_next;
     logic               combine;
-    logic               rotate;
+    logic               turn;
     logic signed [15:0] b_real;
     logic signed [15:0] b_imag;
     logic signed [15:0] a_real;
@@ -84,6 +91,9 @@ module azp_fft
     logic signed [15:0] sum_imag;
     logic signed [15:0] difference_real;
     logic signed [15:0] difference_imag;
+    logic signed [15:0] chosen_real;
+    logic signed [15:0] chosen_imag;
+    logic signed [15:0] negated_real;
     logic signed [15:0] result_real;
     logic signed [15:0] result_imag;
     logic [31:0]        fifo [D];
@@ -99,21 +109,23 @@ module azp_fft
       end
     end
 
-    // -j on b in the second half of each sub-frame
-    if (SECOND) begin : g_rotate
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          rotate <= 1'b0;
-        end else begin
-          rotate <= position_next[$clog2(D)] & position_next[$clog2(D) + 1];
-        end
-      end
-    end else begin : g_plain
-      assign rotate = 1'b0;
+    // The -j on b in the second half of each sub-frame of a second stage is
+    // applied by the stage before, as its result enters the register that
+    // feeds b, so the wide select stays off the butterfly's adders.
+    if (stage + 1 < BITS && !SECOND) begin : g_turn
+      localparam int NEXT_DELAY  = fft_delay(LENGTH, stage + 1);
+      localparam int NEXT_OFFSET = fft_offset(LENGTH, stage + 1);
+
+      logic [BITS-1:0] next_position;
+
+      assign next_position = in_position_next - BITS'(NEXT_OFFSET);
+      assign turn          = next_position[$clog2(NEXT_DELAY)] & next_position[$clog2(NEXT_DELAY) + 1];
+    end else begin : g_straight
+      assign turn = 1'b0;
     end
 
-    assign b_real = rotate ? stage_imag[stage] : stage_real[stage];
-    assign b_imag = rotate ? -stage_real[stage] : stage_imag[stage];
+    assign b_real = stage_real[stage];
+    assign b_imag = stage_imag[stage];
     assign a_real = fifo[D-1][15:0];
     assign a_imag = fifo[D-1][31:16];
 
@@ -121,6 +133,9 @@ module azp_fft
     assign sum_imag        = half_sum(a_imag, b_imag);
     assign difference_real = halve(17'(a_real) - 17'(b_real));
     assign difference_imag = halve(17'(a_imag) - 17'(b_imag));
+    assign chosen_real     = combine ? sum_real : a_real;
+    assign chosen_imag     = combine ? sum_imag : a_imag;
+    assign negated_real    = combine ? negated_half_sum(a_real, b_real) : -a_real;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -134,8 +149,8 @@ module azp_fft
         for (int i = 1; i < D; i++) begin
           fifo[i] <= fifo[i-1];
         end
-        result_real <= combine ? sum_real : a_real;
-        result_imag <= combine ? sum_imag : a_imag;
+        result_real <= turn ? chosen_imag : chosen_real;
+        result_imag <= turn ? negated_real : chosen_imag;
       end
     end
 

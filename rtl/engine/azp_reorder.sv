@@ -230,30 +230,42 @@ module azp_reorder #(
   // Output register and skid entry
   // --------------------------------------------------------------------------
 
+  logic cell_load;
+  logic data_load;
   logic skid_load;
+  logic data_clk;
   logic skid_clk;
 
-  assign skid_load = cell_valid & ~cell_ready & fetch;
+  assign cell_load = ~cell_valid | cell_ready;
+  assign data_load = cell_load & (skid_valid | fetch);
+  assign skid_load = ~cell_load & fetch;
 
-  // A fetch goes ahead only with the skid entry empty, so cell_ready steers
-  // just the two registers below.
+  // A fetch goes ahead only with the skid entry empty, so cell_ready reaches
+  // just the valid flags and the enables of two clock gates.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_valid <= 1'b0;
-      cell_data  <= '0;
       skid_valid <= 1'b0;
+    end else if (cell_load) begin
+      cell_valid <= skid_valid | fetch;
+      skid_valid <= 1'b0;
+    end else if (fetch) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  azp_clock_gate u_gate_cell (
+    .clk        (clk),
+    .enable     (data_load),
+    .test_enable(scan_en),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_data <= '0;
     end else begin
-      if (!cell_valid || cell_ready) begin
-        if (skid_valid) begin
-          cell_data  <= skid_data;
-          skid_valid <= 1'b0;
-        end else begin
-          cell_data <= fetched;
-        end
-        cell_valid <= skid_valid | fetch;
-      end else if (fetch) begin
-        skid_valid <= 1'b1;
-      end
+      cell_data <= skid_valid ? skid_data : fetched;
     end
   end
 

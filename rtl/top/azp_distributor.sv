@@ -137,11 +137,20 @@ module azp_distributor (
     end
   end
 
-  // A beat accepted now must find the pin register free or moving, even if
-  // nothing leaves the skid buffer in the next cycle
-  assign in_ready_next = !loss && power_run && groups_left_next != '0
-                         && !(down_requested && beat_next == '0)
-                         && !(pin_valid_next && count_next == 2'd2);
+  // in_ready looks only at registers, because in_valid arrives late in the
+  // cycle. Every cycle with in_ready high is taken to accept a beat, so the
+  // pin register must then be free or moving in the next cycle, and the last
+  // beat of the pass, or of the group before a power-down, closes the link.
+  // If that beat was not offered, in_ready rises again a cycle later.
+  logic groups_open;
+  logic group_held;
+  logic pin_taken;
+
+  assign groups_open   = start || (groups_left != '0 && !(in_ready && group_end && groups_left == 9'd1));
+  assign group_held    = down_requested && (beat == '0 || (in_ready && group_end));
+  assign pin_taken     = in_ready || (pin_valid && !pin_move);
+  assign in_ready_next = !loss && power_run && groups_open && !group_held
+                         && !(pin_taken && count_next == 2'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -85,10 +85,25 @@ module azp_merge (
   end
 
   // ==========================================================================
-  // Output register
+  // Output register and skid entry
   // ==========================================================================
 
-  assign pop = (&lane_holds) & (~out_valid | out_ready) & ~loss;
+  // A pop goes ahead only with the skid entry empty, so the pop and the lane
+  // pointers are decided from registers and out_ready steers just the load
+  // of the output register and of the skid entry.
+  logic [65:0] popped;
+  logic [65:0] skid;
+  logic        skid_valid;
+  logic        out_load;
+  logic        out_data_load;
+  logic        skid_load;
+
+  assign pop           = (&lane_holds) & ~skid_valid & ~loss;
+  assign popped        = {beat == 7'd127, beat == 7'd0,
+                          lane[3][read_ptr[3:0]], lane[2][read_ptr[3:0]], lane[1][read_ptr[3:0]], lane[0][read_ptr[3:0]]};
+  assign out_load      = ~out_valid | out_ready;
+  assign out_data_load = out_load & (skid_valid | pop);
+  assign skid_load     = pop & ~out_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,26 +125,51 @@ module azp_merge (
     end
   end
 
-  // A beat held at a loss stays offered until taken
+  // Beats held at a loss stay offered until taken
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_load) begin
+      out_valid  <= skid_valid | pop;
+      skid_valid <= 1'b0;
     end else if (pop) begin
-      out_valid <= 1'b1;
-    end else if (out_ready) begin
-      out_valid <= 1'b0;
+      skid_valid <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic out_clk;
+  logic skid_clk;
+
+  azp_clock_gate u_gate_out (
+    .clk        (clk),
+    .enable     (out_data_load),
+    .test_enable(scan_en),
+    .gated_clk  (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data  <= '0;
       out_first <= 1'b0;
       out_last  <= 1'b0;
-    end else if (pop) begin
-      out_data  <= {lane[3][read_ptr[3:0]], lane[2][read_ptr[3:0]], lane[1][read_ptr[3:0]], lane[0][read_ptr[3:0]]};
-      out_first <= beat == 7'd0;
-      out_last  <= beat == 7'd127;
+    end else begin
+      {out_last, out_first, out_data} <= skid_valid ? skid : popped;
+    end
+  end
+
+  azp_clock_gate u_gate_skid (
+    .clk        (clk),
+    .enable     (skid_load),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid <= '0;
+    end else begin
+      skid <= popped;
     end
   end
 
@@ -141,6 +181,6 @@ module azp_merge (
     end
   end
 
-  assign empty = !out_valid && lane_holds == '0;
+  assign empty = !out_valid && !skid_valid && lane_holds == '0;
 
 endmodule
