@@ -359,7 +359,8 @@ accepted, no beat of the next group is accepted, and the sequencer enters
 
 The merge holds a 16-entry buffer per lane and emits an output beat when all
 four lanes hold a cell. ``out_valid``, ``out_first`` and ``out_data`` come
-from registers. ``cell_ready`` to an engine is low when its lane buffer is
+from registers, behind a two-entry output skid, so ``out_ready`` reaches only
+the output register's controls and not the lanes. ``cell_ready`` to an engine is low when its lane buffer is
 full, which stalls that engine's stage 2 at a frame boundary and in turn the
 link. A loss of power good clears the lanes.
 
