@@ -55,3 +55,12 @@ them:
 
 The engine's full draw therefore stays at 25 of 30 and is listed in
 ``signoff/pending``. The design and the draw were not changed.
+
+Later draw
+----------
+
+The timing changes of commit e598447 moved some of the engine's expressions,
+and with them the draw. On that commit the engine catches 26 of 30 of the
+full draw (86.7%) and 19 of 20 of the control draw, with 100% of lines and
+branches covered, so the full draw passes and its pending row was removed.
+The four survivors of the full draw are four of the five listed above.

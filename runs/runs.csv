@@ -12,3 +12,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 010,2026-12-20,3075acc,azp_engine,3_3_place,-0.502,-7.449,-0.342,,,749088,45857 synthesized cells; die 1360.00 x 1285.20 um; utilization 50.1%
 010,2026-12-20,3075acc,azp_top,3_3_place,-0.256,-1.034,-0.426,,,178417,die 3010 x 3031 um; IR VDD_AZ 0.121% VSS 1.104% VDD_AO 6.797% (limit 1.2%)
 011,2026-12-20,c3347ec,both,mutants,,,,,,,top 28/30 and 17/20; engine 25/30 and 19/20 (pending); top coverage 98.5% lines 98.2% branches
+011,2026-12-20,e598447,azp_engine,mutants,,,,,,,engine 26/30 and 19/20; coverage 100% lines 100% branches
