@@ -127,22 +127,32 @@ $(ENGINE_DIR)/2_2_scan.odb: $(ENGINE_DIR)/2_1_floorplan.odb flow/scripts/scan.tc
 $(ENGINE_DIR)/2_3_pdn.odb: $(ENGINE_DIR)/2_2_scan.odb flow/scripts/engine_pdn.tcl
 	$(call run_stage,$(ENGINE_ENV),flow/scripts/engine_pdn.tcl,$(ENGINE_DIR)/logs/2_3_pdn.log)
 
-$(ENGINE_DIR)/3_3_place.odb: $(ENGINE_DIR)/2_3_pdn.odb flow/scripts/place.tcl
+$(ENGINE_DIR)/3_1_place_gp.odb: $(ENGINE_DIR)/2_3_pdn.odb flow/scripts/global_place.tcl
+	$(call run_stage,$(ENGINE_ENV),flow/scripts/global_place.tcl,$(ENGINE_DIR)/logs/3_1_place_gp.log)
+
+$(ENGINE_DIR)/reports/3_1_place_gp.checks: $(ENGINE_DIR)/3_1_place_gp.odb flow/scripts/stage_checks.tcl $(ENGINE_SDC)
+	$(call run_stage,$(ENGINE_ENV) STAGE_IN=3_1_place_gp,flow/scripts/stage_checks.tcl,$(ENGINE_DIR)/logs/3_1_checks.log)
+	cp $(ENGINE_DIR)/logs/3_1_checks.log $@
+
+$(ENGINE_DIR)/3_3_place.odb: $(ENGINE_DIR)/3_1_place_gp.odb flow/scripts/place.tcl
 	$(call run_stage,$(ENGINE_ENV),flow/scripts/place.tcl,$(ENGINE_DIR)/logs/3_place.log)
 
-$(ENGINE_DIR)/reports/3_place.rpt: $(ENGINE_DIR)/3_3_place.odb flow/scripts/report.tcl
+$(ENGINE_DIR)/reports/3_3_place.rpt: $(ENGINE_DIR)/3_3_place.odb flow/scripts/report.tcl
 	$(call run_stage,$(ENGINE_ENV) STAGE_IN=3_3_place,flow/scripts/report.tcl,$(ENGINE_DIR)/logs/3_report.log)
 
-place-engine: $(ENGINE_DIR)/reports/3_place.rpt
+place-engine: $(ENGINE_DIR)/reports/3_3_place.rpt
 
 # Each Liberty view is written in a session with one corner loaded, from the
 # constraints without the environment file: its driving cell would enter every
-# arc, and the top applies the derates again.
-$(ENGINE_LEF): $(ENGINE_DIR)/3_3_place.odb flow/scripts/abstract.tcl flow/scripts/timing_model.tcl
+# arc, and the top applies the derates again. The views come from the placed
+# engine, or from its global placement where CI stops there.
+ABSTRACT_STAGE ?= 3_3_place
+
+$(ENGINE_LEF): $(ENGINE_DIR)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl flow/scripts/timing_model.tcl
 	mkdir -p $(ENGINE_VIEWS)
-	$(call run_stage,$(ENGINE_ENV),flow/scripts/abstract.tcl,$(ENGINE_DIR)/logs/abstract.log)
+	$(call run_stage,$(ENGINE_ENV) STAGE_IN=$(ABSTRACT_STAGE),flow/scripts/abstract.tcl,$(ENGINE_DIR)/logs/abstract.log)
 	for corner in slow fast typ; do \
-	  $(call run_stage,$(ENGINE_ENV) SDC_FILES="$(MODEL_SDC)" CORNERS=$$corner,flow/scripts/timing_model.tcl,$(ENGINE_DIR)/logs/timing_model_$$corner.log) \
+	  $(call run_stage,$(ENGINE_ENV) STAGE_IN=$(ABSTRACT_STAGE) SDC_FILES="$(MODEL_SDC)" CORNERS=$$corner,flow/scripts/timing_model.tcl,$(ENGINE_DIR)/logs/timing_model_$$corner.log) \
 	    || exit 1; \
 	done
 
@@ -177,17 +187,28 @@ $(TOP_DIR)/2_2_scan.odb: $(TOP_DIR)/2_1_floorplan.odb flow/scripts/scan.tcl
 $(TOP_DIR)/2_3_pdn.odb: $(TOP_DIR)/2_2_scan.odb flow/scripts/top_pdn.tcl
 	$(call run_stage,$(TOP_ENV),flow/scripts/top_pdn.tcl,$(TOP_DIR)/logs/2_3_pdn.log)
 
-$(TOP_DIR)/3_3_place.odb: $(TOP_DIR)/2_3_pdn.odb flow/scripts/place.tcl
+$(TOP_DIR)/3_1_place_gp.odb: $(TOP_DIR)/2_3_pdn.odb flow/scripts/global_place.tcl
+	$(call run_stage,$(TOP_ENV),flow/scripts/global_place.tcl,$(TOP_DIR)/logs/3_1_place_gp.log)
+
+$(TOP_DIR)/reports/3_1_place_gp.checks: $(TOP_DIR)/3_1_place_gp.odb flow/scripts/stage_checks.tcl $(TOP_SDC)
+	$(call run_stage,$(TOP_ENV) STAGE_IN=3_1_place_gp,flow/scripts/stage_checks.tcl,$(TOP_DIR)/logs/3_1_checks.log)
+	cp $(TOP_DIR)/logs/3_1_checks.log $@
+
+$(TOP_DIR)/3_3_place.odb: $(TOP_DIR)/3_1_place_gp.odb flow/scripts/place.tcl
 	$(call run_stage,$(TOP_ENV),flow/scripts/place.tcl,$(TOP_DIR)/logs/3_place.log)
 
-$(TOP_DIR)/reports/3_place.rpt: $(TOP_DIR)/3_3_place.odb flow/scripts/report.tcl
+$(TOP_DIR)/reports/3_3_place.rpt: $(TOP_DIR)/3_3_place.odb flow/scripts/report.tcl
 	$(call run_stage,$(TOP_ENV) STAGE_IN=3_3_place,flow/scripts/report.tcl,$(TOP_DIR)/logs/3_report.log)
 
-place-top: $(TOP_DIR)/reports/3_place.rpt
+place-top: $(TOP_DIR)/reports/3_3_place.rpt
 
 # Static drop of the top grid with the engines' estimated power
-ENGINE_POWER_MW ?= 25
-TOP_POWER_MW    ?= 15
+# About 3,350 flops per engine are clocked in every cycle, and a vectorless
+# estimate of the placed engine gave 50 to 66 mW before its clock tree, so
+# each engine is taken at 75 mW, three times the first estimate. The top is
+# taken at twice its first estimate.
+ENGINE_POWER_MW ?= 75
+TOP_POWER_MW    ?= 30
 # Cells draw current only once they sit in rows, so the drop is taken on the
 # placed database.
 ir-top: $(TOP_DIR)/3_3_place.odb flow/scripts/top_ir.tcl
@@ -197,9 +218,11 @@ ir-top: $(TOP_DIR)/3_3_place.odb flow/scripts/top_ir.tcl
 # Floorplan check
 # ==============================================================================
 
-CHECK_ENV = ENGINE_ODB=$(ENGINE_DIR)/3_3_place.odb TOP_ODB=$(TOP_DIR)/3_3_place.odb \
-  UTILIZATION=$(ENGINE_UTILIZATION) UTIL_TOLERANCE=$(ENGINE_UTIL_TOL) SCAN_STITCHED=$(SCAN_STITCHED)
+CHECK_STAGE   ?= 3_3_place
 SCAN_STITCHED ?= 0
+CHECK_ENV = ENGINE_ODB=$(ENGINE_DIR)/$(CHECK_STAGE).odb TOP_ODB=$(TOP_DIR)/$(CHECK_STAGE).odb \
+  UTILIZATION=$(ENGINE_UTILIZATION) UTIL_TOLERANCE=$(ENGINE_UTIL_TOL) SCAN_STITCHED=$(SCAN_STITCHED) \
+  CELL_GROWTH=$(if $(filter 3_1_place_gp,$(CHECK_STAGE)),$(REPAIR_GROWTH),1.0)
 
 .PHONY: floorplan-check floorplan-check-bad
 floorplan-check:
@@ -217,3 +240,63 @@ floorplan-check-bad: $(ENGINE_DIR)/3_3_place.odb
 	if $(CHECK_ENV) ENGINE_ODB=$(BAD_DIR)/engine.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
 	  echo "floorplan-check-bad: the check passed a bad floorplan"; exit 1; fi
 	@echo "floorplan-check-bad: the check failed on the bad floorplan, as it must"
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+# CI takes the engine through global placement and stops there. The top is
+# synthesized against views of that database and placed globally, so that the
+# floorplan check reads both levels.
+CI_MAKE     = $(MAKE) --no-print-directory ABSTRACT_STAGE=3_1_place_gp CHECK_STAGE=3_1_place_gp
+TOP_NETLIST = $(ORFS_WORK)/results/ihp-sg13g2/azp_top/base/1_2_yosys.v
+
+# $(1) target name, $(2) goals
+ci_timed = start=$$(date +%s); $(CI_MAKE) $(2) && echo "$(1): done in $$(( $$(date +%s) - start )) s"
+
+.PHONY: ci-flow-engine ci-top-netlist ci-floorplan ci-early-engine ci-early-top
+ci-flow-engine:
+	@$(call ci_timed,ci-flow-engine,$(ENGINE_DIR)/reports/3_1_place_gp.checks)
+	@echo "ci-flow-engine: placed database $(ENGINE_DIR)/3_1_place_gp.odb"
+
+ci-top-netlist:
+	@$(call ci_timed,ci-top-netlist,$(TOP_SYNTH))
+	@echo "ci-top-netlist: netlist $(TOP_NETLIST)"
+
+ci-floorplan:
+	@$(call ci_timed,ci-floorplan,$(ENGINE_DIR)/3_1_place_gp.odb $(TOP_DIR)/reports/3_1_place_gp.checks floorplan-check)
+
+ci-early-engine: ci-flow-engine
+	$(SIGNOFF) run signoff/azp_engine.toml --early $(ENGINE_DIR)/3_1_place_gp.odb
+
+ci-early-top: ci-top-netlist
+	$(SIGNOFF) run signoff/azp_top.toml --early $(TOP_NETLIST)
+
+# ==============================================================================
+# Layout pictures
+# ==============================================================================
+
+# The pictures are generated files, committed under runs/ with this target.
+PICTURE_WIDTH = 800
+picture_lefs  = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                $(foreach cell,$(1),$(SRAM_DIR)/lef/$(cell).lef)
+
+# $(1) database, $(2) picture, $(3) LEF files
+layout_picture = STAGE_ODB=$(1) STAGE_DEF=$(basename $(1)).def $(OPENROAD) flow/scripts/write_def.tcl && \
+  klayout -b -r flow/scripts/layout_picture.py -rd def_file=$(basename $(1)).def -rd png_file=$(2) \
+    -rd width=$(PICTURE_WIDTH) -rd lefs="$(3)" -rd source="make pictures from $(notdir $(1))"
+
+.PHONY: pictures
+pictures: runs/azp_engine_placed.png runs/azp_top_placed.png
+
+runs/azp_engine_placed.png: $(ENGINE_DIR)/3_3_place.odb flow/scripts/write_def.tcl flow/scripts/layout_picture.py
+	$(call layout_picture,$<,$@,$(call picture_lefs,$(ENGINE_SRAM)))
+
+runs/azp_top_placed.png: $(TOP_DIR)/3_3_place.odb flow/scripts/write_def.tcl flow/scripts/layout_picture.py
+	$(call layout_picture,$<,$@,$(call picture_lefs,$(TOP_SRAM)) $(ENGINE_LEF))
+
+# ==============================================================================
+# Function
+# ==============================================================================
+
+include mk/verify.mk

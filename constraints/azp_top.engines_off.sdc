@@ -22,6 +22,7 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # engines off
-# The sequencer's isolation register holds every engine clamp closed while
-# the engines are off, so no path out of an engine is timed in this mode.
-set_case_analysis 1 [get_pins -of_objects [get_cells {u_power_seq.isolate*}] -filter "direction == output"]
+# The sequencer holds every engine clamp closed while the engines are off, so
+# no path out of an engine is timed in this mode. The clamp gates keep their
+# RTL instance names, and their enable pins are held low.
+set_case_analysis 0 [get_pins {u_clamp*.g_bit*.u_gate/B}]

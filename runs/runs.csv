@@ -13,3 +13,8 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 010,2026-12-20,3075acc,azp_top,3_3_place,-0.256,-1.034,-0.426,,,178417,die 3010 x 3031 um; IR VDD_AZ 0.121% VSS 1.104% VDD_AO 6.797% (limit 1.2%)
 011,2026-12-20,c3347ec,both,mutants,,,,,,,top 28/30 and 17/20; engine 25/30 and 19/20 (pending); top coverage 98.5% lines 98.2% branches
 011,2026-12-20,e598447,azp_engine,mutants,,,,,,,engine 26/30 and 19/20; coverage 100% lines 100% branches
+012,2026-12-20,3075acc,azp_top,3_3_place ir,,,,,,,margin straps and spread taps; at 300/30 mW: VDD_AZ 0.387% VDD_AO 0.615% VSS 1.267% (clock-gate node; 0.611% without); die 3010 x 3089 um
+012,2026-12-20,3075acc,azp_engine,3_3_place,-0.502,-7.449,-0.342,,,749102,scan port buffers; global placement as its own stage
+012,2026-12-20,3075acc,azp_top,3_3_place,-0.343,-0.343,-0.422,,,178250,new die; worst in_valid to u_distributor.in_ready
+013,2026-12-20,e598447,azp_engine,3_3_place,0.052,0.000,-0.360,,,750708,RTL timing fixes; 49965 cells; utilization 50.2%
+013,2026-12-20,e598447,azp_top,3_3_place,0.009,0.000,-0.193,,,183100,die 3010 x 3089 um; IR at 300/30 mW: VDD_AZ 0.387% VDD_AO 0.258% VSS 1.111%

@@ -144,11 +144,14 @@ foreach inst [$block getInsts] {
 }
 set macro_area 0.0
 foreach inst $macros { set macro_area [expr {$macro_area + [area [$inst getMaster]]}] }
+# A database from before repair is judged with the flow's repair growth, the
+# allowance that the floorplan sized the core with.
+set growth      $::env(CELL_GROWTH)
 set core_area   [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set utilization [expr {100.0 * ($cells + $macro_area) / $core_area}]
+set utilization [expr {100.0 * ($cells * $growth + $macro_area) / $core_area}]
 result [expr {abs($utilization - $::env(UTILIZATION)) <= $::env(UTIL_TOLERANCE)}] "engine utilization" \
-  [format "%.1f %% (standard cells and SRAMs over core), target %s +- %s points" \
-    $utilization $::env(UTILIZATION) $::env(UTIL_TOLERANCE)]
+  [format "%.1f %% (standard cells times %.2f and SRAMs over core), target %s +- %s points" \
+    $utilization $growth $::env(UTILIZATION) $::env(UTIL_TOLERANCE)]
 
 # store SRAMs
 result [expr {[llength $macros] == 2}] "engine SRAM count" "[llength $macros] found, 2 expected"

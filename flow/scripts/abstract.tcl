@@ -3,6 +3,6 @@
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage $::env(LEVEL_DIR)/3_3_place.odb
+load_stage $::env(LEVEL_DIR)/$::env(STAGE_IN).odb
 
 write_abstract_lef -bloat_occupied_layers $::env(ENGINE_LEF)

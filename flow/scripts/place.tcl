@@ -1,20 +1,13 @@
 # ------------------------------------------------------------------------------
-# place.tcl: global placement, repair and detailed placement
+# place.tcl: repair and detailed placement
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage $::env(LEVEL_DIR)/2_3_pdn.odb
+load_stage $::env(LEVEL_DIR)/3_1_place_gp.odb
 
 # The kit's clock gates and its weak-hold and double-drive cells are kept out
 # of repair, as the platform keeps them out of synthesis.
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-
-# ==============================================================================
-# Global placement
-# ==============================================================================
-
-global_placement -density $::env(PLACE_DENSITY) -timing_driven -skip_io
-write_db $::env(LEVEL_DIR)/3_1_place_gp.odb
 
 # ==============================================================================
 # Electrical repair
@@ -23,6 +16,16 @@ write_db $::env(LEVEL_DIR)/3_1_place_gp.odb
 # Every switching port gets a buffer of its own, so the outside drive and
 # load meet one cell beside the pin.
 buffer_ports
+
+# buffer_ports leaves out inputs under case analysis, as the test controls
+# are in the flow's functional constraints, so they get their buffers here.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach name {scan_en scan_mode} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set box   [$bterm getBBox]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell sg13g2_buf_1 -buffer_name input_$name \
+    -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+}
 
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
@@ -40,6 +43,9 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $::env(
   -max_iterations $::env(REPAIR_ITERATIONS)
 detailed_placement
 check_placement -verbose
+
+# Cells added by repair join the supply nets.
+global_connect
 
 # Every placed cell reaches the grid.
 foreach net [[ord::get_db_block] getNets] {

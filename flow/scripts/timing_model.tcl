@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage $::env(LEVEL_DIR)/3_3_place.odb
+load_stage $::env(LEVEL_DIR)/$::env(STAGE_IN).odb
 estimate_parasitics -placement
 
 # The model holds the engine's own arcs. Source latency belongs to the top.

@@ -57,12 +57,13 @@ set table_width   [microns [[[lindex $tables 0] getMaster] getWidth]]
 set table_height  [microns [[[lindex $tables 0] getMaster] getHeight]]
 
 # The keep-out takes the southwest corner, and the south-west engine is
-# shifted east of it with the whole array, which leaves the west band.
+# shifted east of it with the whole array, which leaves the west band. The
+# north and south margins hold one east-west supply strap per net.
 set keepout     200.0
 set west_band   210.0
 set channel     $::env(COLUMN_CHANNEL)
 set east_margin 40.0
-set edge_margin 30.0
+set edge_margin 58.8
 set halo        20.0
 
 # The spine holds the top's cells at the placement density, with scan and
@@ -133,6 +134,14 @@ foreach inst $tables {
   set x [expr {$x + $table_width + $halo}]
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 30
+
+# The north and south margins carry only the supply straps, so their rows go.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $y_south * $dbu || [$box yMin] >= ($y_north + $engine_height) * $dbu} {
+    odb::dbRow_destroy $row
+  }
+}
 
 # ==============================================================================
 # Keep-out

@@ -43,20 +43,25 @@ puts $report "Static drop of the top grid at $::env(STAGE_IN), fed at the TopMet
 puts $report [format "engine power %.1f mW each on VDD_AZ, top power %.1f mW on VDD_AO" \
   $::env(ENGINE_POWER_MW) $::env(TOP_POWER_MW)]
 puts $report ""
-puts $report [format "%-8s %12s %10s %10s" net worst_mv worst_pct limit_pct]
+puts $report [format "%-8s %12s %10s %10s  %s" net worst_mv worst_pct limit_pct worst_instance]
 foreach net {VDD_AZ VDD_AO VSS} {
   set voltages $::env(LEVEL_DIR)/reports/ir_$net.csv
   analyze_power_grid -net $net -corner slow -voltage_file $voltages
   set worst 0.0
+  set worst_instance ""
   set file [open $voltages]
   gets $file
   while {[gets $file line] >= 0} {
-    set volts [lindex [split $line ,] end]
+    set fields [split $line ,]
+    set volts [lindex $fields end]
     set drop [expr {$net eq "VSS" ? $volts : $supply - $volts}]
-    set worst [expr {max($worst, $drop)}]
+    if {$drop > $worst} {
+      set worst $drop
+      set worst_instance [lindex $fields 0]
+    }
   }
   close $file
-  puts $report [format "%-8s %12.2f %10.3f %10.1f" $net [expr {1000 * $worst}] [expr {100 * $worst / $supply}] 1.2]
+  puts $report [format "%-8s %12.2f %10.3f %10.1f  %s" $net [expr {1000 * $worst}] [expr {100 * $worst / $supply}] 1.2 $worst_instance]
 }
 close $report
 puts [exec cat $::env(LEVEL_DIR)/reports/ir_drop.rpt]

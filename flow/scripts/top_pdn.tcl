@@ -120,12 +120,15 @@ add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # The parameter tables have upright Metal4 supply pins, crossed here by
-# TopMetal1-fed Metal5 straps as in the engine.
+# TopMetal1-fed Metal5 straps as in the engine. The grid's halo stays inside
+# the 20 um that the rows are cut back by: pdngen drops the core grid's rail
+# vias in a macro grid's area, and a rail at its edge was fed only from its
+# ends, 70 mV down over the tables.
 set tables {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "azp_engine"} { lappend tables [[$inst getMaster] getName] }
 }
-define_pdn_grid -name tables -macro -cells [lsort -unique $tables] -halo 20 -grid_over_boundary
+define_pdn_grid -name tables -macro -cells [lsort -unique $tables] -halo 10 -grid_over_boundary
 add_pdn_stripe  -grid tables -layer Metal5 -width 2.0 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid tables -layers {Metal4 Metal5}
 add_pdn_connect -grid tables -layers {Metal5 TopMetal1}
@@ -210,6 +213,42 @@ foreach wire [[$block findNet VDD_AO] getSWires] {
   }
 }
 
+# ==============================================================================
+# Margin straps
+# ==============================================================================
+
+# In the north and south margins one TopMetal1 strap per net runs east-west
+# under the column straps, so every column strap of a net reaches every tap
+# of that net. Without them a tap fed one column strap alone, and VDD_AO
+# dropped 6.8% on its way to the spine. The core grid keeps TopMetal1 off the
+# margins over the array, so no two nets cross.
+set array_x0 [$die xMax]
+set array_x1 [$die xMin]
+set south_margin [$die yMax]
+set north_margin [$die yMin]
+foreach inst $engines {
+  set box [$inst getBBox]
+  set array_x0 [expr {min($array_x0, [$box xMin])}]
+  set array_x1 [expr {max($array_x1, [$box xMax])}]
+  if {[$inst getOrient] eq "R0"} {
+    set north_margin [expr {max($north_margin, [$box yMax])}]
+  } else {
+    set south_margin [expr {min($south_margin, [$box yMin])}]
+  }
+}
+set clearance [expr {5 * $dbu}]
+set spacing   [expr {4 * $dbu}]
+foreach band [list [list [$die yMin] $south_margin] [list $north_margin [$die yMax]]] {
+  lassign $band y0 y1
+  set width [expr {($y1 - $y0 - 2 * $clearance - 2 * $spacing) / 3 / 10 * 10}]
+  set y [expr {$y0 + $clearance}]
+  foreach net {VSS VDD_AZ VDD_AO} {
+    odb::dbSBox_create [strap_wire $net] $tm1 $array_x0 $y $array_x1 [expr {$y + $width}] STRIPE
+    set y [expr {$y + $width + $spacing}]
+  }
+}
+puts [format "Margin straps: %.1f um wide" [expr {double($width) / $dbu}]]
+
 # Vias join the drawn straps to each other and to the core grid's TopMetal1
 # wherever a net overlaps itself.
 pdngen -reset
@@ -222,8 +261,9 @@ pdngen
 # Supply taps
 # ==============================================================================
 
-# Five VDD_AO, five VDD_AZ and ten VSS taps on TopMetal2, at the die-edge ends
-# of the engine column straps, spread over both edges and both columns.
+# Five VDD_AO, five VDD_AZ and ten VSS taps on TopMetal2, each at the die-edge
+# end of a column strap of its net. Each edge's taps of a net are spread
+# evenly along the array, and the margin straps share them among the columns.
 proc add_tap {net_name index x0 x1 y0 y1} {
   set block [ord::get_db_block]
   set net   [$block findNet $net_name]
@@ -236,25 +276,38 @@ proc add_tap {net_name index x0 x1 y0 y1} {
 }
 
 set tap_depth [expr {10 * $dbu}]
-set edge_ends {}
-foreach inst $engines {
-  set box [$inst getBBox]
-  set north_row [expr {[$inst getOrient] eq "R0"}]
-  foreach column $columns {
-    lassign $column x0 x1 net
-    lappend edge_ends [list $net [expr {[$box xMin] + $x0}] [expr {[$box xMin] + $x1}] $north_row]
-  }
+set quota {
+  VDD_AO {south 3 north 2}
+  VDD_AZ {south 2 north 3}
+  VSS    {south 5 north 5}
 }
-set quota {VDD_AO 5 VDD_AZ 5 VSS 10}
-foreach net {VDD_AO VDD_AZ VSS} {
-  set ends [lsearch -all -inline -index 0 $edge_ends $net]
-  set count [dict get $quota $net]
-  set stride [expr {double([llength $ends]) / $count}]
-  for {set k 0} {$k < $count} {incr k} {
-    lassign [lindex $ends [expr {int(($k + 0.5) * $stride)}]] name x0 x1 north
-    set y0 [expr {$north ? [$die yMax] - $tap_depth : [$die yMin]}]
-    set y1 [expr {$north ? [$die yMax] : [$die yMin] + $tap_depth}]
-    add_tap $net $k $x0 $x1 $y0 $y1
+dict for {net edges} $quota {
+  set index 0
+  dict for {edge count} $edges {
+    set ends {}
+    foreach inst $engines {
+      if {([$inst getOrient] eq "R0") != ($edge eq "north")} continue
+      foreach column [lsearch -all -inline -index 2 $columns $net] {
+        lassign $column x0 x1
+        lappend ends [list [expr {[[$inst getBBox] xMin] + $x0}] [expr {[[$inst getBBox] xMin] + $x1}]]
+      }
+    }
+    set step [expr {double($array_x1 - $array_x0) / $count}]
+    for {set k 0} {$k < $count} {incr k} {
+      set target [expr {$array_x0 + ($k + 0.5) * $step}]
+      set nearest [lindex $ends 0]
+      foreach end $ends {
+        if {abs([tcl::mathop::+ {*}$end] / 2.0 - $target) < abs([tcl::mathop::+ {*}$nearest] / 2.0 - $target)} {
+          set nearest $end
+        }
+      }
+      lassign $nearest x0 x1
+      set y0 [expr {$edge eq "north" ? [$die yMax] - $tap_depth : [$die yMin]}]
+      set y1 [expr {$edge eq "north" ? [$die yMax] : [$die yMin] + $tap_depth}]
+      add_tap $net $index $x0 $x1 $y0 $y1
+      puts [format "  %-12s %-5s at x %8.2f um" ${net}_tap$index $edge [expr {($x0 + $x1) / 2.0 / $dbu}]]
+      incr index
+    }
   }
 }
 
