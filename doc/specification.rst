@@ -608,7 +608,9 @@ array is aligned to it, which leaves a 210 um band on the west side for the
 west pins, the ring and the BIST controller.
 
 With the measured engine of 1360.00 x 1285.20 um the die is 3010.08 x
-3031.14 um, an aspect of 1.007, inside the required 1:1 to 1.3:1 (run 010). Pins: link input, clock, resets and scan on
+3088.68 um, an aspect of 1.026, inside the required 1:1 to 1.3:1 (run 013).
+The north and south margins are 58.8 um wide and carry the east-west straps
+that tie each supply's column straps to its taps. Pins: link input, clock, resets and scan on
 the west edge, output, switch enable and power good on the east edge, the ring
 on the north edge, and the supply taps on the north and south edges.
 
@@ -626,7 +628,10 @@ spine and along the north and south margins east-west straps tie each net's
 straps together and to its taps. No two nets cross on one layer.
 
 The supply taps are TopMetal2 pins on the north and south edges: five for
-VDD_AO, five for VDD_AZ and ten for VSS. The drop limit is 2% per rail at 1.25
+VDD_AO (three south, two north), five for VDD_AZ (two south, three north) and
+ten for VSS (five on each edge), spread evenly along each edge. In the north
+and south margins one TopMetal1 strap per net runs east-west under the
+TopMetal2 column straps, so every column strap reaches every tap of its net. The drop limit is 2% per rail at 1.25
 times the full-rate workload's power, which is 1.6% at the workload's power.
 It is shared as 1.2% in the top (taps to engine pins) and 0.4% in the engine
 (pins to cells), because the two drops add and the engine is fed along its
@@ -636,8 +641,23 @@ whole TopMetal1 straps. The store SRAMs draw 7.8 mW per engine at full rate
 engine at ``FFT_LENGTH`` 16, of which about 3,350 are clocked in every cycle
 once the rarely loaded words are clock gated, so the plan's estimate of
 100 mW on VDD_AZ for all four engines and 15 mW on VDD_AO is low and is kept
-only until the first routed run gives the workload's power. These estimates are replaced by the power of the
-first routed run.
+only until the first routed run gives the workload's power. The top's drop
+was analysed on its first floorplans at these figures and, from run 013 on,
+at three times the engines' and twice the top's (75 mW per engine and 30 mW
+on VDD_AO). The figures are given in the following table (static drop from
+the taps to the engine pins and the top's cells, engine current drawn at one
+node per engine, so VDD_AZ and VSS are estimates).
+
+=========== ============== ============== ==============
+Rail        Run 010        Run 013        Top share
+=========== ============== ============== ==============
+VDD_AZ      0.121%         0.387%         1.2%
+VDD_AO      6.797%         0.258%         1.2%
+VSS         1.104%         1.111%         1.2%
+=========== ============== ============== ==============
+
+The engine's own share (0.4%) and the combined drop at 1.25 times the
+workload's power are not analysed yet.
 
 13. Verification
 ================
