@@ -302,3 +302,4 @@ runs/azp_top_placed.png: $(TOP_DIR)/3_3_place.odb flow/scripts/write_def.tcl flo
 include mk/verify.mk
 
 include mk/ci.mk
+include mk/checks.mk

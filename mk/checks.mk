@@ -1,0 +1,59 @@
+# ------------------------------------------------------------------------------
+# checks.mk: power intent check and four-state simulation
+# ------------------------------------------------------------------------------
+
+KIT_LIBS        = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_DIR       = $(abspath $(BUILD))/checks
+TOP_NETLIST    ?= $(ORFS_WORK)/results/ihp-sg13g2/azp_top/base/1_2_yosys.v
+UPF_LIBERTY     = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(KIT_LIBS)/sg13g2_sram/lib/$(TOP_SRAM)_typ_1p20V_25C.lib \
+                  $(ENGINE_VIEWS)/azp_engine_typ.lib
+UPF_CHECK       = python3 scripts/check_upf.py --upf upf/azp_top.upf --liberty $(UPF_LIBERTY)
+
+.PHONY: check-upf check-upf-bad fourstate-rtl fourstate-bad
+
+# ==============================================================================
+# Power intent
+# ==============================================================================
+
+# The synthesized top is checked until the final netlist exists, which is
+# given as TOP_NETLIST.
+check-upf: $(TOP_NETLIST)
+	$(UPF_CHECK) --netlist $(TOP_NETLIST)
+
+# Bad input: a copy of the netlist in which clamp u_clamp2 bit 5 is removed
+# and its engine output drives the clamp's load directly
+BYPASSED_CLAMP = u_clamp2.g_bit[5].u_gate
+check-upf-bad: $(TOP_NETLIST)
+	mkdir -p $(CHECK_DIR)
+	perl -0pe 's/(?:\(\*[^*]*\*\)\s*)?sg13g2_and2_1\s+\\\Q$(BYPASSED_CLAMP)\E\s*\(\s*\.A\(([^()]+)\),\s*\.B\([^()]+\),\s*\.X\(([^()]+)\)\s*\);/assign $$2 = $$1;/' \
+	  $(TOP_NETLIST) > $(CHECK_DIR)/bypassed_clamp.v
+	if grep -qF '$(BYPASSED_CLAMP) ' $(CHECK_DIR)/bypassed_clamp.v; then \
+	  echo "check-upf-bad: clamp $(BYPASSED_CLAMP) not found or not removed"; exit 1; fi
+	$(UPF_CHECK) --netlist $(CHECK_DIR)/bypassed_clamp.v > $(CHECK_DIR)/bypassed_clamp.log 2>&1; \
+	  status=$$?; grep -E '^FAIL|^UPF CHECK|^error' $(CHECK_DIR)/bypassed_clamp.log; \
+	  if [ $$status -eq 0 ]; then echo "check-upf-bad: the check passed a bypassed clamp"; exit 1; fi; \
+	  grep -q '^UPF CHECK FAIL' $(CHECK_DIR)/bypassed_clamp.log || { echo "check-upf-bad: the check did not run"; exit 1; }
+	@echo "check-upf-bad: the check failed on the bypassed clamp, as it must"
+
+# ==============================================================================
+# Four-state simulation
+# ==============================================================================
+
+# The flops to watch are read from TOP_NETLIST and checked by register name in
+# the RTL of the top.
+FOURSTATE_ENV = NETLIST=$(TOP_NETLIST) PDK_ROOT=$(PDK_ROOT) TIME_LIMIT=240
+
+fourstate-rtl: $(TOP_NETLIST)
+	$(FOURSTATE_ENV) OUT=$(CHECK_DIR)/fourstate_rtl tests/fourstate/run_fourstate.sh
+
+# Bad input: the same bench with every clamp held open. It must fail by an
+# unknown always-on flop, and any other end fails this target.
+fourstate-bad: $(TOP_NETLIST)
+	mkdir -p $(CHECK_DIR)
+	$(FOURSTATE_ENV) OUT=$(CHECK_DIR)/fourstate_bad DEFINES=-DCLAMPS_OPEN tests/fourstate/run_fourstate.sh \
+	  > $(CHECK_DIR)/fourstate_bad.log 2>&1; \
+	  status=$$?; grep -E '^FOURSTATE|^run time' $(CHECK_DIR)/fourstate_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "fourstate-bad: the bench passed with the clamps open"; exit 1; fi; \
+	  grep -q 'always-on flops unknown' $(CHECK_DIR)/fourstate_bad.log || { echo "fourstate-bad: the bench failed for another reason"; exit 1; }
+	@echo "fourstate-bad: an unknown reached an always-on flop, as it must"
