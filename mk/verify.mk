@@ -49,7 +49,7 @@ bench-engine-%:
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -O2 -GFFT_LENGTH=$* -DENGINE_LENGTH=$* -DFUNCTIONAL \
 	  --top-module azp_engine_tb -Mdir $(BUILD)/bench/engine_n$* $(ENGINE_BENCH_FILES) \
 	  > $(BUILD)/bench/engine_n$*.build.log 2>&1
-	for test in $(ENGINE_TESTS); do \
+	@for test in $(ENGINE_TESTS); do \
 	  $(BUILD)/bench/engine_n$*/Vazp_engine_tb +test=$$test > $(BUILD)/bench/engine_n$*_$$test.log 2>&1; \
 	  grep -q '^BENCH PASS' $(BUILD)/bench/engine_n$*_$$test.log && ! grep -q 'BENCH FAIL' $(BUILD)/bench/engine_n$*_$$test.log \
 	    || { echo "engine bench FFT_LENGTH $* $$test failed"; tail -5 $(BUILD)/bench/engine_n$*_$$test.log; exit 1; }; \

@@ -1,0 +1,108 @@
+# AZP azimuth processor
+
+AZP is the step-transform azimuth processor of a small radar satellite's
+quicklook chip, in IHP SG13G2 at 140 MHz. It takes corner-turned azimuth
+lines of 12-bit I/Q samples on a 48-bit valid/ready link, focuses four range
+bins at a time with a two-stage step transform, and returns detected
+intensity on a 64-bit valid/ready link, one range bin every 68 cycles. Four
+copies of the engine partition `azp_engine` sit on the switched supply
+VDD_AZ. The always-on top `azp_top` on VDD_AO holds the link interfaces, two
+256x64 parameter tables, memory BIST, the configuration ring and the power
+sequencer. The design has ten SRAMs.
+
+![Placed top level, run 013](runs/azp_top_placed.png)
+
+The picture shows the top level placed in run 013: the four engine
+partitions in a 2 x 2 array, the spine between them with the parameter SRAMs,
+the west band and the supply straps.
+
+The specification, interface, integration notes and review table are in
+`doc/`. Each run that decided something has a record in `runs/`.
+
+## Targets and measured results
+
+The design is not signed off. Both levels have been taken through placement,
+and no clock tree, routing, GDS or whole sign-off run exists yet. The
+figures below come from the RTL of commit e598447 and the flow of commit
+3586509, in the runs named.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Throughput | at most 68 cycles per range bin | 68 | bench `workload`, commit e598447 |
+| Setup at 140 MHz, slow corner, 5% OCV | met at sign-off; within 0.36 ns at placement | engine +0.052 ns, top +0.009 ns at placement | run 013 |
+| Hold, slow and fast | met at sign-off | not repaired yet (no clock tree) | run 013 |
+| Oscillator spurious-free range | better than 90 dBc | 95.9 dBc | `model/report.txt` |
+| Engine utilization | 52% | 50.2% placed | run 013 |
+| Outline aspect | 1:1 to 1.3:1 | 1.026 (3010.08 x 3088.68 um) | run 013 |
+| Southwest keep-out, 200 x 200 um | empty | empty | floorplan check, run 013 |
+| Channels between partitions | at most 40 um | 40 um | run 013 |
+| Static drop, top share per rail | 1.2% | VDD_AZ 0.39%, VDD_AO 0.26%, VSS 1.11% (estimated power) | run 013 |
+| Static drop, both levels at 1.25 times the power | 2% | not analysed | |
+| Engine size | about 20,000 cells (estimate) | 45,857 cells, corrected in the specification | run 010 |
+| Top size | about 12,000 cells (estimate) | 7,553 cells placed | run 013 |
+| Mutants, full and control draw | 85% and 70% | top 93% and 85%, engine 87% and 95% | run 011 |
+| Line and branch coverage | 90% | top 98.5% and 98.2%, engine 100% and 100% | run 011 |
+| Scan chains | 20 | not stitched | |
+| BIST on all ten SRAMs, final netlist | passes | passes on RTL (bench `bist`); netlist not run | |
+| Four-state power cycle, final netlist | no always-on flop unknown | 2,059 always-on flops known through power cycles and a power-good loss, on the elaborated RTL; netlist not run | run 031 |
+| Clamps and domains against the UPF | every engine output clamped, domains exact | 119 of 119 items on the synthesized top | run 031 |
+| DRC and LVS | clean | not run | |
+
+## Open items
+
+* Clock trees, hold repair, routing, antenna repair, fill and GDS at both
+  levels, and the whole sign-off run at each level.
+* Scan stitching into the 20 chains and the scan shift simulation.
+* The four-state simulation and BIST on the final netlist, flat timing
+  across the hierarchy, and the combined drop at 1.25 times the workload's
+  power.
+* The engine's own drop analysis (its 0.4% share). The top's VDD_AZ and VSS
+  figures draw each engine's current at one node and are estimates.
+* The power figures are estimates until a routed run gives the workload's
+  power.
+* The engine is more than twice the planned 20,000 cells, and above the
+  40,000 that the limits name; the specification gives the measured size and
+  its cause.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks at both levels, the model's checks, the engine bench at
+`FFT_LENGTH` 8, 16 and 32, the engine and top flows through global placement
+with their stage checks, the early constraint checks of both levels, the
+power-intent check, the four-state simulation and the floorplan check. Each
+check that the project writes is also run on a bad input, on which it must
+fail. On this 15-core machine `make ci` takes about 31 minutes, most of it in
+the mutant runs. Other
+targets are listed in the following table.
+
+| Target | What it does |
+|---|---|
+| `make synth-engine`, `place-engine`, `abstract-engine` | engine synthesis, placement and its views for the top |
+| `make synth-top`, `place-top`, `ir-top` | top synthesis, placement and static drop |
+| `make floorplan-check`, `floorplan-check-bad` | the floorplan and scan targets, and the check seen to fail on a bad floorplan |
+| `make pictures` | the layout pictures in `runs/` |
+| `make model-check`, `model-report`, `cases` | the model's checks, its SFDR report and the bench cases |
+| `make bench-engine` | the engine bench at `FFT_LENGTH` 8, 16 and 32 |
+| `make signoff-function` | the sign-off command's function checks at both levels |
+| `make check-upf`, `check-upf-bad` | clamps and domains against the UPF, and the bad-input case |
+| `make fourstate-rtl`, `fourstate-bad` | the four-state simulation, and the bad-input case |
+
+`build/` is a link to a folder outside the checkout, made by hand (CI makes
+its own).
+
+## Tools
+
+The project needs the tools below, installed on the build machine, and
+nothing else outside the repository.
+
+* `signoff`, the project's sign-off command, configured in `signoff/`
+* OpenROAD and OpenROAD-flow-scripts with the IHP SG13G2 platform
+  (`$FLOW_HOME`), and the IHP SG13G2 kit (`$PDK_ROOT`)
+* Yosys with its built-in SystemVerilog reader, Verilator and Icarus Verilog
+* KLayout
+* Python 3 with NumPy, and docutils for the documents
