@@ -62,7 +62,8 @@ so.
      - Asynchronous loss flag ORed into the clamp enable, bounded by a
        maximum delay. Power good must be stable for 64 cycles. A loss stops
        the pass, clears the counts and drops the switch (specification 4.2).
-     - bench run ``powerloss``; four-state netlist run (not built yet)
+     - bench run ``powerloss``; four-state run on the elaborated RTL
+       (``make fourstate-rtl``, run 031); on the final netlist not run yet
    * - R6
      - BIST started during traffic: ``A_MEN`` high next to an ``A_BIST_EN``
        change, and both tables overwritten and used afterwards.
