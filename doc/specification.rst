@@ -682,7 +682,14 @@ Run                    Purpose
 ``ring_reset``         ``ring_rst_n`` alone in mid-traffic, interrupted load
 ``bist``               BIST with engines off and on, requests during traffic
 ``extremes``           extreme walk and chirp rates, saturation
+``registers``          ring register map, requests that meet, ``scan_mode`` holding the
+                       switch on and the loss flag off
 ====================== =====================================================================
+
+The engine's own bench (``tb/engine``) runs at ``FFT_LENGTH`` 8, 16 and 32 on
+the model's engine cases: full rate, output stalls, link bursts at the
+engine's own pace, lines spaced apart on an idle engine, the bank handover
+under a held output, and the BIST collar's patterns.
 
 The project's own scripts check what the sign-off command does not measure:
 the clamp and domain check against the UPF, a four-state simulation of the
