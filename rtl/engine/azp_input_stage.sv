@@ -68,9 +68,13 @@ module azp_input_stage #(
   // beat register
   logic beat_clk;
 
+  // The gate also opens while the reset is held, so that a gated register
+  // sees clock edges during reset as the ungated ones do. Silicon resets it
+  // asynchronously anyway; an edge-driven simulation from a random start
+  // resets it only on those edges.
   azp_clock_gate u_gate_beat (
     .clk        (clk),
-    .enable     (capture),
+    .enable     ((capture) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (beat_clk)
   );
@@ -90,7 +94,7 @@ module azp_input_stage #(
 
   azp_clock_gate u_gate_param (
     .clk        (clk),
-    .enable     (capture & beat_first),
+    .enable     ((capture & beat_first) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (param_clk)
   );

@@ -104,9 +104,13 @@ module azp_overlap_buffer #(
     logic        word_clk;
     logic [31:0] word;
 
+    // The gate also opens while the reset is held, so that a gated register
+    // sees clock edges during reset as the ungated ones do. Silicon resets it
+    // asynchronously anyway; an edge-driven simulation from a random start
+    // resets it only on those edges.
     azp_clock_gate u_gate_word (
       .clk        (clk),
-      .enable     (write_enable & (write_pointer[ADDRESS_BITS-1:0] == ADDRESS_BITS'(i))),
+      .enable     ((write_enable & (write_pointer[ADDRESS_BITS-1:0] == ADDRESS_BITS'(i))) | ~rst_n),
       .test_enable(scan_en),
       .gated_clk  (word_clk)
     );

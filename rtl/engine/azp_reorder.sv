@@ -120,9 +120,13 @@ module azp_reorder #(
       logic        entry_clk;
       logic [15:0] entry;
 
+      // The gate also opens while the reset is held, so that a gated register
+      // sees clock edges during reset as the ungated ones do. Silicon resets it
+      // asynchronously anyway; an edge-driven simulation from a random start
+      // resets it only on those edges.
       azp_clock_gate u_gate_region_entry (
         .clk        (clk),
-        .enable     (kept & ~to_hold & (write_region == REGION_BITS'(r)) & (SLOT_BITS'(slot) == SLOT_BITS'(i))),
+        .enable     ((kept & ~to_hold & (write_region == REGION_BITS'(r)) & (SLOT_BITS'(slot) == SLOT_BITS'(i))) | ~rst_n),
         .test_enable(scan_en),
         .gated_clk  (entry_clk)
       );
@@ -146,7 +150,7 @@ module azp_reorder #(
 
       azp_clock_gate u_gate_hold_entry (
         .clk        (clk),
-        .enable     (kept & to_hold & (write_parity == 1'(p)) & (QUARTER_BITS'(slot) == QUARTER_BITS'(i))),
+        .enable     ((kept & to_hold & (write_parity == 1'(p)) & (QUARTER_BITS'(slot) == QUARTER_BITS'(i))) | ~rst_n),
         .test_enable(scan_en),
         .gated_clk  (entry_clk)
       );
@@ -256,7 +260,7 @@ module azp_reorder #(
 
   azp_clock_gate u_gate_cell (
     .clk        (clk),
-    .enable     (data_load),
+    .enable     ((data_load) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (data_clk)
   );
@@ -271,7 +275,7 @@ module azp_reorder #(
 
   azp_clock_gate u_gate_skid (
     .clk        (clk),
-    .enable     (skid_load),
+    .enable     ((skid_load) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (skid_clk)
   );

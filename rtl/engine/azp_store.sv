@@ -106,9 +106,13 @@ module azp_store #(
     logic        param_clk;
     logic [23:0] fields;
 
+    // The gate also opens while the reset is held, so that a gated register
+    // sees clock edges during reset as the ungated ones do. Silicon resets it
+    // asynchronously anyway; an edge-driven simulation from a random start
+    // resets it only on those edges.
     azp_clock_gate u_gate_bank_param (
       .clk        (clk),
-      .enable     (first_write & (write_bank == 1'(i))),
+      .enable     ((first_write & (write_bank == 1'(i))) | ~rst_n),
       .test_enable(scan_en),
       .gated_clk  (param_clk)
     );

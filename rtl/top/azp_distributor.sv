@@ -190,9 +190,13 @@ module azp_distributor (
   // The tail fills only while the head waits for its engine
   logic tail_clk;
 
+  // The gate also opens while the reset is held, so that a gated register
+  // sees clock edges during reset as the ungated ones do. Silicon resets it
+  // asynchronously anyway; an edge-driven simulation from a random start
+  // resets it only on those edges.
   azp_clock_gate u_gate_tail (
     .clk        (clk),
-    .enable     (pin_move && after_pop == 2'd1),
+    .enable     ((pin_move && after_pop == 2'd1) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (tail_clk)
   );
@@ -232,7 +236,7 @@ module azp_distributor (
 
   azp_clock_gate u_gate_param_word (
     .clk        (clk),
-    .enable     (word_take),
+    .enable     ((word_take) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (param_clk)
   );

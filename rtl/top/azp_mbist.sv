@@ -193,9 +193,13 @@ module azp_mbist (
     end
   end
 
+  // The gate also opens while the reset is held, so that a gated register
+  // sees clock edges during reset as the ungated ones do. Silicon resets it
+  // asynchronously anyway; an edge-driven simulation from a random start
+  // resets it only on those edges.
   azp_clock_gate u_gate_result (
     .clk        (clk),
-    .enable     (march_begin || march_finish),
+    .enable     ((march_begin || march_finish) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (result_clk)
   );

@@ -65,9 +65,13 @@ module azp_merge (
       logic        entry_clk;
       logic [15:0] entry;
 
+      // The gate also opens while the reset is held, so that a gated register
+      // sees clock edges during reset as the ungated ones do. Silicon resets it
+      // asynchronously anyway; an edge-driven simulation from a random start
+      // resets it only on those edges.
       azp_clock_gate u_gate_lane_entry (
         .clk        (clk),
-        .enable     (push[k] && write_ptr[k][3:0] == e),
+        .enable     ((push[k] && write_ptr[k][3:0] == e) | ~rst_n),
         .test_enable(scan_en),
         .gated_clk  (entry_clk)
       );
@@ -143,7 +147,7 @@ module azp_merge (
 
   azp_clock_gate u_gate_out (
     .clk        (clk),
-    .enable     (out_data_load),
+    .enable     ((out_data_load) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (out_clk)
   );
@@ -160,7 +164,7 @@ module azp_merge (
 
   azp_clock_gate u_gate_skid (
     .clk        (clk),
-    .enable     (skid_load),
+    .enable     ((skid_load) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (skid_clk)
   );

@@ -92,9 +92,13 @@ module azp_param_table (
 
   logic count_clk;
 
+  // The gate also opens while the reset is held, so that a gated register
+  // sees clock edges during reset as the ungated ones do. Silicon resets it
+  // asynchronously anyway; an edge-driven simulation from a random start
+  // resets it only on those edges.
   azp_clock_gate u_gate_word_count (
     .clk        (clk),
-    .enable     (load_start || (table_write && !ring_in_reset)),
+    .enable     ((load_start || (table_write && !ring_in_reset)) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (count_clk)
   );
@@ -133,7 +137,7 @@ module azp_param_table (
 
   azp_clock_gate u_gate_read_group (
     .clk        (clk),
-    .enable     (read_issue),
+    .enable     ((read_issue) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (group_clk)
   );
@@ -191,7 +195,7 @@ module azp_param_table (
 
     azp_clock_gate u_gate_address (
       .clk        (clk),
-      .enable     (table_read[t] | table_load[t]),
+      .enable     ((table_read[t] | table_load[t]) | ~rst_n),
       .test_enable(scan_en),
       .gated_clk  (address_clk)
     );
@@ -227,7 +231,7 @@ module azp_param_table (
 
     azp_clock_gate u_gate_capture (
       .clk        (clk),
-      .enable     ((read_return && in_use == t) || bist_read_return),
+      .enable     (((read_return && in_use == t) || bist_read_return) | ~rst_n),
       .test_enable(scan_en),
       .gated_clk  (capture_clk)
     );

@@ -150,9 +150,13 @@ module azp_pass_control (
 
   logic next_group_clk;
 
+  // The gate also opens while the reset is held, so that a gated register
+  // sees clock edges during reset as the ungated ones do. Silicon resets it
+  // asynchronously anyway; an edge-driven simulation from a random start
+  // resets it only on those edges.
   azp_clock_gate u_gate_next_group (
     .clk        (clk),
-    .enable     (start || group_done),
+    .enable     ((start || group_done) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (next_group_clk)
   );

@@ -93,9 +93,13 @@ module azp_ring (
 
   logic shift_clk;
 
+  // The gate also opens while the reset is held, so that a gated register
+  // sees clock edges during reset as the ungated ones do. Silicon resets it
+  // asynchronously anyway; an edge-driven simulation from a random start
+  // resets it only on those edges.
   azp_clock_gate u_gate_shift (
     .clk        (ring_clk),
-    .enable     (ring_sel),
+    .enable     ((ring_sel) | ~ring_rst_n),
     .test_enable(scan_en),
     .gated_clk  (shift_clk)
   );
@@ -171,7 +175,7 @@ module azp_ring (
 
   azp_clock_gate u_gate_pass (
     .clk        (ring_clk),
-    .enable     (pass_write),
+    .enable     ((pass_write) | ~ring_rst_n),
     .test_enable(scan_en),
     .gated_clk  (pass_clk)
   );
@@ -190,7 +194,7 @@ module azp_ring (
 
   azp_clock_gate u_gate_table_low (
     .clk        (ring_clk),
-    .enable     (table_low_write),
+    .enable     ((table_low_write) | ~ring_rst_n),
     .test_enable(scan_en),
     .gated_clk  (table_low_clk)
   );
@@ -205,7 +209,7 @@ module azp_ring (
 
   azp_clock_gate u_gate_table_high (
     .clk        (ring_clk),
-    .enable     (table_high_write),
+    .enable     ((table_high_write) | ~ring_rst_n),
     .test_enable(scan_en),
     .gated_clk  (table_high_clk)
   );
@@ -223,7 +227,7 @@ module azp_ring (
   // Command bit 7 marks a table word
   azp_clock_gate u_gate_command (
     .clk        (ring_clk),
-    .enable     (command_write),
+    .enable     ((command_write) | ~ring_rst_n),
     .test_enable(scan_en),
     .gated_clk  (command_clk)
   );

@@ -113,9 +113,13 @@ module azp_ring_crossing #(
   // Ring registers are stable while the request is pending
   logic command_clk;
 
+  // The gate also opens while the reset is held, so that a gated register
+  // sees clock edges during reset as the ungated ones do. Silicon resets it
+  // asynchronously anyway; an edge-driven simulation from a random start
+  // resets it only on those edges.
   azp_clock_gate u_gate_command (
     .clk        (clk),
-    .enable     (take),
+    .enable     ((take) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (command_clk)
   );
@@ -174,7 +178,7 @@ module azp_ring_crossing #(
 
   azp_clock_gate u_gate_snapshot (
     .clk        (clk),
-    .enable     (snapshot_load),
+    .enable     ((snapshot_load) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (snapshot_clk)
   );
@@ -220,7 +224,7 @@ module azp_ring_crossing #(
 
   azp_clock_gate u_gate_status (
     .clk        (ring_clk),
-    .enable     (status_capture),
+    .enable     ((status_capture) | ~ring_rst_n),
     .test_enable(scan_en),
     .gated_clk  (status_clk)
   );
@@ -243,7 +247,7 @@ module azp_ring_crossing #(
 
   azp_clock_gate u_gate_next_group (
     .clk        (ring_clk),
-    .enable     (status_capture && progress_agrees),
+    .enable     ((status_capture && progress_agrees) | ~ring_rst_n),
     .test_enable(scan_en),
     .gated_clk  (next_group_clk)
   );
