@@ -19,3 +19,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 013,2026-12-20,e598447,azp_engine,3_3_place,0.052,0.000,-0.360,,,750708,RTL timing fixes; 49965 cells; utilization 50.2%
 013,2026-12-20,e598447,azp_top,3_3_place,0.009,0.000,-0.193,,,183100,die 3010 x 3089 um; IR at 300/30 mW: VDD_AZ 0.387% VDD_AO 0.258% VSS 1.111%
 031,2026-12-20,3586509,azp_top,own checks,,,,,,,UPF check 119 of 119 on the synthesized top; four-state RTL run passes (2059 flops; 6 groups); bad inputs fail as required
+032,2026-12-20,e598447,both,logic checks,,,,,,,size and structure pass; top crossings unlisted; engine gatesim failed from random starts, fixed in 9e2f33d
