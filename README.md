@@ -24,7 +24,8 @@ The specification, interface, integration notes and review table are in
 The design is not signed off. Both levels have been taken through placement,
 and no clock tree, routing, GDS or whole sign-off run exists yet. The
 figures below come from the RTL of commit e598447 and the flow of commit
-3586509, in the runs named.
+3586509, in the runs named. Commit 9e2f33d later changed the register clock
+gates to open during reset (run 032), which the placed figures predate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -46,6 +47,8 @@ figures below come from the RTL of commit e598447 and the flow of commit
 | BIST on all ten SRAMs, final netlist | passes | passes on RTL (bench `bist`); netlist not run | |
 | Four-state power cycle, final netlist | no always-on flop unknown | 2,059 always-on flops known through power cycles and a power-good loss, on the elaborated RTL; netlist not run | run 031 |
 | Clamps and domains against the UPF | every engine output clamped, domains exact | 119 of 119 items on the synthesized top | run 031 |
+| Clock-domain crossings | every crossing listed and of a known scheme | engine passes; the top's entries are not written yet | run 032 |
+| Gate-level simulation from random starts | every bench run passes | failed on the engine netlist before the reset fix of 9e2f33d; not repeated | run 032 |
 | DRC and LVS | clean | not run | |
 
 ## Open items
