@@ -64,3 +64,7 @@ and with them the draw. On that commit the engine catches 26 of 30 of the
 full draw (86.7%) and 19 of 20 of the control draw, with 100% of lines and
 branches covered, so the full draw passes and its pending row was removed.
 The four survivors of the full draw are four of the five listed above.
+
+The reset change of commit 9e2f33d moved the draw again. On that commit the
+engine catches 25 of 30 of the full draw, with the five survivors listed
+above, and the row in ``signoff/pending`` is back.
