@@ -41,7 +41,7 @@ gates to open during reset (run 032), which the placed figures predate.
 | Static drop, both levels at 1.25 times the power | 2% | not analysed | |
 | Engine size | about 20,000 cells (estimate) | 45,857 cells, corrected in the specification | run 010 |
 | Top size | about 12,000 cells (estimate) | 7,553 cells placed | run 013 |
-| Mutants, full and control draw | 85% and 70% | top 93% and 85%, engine 87% and 95% | run 011 |
+| Mutants, full and control draw | 85% and 70% | top 93% and 85%; engine 83% (25 of 30, listed in `signoff/pending`) and 95% | run 011 |
 | Line and branch coverage | 90% | top 98.5% and 98.2%, engine 100% and 100% | run 011 |
 | Scan chains | 20 | not stitched | |
 | BIST on all ten SRAMs, final netlist | passes | passes on RTL (bench `bist`); netlist not run | |
@@ -63,6 +63,10 @@ gates to open during reset (run 032), which the placed figures predate.
   figures draw each engine's current at one node and are estimates.
 * The power figures are estimates until a routed run gives the workload's
   power.
+* The engine's full mutant draw catches 25 of 30 since commit 9e2f33d; the
+  five survivors change no port, and the row in `signoff/pending` gives each
+  reason.
+* The top's `[[crossing]]` entries are not written yet.
 * The engine is more than twice the planned 20,000 cells, and above the
   40,000 that the limits name; the specification gives the measured size and
   its cause.
