@@ -73,3 +73,48 @@ name       = "ring_*"
 modes      = ["scan_shift"]
 input_ns   = [0.0, 18.0]
 output_ns  = [0.0, 18.0]
+
+# ==============================================================================
+# Crossings
+# ==============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["az_power_good"]
+to = ["u_power_seq.u_sync_power_good.stage1"]
+reason = "power good comes from the board at any time"
+
+[[crossing]]
+scheme = "other"
+from = ["az_power_good"]
+to = ["u_power_seq.loss_flag"]
+reason = "a low power good sets the loss flag asynchronously so that the clamps close before the synchronizer has seen it; the flag is read back through a synchronizer and cleared only in RESET"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_crossing.acknowledge", "u_ring_crossing.request", "u_ring_crossing.status_acknowledge", "u_ring_crossing.status_request", "u_ring_crossing.ring_alive"]
+reason = "four-phase request and acknowledge of the command and status handshakes, and the ring domain's out-of-reset flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.table_high", "u_ring.table_low", "u_ring.first_group", "u_ring.detect_shift", "u_ring.count_m1", "u_ring.command"]
+to = ["u_ring_crossing.table_word", "u_ring_crossing.first_group", "u_ring_crossing.detect_shift", "u_ring_crossing.count_m1", "u_ring_crossing.command"]
+reason = "ring registers held while the command request is pending; the core captures them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_crossing.status_snapshot", "u_ring_crossing.pass_started_snapshot", "u_ring_crossing.next_group_snapshot"]
+to = ["u_ring_crossing.ring_status", "u_ring_crossing.progress_previous", "u_ring_crossing.ring_next_group", "u_ring_crossing.u_gate_next_group.u_cell.GATE"]
+reason = "status snapshot held while the status request is pending; the ring side captures it, and gates the next-group copy on it, when the synchronized request rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_core.stage1", "u_reset_sync_core.stage2"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_sync_ring.stage1", "u_reset_sync_ring.stage2"]
+reason = "ring reset, asserted asynchronously and released through its synchronizer"
