@@ -48,3 +48,8 @@ power-good synchronizer and the loss flag's asynchronous set, the two
 handshakes' synchronizers, the held command and status words as qualified
 data, and the two reset synchronizers. The drafts are in the run's
 ``crossings/unlisted.toml``.
+
+With the entries written into ``signoff/azp_top.toml``, the top's crossings
+check passes 13 of 13 items on the same database. The loss flag's
+asynchronous set is listed under the scheme ``other`` with its reason, which
+the check prints as not verified.

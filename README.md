@@ -47,7 +47,7 @@ gates to open during reset (run 032), which the placed figures predate.
 | BIST on all ten SRAMs, final netlist | passes | passes on RTL (bench `bist`); netlist not run | |
 | Four-state power cycle, final netlist | no always-on flop unknown | 2,059 always-on flops known through power cycles and a power-good loss, on the elaborated RTL; netlist not run | run 031 |
 | Clamps and domains against the UPF | every engine output clamped, domains exact | 119 of 119 items on the synthesized top | run 031 |
-| Clock-domain crossings | every crossing listed and of a known scheme | engine passes; the top's entries are not written yet | run 032 |
+| Clock-domain crossings | every crossing listed and of a known scheme | engine 4 of 4, top 13 of 13 on the placed databases of run 013 | run 032 |
 | Gate-level simulation from random starts | every bench run passes | failed on the engine netlist before the reset fix of 9e2f33d; not repeated | run 032 |
 | DRC and LVS | clean | not run | |
 
@@ -66,7 +66,6 @@ gates to open during reset (run 032), which the placed figures predate.
 * The engine's full mutant draw catches 25 of 30 since commit 9e2f33d; the
   five survivors change no port, and the row in `signoff/pending` gives each
   reason.
-* The top's `[[crossing]]` entries are not written yet.
 * The engine is more than twice the planned 20,000 cells, and above the
   40,000 that the limits name; the specification gives the measured size and
   its cause.
