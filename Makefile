@@ -73,6 +73,21 @@ OPENROAD  = openroad -no_init -no_splash -threads $(THREADS) -exit
 REPAIR_ITERATIONS ?= 100
 export REPAIR_ITERATIONS
 
+# clock tree settings
+# The kit's fanout limit of 8 binds the tree's leaves as well.
+CTS_CLUSTER_SIZE     ?= 8
+CTS_CLUSTER_DIAMETER ?= 60
+CTS_BUF_DISTANCE     ?= 100
+HOLD_MARGIN          ?= 0.03
+# Setup reads about 0.7 ns worse on global-route parasitics than on the
+# placement estimate, so repair after the tree works to a margin.
+CTS_SETUP_MARGIN     ?= 0.4
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE HOLD_MARGIN CTS_SETUP_MARGIN
+
+# global route settings
+GRT_REPAIR_ITERATIONS ?= 500
+export GRT_REPAIR_ITERATIONS
+
 # Each own stage runs in a session of its own and keeps its log.
 # $(1) environment, $(2) script, $(3) log
 run_stage = mkdir -p $(dir $(3)) && $(1) $(OPENROAD) $(2) 2>&1 | tee $(3)
@@ -100,13 +115,17 @@ SRAM_HALO           ?= 10
 STRAP_PITCH         ?= 100
 COLUMN_CHANNEL      ?= 40
 
-ENGINE_ENV = SCAN_CHAINS=4 CORNERS="slow fast" \
+ENGINE_ENV = SCAN_CHAINS=4 SCAN_DOMAINS="clk {0 1 2 3}" CORNERS="slow fast" \
   SLOW_LIB_FILES="$(STDCELL_SLOW) $(call sram_libs,$(ENGINE_SRAM),slow_1p08V_125C)" \
   FAST_LIB_FILES="$(STDCELL_FAST) $(call sram_libs,$(ENGINE_SRAM),fast_1p32V_m55C)" \
   TYP_LIB_FILES="$(STDCELL_TYP) $(call sram_libs,$(ENGINE_SRAM),typ_1p20V_25C)" \
   PLACE_DENSITY=0.62 MAX_UTILIZATION=80 LEVEL=azp_engine LEVEL_DIR=$(ENGINE_DIR) SYNTH_ODB=$(ENGINE_SYNTH) SDC_FILES="$(ENGINE_SDC)" \
   UTILIZATION=$(ENGINE_UTILIZATION) UTIL_TOLERANCE=$(ENGINE_UTIL_TOL) REPAIR_GROWTH=$(REPAIR_GROWTH) \
   CORE_MARGIN=$(ENGINE_CORE_MARGIN) SRAM_HALO=$(SRAM_HALO) STRAP_PITCH=$(STRAP_PITCH) COLUMN_CHANNEL=$(COLUMN_CHANNEL)
+
+# From the stitched chains on, the flow times scan_en as data.
+ENGINE_PNR_SDC = $(ENGINE_SDC) constraints/azp_engine.flow.sdc
+ENGINE_PNR_ENV = $(ENGINE_ENV) SDC_FILES="$(ENGINE_PNR_SDC)"
 
 .PHONY: synth-engine place-engine abstract-engine
 synth-engine: $(ENGINE_DIR)/reports/unit_cells_fft$(FFT_LENGTH).rpt
@@ -134,25 +153,52 @@ $(ENGINE_DIR)/reports/3_1_place_gp.checks: $(ENGINE_DIR)/3_1_place_gp.odb flow/s
 	$(call run_stage,$(ENGINE_ENV) STAGE_IN=3_1_place_gp,flow/scripts/stage_checks.tcl,$(ENGINE_DIR)/logs/3_1_checks.log)
 	cp $(ENGINE_DIR)/logs/3_1_checks.log $@
 
-$(ENGINE_DIR)/3_3_place.odb: $(ENGINE_DIR)/3_1_place_gp.odb flow/scripts/place.tcl
-	$(call run_stage,$(ENGINE_ENV),flow/scripts/place.tcl,$(ENGINE_DIR)/logs/3_place.log)
+$(ENGINE_DIR)/3_2_scan_chains.odb: $(ENGINE_DIR)/3_1_place_gp.odb flow/scripts/scan_stitch.tcl
+	$(call run_stage,$(ENGINE_ENV),flow/scripts/scan_stitch.tcl,$(ENGINE_DIR)/logs/3_2_scan_chains.log)
+
+$(ENGINE_DIR)/3_3_place.odb: $(ENGINE_DIR)/3_2_scan_chains.odb flow/scripts/place.tcl $(ENGINE_PNR_SDC)
+	$(call run_stage,$(ENGINE_PNR_ENV),flow/scripts/place.tcl,$(ENGINE_DIR)/logs/3_place.log)
 
 $(ENGINE_DIR)/reports/3_3_place.rpt: $(ENGINE_DIR)/3_3_place.odb flow/scripts/report.tcl
 	$(call run_stage,$(ENGINE_ENV) STAGE_IN=3_3_place,flow/scripts/report.tcl,$(ENGINE_DIR)/logs/3_report.log)
 
 place-engine: $(ENGINE_DIR)/reports/3_3_place.rpt
 
+$(ENGINE_DIR)/4_1_cts.odb: $(ENGINE_DIR)/3_3_place.odb flow/scripts/cts.tcl flow/scripts/repair.tcl
+	$(call run_stage,$(ENGINE_PNR_ENV),flow/scripts/cts.tcl,$(ENGINE_DIR)/logs/4_1_cts.log)
+
+# Clock latency is measured in functional mode, where the test controls are
+# held.
+$(ENGINE_DIR)/reports/4_1_cts_clocks.rpt: $(ENGINE_DIR)/4_1_cts.odb flow/scripts/clock_report.tcl
+	$(call run_stage,$(ENGINE_ENV) CLOCK_TREE_BUILT=1 STAGE_IN=4_1_cts,flow/scripts/clock_report.tcl,$(ENGINE_DIR)/logs/4_1_clocks.log)
+
+$(ENGINE_DIR)/5_1_grt.odb: $(ENGINE_DIR)/4_1_cts.odb flow/scripts/global_route.tcl flow/scripts/repair.tcl
+	$(call run_stage,$(ENGINE_PNR_ENV) CLOCK_TREE_BUILT=1,flow/scripts/global_route.tcl,$(ENGINE_DIR)/logs/5_1_grt.log)
+
+$(ENGINE_DIR)/5_2_route.odb: $(ENGINE_DIR)/5_1_grt.odb flow/scripts/detail_route.tcl
+	$(call run_stage,$(ENGINE_PNR_ENV) CLOCK_TREE_BUILT=1,flow/scripts/detail_route.tcl,$(ENGINE_DIR)/logs/5_2_route.log)
+
+$(ENGINE_DIR)/reports/4_1_cts.rpt: $(ENGINE_DIR)/4_1_cts.odb flow/scripts/report.tcl
+	$(call run_stage,$(ENGINE_ENV) CLOCK_TREE_BUILT=1 STAGE_IN=4_1_cts,flow/scripts/report.tcl,$(ENGINE_DIR)/logs/4_1_report.log)
+
+.PHONY: cts-engine grt-engine route-engine
+cts-engine: $(ENGINE_DIR)/reports/4_1_cts.rpt $(ENGINE_DIR)/reports/4_1_cts_clocks.rpt
+grt-engine: $(ENGINE_DIR)/5_1_grt.odb
+route-engine: $(ENGINE_DIR)/5_2_route.odb
+
 # Each Liberty view is written in a session with one corner loaded, from the
 # constraints without the environment file: its driving cell would enter every
-# arc, and the top applies the derates again. The views come from the placed
-# engine, or from its global placement where CI stops there.
-ABSTRACT_STAGE ?= 3_3_place
+# arc, and the top applies the derates again. The views come from the engine
+# after its clock tree, so they carry its insertion delay, or from its global
+# placement where CI stops there.
+ABSTRACT_STAGE ?= 4_1_cts
+ABSTRACT_TREE   = $(if $(filter 4_% 5_% 6_%,$(ABSTRACT_STAGE)),1,0)
 
 $(ENGINE_LEF): $(ENGINE_DIR)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl flow/scripts/timing_model.tcl
 	mkdir -p $(ENGINE_VIEWS)
 	$(call run_stage,$(ENGINE_ENV) STAGE_IN=$(ABSTRACT_STAGE),flow/scripts/abstract.tcl,$(ENGINE_DIR)/logs/abstract.log)
 	for corner in slow fast typ; do \
-	  $(call run_stage,$(ENGINE_ENV) STAGE_IN=$(ABSTRACT_STAGE) SDC_FILES="$(MODEL_SDC)" CORNERS=$$corner,flow/scripts/timing_model.tcl,$(ENGINE_DIR)/logs/timing_model_$$corner.log) \
+	  $(call run_stage,$(ENGINE_ENV) STAGE_IN=$(ABSTRACT_STAGE) SDC_FILES="$(MODEL_SDC)" CORNERS=$$corner CLOCK_TREE_BUILT=$(ABSTRACT_TREE),flow/scripts/timing_model.tcl,$(ENGINE_DIR)/logs/timing_model_$$corner.log) \
 	    || exit 1; \
 	done
 
@@ -166,11 +212,15 @@ TOP_DIR   = $(abspath $(BUILD))/azp_top
 TOP_SYNTH = $(ORFS_WORK)/results/ihp-sg13g2/azp_top/base/1_synth.odb
 TOP_SDC   = constraints/azp_top.func.sdc constraints/azp_top.environment.sdc constraints/azp_top.ports.sdc
 
-TOP_ENV = SCAN_CHAINS=4 CORNERS="slow fast" \
+TOP_ENV = SCAN_CHAINS=4 SCAN_DOMAINS="clk {16 17 18} ring_clk {19}" CORNERS="slow fast" \
   SLOW_LIB_FILES="$(STDCELL_SLOW) $(call sram_libs,$(TOP_SRAM),slow_1p08V_125C) $(ENGINE_VIEWS)/azp_engine_slow.lib" \
   FAST_LIB_FILES="$(STDCELL_FAST) $(call sram_libs,$(TOP_SRAM),fast_1p32V_m55C) $(ENGINE_VIEWS)/azp_engine_fast.lib" \
   PLACE_DENSITY=0.55 MAX_UTILIZATION=95 LEVEL=azp_top LEVEL_DIR=$(TOP_DIR) SYNTH_ODB=$(TOP_SYNTH) SDC_FILES="$(TOP_SDC)" \
   STRAP_PITCH=$(STRAP_PITCH) COLUMN_CHANNEL=$(COLUMN_CHANNEL)
+
+# From the stitched chains on, the flow times scan_en as data.
+TOP_PNR_SDC = $(TOP_SDC) constraints/azp_top.flow.sdc
+TOP_PNR_ENV = $(TOP_ENV) SDC_FILES="$(TOP_PNR_SDC)"
 
 .PHONY: synth-top place-top ir-top
 synth-top: $(TOP_SYNTH)
@@ -194,13 +244,32 @@ $(TOP_DIR)/reports/3_1_place_gp.checks: $(TOP_DIR)/3_1_place_gp.odb flow/scripts
 	$(call run_stage,$(TOP_ENV) STAGE_IN=3_1_place_gp,flow/scripts/stage_checks.tcl,$(TOP_DIR)/logs/3_1_checks.log)
 	cp $(TOP_DIR)/logs/3_1_checks.log $@
 
-$(TOP_DIR)/3_3_place.odb: $(TOP_DIR)/3_1_place_gp.odb flow/scripts/place.tcl
-	$(call run_stage,$(TOP_ENV),flow/scripts/place.tcl,$(TOP_DIR)/logs/3_place.log)
+$(TOP_DIR)/3_2_scan_chains.odb: $(TOP_DIR)/3_1_place_gp.odb flow/scripts/scan_stitch.tcl
+	$(call run_stage,$(TOP_ENV),flow/scripts/scan_stitch.tcl,$(TOP_DIR)/logs/3_2_scan_chains.log)
+
+$(TOP_DIR)/3_3_place.odb: $(TOP_DIR)/3_2_scan_chains.odb flow/scripts/place.tcl $(TOP_PNR_SDC)
+	$(call run_stage,$(TOP_PNR_ENV),flow/scripts/place.tcl,$(TOP_DIR)/logs/3_place.log)
 
 $(TOP_DIR)/reports/3_3_place.rpt: $(TOP_DIR)/3_3_place.odb flow/scripts/report.tcl
 	$(call run_stage,$(TOP_ENV) STAGE_IN=3_3_place,flow/scripts/report.tcl,$(TOP_DIR)/logs/3_report.log)
 
 place-top: $(TOP_DIR)/reports/3_3_place.rpt
+
+$(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/3_3_place.odb flow/scripts/cts.tcl flow/scripts/repair.tcl
+	$(call run_stage,$(TOP_PNR_ENV),flow/scripts/cts.tcl,$(TOP_DIR)/logs/4_1_cts.log)
+
+$(TOP_DIR)/reports/4_1_cts_clocks.rpt: $(TOP_DIR)/4_1_cts.odb flow/scripts/clock_report.tcl
+	$(call run_stage,$(TOP_ENV) CLOCK_TREE_BUILT=1 STAGE_IN=4_1_cts,flow/scripts/clock_report.tcl,$(TOP_DIR)/logs/4_1_clocks.log)
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_1_cts.odb flow/scripts/global_route.tcl flow/scripts/repair.tcl
+	$(call run_stage,$(TOP_PNR_ENV) CLOCK_TREE_BUILT=1,flow/scripts/global_route.tcl,$(TOP_DIR)/logs/5_1_grt.log)
+
+$(TOP_DIR)/reports/4_1_cts.rpt: $(TOP_DIR)/4_1_cts.odb flow/scripts/report.tcl
+	$(call run_stage,$(TOP_ENV) CLOCK_TREE_BUILT=1 STAGE_IN=4_1_cts,flow/scripts/report.tcl,$(TOP_DIR)/logs/4_1_report.log)
+
+.PHONY: cts-top grt-top
+cts-top: $(TOP_DIR)/reports/4_1_cts.rpt $(TOP_DIR)/reports/4_1_cts_clocks.rpt
+grt-top: $(TOP_DIR)/5_1_grt.odb
 
 # Static drop of the top grid with the engines' estimated power
 # About 3,350 flops per engine are clocked in every cycle, and a vectorless
@@ -218,8 +287,9 @@ ir-top: $(TOP_DIR)/3_3_place.odb flow/scripts/top_ir.tcl
 # Floorplan check
 # ==============================================================================
 
+# Chains are stitched after global placement and judged from then on.
 CHECK_STAGE   ?= 3_3_place
-SCAN_STITCHED ?= 0
+SCAN_STITCHED ?= $(if $(filter 2_% 3_1_%,$(CHECK_STAGE)),0,1)
 CHECK_ENV = ENGINE_ODB=$(ENGINE_DIR)/$(CHECK_STAGE).odb TOP_ODB=$(TOP_DIR)/$(CHECK_STAGE).odb \
   UTILIZATION=$(ENGINE_UTILIZATION) UTIL_TOLERANCE=$(ENGINE_UTIL_TOL) SCAN_STITCHED=$(SCAN_STITCHED) \
   CELL_GROWTH=$(if $(filter 3_1_place_gp,$(CHECK_STAGE)),$(REPAIR_GROWTH),1.0)

@@ -19,4 +19,12 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 013,2026-12-20,e598447,azp_engine,3_3_place,0.052,0.000,-0.360,,,750708,RTL timing fixes; 49965 cells; utilization 50.2%
 013,2026-12-20,e598447,azp_top,3_3_place,0.009,0.000,-0.193,,,183100,die 3010 x 3089 um; IR at 300/30 mW: VDD_AZ 0.387% VDD_AO 0.258% VSS 1.111%
 031,2026-12-20,3586509,azp_top,own checks,,,,,,,UPF check 119 of 119 on the synthesized top; four-state RTL run passes (2059 flops; 6 groups); bad inputs fail as required
-032,2026-12-20,e598447,both,logic checks,,,,,,,size and structure pass; top crossings unlisted; engine gatesim failed from random starts, fixed in 9e2f33d
+032,2026-12-20,e598447,both,logic checks,,,,,,,size and structure pass; top crossings unlisted; engine gatesim failed from random starts and was fixed in 9e2f33d
+014,2026-12-20,e598447,azp_engine,3_3_place,0.039,0.000,-0.344,,,759094,scan chains stitched at global placement: 1330/1330/1330/1331 flops; scan_en free in the flow; 51110 cells; utilization 50.7%
+014,2026-12-20,e598447,azp_top,3_3_place,0.000,0.000,-0.161,,,185994,chains 16-18 619 flops each (clk) and 19 202 flops (ring_clk); 7937 cells
+015,2026-12-20,e598447,azp_engine,4_1_cts,-0.065,-0.065,0.017,,,809692,buf_4/buf_8 tree; insertion 2.209 ns slow 1.064 fast; register spread 0.390 ns; 258 hold buffers; utilization 53.7%
+015,2026-12-20,e598447,azp_top,4_1_cts,-0.418,-0.828,0.023,,,241611,tree balanced to engine views (registers 4.883 ns slow); misses on merge clock-gate enables; 431 hold buffers; 9460 cells
+016,2026-12-20,e598447,azp_top,5_1_grt,-22.918,,,0,,,first pass 4118 gcells over capacity around the parameter tables; cleared by 77 rip-up iterations and detours; repair stopped; no timing figure
+016,2026-12-20,e598447,azp_engine,5_1_grt,-0.008,-0.008,0.040,0,,811472,global route with repair (500 iterations); hold at fast; 53241 cells; utilization 53.8%
+017,2026-12-20,9e2f33d,azp_engine,5_1_grt,-0.099,-0.407,0.031,0,,813466,after tree +0.158/+0.030; insertion 2.213 ns slow; 53328 cells; utilization 53.9%; detailed route not rerun
+017,2026-12-20,9e2f33d,azp_top,4_1_cts,-1.839,-3.815,0.027,,,231028,merge clock-gate enables from out_ready; insertion 4.870 ns slow against engine 4.758; 9560 cells; global route not run

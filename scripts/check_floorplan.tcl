@@ -75,19 +75,65 @@ proc check_layers {level supply_layers} {
     "grid on [lsort $supply], planned [join $supply_layers {, }]"
 }
 
-# Scan chains are counted once stitched: each scan input must reach a scan
-# flop's SCD pin, through buffers at most.
-proc chain_reaches_flop {bterm} {
-  set nets [list [$bterm getNet]]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+# ==============================================================================
+# Scan chains
+# ==============================================================================
+
+# Buffers and delay cells pass a chain on unchanged.
+proc passes_chain {inst} {
+  set name [[$inst getMaster] getName]
+  expr {[string match sg13g2_buf* $name] || [string match sg13g2_dly* $name]}
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# The clock port behind a register's clock pin, through the tree's buffers,
+# inverters and clock gates
+proc root_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set next "NULL"
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} { set next [$input getNet] }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc synchronizer_stage {inst} {
+  regexp {(^|[./])stage[12](\\?\[[0-9]+\\?\])?\$} [$inst getName]
+}
+
+# Chain loads that a net reaches through buffers: scan inputs of flops and
+# macros, and scan output ports
+proc chain_loads {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+      }
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {[[$iterm getMTerm] getName] eq "SCD"} { return 1 }
-        if {[string match sg13g2_buf* [$master getName]]} {
-          foreach out [[$iterm getInst] getITerms] {
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        if {$pin eq "SCD"} {
+          lappend found [list flop $inst]
+        } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+          lappend found [list macro "[$inst getName]/$pin"]
+        } elseif {[passes_chain $inst]} {
+          foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
           }
         }
@@ -95,22 +141,140 @@ proc chain_reaches_flop {bterm} {
     }
     set nets $next
   }
-  return 0
+  return $found
 }
 
-proc check_chains {expected} {
-  if {!$::env(SCAN_STITCHED)} {
-    puts [format "NOTE  %-32s %s" "scan chains" \
-      "not checked: scan chains are not stitched yet, so their count is not judged"]
-    return
-  }
-  set found 0
-  foreach bterm [$::block getBTerms] {
-    if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL" && [chain_reaches_flop $bterm]} {
-      incr found
+# Follows a chain from its scan input: {end flops}, where end is the scan
+# output port, a macro pin, or an error.
+proc trace_chain {bterm} {
+  set flops {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set loads [chain_loads $net]
+    if {[llength $loads] != 1} {
+      return [list "[llength $loads] chain loads after [llength $flops] flops" $flops]
     }
+    lassign [lindex $loads 0] kind object
+    if {$kind ne "flop"} {
+      return [list $object $flops]
+    }
+    if {[llength $flops] > 100000} {
+      return [list "loop" $flops]
+    }
+    lappend flops $object
+    set net [[$object findITerm Q] getNet]
   }
-  result [expr {$found == $expected}] "scan chains" "$found stitched, $expected expected"
+  return [list "open after [llength $flops] flops" $flops]
+}
+
+# The macro output pin behind a port, through buffers and the clamp gate
+proc macro_source {bterm} {
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      set driver [driver_of $net]
+      if {$driver eq ""} continue
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isBlock]} {
+        return "[$inst getName]/[[$driver getMTerm] getName]"
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+      }
+    }
+    set nets $next
+  }
+  return ""
+}
+
+# Each chain runs from scan_in[n] to scan_out[n] inside one clock domain and
+# ends on no synchronizer stage. A chain through a macro counts with the
+# macro's own chain of that pin. Balance is judged among the chains of one
+# level and one clock domain: the top's ring_clk domain holds a single chain.
+proc check_chains {level expected {macro_chains {}}} {
+  if {!$::env(SCAN_STITCHED)} {
+    puts [format "NOTE  %-32s %s" "$level scan chains" \
+      "not checked: scan chains are not stitched yet, so their count is not judged"]
+    return {}
+  }
+  set lengths {}
+  set domains {}
+  set faults {}
+  set through 0
+  foreach bterm [$::block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> number]} continue
+    if {[$bterm getNet] eq "NULL"} {
+      lappend faults "scan_in\[$number\] is open"
+      continue
+    }
+    lassign [trace_chain $bterm] end flops
+    if {![llength $flops]} {
+      if {[regexp {^(u_engine[0-9]+)/scan_in\[([0-9]+)\]$} $end -> macro pin]} {
+        set output [$::block findBTerm "scan_out\[$number\]"]
+        set source [expr {$output eq "NULL" ? "" : [macro_source $output]}]
+        if {$source ne "$macro/scan_out\[$pin\]"} {
+          lappend faults "scan_out\[$number\] comes from '$source', not from $macro/scan_out\[$pin\]"
+        } elseif {![dict exists $macro_chains $pin]} {
+          lappend faults "chain $number passes $macro chain $pin, which was not found"
+        } else {
+          dict set lengths $number [dict get $macro_chains $pin]
+          incr through
+        }
+      } else {
+        lappend faults "scan_in\[$number\] reaches $end"
+      }
+      continue
+    }
+    if {$end ne "scan_out\[$number\]"} {
+      lappend faults "chain $number ends at $end"
+      continue
+    }
+    set clocks {}
+    foreach inst $flops { dict incr clocks [root_clock $inst] }
+    if {[dict size $clocks] != 1} {
+      lappend faults "chain $number mixes clocks $clocks"
+      continue
+    }
+    if {[synchronizer_stage [lindex $flops end]]} {
+      lappend faults "chain $number ends on synchronizer stage [[lindex $flops end] getName]"
+    }
+    dict set lengths $number [llength $flops]
+    dict lappend domains [lindex [dict keys $clocks] 0] $number
+  }
+
+  result [expr {[dict size $lengths] == $expected && ![llength $faults]}] "$level scan chains" \
+    [expr {[llength $faults] ? [lrange $faults 0 4] : "[dict size $lengths] complete ($through through macros), $expected expected"}]
+
+  set unbalanced {}
+  set spread {}
+  dict for {clock numbers} $domains {
+    set sizes {}
+    foreach number $numbers { lappend sizes [dict get $lengths $number] }
+    set mean [expr {double([tcl::mathop::+ {*}$sizes]) / [llength $sizes]}]
+    foreach number $numbers size $sizes {
+      if {abs($size - $mean) > 0.1 * $mean} { lappend unbalanced "$number ($size against $mean)" }
+    }
+    lappend spread [format "%s %d to %d" $clock [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes]]
+  }
+  result [expr {[dict size $domains] && ![llength $unbalanced]}] "$level scan balance" \
+    [expr {[llength $unbalanced] ? "beyond 10% of the domain's mean: $unbalanced" : "within 10% of the mean in each domain: [join $spread {, }]"}]
+
+  set own {}
+  dict for {clock numbers} $domains {
+    foreach number $numbers { lappend own [dict get $lengths $number] }
+  }
+  if {[llength $own]} {
+    set mean [expr {double([tcl::mathop::+ {*}$own]) / [llength $own]}]
+    puts [format "NOTE  %-32s %s" "$level chain lengths" \
+      [format "own chains %s, mean %.0f; shortest %.0f%% and longest %.0f%% of the mean" [join $own /] $mean \
+        [expr {100.0 * [tcl::mathfunc::min {*}$own] / $mean}] [expr {100.0 * [tcl::mathfunc::max {*}$own] / $mean}]]]
+  }
+
+  # Chains by the number of their macro pins, for the level above
+  set by_pin {}
+  dict for {number size} $lengths { dict set by_pin $number $size }
+  return $by_pin
 }
 
 foreach key {ENGINE_ODB TOP_ODB} {
@@ -192,7 +356,7 @@ result [expr {$supply_layers eq "TopMetal1"}] "engine supply pins" "on $supply_l
 
 check_layers "engine" {Metal1 Metal5 TopMetal1}
 
-check_chains 4
+set engine_chains [check_chains engine 4]
 
 # ==============================================================================
 # Top
@@ -290,7 +454,7 @@ result [expr {$counts_ok && ![llength $bad_taps]}] "top supply taps" \
   "counts $taps (VDD_AO 5, VDD_AZ 5, VSS 10 wanted), off edge or layer: [llength $bad_taps]"
 
 check_layers "top" {Metal1 Metal5 TopMetal1 TopMetal2}
-check_chains 20
+check_chains top 20 $engine_chains
 
 if {$failures} {
   puts "Floorplan check: $failures failed"

@@ -11,8 +11,15 @@ proc load_stage {database} {
     }
   }
   read_db $database
+  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # Once the tree is built, the port budgets count from the registers' mean
+  # clock arrival, which the constraints measure on estimated parasitics.
+  if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+    set ::clock_tree_built 1
+    estimate_parasitics -placement
+  }
   foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
   }
-  source $::env(PLATFORM_DIR)/setRC.tcl
 }

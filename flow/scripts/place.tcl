@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage $::env(LEVEL_DIR)/3_1_place_gp.odb
+load_stage $::env(LEVEL_DIR)/3_2_scan_chains.odb
 
 # The kit's clock gates and its weak-hold and double-drive cells are kept out
 # of repair, as the platform keeps them out of synthesis.
@@ -17,11 +17,13 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # load meet one cell beside the pin.
 buffer_ports
 
-# buffer_ports leaves out inputs under case analysis, as the test controls
-# are in the flow's functional constraints, so they get their buffers here.
+# buffer_ports leaves out inputs under case analysis, as scan_mode is in the
+# flow's functional constraints, so such a test control gets its buffer here.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach name {scan_en scan_mode} {
   set bterm [[ord::get_db_block] findBTerm $name]
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] == 1 && [string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
   set box   [$bterm getBBox]
   insert_buffer -net [[$bterm getNet] getName] -buffer_cell sg13g2_buf_1 -buffer_name input_$name \
     -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
