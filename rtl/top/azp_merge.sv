@@ -142,37 +142,22 @@ module azp_merge (
     end
   end
 
-  logic out_clk;
-  logic skid_clk;
-
-  azp_clock_gate u_gate_out (
-    .clk        (clk),
-    .enable     ((out_data_load) | ~rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (out_clk)
-  );
-
-  always_ff @(posedge out_clk or negedge rst_n) begin
+  // The output and skid registers stay ungated: their load follows out_ready,
+  // which arrives 3.6 ns into the period, too late for a clock gate's enable.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data  <= '0;
       out_first <= 1'b0;
       out_last  <= 1'b0;
-    end else begin
+    end else if (out_data_load) begin
       {out_last, out_first, out_data} <= skid_valid ? skid : popped;
     end
   end
 
-  azp_clock_gate u_gate_skid (
-    .clk        (clk),
-    .enable     ((skid_load) | ~rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid <= '0;
-    end else begin
+    end else if (skid_load) begin
       skid <= popped;
     end
   end
