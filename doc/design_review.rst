@@ -184,3 +184,12 @@ so.
        agree on it (specification 3.3).
      - no directed test: a reset at the capture edge cannot be placed in a
        zero-delay simulation
+   * - R22
+     - The ring domain has 202 flops and the top's ``clk`` domain about 1,850.
+       One ring chain cannot be within 10% of the mean of the top's four
+       chains unless a chain mixes clocks, which needs a lockup latch and an
+       unsynchronized path in shift.
+     - low
+     - Chains are balanced within their level and clock domain
+       (specification 9).
+     - floorplan check on the stitched databases (run 017)

@@ -553,8 +553,12 @@ link ports               pin registers beside the west and east edges
 
 Every flop is a scan flop. There are 20 chains: four in each engine, three in
 the top's ``clk`` domain and one in the ``ring_clk`` domain, each within 10% of
-the mean length of its level. No chain ends on the first stage of a
-synchronizer. Scan shift runs both clocks at 25 MHz. ``scan_mode`` holds the
+the mean length of the chains of its level and clock domain. The ring domain
+holds only about 200 flops, against about 1,850 in the top's ``clk`` domain,
+so a single ring chain cannot also be within 10% of the top's mean without
+mixing clocks in one chain. No chain ends on the first stage of a
+synchronizer. The stitched lengths are 1,330 or 1,331 flops in each engine
+chain, 619 in each top ``clk`` chain and 202 in the ring chain (run 017). Scan shift runs both clocks at 25 MHz. ``scan_mode`` holds the
 resets inactive, opens the clamps and the engine clock gates, forces
 ``az_switch_en`` high and blocks the asynchronous loss flag. The clock gates
 are ``sg13g2_slgcp_1`` cells behind a wrapper. The four engine clock gates in
