@@ -21,17 +21,19 @@ The specification, interface, integration notes and review table are in
 
 ## Targets and measured results
 
-The design is not signed off. Both levels have been taken through placement,
-and no clock tree, routing, GDS or whole sign-off run exists yet. The
-figures below come from the RTL of commit e598447 and the flow of commit
-3586509, in the runs named. Commit 9e2f33d later changed the register clock
-gates to open during reset (run 032), which the placed figures predate.
+The design is not signed off. Both levels have been placed, scan-stitched
+and given clock trees, and the engine has been globally routed. No detailed
+route, GDS or whole sign-off run exists yet. The placement figures come from
+the RTL of commit e598447 (run 013), the later stages from commit 9e2f33d
+(run 017). Commit 59f942d then took the merge's output registers off their
+clock gates, which the runs predate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | at most 68 cycles per range bin | 68 | bench `workload`, commit e598447 |
 | Setup at 140 MHz, slow corner, 5% OCV | met at sign-off; within 0.36 ns at placement | engine +0.052 ns, top +0.009 ns at placement | run 013 |
-| Hold, slow and fast | met at sign-off | not repaired yet (no clock tree) | run 013 |
+| Setup and hold after the clock tree | met at sign-off | engine +0.158 ns and +0.030 ns; top -1.839 ns and +0.027 ns | run 017 |
+| Engine at global route | no overflow, timing met | no overflow; setup -0.099 ns (slow), hold +0.031 ns (fast) | run 017 |
 | Oscillator spurious-free range | better than 90 dBc | 95.9 dBc | `model/report.txt` |
 | Engine utilization | 52% | 50.2% placed | run 013 |
 | Outline aspect | 1:1 to 1.3:1 | 1.026 (3010.08 x 3088.68 um) | run 013 |
@@ -43,7 +45,7 @@ gates to open during reset (run 032), which the placed figures predate.
 | Top size | about 12,000 cells (estimate) | 7,553 cells placed | run 013 |
 | Mutants, full and control draw | 85% and 70% | top 93% and 85%; engine 83% (25 of 30, listed in `signoff/pending`) and 95% | run 011 |
 | Line and branch coverage | 90% | top 98.5% and 98.2%, engine 100% and 100% | run 011 |
-| Scan chains | 20 | not stitched | |
+| Scan chains | 20, balanced within 10% | 20: 1,330 or 1,331 flops per engine chain, 619 per top clk chain, 202 on the ring chain | run 017 |
 | BIST on all ten SRAMs, final netlist | passes | passes on RTL (bench `bist`); netlist not run | |
 | Four-state power cycle, final netlist | no always-on flop unknown | 2,059 always-on flops known through power cycles and a power-good loss, on the elaborated RTL; netlist not run | run 031 |
 | Clamps and domains against the UPF | every engine output clamped, domains exact | 119 of 119 items on the synthesized top | run 031 |
@@ -53,16 +55,22 @@ gates to open during reset (run 032), which the placed figures predate.
 
 ## Open items
 
-* Clock trees, hold repair, routing, antenna repair, fill and GDS at both
-  levels, and the whole sign-off run at each level.
-* Scan stitching into the 20 chains and the scan shift simulation.
-* The four-state simulation and BIST on the final netlist, flat timing
-  across the hierarchy, and the combined drop at 1.25 times the workload's
-  power.
+* The top's global route overflows where nets cross the row of parameter
+  tables in the middle of the spine (run 016); the tables need vertical
+  channels, which changes the floorplan of the specification.
+* The top's worst path after the tree, from `out_ready` into the merge's
+  output clock gates (-1.84 ns, run 017), was removed from the RTL in commit
+  59f942d and has not been rebuilt. `scan_out[12]` to `[14]` miss their
+  functional budget by up to 0.11 ns.
+* The engine's detailed route was stopped in its third iteration with 6,020
+  violations, mostly on Metal2 (run 016); routing, antenna repair, fill and
+  GDS at both levels, and the whole sign-off run at each level, are not done.
+* The scan shift simulation, the four-state simulation and BIST on the final
+  netlists, the gate-level runs after the reset fix, flat timing across the
+  hierarchy, and the combined drop at 1.25 times the workload's power.
 * The engine's own drop analysis (its 0.4% share). The top's VDD_AZ and VSS
-  figures draw each engine's current at one node and are estimates.
-* The power figures are estimates until a routed run gives the workload's
-  power.
+  figures draw each engine's current at one node and rest on estimated
+  power until a routed run gives the workload's power.
 * The engine's full mutant draw catches 25 of 30 since commit 9e2f33d; the
   five survivors change no port, and the row in `signoff/pending` gives each
   reason.
