@@ -88,11 +88,12 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the model's checks, the engine bench at
 `FFT_LENGTH` 8, 16 and 32, the engine and top flows through global placement
 with their stage checks, the early constraint checks of both levels, the
-power-intent check, the four-state simulation and the floorplan check. Each
-check that the project writes is also run on a bad input, on which it must
-fail. On this 15-core machine `make ci` takes about 31 minutes, most of it in
-the mutant runs. Other
-targets are listed in the following table.
+power-intent check, the four-state simulation and the floorplan check. The
+power-intent check and the four-state simulation also run on a bad input
+each, on which they must fail; the floorplan check's bad input is
+`make floorplan-check-bad`, which needs the full placement. On this 15-core
+machine `make ci` takes about 31 minutes, most of it in the mutant runs.
+Other targets are listed in the following table.
 
 | Target | What it does |
 |---|---|
