@@ -43,7 +43,7 @@ clock gates, which the runs predate.
 | Static drop, both levels at 1.25 times the power | 2% | not analysed | |
 | Engine size | about 20,000 cells (estimate) | 45,857 cells, corrected in the specification | run 010 |
 | Top size | about 12,000 cells (estimate) | 7,553 cells placed | run 013 |
-| Mutants, full and control draw | 85% and 70% | top 93% and 85%; engine 83% (25 of 30, listed in `signoff/pending`) and 95% | run 011 |
+| Mutants, full and control draw | 85% and 70% | top 93% and 75% (85% in run 011); engine 83% (25 of 30, listed in `signoff/pending`) and 95% | run 011, and a rerun on 59f942d |
 | Line and branch coverage | 90% | top 98.5% and 98.2%, engine 100% and 100% | run 011 |
 | Scan chains | 20, balanced within 10% | 20: 1,330 or 1,331 flops per engine chain, 619 per top clk chain, 202 on the ring chain | run 017 |
 | BIST on all ten SRAMs, final netlist | passes | passes on RTL (bench `bist`); netlist not run | |
