@@ -193,3 +193,14 @@ so.
      - Chains are balanced within their level and clock domain
        (specification 9).
      - floorplan check on the stitched databases (run 017)
+   * - R23
+     - The two parameter tables side by side in the middle of the spine lie
+       below both north engines' pins. Nets between the spine's south half
+       and those pins cross the tables' row, where Metal1 and Metal3 are
+       blocked and few vertical tracks are left, and the first global route
+       of the top overflowed there (run 016).
+     - high
+     - Each engine's pins stand in two groups at the ends of its south edge,
+       and each table lies below the pin-free middle of one engine column
+       (specification 11).
+     - top global route (run 033)

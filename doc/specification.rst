@@ -589,7 +589,10 @@ The engine is sized for 52% utilization, counted as standard-cell and SRAM
 area over the engine's core area, on the final layout. Both store SRAMs
 (416.64 x 118.78 um each) lie side by side along the north edge with their
 pins facing the logic below them. All engine signal pins are on the south
-edge, inputs in the west half and outputs in the east half. Signals use
+edge in two groups, 20 um in from the corners: the 143 inputs within 240 um
+at the west end and the 25 outputs within 100 um at the east end. A 2 um
+pitch on Metal2 and Metal4 holds them. The 980 um between the groups have no
+pins, so a parameter table can lie below them in the top. Signals use
 Metal1 to Metal5. The plan's engine of about 1090 x 1090 um, for an
 estimated 520,000 um2 of cells and SRAMs, is too small for the measured
 engine (section 14.2). The flow sizes the core from the synthesized area,
@@ -603,10 +606,14 @@ strap pitches.
 The engines form a 2 x 2 array. The north pair is placed R0 with its pins
 facing south, and the south pair is mirrored (MX) with its pins facing north,
 so inputs stay west in every copy. Between the rows lies the top's spine,
-about 400 um tall, with the distributor at its west end, the parameter SRAMs
-(784.48 x 118.78 um each) in the middle, the merge at its east end and the
-clamps along each engine edge. The columns are separated by a plain channel
-of 40 um. A 200 x 200 um keep-out for the process and temperature monitor
+about 400 um tall, with the distributor at its west end, the merge at its
+east end and the clamps along each engine edge. The parameter SRAMs
+(784.48 x 118.78 um each) lie halfway up the spine, one below each engine
+column, centered between that column's pin groups. Nets that cross the
+tables' row then pass beside the tables, in three vertical channels of 218
+to 615 um. Side by side in the middle, the tables stood below both north
+engines' pins, and the top's global route overflowed there (run 016). The
+columns are separated by a plain channel of 40 um. A 200 x 200 um keep-out for the process and temperature monitor
 lies at the southwest corner. It pushes the south-west engine east, and the
 array is aligned to it, which leaves a 210 um band on the west side for the
 west pins, the ring and the BIST controller.

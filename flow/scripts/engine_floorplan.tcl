@@ -150,11 +150,14 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 30
 # Pins
 # ==============================================================================
 
-# Every signal pin is on the south edge, facing the spine: inputs in the west
-# half and outputs in the east half.
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -direction INPUT  -region [format "bottom:%.2f-%.2f" 20 [expr {$middle - 5}]]
-set_io_pin_constraint -direction OUTPUT -region [format "bottom:%.2f-%.2f" [expr {$middle + 5}] [expr {$die_width - 20}]]
+# Every signal pin is on the south edge, facing the spine: inputs in a group
+# at the west end and outputs in a group at the east end. The middle of the
+# edge stays free, so that the top's parameter tables can lie below it
+# without standing between an engine pin and the spine's logic.
+set input_end    [expr {20 + $::env(ENGINE_INPUT_SPAN)}]
+set output_start [expr {$die_width - 20 - $::env(ENGINE_OUTPUT_SPAN)}]
+set_io_pin_constraint -direction INPUT  -region [format "bottom:%.2f-%.2f" 20 $input_end]
+set_io_pin_constraint -direction OUTPUT -region [format "bottom:%.2f-%.2f" $output_start [expr {$die_width - 20}]]
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2
 
 write_db $::env(LEVEL_DIR)/2_1_floorplan.odb

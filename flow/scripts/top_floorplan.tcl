@@ -121,17 +121,22 @@ foreach inst $engines slot $slots {
 # Parameter tables
 # ==============================================================================
 
-# Both tables sit side by side in the middle of the spine, R0 with their pins
-# facing south onto the spine's logic.
+# Each table lies in the middle of the spine, below the pin-free middle of
+# one engine column's edge, R0 with its pins facing south onto the spine's
+# logic. The engines' pin groups then face open spine on both sides of each
+# table, where nets cross the table row.
 set spine_bottom [expr {$edge_margin + $engine_height}]
-set row_width    [expr {2 * $table_width + $halo}]
-set x            [snap [expr {$west_band + ($die_width - $west_band - $east_margin - $row_width) / 2}] 0.48]
-set y            [snap [expr {$spine_bottom + ($spine - $table_height) / 2}] 0.42]
-foreach inst $tables {
+set input_end    [expr {20 + $::env(ENGINE_INPUT_SPAN)}]
+set output_start [expr {$engine_width - 20 - $::env(ENGINE_OUTPUT_SPAN)}]
+if {$output_start - $input_end < $table_width + 2 * $halo} {
+  error "a table with its halo does not fit between an engine's pin groups"
+}
+set y [snap [expr {$spine_bottom + ($spine - $table_height) / 2}] 0.42]
+foreach inst $tables column [list $x_west $x_east] {
+  set x [snap [expr {$column + ($input_end + $output_start - $table_width) / 2}] 0.48]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   puts [format "  %-40s at %8.2f %8.2f R0" [$inst getName] $x $y]
-  set x [expr {$x + $table_width + $halo}]
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 30
 
