@@ -114,14 +114,19 @@ ENGINE_CORE_MARGIN  ?= 10
 SRAM_HALO           ?= 10
 STRAP_PITCH         ?= 100
 COLUMN_CHANNEL      ?= 40
+# Engine pins stand in two groups on the south edge (inputs west, outputs
+# east), 20 um in from each corner. 143 inputs fit 240 um at a 2 um pitch on
+# Metal2 and Metal4, and 25 outputs fit 100 um.
+ENGINE_INPUT_SPAN   ?= 240
+ENGINE_OUTPUT_SPAN  ?= 100
 
 ENGINE_ENV = SCAN_CHAINS=4 SCAN_DOMAINS="clk {0 1 2 3}" CORNERS="slow fast" \
   SLOW_LIB_FILES="$(STDCELL_SLOW) $(call sram_libs,$(ENGINE_SRAM),slow_1p08V_125C)" \
   FAST_LIB_FILES="$(STDCELL_FAST) $(call sram_libs,$(ENGINE_SRAM),fast_1p32V_m55C)" \
   TYP_LIB_FILES="$(STDCELL_TYP) $(call sram_libs,$(ENGINE_SRAM),typ_1p20V_25C)" \
-  PLACE_DENSITY=0.62 MAX_UTILIZATION=80 LEVEL=azp_engine LEVEL_DIR=$(ENGINE_DIR) SYNTH_ODB=$(ENGINE_SYNTH) SDC_FILES="$(ENGINE_SDC)" \
+  PLACE_DENSITY=0.62 MAX_UTILIZATION=80 GRT_ADJUST= LEVEL=azp_engine LEVEL_DIR=$(ENGINE_DIR) SYNTH_ODB=$(ENGINE_SYNTH) SDC_FILES="$(ENGINE_SDC)" \
   UTILIZATION=$(ENGINE_UTILIZATION) UTIL_TOLERANCE=$(ENGINE_UTIL_TOL) REPAIR_GROWTH=$(REPAIR_GROWTH) \
-  CORE_MARGIN=$(ENGINE_CORE_MARGIN) SRAM_HALO=$(SRAM_HALO) STRAP_PITCH=$(STRAP_PITCH) COLUMN_CHANNEL=$(COLUMN_CHANNEL)
+  ENGINE_INPUT_SPAN=$(ENGINE_INPUT_SPAN) ENGINE_OUTPUT_SPAN=$(ENGINE_OUTPUT_SPAN) CORE_MARGIN=$(ENGINE_CORE_MARGIN) SRAM_HALO=$(SRAM_HALO) STRAP_PITCH=$(STRAP_PITCH) COLUMN_CHANNEL=$(COLUMN_CHANNEL)
 
 # From the stitched chains on, the flow times scan_en as data.
 ENGINE_PNR_SDC = $(ENGINE_SDC) constraints/azp_engine.flow.sdc
@@ -188,17 +193,19 @@ route-engine: $(ENGINE_DIR)/5_2_route.odb
 
 # Each Liberty view is written in a session with one corner loaded, from the
 # constraints without the environment file: its driving cell would enter every
-# arc, and the top applies the derates again. The views come from the engine
-# after its clock tree, so they carry its insertion delay, or from its global
-# placement where CI stops there.
-ABSTRACT_STAGE ?= 4_1_cts
+# arc, and the top applies the derates again. The views come from the final
+# engine and its extracted parasitics, so they carry its routed insertion
+# delay. ABSTRACT_STAGE=4_1_cts lets the top start once the engine's tree is
+# built, and CI takes them from global placement, where the clock is ideal.
+ABSTRACT_STAGE ?= 6_final
 ABSTRACT_TREE   = $(if $(filter 4_% 5_% 6_%,$(ABSTRACT_STAGE)),1,0)
+ABSTRACT_SPEF   = $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(ENGINE_DIR)/5_3_eco.spef)
 
 $(ENGINE_LEF): $(ENGINE_DIR)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl flow/scripts/timing_model.tcl
 	mkdir -p $(ENGINE_VIEWS)
 	$(call run_stage,$(ENGINE_ENV) STAGE_IN=$(ABSTRACT_STAGE),flow/scripts/abstract.tcl,$(ENGINE_DIR)/logs/abstract.log)
 	for corner in slow fast typ; do \
-	  $(call run_stage,$(ENGINE_ENV) STAGE_IN=$(ABSTRACT_STAGE) SDC_FILES="$(MODEL_SDC)" CORNERS=$$corner CLOCK_TREE_BUILT=$(ABSTRACT_TREE),flow/scripts/timing_model.tcl,$(ENGINE_DIR)/logs/timing_model_$$corner.log) \
+	  $(call run_stage,$(ENGINE_ENV) STAGE_IN=$(ABSTRACT_STAGE) STAGE_SPEF=$(ABSTRACT_SPEF) SDC_FILES="$(MODEL_SDC)" CORNERS=$$corner CLOCK_TREE_BUILT=$(ABSTRACT_TREE),flow/scripts/timing_model.tcl,$(ENGINE_DIR)/logs/timing_model_$$corner.log) \
 	    || exit 1; \
 	done
 
@@ -216,7 +223,14 @@ TOP_ENV = SCAN_CHAINS=4 SCAN_DOMAINS="clk {16 17 18} ring_clk {19}" CORNERS="slo
   SLOW_LIB_FILES="$(STDCELL_SLOW) $(call sram_libs,$(TOP_SRAM),slow_1p08V_125C) $(ENGINE_VIEWS)/azp_engine_slow.lib" \
   FAST_LIB_FILES="$(STDCELL_FAST) $(call sram_libs,$(TOP_SRAM),fast_1p32V_m55C) $(ENGINE_VIEWS)/azp_engine_fast.lib" \
   PLACE_DENSITY=0.55 MAX_UTILIZATION=95 LEVEL=azp_top LEVEL_DIR=$(TOP_DIR) SYNTH_ODB=$(TOP_SYNTH) SDC_FILES="$(TOP_SDC)" \
-  STRAP_PITCH=$(STRAP_PITCH) COLUMN_CHANNEL=$(COLUMN_CHANNEL)
+  STRAP_PITCH=$(STRAP_PITCH) COLUMN_CHANNEL=$(COLUMN_CHANNEL) GRT_ADJUST="$(TOP_GRT_ADJUST)" \
+  ENGINE_INPUT_SPAN=$(ENGINE_INPUT_SPAN) ENGINE_OUTPUT_SPAN=$(ENGINE_OUTPUT_SPAN)
+
+# The top's cells are sparse, so pin access crowds its Metal2 and Metal3
+# less than the engine's. Lower adjustments there gave the vertical nets
+# beside the parameter tables room, and the global route's first pass
+# overflowed less (run 033).
+TOP_GRT_ADJUST ?= Metal2 0.5 Metal3 0.4
 
 # From the stitched chains on, the flow times scan_en as data.
 TOP_PNR_SDC = $(TOP_SDC) constraints/azp_top.flow.sdc
@@ -282,6 +296,65 @@ TOP_POWER_MW    ?= 30
 # placed database.
 ir-top: $(TOP_DIR)/3_3_place.odb flow/scripts/top_ir.tcl
 	$(call run_stage,$(TOP_ENV) STAGE_IN=3_3_place ENGINE_POWER_MW=$(ENGINE_POWER_MW) TOP_POWER_MW=$(TOP_POWER_MW),flow/scripts/top_ir.tcl,$(TOP_DIR)/logs/ir.log)
+
+# ==============================================================================
+# Detailed route, ECO, final database and GDS
+# ==============================================================================
+
+# The ECO repairs on parasitics that OpenRCX extracts from the routed wires,
+# to a small margin, and routes only the nets of new, resized or moved cells.
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN  ?= 0.03
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+
+PYTHON      ?= python3
+GDS_TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+GDS_CELLS    = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+
+# $(1) level folder, $(2) level, $(3) LEF files, $(4) GDS files
+# The technology file names its LEFs by absolute path, so the GDS keeps its
+# vias wherever the DEF lies.
+define write_gds
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(3) --reference-dir $(1) --map-files $(PLATFORM_DIR)/sg13g2.map
+	klayout -zz -rd design_name=$(2) -rd in_def=$(1)/6_final.def -rd in_files="$(4)" -rd seal_file= \
+	  -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/6_gds.log
+endef
+
+$(ENGINE_DIR)/5_2_route.spef: $(ENGINE_DIR)/5_2_route.odb flow/scripts/extract.tcl
+	$(call run_stage,$(ENGINE_PNR_ENV) STAGE_IN=5_2_route,flow/scripts/extract.tcl,$(ENGINE_DIR)/logs/5_2_extract.log)
+
+$(ENGINE_DIR)/5_3_eco.odb: $(ENGINE_DIR)/5_2_route.odb $(ENGINE_DIR)/5_2_route.spef flow/scripts/eco.tcl
+	$(call run_stage,$(ENGINE_PNR_ENV) CLOCK_TREE_BUILT=1,flow/scripts/eco.tcl,$(ENGINE_DIR)/logs/5_3_eco.log)
+
+$(ENGINE_DIR)/6_final.odb: $(ENGINE_DIR)/5_3_eco.odb flow/scripts/final.tcl
+	$(call run_stage,$(ENGINE_ENV),flow/scripts/final.tcl,$(ENGINE_DIR)/logs/6_final.log)
+
+$(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/6_final.odb
+	$(call write_gds,$(ENGINE_DIR),azp_engine,$(GDS_TECH_LEF) $(SRAM_DIR)/lef/$(ENGINE_SRAM).lef,$(GDS_CELLS) $(SRAM_DIR)/gds/$(ENGINE_SRAM).gds)
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/scripts/detail_route.tcl
+	$(call run_stage,$(TOP_PNR_ENV) CLOCK_TREE_BUILT=1,flow/scripts/detail_route.tcl,$(TOP_DIR)/logs/5_2_route.log)
+
+$(TOP_DIR)/5_2_route.spef: $(TOP_DIR)/5_2_route.odb flow/scripts/extract.tcl
+	$(call run_stage,$(TOP_PNR_ENV) STAGE_IN=5_2_route,flow/scripts/extract.tcl,$(TOP_DIR)/logs/5_2_extract.log)
+
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.spef flow/scripts/eco.tcl
+	$(call run_stage,$(TOP_PNR_ENV) CLOCK_TREE_BUILT=1,flow/scripts/eco.tcl,$(TOP_DIR)/logs/5_3_eco.log)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_3_eco.odb flow/scripts/final.tcl
+	$(call run_stage,$(TOP_ENV),flow/scripts/final.tcl,$(TOP_DIR)/logs/6_final.log)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(ENGINE_DIR)/6_final.gds
+	$(call write_gds,$(TOP_DIR),azp_top,$(GDS_TECH_LEF) $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(ENGINE_LEF),$(GDS_CELLS) $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(ENGINE_DIR)/6_final.gds)
+
+.PHONY: eco-engine final-engine eco-top route-top final-top
+eco-engine:   $(ENGINE_DIR)/5_3_eco.odb
+final-engine: $(ENGINE_DIR)/6_final.gds
+route-top:    $(TOP_DIR)/5_2_route.odb
+eco-top:      $(TOP_DIR)/5_3_eco.odb
+final-top:    $(TOP_DIR)/6_final.gds
 
 # ==============================================================================
 # Floorplan check
@@ -373,3 +446,4 @@ include mk/verify.mk
 
 include mk/ci.mk
 include mk/checks.mk
+include mk/signoff.mk

@@ -7,7 +7,8 @@ design  = "designs/azp_engine.json"
 
 [files]
 synth = "build/orfs/results/ihp-sg13g2/azp_engine/fft16/1_2_yosys.v"
-odb   = "build/azp_engine/3_3_place.odb"
+odb   = "build/azp_engine/6_final.odb"
+gds   = "build/azp_engine/6_final.gds"
 
 [[mode]]
 name = "func"

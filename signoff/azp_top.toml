@@ -7,7 +7,8 @@ design  = "designs/azp_top.json"
 
 [files]
 synth = "build/orfs/results/ihp-sg13g2/azp_top/base/1_2_yosys.v"
-odb   = "build/azp_top/3_3_place.odb"
+odb   = "build/azp_top/6_final.odb"
+gds   = "build/azp_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -34,6 +35,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "azp_engine"
 lef  = "build/azp_engine/views/azp_engine.lef"
+gds  = "build/azp_engine/6_final.gds"
 lib  = { slow = "build/azp_engine/views/azp_engine_slow.lib", typical = "build/azp_engine/views/azp_engine_typ.lib", fast = "build/azp_engine/views/azp_engine_fast.lib" }
 
 # Budgets of the ports in the modes that the locked limits leave open: scan

@@ -23,6 +23,42 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets
+
+# The builder can give a tree level more branches than the fanout limit of
+# 8 (the top's parameter clock had 16 from its root). Every load of such a
+# buffer is moved behind one of a few new buffers, so all its branches keep
+# equal depth.
+proc split_clock_fanout {limit} {
+  set splits 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [$inst findITerm X] eq "NULL"} continue
+    set net   [get_nets -of_objects [get_pins $name/X]]
+    set loads {}
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "input"} {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend loads [list $x $pin]
+      }
+    }
+    if {[llength $loads] <= $limit} continue
+    set groups [expr {int(ceil(double([llength $loads]) / $limit))}]
+    set size   [expr {int(ceil(double([llength $loads]) / $groups))}]
+    set loads  [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set pins {}
+      foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
+        lappend pins [lindex $load 1]
+      }
+      insert_buffer -net [get_full_name $net] -load_pins $pins -buffer_cell sg13g2_buf_8 \
+        -buffer_name ${name}_split -net_name [get_full_name $net]_split
+    }
+    incr splits
+  }
+  puts "Clock fanout: $splits tree buffers over $limit loads split"
+}
+split_clock_fanout 8
+
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -setup -digits 3
@@ -51,6 +87,13 @@ if {[remove_buffer_chains]} {
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
 check_placement -verbose
+
+# The top places its diodes at the engine edges before the database is
+# written, since cells added after parasitics are estimated leave the
+# estimator inconsistent in the next repair.
+if {$::env(LEVEL) eq "azp_top"} {
+  source [file join [file dirname [info script]] edge_diodes.tcl]
+}
 
 # Cells added by repair join the supply nets.
 global_connect

@@ -8,6 +8,9 @@ load_stage $::env(LEVEL_DIR)/4_1_cts.odb
 
 # Metal2 and Metal3 are derated hardest, as in the platform's adjustments.
 source $::env(PLATFORM_DIR)/fastroute.tcl
+foreach {layer adjustment} $::env(GRT_ADJUST) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 set reports $::env(LEVEL_DIR)/reports
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -allow_congestion -verbose

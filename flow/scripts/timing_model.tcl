@@ -4,7 +4,13 @@
 
 source [file join [file dirname [info script]] load.tcl]
 load_stage $::env(LEVEL_DIR)/$::env(STAGE_IN).odb
-estimate_parasitics -placement
+
+# A routed engine is modelled on its extracted parasitics.
+if {$::env(STAGE_SPEF) ne ""} {
+  read_spef $::env(STAGE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # The model holds the engine's own arcs. Source latency belongs to the top.
 set_clock_latency -source 0 [all_clocks]

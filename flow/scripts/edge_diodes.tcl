@@ -1,0 +1,43 @@
+# ------------------------------------------------------------------------------
+# edge_diodes.tcl: diodes at the engines' pins
+# ------------------------------------------------------------------------------
+
+# The engine's abstract carries no antenna areas, so the top's check cannot
+# see the gates and drivers across its edge. A diode goes beside each engine
+# input pin and beside each top gate that an engine output drives.
+proc add_diode {net x y} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set name   "edge_diode_[incr ::edge_diodes]"
+  set diode  [odb::dbInst_create $block $master $name]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  odb::dbITerm_connect [$diode findITerm A] $net
+}
+
+set ::edge_diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "azp_engine"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      add_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          set box [[$load getInst] getBBox]
+          add_diode $net [$box xMin] [$box yMin]
+        }
+      }
+    }
+  }
+}
+puts "edge diodes: $::edge_diodes"
+detailed_placement
+global_connect
