@@ -313,7 +313,11 @@ GDS_CELLS    = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 
 # $(1) level folder, $(2) level, $(3) LEF files, $(4) GDS files
 # The technology file names its LEFs by absolute path, so the GDS keeps its
-# vias wherever the DEF lies.
+# vias wherever the DEF lies. The kit's SRAM layouts hold four edge cells of
+# their bit kit that are empty in the kit itself, and only those may be.
+GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr)$$
+export GDS_ALLOW_EMPTY
+
 define write_gds
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(1)/klayout.lyt --lef-files $(3) --reference-dir $(1) --map-files $(PLATFORM_DIR)/sg13g2.map
@@ -348,6 +352,10 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_3_eco.odb flow/scripts/final.tcl
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(ENGINE_DIR)/6_final.gds
 	$(call write_gds,$(TOP_DIR),azp_top,$(GDS_TECH_LEF) $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(ENGINE_LEF),$(GDS_CELLS) $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(ENGINE_DIR)/6_final.gds)
+
+# The final stage writes the netlist and the DEF with the database.
+$(ENGINE_DIR)/6_final.v $(ENGINE_DIR)/6_final.def: $(ENGINE_DIR)/6_final.odb ;
+$(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.def: $(TOP_DIR)/6_final.odb ;
 
 .PHONY: eco-engine final-engine eco-top route-top final-top
 eco-engine:   $(ENGINE_DIR)/5_3_eco.odb
@@ -447,3 +455,4 @@ include mk/verify.mk
 include mk/ci.mk
 include mk/checks.mk
 include mk/signoff.mk
+include mk/netlist_sims.mk

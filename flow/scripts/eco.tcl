@@ -2,11 +2,25 @@
 # eco.tcl: timing repair on the routed database
 # ------------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] load.tcl]
-load_stage $::env(LEVEL_DIR)/5_2_route.odb
+# The stage loads without the placement estimate that load_stage makes once
+# the tree is built: with it in place, the extracted parasitics left the
+# estimator inconsistent in repair (EST-0104).
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(LEVEL_DIR)/5_2_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
 
 set block   [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
+file mkdir $reports
 
 # Parasitics of the routed wires come from the extraction stage.
 read_spef $::env(LEVEL_DIR)/5_2_route.spef

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# layout_picture.py: PNG of a placed DEF
+# layout_picture.py: PNG of a placed or routed DEF
 # ------------------------------------------------------------------------------
 
 import struct
@@ -26,9 +26,15 @@ view.set_config("ghost-cells-visible", "false")
 view.set_config("min-inst-label-size", "100000")
 view.set_config("no-stipple", "true")
 
-# Only the cell outlines, the macros' and engines' outlines and the two top
-# supply layers are drawn, so the picture stays small and readable.
+# Only the cell outlines, the macros' and engines' outlines and the listed
+# layers are drawn (by default the two top supply layers), so the picture
+# stays small and readable.
 shown = {"OUTLINE": "#9a9a9a", "TopMetal1": "#3a6fd8", "TopMetal2": "#d8823a"}
+if "layers" in globals() and layers:
+    shown = {"OUTLINE": "#9a9a9a"}
+    for entry in layers.split():
+        name, color = entry.split(":")
+        shown[name] = color
 layout = view.active_cellview().layout()
 layer = view.begin_layers()
 while not layer.at_end():

@@ -1,0 +1,94 @@
+# ------------------------------------------------------------------------------
+# netlist_sims.mk: scan shift and memory BIST on the final netlists
+# ------------------------------------------------------------------------------
+
+ENGINE_FINAL_NETLIST ?= $(ENGINE_DIR)/6_final.v
+TOP_FINAL_NETLIST    ?= $(TOP_DIR)/6_final.v
+ENGINE_SCAN_REPORT   ?= $(ENGINE_DIR)/reports/scan_chains.rpt
+TOP_SCAN_REPORT      ?= $(TOP_DIR)/reports/scan_chains.rpt
+
+NETLIST_SIMS = $(abspath $(BUILD))/netlist_sims
+SIM_KIT      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_CELLS    = $(NETLIST_SIMS)/models/sg13g2_cells.v
+SIM_MODELS   = $(SIM_CELLS) tb/models/sg13g2_slgcp_1.sv \
+               $(SIM_KIT)/sg13g2_sram/verilog/$(ENGINE_SRAM).v $(SIM_KIT)/sg13g2_sram/verilog/$(TOP_SRAM).v
+
+SCAN_ENV = PDK_ROOT=$(PDK_ROOT) CELL_MODELS=$(SIM_CELLS) \
+  ENGINE_NETLIST=$(ENGINE_FINAL_NETLIST) ENGINE_REPORT=$(ENGINE_SCAN_REPORT) \
+  TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_REPORT=$(TOP_SCAN_REPORT)
+BIST_ENV = PDK_ROOT=$(PDK_ROOT) CELL_MODELS=$(SIM_CELLS) \
+  ENGINE_NETLIST=$(ENGINE_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST)
+
+.PHONY: scan-shift-engine scan-shift-top scan-shift-bad bist-netlist bist-netlist-bad
+
+# ==============================================================================
+# Cell models
+# ==============================================================================
+
+# Generated from the typical Liberty at every clean build, never committed
+$(SIM_CELLS): tests/gatesim/cell_models.sh
+	tests/gatesim/cell_models.sh $(SIM_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $@
+
+# ==============================================================================
+# Scan shift
+# ==============================================================================
+
+scan-shift-engine: $(SIM_CELLS) $(ENGINE_FINAL_NETLIST)
+	$(SCAN_ENV) LEVEL=engine OUT=$(NETLIST_SIMS)/scan_engine tests/scan/run_scan.sh
+
+scan-shift-top: $(SIM_CELLS) $(ENGINE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
+	$(SCAN_ENV) LEVEL=top OUT=$(NETLIST_SIMS)/scan_top tests/scan/run_scan.sh
+
+# Bad inputs: two copies of the engine netlist with one pin of flop 600 of
+# chain 2 tied low. With its scan input tied, the trace must refuse the chain.
+# With its scan enable tied, the trace passes and the simulation must lose
+# chain 2 alone.
+SCAN_BAD = $(NETLIST_SIMS)/scan_bad
+SCAN_CUT = --listing $(SCAN_BAD)/chains.txt --chain 2 --position 600
+
+scan-shift-bad: $(SIM_CELLS) $(ENGINE_FINAL_NETLIST)
+	rm -rf $(SCAN_BAD)
+	mkdir -p $(SCAN_BAD)
+	python3 tests/scan/scan_chains.py --models $(SIM_MODELS) --engine $(ENGINE_FINAL_NETLIST) \
+	  --engine-report $(ENGINE_SCAN_REPORT) --out $(SCAN_BAD)/chains > $(SCAN_BAD)/chains.log \
+	  || { cat $(SCAN_BAD)/chains.log; exit 1; }
+	python3 tests/scan/cut_chain.py --netlist $(ENGINE_FINAL_NETLIST) $(SCAN_CUT) --pin SCD --out $(SCAN_BAD)/scan_input_tied.v
+	python3 tests/scan/cut_chain.py --netlist $(ENGINE_FINAL_NETLIST) $(SCAN_CUT) --pin SCE --out $(SCAN_BAD)/scan_enable_tied.v
+	$(SCAN_ENV) LEVEL=engine ENGINE_NETLIST=$(SCAN_BAD)/scan_input_tied.v OUT=$(SCAN_BAD)/scan_input_tied \
+	  tests/scan/run_scan.sh > $(SCAN_BAD)/scan_input_tied.log 2>&1; \
+	  status=$$?; grep -E 'FAIL' $(SCAN_BAD)/scan_input_tied.log; \
+	  if [ $$status -eq 0 ]; then echo "scan-shift-bad: the check passed a chain with a tied scan input"; exit 1; fi; \
+	  grep -q '^SCAN CHAINS FAIL chain 2: scan path tied to constant 0' $(SCAN_BAD)/scan_input_tied.log \
+	    || { echo "scan-shift-bad: the check failed for another reason on the tied scan input"; exit 1; }
+	$(SCAN_ENV) LEVEL=engine ENGINE_NETLIST=$(SCAN_BAD)/scan_enable_tied.v OUT=$(SCAN_BAD)/scan_enable_tied \
+	  tests/scan/run_scan.sh > $(SCAN_BAD)/scan_enable_tied.log 2>&1; \
+	  status=$$?; grep -E 'FAIL|time' $(SCAN_BAD)/scan_enable_tied.log; \
+	  if [ $$status -eq 0 ]; then echo "scan-shift-bad: the check passed a chain with a tied scan enable"; exit 1; fi; \
+	  grep -q '^SCAN SHIFT FAIL chain 2 shift: pattern lost' $(SCAN_BAD)/scan_enable_tied.log \
+	    && ! grep -q '^SCAN SHIFT FAIL chain [013] ' $(SCAN_BAD)/scan_enable_tied.log \
+	    || { echo "scan-shift-bad: the check failed for another reason on the tied scan enable"; exit 1; }
+	@echo "scan-shift-bad: the trace refused the tied scan input and the simulation lost chain 2 alone, as they must"
+
+# ==============================================================================
+# Memory BIST
+# ==============================================================================
+
+bist-netlist: $(SIM_CELLS) $(ENGINE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
+	$(BIST_ENV) OUT=$(NETLIST_SIMS)/bist tests/gatesim/run_bist.sh
+
+# Bad input: data bit 13 of engine 2's bank 1 (SRAM 5) reads as 0. BIST must
+# report SRAM 5 as failed and every other SRAM as passed.
+BIST_BAD = $(NETLIST_SIMS)/bist_bad
+
+bist-netlist-bad: $(SIM_CELLS) $(ENGINE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
+	mkdir -p $(NETLIST_SIMS)
+	$(BIST_ENV) STUCK_SRAM='u_engine2.*g_bank[1]*' STUCK_BIT=13 OUT=$(BIST_BAD) tests/gatesim/run_bist.sh \
+	  > $(BIST_BAD).log 2>&1; \
+	  status=$$?; grep -E '^BIST|^note|time' $(BIST_BAD).log; \
+	  if [ $$status -eq 0 ]; then echo "bist-netlist-bad: BIST passed with a stuck bit"; exit 1; fi; \
+	  test $$(grep -c '^note: .*u_engine2\..*reads data bit 13 stuck at 0' $(BIST_BAD).log) -eq 1 \
+	    || { echo "bist-netlist-bad: the stuck bit was not placed in exactly one SRAM"; exit 1; }; \
+	  grep -q '^BIST FAIL with engines on: SRAM 5 (engine 2 bank 1) failed' $(BIST_BAD).log \
+	    && test $$(grep -c '^BIST FAIL with' $(BIST_BAD).log) -eq 1 \
+	    || { echo "bist-netlist-bad: BIST failed for another reason"; exit 1; }
+	@echo "bist-netlist-bad: BIST reported SRAM 5 (engine 2 bank 1) alone as failed, as it must"
