@@ -199,13 +199,13 @@ route-engine: $(ENGINE_DIR)/5_2_route.odb
 # built, and CI takes them from global placement, where the clock is ideal.
 ABSTRACT_STAGE ?= 6_final
 ABSTRACT_TREE   = $(if $(filter 4_% 5_% 6_%,$(ABSTRACT_STAGE)),1,0)
-ABSTRACT_SPEF   = $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(ENGINE_DIR)/5_3_eco.spef)
+ABSTRACT_SPEF   = $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(ENGINE_DIR)/5_3_eco)
 
 $(ENGINE_LEF): $(ENGINE_DIR)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl flow/scripts/timing_model.tcl
 	mkdir -p $(ENGINE_VIEWS)
 	$(call run_stage,$(ENGINE_ENV) STAGE_IN=$(ABSTRACT_STAGE),flow/scripts/abstract.tcl,$(ENGINE_DIR)/logs/abstract.log)
 	for corner in slow fast typ; do \
-	  $(call run_stage,$(ENGINE_ENV) STAGE_IN=$(ABSTRACT_STAGE) STAGE_SPEF=$(ABSTRACT_SPEF) SDC_FILES="$(MODEL_SDC)" CORNERS=$$corner CLOCK_TREE_BUILT=$(ABSTRACT_TREE),flow/scripts/timing_model.tcl,$(ENGINE_DIR)/logs/timing_model_$$corner.log) \
+	  $(call run_stage,$(ENGINE_ENV) STAGE_IN=$(ABSTRACT_STAGE) STAGE_SPEF=$(if $(ABSTRACT_SPEF),$(ABSTRACT_SPEF)_$$corner.spef) SDC_FILES="$(MODEL_SDC)" CORNERS=$$corner CLOCK_TREE_BUILT=$(ABSTRACT_TREE),flow/scripts/timing_model.tcl,$(ENGINE_DIR)/logs/timing_model_$$corner.log) \
 	    || exit 1; \
 	done
 

@@ -10,6 +10,14 @@ synth = "build/orfs/results/ihp-sg13g2/azp_top/base/1_2_yosys.v"
 odb   = "build/azp_top/6_final.odb"
 gds   = "build/azp_top/6_final.gds"
 
+# Scan is stitched after synthesis. Functional mode holds the test controls
+# low, and the chains' ports are compared in no mode.
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into chains after synthesis"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/azp_top.func.sdc", "constraints/azp_top.environment.sdc", "constraints/azp_top.ports.sdc"]

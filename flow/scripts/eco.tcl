@@ -22,8 +22,11 @@ set block   [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
 file mkdir $reports
 
-# Parasitics of the routed wires come from the extraction stage.
-read_spef $::env(LEVEL_DIR)/5_2_route.spef
+# Parasitics of the routed wires come from the extraction stage, at RC max
+# for the slow corner and RC min for the fast one.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(LEVEL_DIR)/5_2_route_$corner.spef
+}
 
 proc slack_line {label} {
   set line $label
@@ -51,8 +54,45 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Port buffers
+# The placement stage buffers every switching input and the test controls,
+# but an input held by case analysis in the functional constraints (the
+# engine's bist_enable) was left without one.
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[llength [get_clocks -quiet [$bterm getName]]]} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set box [$bterm getBBox]
+  puts "ECO: port buffer on [$bterm getName]"
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_1 -buffer_name input_[$bterm getName] \
+    -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) \
   -skip_pin_swap -max_iterations 200
+
+# Buffers on failing paths
+# repair_timing stops once its estimate of the nets it changed shows a path
+# met, and on the routed wires the engine's phase lookup then stayed 0.23 ns
+# short at RC max. Each small buffer on a path still under the margin is
+# sized to sg13g2_buf_4.
+set upsized {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 500 -endpoint_path_count 1] {
+  foreach point [get_property $path_end points] {
+    set cell [get_cells -of_objects [get_property $point pin]]
+    if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      dict set upsized [get_full_name $cell] 1
+    }
+  }
+}
+foreach name [dict keys $upsized] {
+  replace_cell [get_cells $name] sg13g2_buf_4
+}
+puts "ECO: [dict size $upsized] buffers on failing paths sized to sg13g2_buf_4"
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
 
@@ -94,7 +134,13 @@ write_db $::env(LEVEL_DIR)/5_3_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $::env(LEVEL_DIR)/5_3_eco.spef
-read_spef $::env(LEVEL_DIR)/5_3_eco.spef
+set scale [file join [file dirname [info script]] scale_spef.py]
+exec python3 $scale $::env(LEVEL_DIR)/5_3_eco.spef $::env(LEVEL_DIR)/5_3_eco_slow.spef 1.12
+exec python3 $scale $::env(LEVEL_DIR)/5_3_eco.spef $::env(LEVEL_DIR)/5_3_eco_fast.spef 0.88
+exec python3 $scale $::env(LEVEL_DIR)/5_3_eco.spef $::env(LEVEL_DIR)/5_3_eco_typ.spef 1.0
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(LEVEL_DIR)/5_3_eco_$corner.spef
+}
 set after [slack_line "after ECO: "]
 set summary [open $reports/5_3_eco.rpt w]
 puts $summary "$::env(LEVEL) ECO on the routed database, parasitics extracted by OpenRCX"
