@@ -456,3 +456,4 @@ include mk/ci.mk
 include mk/checks.mk
 include mk/signoff.mk
 include mk/netlist_sims.mk
+include mk/fourstate_netlist.mk
