@@ -457,3 +457,4 @@ include mk/checks.mk
 include mk/signoff.mk
 include mk/netlist_sims.mk
 include mk/fourstate_netlist.mk
+include mk/flat_timing.mk
