@@ -759,3 +759,35 @@ The engine is therefore specified at about 46,000 cells and 740,000 um2 of
 cells and SRAMs, and the top at about 7,500 cells. The engine is above the
 40,000 cells that the limits name as twice the first estimate, and within the
 1.5 times of that figure which the size check allows a synthesized netlist.
+
+14.3 Die Outline and RTL Freeze
+-------------------------------
+
+The outline follows from the engine at 52% utilization. The synthesized
+engine has 645,068 um2 of standard cells. Scan adds 77,235 um2 (5,321 flops
+swapped to their scan twins), and repair and the clock tree add 8%, so the
+engine is planned at 780,088 um2 of cells and 98,977 um2 of SRAMs. At 52%
+this needs a core of 1,690,509 um2. Rounded so that an engine and the 40 um
+channel are a whole number of 100 um strap pitches, and with 10 um margins
+for the core, the engine is 1360.00 x 1285.20 um. The die then follows from
+the plan's arrangement (section 11.2), as given in the following table.
+
+=============================== ============ ============
+Dimension                       Width (um)   Height (um)
+=============================== ============ ============
+west band                       210.00
+two engines                     2,720.00     2,570.40
+column channel                  40.00
+east margin                     40.08
+spine                                        400.68
+north and south margins                      117.60
+die                             3,010.08     3,088.68
+=============================== ============ ============
+
+The aspect is 1.026. The spine needs 221 um for the top's cells at the
+placement density and is held at 400 um (review row R10).
+
+The RTL is frozen at commit 59f942d, on which both levels were taken to GDS
+and a whole sign-off run (runs 033 and 034). A later RTL change needs a
+reason from a report, a review row or a failing test, which its commit
+names.

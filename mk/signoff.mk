@@ -34,3 +34,25 @@ floorplan-check-final:
 
 check-upf-final:
 	$(MAKE) --no-print-directory check-upf check-upf-bad TOP_NETLIST=$(TOP_FINAL_NETLIST)
+
+# ==============================================================================
+# Combined drop
+# ==============================================================================
+
+# Each level's sign-off run analyses its rails at the workload's power. The
+# worst drops of both levels are added and scaled to 1.25 times that power.
+SIGNOFF_RESULTS = $(abspath build/signoff)
+COMBINED_IR     = python3 scripts/combined_ir.py --top $(SIGNOFF_RESULTS)/azp_top --engine $(SIGNOFF_RESULTS)/azp_engine
+
+.PHONY: combined-ir combined-ir-bad
+combined-ir:
+	$(COMBINED_IR)
+
+# Bad input: the same analyses at 1,000 times the workload's power
+combined-ir-bad:
+	$(COMBINED_IR) --scale 1000 > $(abspath $(BUILD))/combined_ir_bad.log 2>&1; \
+	  status=$$?; cat $(abspath $(BUILD))/combined_ir_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "combined-ir-bad: the check passed at 1,000 times the power"; exit 1; fi; \
+	  grep -q '^COMBINED IR FAIL over the limit' $(abspath $(BUILD))/combined_ir_bad.log \
+	    || { echo "combined-ir-bad: the check failed for another reason"; exit 1; }
+	@echo "combined-ir-bad: the check failed at 1,000 times the power, as it must"
