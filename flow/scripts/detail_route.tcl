@@ -12,9 +12,9 @@ detailed_route {*}$route_args
 
 # Antenna repair inserts diodes beside the gates of long nets and routes the
 # changed nets again. The loop ends when the check finds no net over the
-# ratio, or after three rounds; a net left over fails the stage's report.
+# ratio, or after DRT_ANTENNA_ROUNDS rounds; a net left over is reported.
 set rounds 0
-while {[check_antennas -report_file $reports/5_2_antenna_round$rounds.rpt] > 0 && $rounds < 3} {
+while {[check_antennas -report_file $reports/5_2_antenna_round$rounds.rpt] > 0 && $rounds < $::env(DRT_ANTENNA_ROUNDS)} {
   incr rounds
   puts "antenna repair round $rounds"
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10

@@ -37,6 +37,14 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion.rpt
 check_placement -verbose
+
+# Antenna repair on the global route, where the top inserts its diodes ahead
+# of detailed routing. Repair after detailed routing stalled the top's
+# router for over half an hour in one tile after 63 diodes went in.
+if {$::env(GRT_ANTENNA_REPAIR)} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  check_antennas -report_file $reports/5_1_antenna.rpt
+}
 global_connect
 write_db $::env(LEVEL_DIR)/5_1_grt.odb
 
