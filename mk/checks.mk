@@ -41,8 +41,9 @@ check-upf-bad: $(TOP_NETLIST)
 # ==============================================================================
 
 # The flops to watch are read from TOP_NETLIST and checked by register name in
-# the RTL of the top.
-FOURSTATE_ENV = NETLIST=$(TOP_NETLIST) PDK_ROOT=$(PDK_ROOT) TIME_LIMIT=240
+# the RTL of the top. The run takes about 200 s alone and took 290 s beside
+# the other CI steps, so the time limit is 900 s.
+FOURSTATE_ENV = NETLIST=$(TOP_NETLIST) PDK_ROOT=$(PDK_ROOT) TIME_LIMIT=900
 
 fourstate-rtl: $(TOP_NETLIST)
 	$(FOURSTATE_ENV) OUT=$(CHECK_DIR)/fourstate_rtl tests/fourstate/run_fourstate.sh
