@@ -433,19 +433,19 @@ PICTURE_WIDTH = 800
 picture_lefs  = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                 $(foreach cell,$(1),$(SRAM_DIR)/lef/$(cell).lef)
 
-# $(1) database, $(2) picture, $(3) LEF files
+# $(1) database, $(2) picture, $(3) LEF files, $(4) layers and colours
 layout_picture = STAGE_ODB=$(1) STAGE_DEF=$(basename $(1)).def $(OPENROAD) flow/scripts/write_def.tcl && \
   klayout -b -r flow/scripts/layout_picture.py -rd def_file=$(basename $(1)).def -rd png_file=$(2) \
-    -rd width=$(PICTURE_WIDTH) -rd lefs="$(3)" -rd source="make pictures from $(notdir $(1))"
+    -rd width=$(PICTURE_WIDTH) -rd lefs="$(3)" -rd layers="$(4)" -rd source="make pictures from $(notdir $(1))"
 
 .PHONY: pictures
-pictures: runs/azp_engine_placed.png runs/azp_top_placed.png
+pictures: runs/azp_engine_routed.png runs/azp_top_routed.png
 
-runs/azp_engine_placed.png: $(ENGINE_DIR)/3_3_place.odb flow/scripts/write_def.tcl flow/scripts/layout_picture.py
-	$(call layout_picture,$<,$@,$(call picture_lefs,$(ENGINE_SRAM)))
+runs/azp_engine_routed.png: $(ENGINE_DIR)/6_final.odb flow/scripts/write_def.tcl flow/scripts/layout_picture.py
+	$(call layout_picture,$<,$@,$(call picture_lefs,$(ENGINE_SRAM)),OUTLINE:#f3f3f3 Metal3:#3c9a3c Metal4:#3a62c8 TopMetal1:#d8823a)
 
-runs/azp_top_placed.png: $(TOP_DIR)/3_3_place.odb flow/scripts/write_def.tcl flow/scripts/layout_picture.py
-	$(call layout_picture,$<,$@,$(call picture_lefs,$(TOP_SRAM)) $(ENGINE_LEF))
+runs/azp_top_routed.png: $(TOP_DIR)/6_final.odb flow/scripts/write_def.tcl flow/scripts/layout_picture.py
+	$(call layout_picture,$<,$@,$(call picture_lefs,$(TOP_SRAM)) $(ENGINE_LEF),OUTLINE:#f3f3f3 Metal3:#3c9a3c Metal4:#3a62c8 TopMetal2:#d8823a)
 
 # ==============================================================================
 # Function

@@ -63,7 +63,9 @@ so.
        maximum delay. Power good must be stable for 64 cycles. A loss stops
        the pass, clears the counts and drops the switch (specification 4.2).
      - bench run ``powerloss``; four-state run on the elaborated RTL
-       (``make fourstate-rtl``, run 031); on the final netlist not run yet
+       (``make fourstate-rtl``, run 031); on the final netlists
+       ``make fourstate-netlist``, run with the final engine and a top after
+       its tree, not yet with the final top
    * - R6
      - BIST started during traffic: ``A_MEN`` high next to an ``A_BIST_EN``
        change, and both tables overwritten and used afterwards.
@@ -94,7 +96,8 @@ so.
        each engine column, joined to the engine's TopMetal1 pins. Drop split
        1.2% top and 0.4% engine (specification 12).
      - top drop on the first floorplan (runs 008 and 010, VDD_AO open);
-       combined drop on the final run (not built yet)
+       engine drop 0.013% at the workload's power (run 034); combined drop
+       ``make combined-ir``, not yet run on the final top
    * - R10
      - A 300 um spine leaves the top at about 80% density.
      - medium
@@ -105,7 +108,8 @@ so.
      - medium
      - Utilization counted as cells and SRAMs over the engine core, the
        sign-off basis (specification 11.1).
-     - floorplan check (run 010); final engine run (not built yet)
+     - floorplan check (run 010); utilization of the final engine, 53.95%
+       (run 034)
    * - R12
      - A target that walks from bin 3 to bin 4 in mid-line gets a phase step
        of -168.75 degrees at the walk, which a chirp cannot remove. The two

@@ -28,3 +28,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 016,2026-12-20,e598447,azp_engine,5_1_grt,-0.008,-0.008,0.040,0,,811472,global route with repair (500 iterations); hold at fast; 53241 cells; utilization 53.8%
 017,2026-12-20,9e2f33d,azp_engine,5_1_grt,-0.099,-0.407,0.031,0,,813466,after tree +0.158/+0.030; insertion 2.213 ns slow; 53328 cells; utilization 53.9%; detailed route not rerun
 017,2026-12-20,9e2f33d,azp_top,4_1_cts,-1.839,-3.815,0.027,,,231028,merge clock-gate enables from out_ready; insertion 4.870 ns slow against engine 4.758; 9560 cells; global route not run
+033,2026-12-21,72f2ff9,azp_top,5_1_grt,0.008,0.000,-0.080,0,,,engine pin groups and tables below each column's pin-free middle; first-pass overflow 5355 against 41241 (run 016); converged in 11 passes at Metal2 0.5 Metal3 0.4
+033,2026-12-21,2d06927,azp_engine,5_1_grt,-0.151,-0.684,0.032,0,,813466,new pin groups; insertion 2.404 ns slow (view after the tree)
+034,2026-12-21,aeeb1da,azp_engine,6_final,0.177,0.000,0.033,0,0,813557,detailed route clean after 17 passes and two antenna rounds (77 diodes); ECO at RC max and min sized six buffers; 53377 cells; utilization 53.95%

@@ -71,14 +71,12 @@ foreach bterm [$block getBTerms] {
   insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_1 -buffer_name input_[$bterm getName] \
     -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
 }
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) \
-  -skip_pin_swap -max_iterations 200
 
 # Buffers on failing paths
-# repair_timing stops once its estimate of the nets it changed shows a path
-# met, and on the routed wires the engine's phase lookup then stayed 0.23 ns
-# short at RC max. Each small buffer on a path still under the margin is
-# sized to sg13g2_buf_4.
+# repair_timing judges the nets it changes by a placement estimate, which
+# showed the engine's phase lookup met while it stayed 0.23 ns short at RC
+# max. Ahead of it, while every net still has its extracted parasitics, each
+# small buffer on a path under the margin is sized to sg13g2_buf_4.
 set upsized {}
 foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 500 -endpoint_path_count 1] {
   foreach point [get_property $path_end points] {
@@ -93,7 +91,23 @@ foreach name [dict keys $upsized] {
 }
 puts "ECO: [dict size $upsized] buffers on failing paths sized to sg13g2_buf_4"
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+# On the top, rebuffering stopped with RSZ-0074 where a net's global route
+# no longer reached all its pins. A repair that stops so is reported and the
+# stage goes on with sizing alone, so that the rest of the ECO is kept.
+proc eco_repair {label args} {
+  if {[catch {{*}$args} message]} {
+    puts "ECO: $label stopped: $message"
+    return 0
+  }
+  return 1
+}
+eco_repair "slew and capacitance repair" repair_design -slew_margin 10 -cap_margin 10
+if {![eco_repair "setup repair" repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+        -max_utilization $::env(MAX_UTILIZATION) -skip_pin_swap -max_iterations 200]} {
+  eco_repair "setup sizing" repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -max_utilization $::env(MAX_UTILIZATION) -skip_pin_swap -skip_buffering -max_iterations 200
+}
+eco_repair "hold repair" repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
 
 set touched {}

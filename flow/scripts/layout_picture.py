@@ -50,8 +50,8 @@ while not layer.at_end():
         properties.dither_pattern = 1
     elif name.startswith("OUTLINE") or purpose == "OUTLINE":
         properties.visible = True
-        properties.fill_color = 0x9a9a9a
-        properties.frame_color = 0x9a9a9a
+        properties.fill_color = int(shown["OUTLINE"][1:], 16)
+        properties.frame_color = int(shown["OUTLINE"][1:], 16)
         properties.dither_pattern = 1
     else:
         properties.visible = False

@@ -10,73 +10,75 @@ VDD_AZ. The always-on top `azp_top` on VDD_AO holds the link interfaces, two
 256x64 parameter tables, memory BIST, the configuration ring and the power
 sequencer. The design has ten SRAMs.
 
-![Placed top level, run 013](runs/azp_top_placed.png)
+![Routed engine partition, run 034](runs/azp_engine_routed.png)
 
-The picture shows the top level placed in run 013: the four engine
-partitions in a 2 x 2 array, the spine between them with the parameter SRAMs,
-the west band and the supply straps.
+The picture shows the routed engine of run 034: the two store SRAMs along
+the north edge with their supply straps, and the Metal3 and Metal4 signal
+wiring over the standard cells below them.
 
 The specification, interface, integration notes and review table are in
-`doc/`. Each run that decided something has a record in `runs/`.
+`doc/`. Each run that decided something has a record in `runs/`, and
+`runs/runs.csv` lists every run's figures.
 
-## Targets and measured results
+## Status
 
-The design is not signed off. Both levels have been placed, scan-stitched
-and given clock trees, and the engine has been globally routed. No detailed
-route, GDS or whole sign-off run exists yet. The placement figures come from
-the RTL of commit e598447 (run 013), the later stages from commit 9e2f33d
-(run 017). Commit 59f942d then took the merge's output registers off their
-clock gates, which the runs predate.
+The RTL is frozen at commit 59f942d (specification 14.3). The figures below
+come from the flow at commit aeeb1da on that RTL (runs 033 and 034), and the
+CI figures from commit 6fcb2c8.
+
+The engine has been taken to GDS and through a whole sign-off run, in which
+every check that has finished passed except the engine's full mutant draw,
+which stands in `signoff/pending`. Its DRC was still running when these
+figures were written. The top has been routed clean at its first detailed
+route; its ECO, GDS and whole sign-off run are in progress, so the top is
+not signed off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | at most 68 cycles per range bin | 68 | bench `workload`, commit e598447 |
-| Setup at 140 MHz, slow corner, 5% OCV | met at sign-off; within 0.36 ns at placement | engine +0.052 ns, top +0.009 ns at placement | run 013 |
-| Setup and hold after the clock tree | met at sign-off | engine +0.158 ns and +0.030 ns; top -1.839 ns and +0.027 ns | run 017 |
-| Engine at global route | no overflow, timing met | no overflow; setup -0.099 ns (slow), hold +0.031 ns (fast) | run 017 |
+| Throughput | at most 68 cycles per range bin | 68 | bench `workload` |
+| Engine setup at 140 MHz, slow corner, RC max, 5% OCV | met | +0.177 ns (func and mbist); scan_shift +13.380 ns | sign-off, run 034 |
+| Engine hold, fast corner, RC min | met | +0.033 ns | sign-off, run 034 |
+| Engine DRC, LVS, routing, antenna | clean | LVS, routing and antenna pass; DRC not finished | sign-off, run 034 |
+| Engine equivalence to the RTL and the synthesized netlist | proved | pass, scan held as inserted | sign-off, run 034 |
+| Engine gate-level runs from random starts | every run passes | 24 of 24 | sign-off, run 034 |
+| Engine power at the workload | - | 6.85 mW (typical) | sign-off, run 034 |
+| Engine static drop, its own share | 0.4% | 0.013% (VDD), 0.008% (VSS) | sign-off, run 034 |
+| Engine utilization | 52% | 53.95% on the final layout | run 034 |
+| Engine size | about 20,000 cells (estimate) | 53,377 cells routed, corrected in the specification | run 034 |
+| Top at global route | no overflow, timing nearly met | no overflow; setup +0.046 ns, hold -0.079 ns (fast) | run 033 |
 | Oscillator spurious-free range | better than 90 dBc | 95.9 dBc | `model/report.txt` |
-| Engine utilization | 52% | 50.2% placed | run 013 |
-| Outline aspect | 1:1 to 1.3:1 | 1.026 (3010.08 x 3088.68 um) | run 013 |
-| Southwest keep-out, 200 x 200 um | empty | empty | floorplan check, run 013 |
-| Channels between partitions | at most 40 um | 40 um | run 013 |
-| Static drop, top share per rail | 1.2% | VDD_AZ 0.39%, VDD_AO 0.26%, VSS 1.11% (estimated power) | run 013 |
-| Static drop, both levels at 1.25 times the power | 2% | not analysed | |
-| Engine size | about 20,000 cells (estimate) | 45,857 cells, corrected in the specification | run 010 |
-| Top size | about 12,000 cells (estimate) | 7,553 cells placed | run 013 |
-| Mutants, full and control draw | 85% and 70% | top 93% and 75% (85% in run 011); engine 83% (25 of 30, listed in `signoff/pending`) and 95% | run 011, and a rerun on 59f942d |
-| Line and branch coverage | 90% | top 98.5% and 98.2%, engine 100% and 100% | run 011 |
-| Scan chains | 20, balanced within 10% | 20: 1,330 or 1,331 flops per engine chain, 619 per top clk chain, 202 on the ring chain | run 017 |
-| BIST on all ten SRAMs, final netlist | passes | passes on RTL (bench `bist`); netlist not run | |
-| Four-state power cycle, final netlist | no always-on flop unknown | 2,059 always-on flops known through power cycles and a power-good loss, on the elaborated RTL; netlist not run | run 031 |
-| Clamps and domains against the UPF | every engine output clamped, domains exact | 119 of 119 items on the synthesized top | run 031 |
-| Clock-domain crossings | every crossing listed and of a known scheme | engine 4 of 4, top 13 of 13 on the placed databases of run 013 | run 032 |
-| Gate-level simulation from random starts | every bench run passes | failed on the engine netlist before the reset fix of 9e2f33d; not repeated | run 032 |
-| DRC and LVS | clean | not run | |
+| Outline aspect | 1:1 to 1.3:1 | 1.026 (3010.08 x 3088.68 um) | specification 14.3 |
+| Southwest keep-out, 200 x 200 um | empty | empty | floorplan check in CI |
+| Channels between partitions | at most 40 um | 40 um | floorplan check in CI |
+| Mutants, full and control draw | 85% and 70% | top 93% and 75%; engine 83% (25 of 30, in `signoff/pending`) and 95% | CI on the frozen RTL |
+| Line and branch coverage | 90% | top 98.5% and 98.2%; engine 98.8% and 98.7% | CI, run 034 |
+| Scan chains | 20, balanced within their level and domain | 1,330 or 1,331 flops per engine chain, 619 per top clk chain, 202 on the ring chain; engine chains shifted through on the final netlist | run 034 |
+| BIST on all ten SRAMs, final netlist | passes | not run on the final top yet | |
+| Four-state power cycle, final netlist | no always-on flop unknown | passes with the final engine and a top after its tree; final top not run yet | |
+| Flat timing across the hierarchy | met | not run on the final top yet | |
+| Static drop, both levels at 1.25 times the power | 2% | not run on the final top yet | |
+| Clamps and domains against the UPF | every engine output clamped, domains exact | 119 of 119 on the synthesized top | CI |
 
 ## Open items
 
-* The top's global route overflows where nets cross the row of parameter
-  tables in the middle of the spine (run 016); the tables need vertical
-  channels, which changes the floorplan of the specification.
-* The top's worst path after the tree, from `out_ready` into the merge's
-  output clock gates (-1.84 ns, run 017), was removed from the RTL in commit
-  59f942d and has not been rebuilt. `scan_out[12]` to `[14]` miss their
-  functional budget by up to 0.11 ns.
-* The engine's detailed route was stopped in its third iteration with 6,020
-  violations, mostly on Metal2 (run 016); routing, antenna repair, fill and
-  GDS at both levels, and the whole sign-off run at each level, are not done.
-* The scan shift simulation, the four-state simulation and BIST on the final
-  netlists, the gate-level runs after the reset fix, flat timing across the
-  hierarchy, and the combined drop at 1.25 times the workload's power.
-* The engine's own drop analysis (its 0.4% share). The top's VDD_AZ and VSS
-  figures draw each engine's current at one node and rest on estimated
-  power until a routed run gives the workload's power.
-* The engine's full mutant draw catches 25 of 30 since commit 9e2f33d; the
-  five survivors change no port, and the row in `signoff/pending` gives each
-  reason.
+* The top's ECO, GDS and whole sign-off run, and the checks that read the
+  final top: flat timing, scan shift through the top's chains, BIST and the
+  four-state run on the final netlists, the combined drop and the UPF check
+  on the final netlist.
+* The engine's DRC in its whole sign-off run.
+* The top read -1.21 ns of setup at RC max after its detailed route, on the
+  path from the parameter table's `in_use` register to the table address
+  registers, which cross the spine on weak gates; its ECO is running.
+* After its detailed route the top has one net over the antenna ratio; its
+  diodes now go in at global route, since repair after detailed routing
+  stalled its router.
+* The engine's full mutant draw catches 25 of 30; the five survivors change
+  no port, and the row in `signoff/pending` gives each reason.
 * The engine is more than twice the planned 20,000 cells, and above the
   40,000 that the limits name; the specification gives the measured size and
   its cause.
+* `make ci` takes about 31 minutes against the 20-minute aim, most of it in
+  the mutant runs.
 
 ## Building and testing
 
@@ -88,27 +90,36 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the model's checks, the engine bench at
 `FFT_LENGTH` 8, 16 and 32, the engine and top flows through global placement
 with their stage checks, the early constraint checks of both levels, the
-power-intent check, the four-state simulation and the floorplan check. The
-power-intent check and the four-state simulation also run on a bad input
-each, on which they must fail; the floorplan check's bad input is
-`make floorplan-check-bad`, which needs the full placement. On this 15-core
-machine `make ci` takes about 31 minutes, most of it in the mutant runs.
-Other targets are listed in the following table.
+power-intent check, the four-state simulation of the elaborated RTL and the
+floorplan check. The power-intent check and the four-state simulation also
+run on a bad input each, on which they must fail. On this 15-core machine
+`make ci` takes about 31 minutes, most of it in the mutant runs.
+
+`make signoff` builds both levels from a clean checkout to GDS, runs the
+sign-off command on each, the engine first, and then the project's own
+checks on the final data, each with its bad input. It runs outside CI and
+takes several hours. Other targets are listed in the following table.
 
 | Target | What it does |
 |---|---|
-| `make synth-engine`, `place-engine`, `abstract-engine` | engine synthesis, placement and its views for the top |
-| `make synth-top`, `place-top`, `ir-top` | top synthesis, placement and static drop |
+| `make synth-engine`, `place-engine`, `cts-engine`, `route-engine`, `final-engine` | engine synthesis, placement, clock tree, detailed route, and ECO, final database and GDS |
+| `make abstract-engine` | the engine's LEF and its Liberty views, one corner per session |
+| `make synth-top`, `place-top`, `cts-top`, `route-top`, `final-top` | the same stages of the top |
+| `make ir-top` | static drop of the top grid with estimated engine power |
 | `make floorplan-check`, `floorplan-check-bad` | the floorplan and scan targets, and the check seen to fail on a bad floorplan |
+| `make scan-shift-engine`, `scan-shift-top`, `scan-shift-bad` | scan shift through every chain of the final netlists |
+| `make bist-netlist`, `bist-netlist-bad` | BIST on all ten SRAMs in the final netlists |
+| `make fourstate-netlist`, `fourstate-netlist-bad` | four-state simulation of the final netlists through power cycles |
+| `make flat-timing`, `flat-timing-bad` | flat timing across the hierarchy in sta, every top mode, slow and fast |
+| `make combined-ir`, `combined-ir-bad` | the drop of both levels added, at 1.25 times the workload's power |
+| `make check-upf`, `check-upf-bad` | clamps and domains against the UPF |
+| `make fourstate-rtl`, `fourstate-bad` | the four-state simulation of the elaborated RTL |
 | `make pictures` | the layout pictures in `runs/` |
 | `make model-check`, `model-report`, `cases` | the model's checks, its SFDR report and the bench cases |
 | `make bench-engine` | the engine bench at `FFT_LENGTH` 8, 16 and 32 |
-| `make signoff-function` | the sign-off command's function checks at both levels |
-| `make check-upf`, `check-upf-bad` | clamps and domains against the UPF, and the bad-input case |
-| `make fourstate-rtl`, `fourstate-bad` | the four-state simulation, and the bad-input case |
 
 `build/` is a link to a folder outside the checkout, made by hand (CI makes
-its own).
+its own). The sign-off command writes its results under `build/signoff`.
 
 ## Tools
 
