@@ -31,3 +31,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 033,2026-12-21,72f2ff9,azp_top,5_1_grt,0.008,0.000,-0.080,0,,,engine pin groups and tables below each column's pin-free middle; first-pass overflow 5355 against 41241 (run 016); converged in 11 passes at Metal2 0.5 Metal3 0.4
 033,2026-12-21,2d06927,azp_engine,5_1_grt,-0.151,-0.684,0.032,0,,813466,new pin groups; insertion 2.404 ns slow (view after the tree)
 034,2026-12-21,aeeb1da,azp_engine,6_final,0.177,0.000,0.033,0,0,813557,detailed route clean after 17 passes and two antenna rounds (77 diodes); ECO at RC max and min sized six buffers; 53377 cells; utilization 53.95%
+035,2026-12-21,5585399,azp_top,6_final,0.038,0.000,-0.008,0,0,,ECO from -1.213 ns at RC max (43 buffers sized; 32 nets buffered; 901 nets routed again); sign-off timing: setup met and hold -0.008 ns at one endpoint

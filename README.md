@@ -14,7 +14,9 @@ sequencer. The design has ten SRAMs.
 
 The picture shows the routed engine of run 034: the two store SRAMs along
 the north edge with their supply straps, and the Metal3 and Metal4 signal
-wiring over the standard cells below them.
+wiring over the standard cells below them. The routed top of run 035 is in
+`runs/azp_top_routed.png`: the four engines under their TopMetal2 straps and
+the spine with one parameter table below each engine column.
 
 The specification, interface, integration notes and review table are in
 `doc/`. Each run that decided something has a record in `runs/`, and
@@ -23,15 +25,15 @@ The specification, interface, integration notes and review table are in
 ## Status
 
 The RTL is frozen at commit 59f942d (specification 14.3). The figures below
-come from the flow at commit aeeb1da on that RTL (runs 033 and 034), and the
-CI figures from commit 6fcb2c8.
+come from the flow at commits aeeb1da (engine) and 5585399 (top) on that
+RTL (runs 033 to 035), and the CI figures from commit 6fcb2c8.
 
 The engine has been taken to GDS and through a whole sign-off run, in which
-every check that has finished passed except the engine's full mutant draw,
+every check that had finished passed except the engine's full mutant draw,
 which stands in `signoff/pending`. Its DRC was still running when these
-figures were written. The top has been routed clean at its first detailed
-route; its ECO, GDS and whole sign-off run are in progress, so the top is
-not signed off.
+figures were written. The top has been taken to GDS (run 035), and the
+sign-off command's timing and layout checks have been run on it, but not its
+whole run. Neither level is signed off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -45,38 +47,43 @@ not signed off.
 | Engine static drop, its own share | 0.4% | 0.013% (VDD), 0.008% (VSS) | sign-off, run 034 |
 | Engine utilization | 52% | 53.95% on the final layout | run 034 |
 | Engine size | about 20,000 cells (estimate) | 53,377 cells routed, corrected in the specification | run 034 |
-| Top at global route | no overflow, timing nearly met | no overflow; setup +0.046 ns, hold -0.079 ns (fast) | run 033 |
+| Top setup, every mode, slow corner, RC max | met | met | sign-off `--only timing`, run 035 |
+| Top hold, fast corner | met | -0.008 ns at one endpoint (pending) | sign-off `--only timing`, run 035 |
+| Top slew and capacitance | within the library's limits | 2.836 ns at edge diodes (limit 2.507), 443 fF on one buffer (limit 300) (pending) | sign-off `--only timing`, run 035 |
+| Top routing, placement, macros | clean | pass | sign-off `--only layout` checks, run 035 |
+| Top antenna, grid | clean | 6 nets over the ratio; 188 filler pins cut off from VSS (pending) | sign-off `--only layout` checks, run 035 |
 | Oscillator spurious-free range | better than 90 dBc | 95.9 dBc | `model/report.txt` |
 | Outline aspect | 1:1 to 1.3:1 | 1.026 (3010.08 x 3088.68 um) | specification 14.3 |
 | Southwest keep-out, 200 x 200 um | empty | empty | floorplan check in CI |
 | Channels between partitions | at most 40 um | 40 um | floorplan check in CI |
 | Mutants, full and control draw | 85% and 70% | top 93% and 75%; engine 83% (25 of 30, in `signoff/pending`) and 95% | CI on the frozen RTL |
 | Line and branch coverage | 90% | top 98.5% and 98.2%; engine 98.8% and 98.7% | CI, run 034 |
-| Scan chains | 20, balanced within their level and domain | 1,330 or 1,331 flops per engine chain, 619 per top clk chain, 202 on the ring chain; engine chains shifted through on the final netlist | run 034 |
-| BIST on all ten SRAMs, final netlist | passes | not run on the final top yet | |
-| Four-state power cycle, final netlist | no always-on flop unknown | passes with the final engine and a top after its tree; final top not run yet | |
-| Flat timing across the hierarchy | met | not run on the final top yet | |
-| Static drop, both levels at 1.25 times the power | 2% | not run on the final top yet | |
-| Clamps and domains against the UPF | every engine output clamped, domains exact | 119 of 119 on the synthesized top | CI |
+| Scan chains | 20, balanced within their level and domain | 1,330 or 1,331 flops per engine chain, 619 per top clk chain, 202 on the ring chain; all 20 shifted through on the final netlists | `make scan-shift-top`, run 035 |
+| BIST on all ten SRAMs, final netlist | passes | all ten tested and passed | `make bist-netlist`, run 035 |
+| Four-state power cycle, final netlist | no always-on flop unknown | FOURSTATE_RESULT | `make fourstate-netlist` |
+| Flat timing across the hierarchy | met | FLAT_RESULT | `make flat-timing` |
+| Static drop, both levels at 1.25 times the power | 2% | not run: needs the top's whole sign-off run | |
+| Clamps and domains against the UPF | every engine output clamped, domains exact | 119 of 119 on the synthesized top; 92 of 119 on the final top (run 035) | CI, run 035 |
 
 ## Open items
 
-* The top's ECO, GDS and whole sign-off run, and the checks that read the
-  final top: flat timing, scan shift through the top's chains, BIST and the
-  four-state run on the final netlists, the combined drop and the UPF check
-  on the final netlist.
-* The engine's DRC in its whole sign-off run.
-* The top read -1.21 ns of setup at RC max after its detailed route, on the
-  path from the parameter table's `in_use` register to the table address
-  registers, which cross the spine on weak gates; its ECO is running.
-* After its detailed route the top has one net over the antenna ratio; its
-  diodes now go in at global route, since repair after detailed routing
-  stalled its router.
+* The top's whole sign-off run, and with it the combined drop and the
+  levels check; the engine's DRC in its whole run.
+* On the final top the UPF check finds at least two hold buffers between an
+  engine output and its clamp, on the switched side: the nets from engine
+  outputs to their clamps must be kept out of repair. It also counts the
+  edge diodes and pin-swapped clamp gates as faults, which the check must
+  learn to tell apart (run 035).
+* Top hold (-0.008 ns), slew at the edge diodes, one overloaded ECO buffer,
+  six antenna nets and one row of fillers cut off from VSS, each in
+  `signoff/pending` with its figure.
 * The engine's full mutant draw catches 25 of 30; the five survivors change
   no port, and the row in `signoff/pending` gives each reason.
 * The engine is more than twice the planned 20,000 cells, and above the
   40,000 that the limits name; the specification gives the measured size and
   its cause.
+* The netlist benches repeat the ring and link tasks of the RTL benches
+  (found by the duplicates tool); they should share one include.
 * `make ci` takes about 31 minutes against the 20-minute aim, most of it in
   the mutant runs.
 
