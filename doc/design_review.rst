@@ -64,8 +64,8 @@ so.
        the pass, clears the counts and drops the switch (specification 4.2).
      - bench run ``powerloss``; four-state run on the elaborated RTL
        (``make fourstate-rtl``, run 031); on the final netlists
-       ``make fourstate-netlist``, run with the final engine and a top after
-       its tree, not yet with the final top
+       ``make fourstate-netlist`` passed with the final engine and a top
+       after its tree, and fails on the final top (run 035, open)
    * - R6
      - BIST started during traffic: ``A_MEN`` high next to an ``A_BIST_EN``
        change, and both tables overwritten and used afterwards.

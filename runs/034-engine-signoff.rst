@@ -98,7 +98,8 @@ power at the workload       6.85 mW (typical), from the top's workload run
 ir                          0.013% on VDD, 0.008% on VSS
 coverage                    98.8% lines, 98.7% branches
 mutants                     OPEN: 25 of 30 on the full draw (pending row)
-drc                         running at the time of this record
+drc                         not ended when this record was written;
+                            its reports so far hold no marker
 ==========================  ==========================================
 
 Every other check passed. The engine has 53,377 cells besides fillers,

@@ -63,7 +63,23 @@ scan-shift-top                  20 chains (16 through the engines) of 1,330,
 bist-netlist                    all ten SRAMs tested and passed (register
                                 0x001FFFFF), 41.0 us after the command
 UPF check on the final netlist  fails, 92 of 119 items (below)
+flat-timing                     setup met in every mode (+0.038 ns slow,
+                                +1.941 ns fast); hold -0.008 ns at the fast
+                                corner in every mode, the top's endpoint
+fourstate-netlist               fails: engine 3's scan outputs unknown
 ==============================  =============================================
+
+Flat timing read the top's SPEF from the ``--only timing`` run and the
+engine's from its whole run, and matched the top's own figures, so no path
+across the engine edge is worse flat than the views show (worst into the
+engines +0.692 ns setup and +0.361 ns hold, out of them +0.586 ns and
++0.097 ns).
+
+The four-state run on the final netlists stopped at cycle 9,849 with
+``scan_out[12]`` to ``scan_out[15]``, engine 3's chain outputs, unknown at
+a point where the bench expects them known. With a top netlist after its
+tree it had passed, so the ECO's or the diodes' changes on the top are the
+first place to look. The cause is not traced.
 
 The UPF check on the final netlist finds three things the synthesized
 netlist did not have. Each engine output also drives its edge diode, which
@@ -78,6 +94,5 @@ the third a flow change.
 Not run
 -------
 
-The top's whole sign-off run, flat timing, the four-state simulation and
-the combined drop on the final top, and the floorplan check on the final
-layouts.
+The top's whole sign-off run, the combined drop (it needs the top's drop
+analysis), and the floorplan check on the final layouts.

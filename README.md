@@ -60,8 +60,8 @@ whole run. Neither level is signed off.
 | Line and branch coverage | 90% | top 98.5% and 98.2%; engine 98.8% and 98.7% | CI, run 034 |
 | Scan chains | 20, balanced within their level and domain | 1,330 or 1,331 flops per engine chain, 619 per top clk chain, 202 on the ring chain; all 20 shifted through on the final netlists | `make scan-shift-top`, run 035 |
 | BIST on all ten SRAMs, final netlist | passes | all ten tested and passed | `make bist-netlist`, run 035 |
-| Four-state power cycle, final netlist | no always-on flop unknown | FOURSTATE_RESULT | `make fourstate-netlist` |
-| Flat timing across the hierarchy | met | FLAT_RESULT | `make flat-timing` |
+| Four-state power cycle, final netlist | no always-on flop unknown | fails: engine 3's scan outputs (`scan_out[12]` to `[15]`) unknown at cycle 9,849, cause not traced; passed with a top after its tree | `make fourstate-netlist`, run 035 |
+| Flat timing across the hierarchy | met | setup met in every mode and corner (+0.038 ns slow); hold -0.008 ns at the fast corner, the top's one endpoint | `make flat-timing`, run 035 |
 | Static drop, both levels at 1.25 times the power | 2% | not run: needs the top's whole sign-off run | |
 | Clamps and domains against the UPF | every engine output clamped, domains exact | 119 of 119 on the synthesized top; 92 of 119 on the final top (run 035) | CI, run 035 |
 
@@ -74,6 +74,9 @@ whole run. Neither level is signed off.
   outputs to their clamps must be kept out of repair. It also counts the
   edge diodes and pin-swapped clamp gates as faults, which the check must
   learn to tell apart (run 035).
+* The four-state run on the final netlists stops on unknown scan outputs
+  of engine 3 (`scan_out[12]` to `[15]`) at cycle 9,849; the cause is not
+  traced (run 035).
 * Top hold (-0.008 ns), slew at the edge diodes, one overloaded ECO buffer,
   six antenna nets and one row of fillers cut off from VSS, each in
   `signoff/pending` with its figure.
