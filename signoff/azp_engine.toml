@@ -5,6 +5,10 @@
 include = "signoff/azp_engine.limits.toml"
 design  = "designs/azp_engine.json"
 
+# Every tool's time-out is multiplied by this: single DRC jobs took over
+# 75 minutes in the engine's whole run.
+patience = 3
+
 [files]
 synth = "build/orfs/results/ihp-sg13g2/azp_engine/fft16/1_2_yosys.v"
 odb   = "build/azp_engine/6_final.odb"

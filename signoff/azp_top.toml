@@ -5,6 +5,10 @@
 include = "signoff/azp_top.limits.toml"
 design  = "designs/azp_top.json"
 
+# Every tool's time-out is multiplied by this: the top's layout holds the
+# four engines flat, so its DRC runs on about five times the engine's shapes.
+patience = 8
+
 [files]
 synth = "build/orfs/results/ihp-sg13g2/azp_top/base/1_2_yosys.v"
 odb   = "build/azp_top/6_final.odb"
