@@ -124,7 +124,7 @@ ENGINE_ENV = SCAN_CHAINS=4 SCAN_DOMAINS="clk {0 1 2 3}" CORNERS="slow fast" \
   SLOW_LIB_FILES="$(STDCELL_SLOW) $(call sram_libs,$(ENGINE_SRAM),slow_1p08V_125C)" \
   FAST_LIB_FILES="$(STDCELL_FAST) $(call sram_libs,$(ENGINE_SRAM),fast_1p32V_m55C)" \
   TYP_LIB_FILES="$(STDCELL_TYP) $(call sram_libs,$(ENGINE_SRAM),typ_1p20V_25C)" \
-  PLACE_DENSITY=0.62 MAX_UTILIZATION=80 GRT_ADJUST= GRT_ANTENNA_REPAIR=0 DRT_ANTENNA_ROUNDS=3 LEVEL=azp_engine LEVEL_DIR=$(ENGINE_DIR) SYNTH_ODB=$(ENGINE_SYNTH) SDC_FILES="$(ENGINE_SDC)" \
+  PLACE_DENSITY=0.62 MAX_UTILIZATION=80 GRT_ADJUST= GRT_ANTENNA_REPAIR=0 DRT_ANTENNA_ROUNDS=3 ECO_ANTENNA_REPAIR=0 LEVEL=azp_engine LEVEL_DIR=$(ENGINE_DIR) SYNTH_ODB=$(ENGINE_SYNTH) SDC_FILES="$(ENGINE_SDC)" \
   UTILIZATION=$(ENGINE_UTILIZATION) UTIL_TOLERANCE=$(ENGINE_UTIL_TOL) REPAIR_GROWTH=$(REPAIR_GROWTH) \
   ENGINE_INPUT_SPAN=$(ENGINE_INPUT_SPAN) ENGINE_OUTPUT_SPAN=$(ENGINE_OUTPUT_SPAN) CORE_MARGIN=$(ENGINE_CORE_MARGIN) SRAM_HALO=$(SRAM_HALO) STRAP_PITCH=$(STRAP_PITCH) COLUMN_CHANNEL=$(COLUMN_CHANNEL)
 
@@ -224,7 +224,7 @@ TOP_ENV = SCAN_CHAINS=4 SCAN_DOMAINS="clk {16 17 18} ring_clk {19}" CORNERS="slo
   FAST_LIB_FILES="$(STDCELL_FAST) $(call sram_libs,$(TOP_SRAM),fast_1p32V_m55C) $(ENGINE_VIEWS)/azp_engine_fast.lib" \
   PLACE_DENSITY=0.55 MAX_UTILIZATION=95 LEVEL=azp_top LEVEL_DIR=$(TOP_DIR) SYNTH_ODB=$(TOP_SYNTH) SDC_FILES="$(TOP_SDC)" \
   STRAP_PITCH=$(STRAP_PITCH) COLUMN_CHANNEL=$(COLUMN_CHANNEL) GRT_ADJUST="$(TOP_GRT_ADJUST)" \
-  GRT_ANTENNA_REPAIR=1 DRT_ANTENNA_ROUNDS=0 \
+  GRT_ANTENNA_REPAIR=1 DRT_ANTENNA_ROUNDS=0 ECO_ANTENNA_REPAIR=1 SWITCHED_BLOCKS=azp_engine \
   ENGINE_INPUT_SPAN=$(ENGINE_INPUT_SPAN) ENGINE_OUTPUT_SPAN=$(ENGINE_OUTPUT_SPAN)
 
 # The top's cells are sparse, so pin access crowds its Metal2 and Metal3
@@ -331,10 +331,10 @@ $(ENGINE_DIR)/5_2_route.spef: $(ENGINE_DIR)/5_2_route.odb flow/scripts/extract.t
 	$(call run_stage,$(ENGINE_PNR_ENV) STAGE_IN=5_2_route,flow/scripts/extract.tcl,$(ENGINE_DIR)/logs/5_2_extract.log)
 
 $(ENGINE_DIR)/5_3_eco.odb: $(ENGINE_DIR)/5_2_route.odb $(ENGINE_DIR)/5_2_route.spef flow/scripts/eco.tcl
-	$(call run_stage,$(ENGINE_PNR_ENV) CLOCK_TREE_BUILT=1,flow/scripts/eco.tcl,$(ENGINE_DIR)/logs/5_3_eco.log)
+	$(call run_stage,$(ENGINE_PNR_ENV) ECO_IN=5_2_route ECO_OUT=5_3_eco,flow/scripts/eco.tcl,$(ENGINE_DIR)/logs/5_3_eco.log)
 
 $(ENGINE_DIR)/6_final.odb: $(ENGINE_DIR)/5_3_eco.odb flow/scripts/final.tcl
-	$(call run_stage,$(ENGINE_ENV),flow/scripts/final.tcl,$(ENGINE_DIR)/logs/6_final.log)
+	$(call run_stage,$(ENGINE_ENV) FINAL_IN=5_3_eco,flow/scripts/final.tcl,$(ENGINE_DIR)/logs/6_final.log)
 
 $(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/6_final.odb
 	$(call write_gds,$(ENGINE_DIR),azp_engine,$(GDS_TECH_LEF) $(SRAM_DIR)/lef/$(ENGINE_SRAM).lef,$(GDS_CELLS) $(SRAM_DIR)/gds/$(ENGINE_SRAM).gds)
@@ -345,11 +345,17 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/scripts/detail_route.tcl
 $(TOP_DIR)/5_2_route.spef: $(TOP_DIR)/5_2_route.odb flow/scripts/extract.tcl
 	$(call run_stage,$(TOP_PNR_ENV) STAGE_IN=5_2_route,flow/scripts/extract.tcl,$(TOP_DIR)/logs/5_2_extract.log)
 
+# The top takes a second round on the first one's extracted wires: nets that
+# the first round rebuffers have no parasitics while it repairs, and on the
+# top they are long spine nets.
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.spef flow/scripts/eco.tcl
-	$(call run_stage,$(TOP_PNR_ENV) CLOCK_TREE_BUILT=1,flow/scripts/eco.tcl,$(TOP_DIR)/logs/5_3_eco.log)
+	$(call run_stage,$(TOP_PNR_ENV) ECO_IN=5_2_route ECO_OUT=5_3_eco,flow/scripts/eco.tcl,$(TOP_DIR)/logs/5_3_eco.log)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_3_eco.odb flow/scripts/final.tcl
-	$(call run_stage,$(TOP_ENV),flow/scripts/final.tcl,$(TOP_DIR)/logs/6_final.log)
+$(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_eco.odb flow/scripts/eco.tcl
+	$(call run_stage,$(TOP_PNR_ENV) ECO_IN=5_3_eco ECO_OUT=5_4_eco,flow/scripts/eco.tcl,$(TOP_DIR)/logs/5_4_eco.log)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_4_eco.odb flow/scripts/final.tcl
+	$(call run_stage,$(TOP_ENV) FINAL_IN=5_4_eco,flow/scripts/final.tcl,$(TOP_DIR)/logs/6_final.log)
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(ENGINE_DIR)/6_final.gds
 	$(call write_gds,$(TOP_DIR),azp_top,$(GDS_TECH_LEF) $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(ENGINE_LEF),$(GDS_CELLS) $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(ENGINE_DIR)/6_final.gds)
@@ -362,7 +368,7 @@ $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.def: $(TOP_DIR)/6_final.odb ;
 eco-engine:   $(ENGINE_DIR)/5_3_eco.odb
 final-engine: $(ENGINE_DIR)/6_final.gds
 route-top:    $(TOP_DIR)/5_2_route.odb
-eco-top:      $(TOP_DIR)/5_3_eco.odb
+eco-top:      $(TOP_DIR)/5_4_eco.odb
 final-top:    $(TOP_DIR)/6_final.gds
 
 # ==============================================================================

@@ -285,14 +285,16 @@ def main():
                     if not loads:
                         faults.append(f'{label} reaches no clamp')
                     for load in loads:
-                        if load[0] in clamps and load[1] == clamps[load[0]]:
-                            fed_clamps.setdefault(load[0], []).append(f'{engine}.{label}')
+                        if load[0] in clamps and load[1] in clamp_inputs(library, netlist.cells[load[0]]['type']):
+                            fed_clamps.setdefault(load[0], []).append((f'{engine}.{label}', load[1]))
+                        elif load[0] != 'port' and is_diode(library, netlist.cells[load[0]]['type']):
+                            continue
                         elif load[0] == 'port':
                             faults.append(f'{label} drives port {load[1]} unclamped')
                         else:
                             faults.append(f'{label} drives {netlist.cells[load[0]]["type"]} {load[0]} pin {load[1]}, not a clamp')
                 report.item(not faults, f'{engine} output {pin}',
-                            f'{len(bits)} bits, each only to the data pin of listed clamps' if not faults
+                            f'{len(bits)} bits, each only to an input of listed clamps and to antenna diodes' if not faults
                             else '; '.join(faults[:4]) + (f' and {len(faults) - 4} more' if len(faults) > 4 else ''))
             elif direction == 'input':
                 for position, bit in enumerate(bits):
@@ -332,6 +334,10 @@ def main():
         types = set()
         for clamp, data_pin in members:
             cell = netlist.cells[clamp]
+            # Repair may swap the two inputs of a clamp gate, so the data pin
+            # is the one that the engine output reaches.
+            if len(fed_clamps.get(clamp, [])) == 1:
+                data_pin = fed_clamps[clamp][0][1]
             types.add(cell['type'])
             pins = library.get(cell['type'], {}).get('pins', {})
             inputs = [pin for pin, (direction, _) in pins.items() if direction == 'input']
@@ -365,6 +371,20 @@ def main():
     verdict = 'PASS' if report.failed == 0 else 'FAIL'
     print(f'UPF CHECK {verdict} ({report.passed} of {report.passed + report.failed} items passed)')
     sys.exit(0 if report.failed == 0 else 1)
+
+
+def clamp_inputs(library, cell_type):
+    """Input pins of a clamp cell."""
+    pins = library.get(cell_type, {}).get('pins', {})
+    return [pin for pin, (direction, _) in pins.items() if direction == 'input']
+
+
+def is_diode(library, cell_type):
+    """An antenna diode: a known cell with inputs only, which passes nothing on."""
+    cell = library.get(cell_type)
+    if cell is None or cell['sequential'] or not cell['pins']:
+        return False
+    return all(direction == 'input' for direction, _ in cell['pins'].values())
 
 
 def single_input(library, cell_type):

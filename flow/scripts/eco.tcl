@@ -11,8 +11,10 @@ foreach corner $::env(CORNERS) {
     read_liberty -corner $corner $library
   }
 }
-read_db $::env(LEVEL_DIR)/5_2_route.odb
+source [file join [file dirname [info script]] load.tcl]
+read_db $::env(LEVEL_DIR)/$::env(ECO_IN).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+keep_isolation_inputs
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
@@ -25,7 +27,7 @@ file mkdir $reports
 # Parasitics of the routed wires come from the extraction stage, at RC max
 # for the slow corner and RC min for the fast one.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(LEVEL_DIR)/5_2_route_$corner.spef
+  read_spef -corner $corner $::env(LEVEL_DIR)/$::env(ECO_IN)_$corner.spef
 }
 
 proc slack_line {label} {
@@ -38,107 +40,141 @@ proc slack_line {label} {
   }
   return $line
 }
-set before [slack_line "before ECO:"]
+set antenna_nets [check_antennas -report_file $reports/$::env(ECO_OUT)_antenna_before.rpt]
+proc electrical_line {antenna_nets} {
+  return [format "  slew %d  capacitance %d  antenna nets %d" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] $antenna_nets]
+}
+set before "[slack_line {before ECO:}][electrical_line $antenna_nets]"
 puts $before
+
+# A round after a clean one changes nothing and routes nothing.
+set needed [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $antenna_nets > 0}]
+foreach corner $::env(CORNERS) {
+  foreach side {max min} {
+    if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} { set needed 1 }
+  }
+}
+if {!$needed} {
+  puts "ECO: nothing to repair"
+  write_db $::env(LEVEL_DIR)/$::env(ECO_OUT).odb
+}
 
 # ==============================================================================
 # Repair
 # ==============================================================================
 
-# Cells and their places are recorded, so that only the nets of new, resized
-# or moved cells lose their wires.
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-remove_fillers
-global_route -start_incremental
-
-# Port buffers
-# The placement stage buffers every switching input and the test controls,
-# but an input held by case analysis in the functional constraints (the
-# engine's bist_enable) was left without one.
-set dbu [$block getDbUnitsPerMicron]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  if {[llength [get_clocks -quiet [$bterm getName]]]} continue
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-  set box [$bterm getBBox]
-  puts "ECO: port buffer on [$bterm getName]"
-  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_1 -buffer_name input_[$bterm getName] \
-    -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
-}
-
-# Buffers on failing paths
-# repair_timing judges the nets it changes by a placement estimate, which
-# showed the engine's phase lookup met while it stayed 0.23 ns short at RC
-# max. Ahead of it, while every net still has its extracted parasitics, each
-# small buffer on a path under the margin is sized to sg13g2_buf_4.
-set upsized {}
-foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 500 -endpoint_path_count 1] {
-  foreach point [get_property $path_end points] {
-    set cell [get_cells -of_objects [get_property $point pin]]
-    if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
-      dict set upsized [get_full_name $cell] 1
-    }
-  }
-}
-foreach name [dict keys $upsized] {
-  replace_cell [get_cells $name] sg13g2_buf_4
-}
-puts "ECO: [dict size $upsized] buffers on failing paths sized to sg13g2_buf_4"
-
-# On the top, rebuffering stopped with RSZ-0074 where a net's global route
-# no longer reached all its pins. A repair that stops so is reported and the
-# stage goes on with sizing alone, so that the rest of the ECO is kept.
-proc eco_repair {label args} {
-  if {[catch {{*}$args} message]} {
-    puts "ECO: $label stopped: $message"
-    return 0
-  }
-  return 1
-}
-eco_repair "slew and capacitance repair" repair_design -slew_margin 10 -cap_margin 10
-if {![eco_repair "setup repair" repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-        -max_utilization $::env(MAX_UTILIZATION) -skip_pin_swap -max_iterations 200]} {
-  eco_repair "setup sizing" repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-    -max_utilization $::env(MAX_UTILIZATION) -skip_pin_swap -skip_buffering -max_iterations 200
-}
-eco_repair "hold repair" repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-detailed_placement
-
 set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now  [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $places $name] && [dict get $places $name] eq $now} {
-    continue
+if {$needed} {
+  remove_fillers
+
+  # Cells and their places are recorded, so that only the nets of new,
+  # resized or moved cells lose their wires.
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+
+  # Antenna diodes
+  # Nets that the detailed route left over the ratio get diodes beside their
+  # gates, judged on their routed wires. Jumpers would change layers under
+  # the router's feet, so only diodes go in.
+  if {$antenna_nets > 0 && $::env(ECO_ANTENNA_REPAIR)} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
+  }
+
+  global_route -start_incremental
+
+  # Port buffers
+  # The placement stage buffers every switching input and the test controls,
+  # but an input held by case analysis in the functional constraints (the
+  # engine's bist_enable) was left without one.
+  set dbu [$block getDbUnitsPerMicron]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [get_clocks -quiet [$bterm getName]]]} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    puts "ECO: port buffer on [$bterm getName]"
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_1 -buffer_name input_[$bterm getName] \
+      -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+  }
+
+  # Buffers on failing paths
+  # repair_timing judges the nets it changes by a placement estimate, which
+  # showed the engine's phase lookup met while it stayed 0.23 ns short at RC
+  # max. Ahead of it, while every net still has its extracted parasitics, each
+  # small buffer on a path under the margin is sized to sg13g2_buf_4.
+  set upsized {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 500 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set cell [get_cells -of_objects [get_property $point pin]]
+      if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
+        dict set upsized [get_full_name $cell] 1
+      }
     }
   }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach name [dict keys $upsized] {
+    replace_cell [get_cells $name] sg13g2_buf_4
   }
-}
-puts "ECO: [dict size $touched] nets routed again"
+  puts "ECO: [dict size $upsized] buffers on failing paths sized to sg13g2_buf_4"
 
-global_route -end_incremental
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
-check_antennas -report_file $reports/5_3_eco_antenna.rpt
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-global_connect
-check_placement -verbose
-write_db $::env(LEVEL_DIR)/5_3_eco.odb
+  # On the top, rebuffering stopped with RSZ-0074 where a net's global route
+  # no longer reached all its pins. A repair that stops so is reported and the
+  # stage goes on with sizing alone, so that the rest of the ECO is kept.
+  proc eco_repair {label args} {
+    if {[catch {{*}$args} message]} {
+      puts "ECO: $label stopped: $message"
+      return 0
+    }
+    return 1
+  }
+
+  # The nets that repair changes lose their extracted parasitics, and a new
+  # net has none, so repair sees only its pins. On the top it drove 1.5 mm of
+  # spine wire with sg13g2_buf_1 (443 fF at the slow corner, run 035). Buffers
+  # that it inserts here are strong enough for the longest spine net.
+  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  eco_repair "slew and capacitance repair" repair_design -slew_margin 10 -cap_margin 10
+  if {![eco_repair "setup repair" repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+          -max_utilization $::env(MAX_UTILIZATION) -skip_pin_swap -max_iterations 200]} {
+    eco_repair "setup sizing" repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+      -max_utilization $::env(MAX_UTILIZATION) -skip_pin_swap -skip_buffering -max_iterations 200
+  }
+  unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  eco_repair "hold repair" repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+  detailed_placement
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now  [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $places $name] && [dict get $places $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [dict size $touched] nets routed again"
+
+  global_route -end_incremental
+  detailed_route -output_drc $reports/$::env(ECO_OUT)_drc.rpt -verbose 1
+    filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+  global_connect
+  check_placement -verbose
+  write_db $::env(LEVEL_DIR)/$::env(ECO_OUT).odb
+}
 
 # ==============================================================================
 # Timing after the ECO
@@ -147,19 +183,20 @@ write_db $::env(LEVEL_DIR)/5_3_eco.odb
 # The database is written, so extraction may now drop the router's patches.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $::env(LEVEL_DIR)/5_3_eco.spef
+write_spef $::env(LEVEL_DIR)/$::env(ECO_OUT).spef
 set scale [file join [file dirname [info script]] scale_spef.py]
-exec python3 $scale $::env(LEVEL_DIR)/5_3_eco.spef $::env(LEVEL_DIR)/5_3_eco_slow.spef 1.12
-exec python3 $scale $::env(LEVEL_DIR)/5_3_eco.spef $::env(LEVEL_DIR)/5_3_eco_fast.spef 0.88
-exec python3 $scale $::env(LEVEL_DIR)/5_3_eco.spef $::env(LEVEL_DIR)/5_3_eco_typ.spef 1.0
+exec python3 $scale $::env(LEVEL_DIR)/$::env(ECO_OUT).spef $::env(LEVEL_DIR)/$::env(ECO_OUT)_slow.spef 1.12
+exec python3 $scale $::env(LEVEL_DIR)/$::env(ECO_OUT).spef $::env(LEVEL_DIR)/$::env(ECO_OUT)_fast.spef 0.88
+exec python3 $scale $::env(LEVEL_DIR)/$::env(ECO_OUT).spef $::env(LEVEL_DIR)/$::env(ECO_OUT)_typ.spef 1.0
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(LEVEL_DIR)/5_3_eco_$corner.spef
+  read_spef -corner $corner $::env(LEVEL_DIR)/$::env(ECO_OUT)_$corner.spef
 }
-set after [slack_line "after ECO: "]
-set summary [open $reports/5_3_eco.rpt w]
+set antenna_nets [check_antennas -report_file $reports/$::env(ECO_OUT)_antenna.rpt]
+set after "[slack_line {after ECO: }][electrical_line $antenna_nets]"
+set summary [open $reports/$::env(ECO_OUT).rpt w]
 puts $summary "$::env(LEVEL) ECO on the routed database, parasitics extracted by OpenRCX"
 puts $summary $before
 puts $summary $after
 puts $summary "nets routed again: [dict size $touched]"
 close $summary
-puts [exec cat $reports/5_3_eco.rpt]
+puts [exec cat $reports/$::env(ECO_OUT).rpt]

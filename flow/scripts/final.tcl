@@ -2,7 +2,7 @@
 # final.tcl: final database, netlist and DEF
 # ------------------------------------------------------------------------------
 
-read_db $::env(LEVEL_DIR)/5_3_eco.odb
+read_db $::env(LEVEL_DIR)/$::env(FINAL_IN).odb
 
 # Buffers that repair names after a bus port (input_param_word[54]5568) carry
 # unescaped brackets, which a SPEF reader cannot map back to the netlist, so

@@ -12,6 +12,7 @@ proc load_stage {database} {
   }
   read_db $database
   source $::env(PLATFORM_DIR)/setRC.tcl
+  keep_isolation_inputs
 
   # Once the tree is built, the port budgets count from the registers' mean
   # clock arrival, which the constraints measure on estimated parasitics.
@@ -22,4 +23,25 @@ proc load_stage {database} {
   foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
   }
+}
+
+# Isolation inputs
+# Every output of a switched partition must meet its clamp directly, since a
+# buffer or delay cell there would sit in the top and pass an unpowered
+# input. Repair leaves these nets alone.
+proc keep_isolation_inputs {} {
+  if {![info exists ::env(SWITCHED_BLOCKS)] || $::env(SWITCHED_BLOCKS) eq ""} {
+    return
+  }
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(SWITCHED_BLOCKS)} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "Isolation inputs: $kept nets from switched partitions kept out of repair"
 }

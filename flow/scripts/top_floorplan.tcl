@@ -162,6 +162,16 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
+# A rail within a via's reach of the keep-out loses its grid vias to the
+# obstructions, which left the first row above it cut off from VSS (run 035).
+# The rows over the keep-out's width end 3 um above it.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < $corner && [$box yMin] < $corner + 3 * $dbu} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # ==============================================================================
 # Pins
 # ==============================================================================
