@@ -78,10 +78,10 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) \
+repair_timing -setup {*}$::env(REPAIR_TIMING_FLAGS) -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) \
   -max_iterations $::env(REPAIR_ITERATIONS)
 if {[remove_buffer_chains]} {
-  repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) \
+  repair_timing -setup {*}$::env(REPAIR_TIMING_FLAGS) -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) \
     -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffering
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)

@@ -17,7 +17,9 @@ set rounds 0
 while {[check_antennas -report_file $reports/5_2_antenna_round$rounds.rpt] > 0 && $rounds < $::env(DRT_ANTENNA_ROUNDS)} {
   incr rounds
   puts "antenna repair round $rounds"
+  keep_isolation_inputs 0
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  keep_isolation_inputs 1
   detailed_route {*}$route_args
 }
 set antenna_nets [check_antennas -report_file $reports/5_2_antenna.rpt]

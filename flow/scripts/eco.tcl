@@ -14,7 +14,6 @@ foreach corner $::env(CORNERS) {
 source [file join [file dirname [info script]] load.tcl]
 read_db $::env(LEVEL_DIR)/$::env(ECO_IN).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-keep_isolation_inputs
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
@@ -82,6 +81,7 @@ if {$needed} {
   if {$antenna_nets > 0 && $::env(ECO_ANTENNA_REPAIR)} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
   }
+  keep_isolation_inputs
 
   global_route -start_incremental
 

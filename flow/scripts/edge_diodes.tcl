@@ -15,6 +15,7 @@ proc add_diode {net x y} {
   odb::dbITerm_connect [$diode findITerm A] $net
 }
 
+keep_isolation_inputs 0
 set ::edge_diodes 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "azp_engine"} {
@@ -39,5 +40,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "edge diodes: $::edge_diodes"
+keep_isolation_inputs 1
 detailed_placement
 global_connect

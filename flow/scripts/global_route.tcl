@@ -27,10 +27,10 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) \
+repair_timing -setup {*}$::env(REPAIR_TIMING_FLAGS) -setup_margin 0.05 -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) \
   -max_iterations $::env(GRT_REPAIR_ITERATIONS)
 if {[remove_buffer_chains]} {
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) \
+  repair_timing -setup {*}$::env(REPAIR_TIMING_FLAGS) -setup_margin 0.05 -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) \
     -max_iterations $::env(GRT_REPAIR_ITERATIONS) -skip_buffering
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
@@ -42,7 +42,9 @@ check_placement -verbose
 # of detailed routing. Repair after detailed routing stalled the top's
 # router for over half an hour in one tile after 63 diodes went in.
 if {$::env(GRT_ANTENNA_REPAIR)} {
+  keep_isolation_inputs 0
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  keep_isolation_inputs 1
   check_antennas -report_file $reports/5_1_antenna.rpt
 }
 global_connect

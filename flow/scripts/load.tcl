@@ -28,8 +28,9 @@ proc load_stage {database} {
 # Isolation inputs
 # Every output of a switched partition must meet its clamp directly, since a
 # buffer or delay cell there would sit in the top and pass an unpowered
-# input. Repair leaves these nets alone.
-proc keep_isolation_inputs {} {
+# input. Repair leaves these nets alone. Diodes cannot join a dont_touch net
+# (ODB-0373), so diode insertion releases them for its own step.
+proc keep_isolation_inputs {{keep 1}} {
   if {![info exists ::env(SWITCHED_BLOCKS)] || $::env(SWITCHED_BLOCKS) eq ""} {
     return
   }
@@ -39,9 +40,9 @@ proc keep_isolation_inputs {} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {![$iterm isOutputSignal] || $net eq "NULL"} continue
-      $net setDoNotTouch 1
+      $net setDoNotTouch $keep
       incr kept
     }
   }
-  puts "Isolation inputs: $kept nets from switched partitions kept out of repair"
+  puts "Isolation inputs: $kept nets from switched partitions [expr {$keep ? {kept out of repair} : {released}}]"
 }

@@ -41,7 +41,7 @@ write_db $::env(LEVEL_DIR)/3_2_place_repair.odb
 # The iteration bound stops a run whose RTL misses the period by far, where
 # repair cannot converge; such a run is judged by its report.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) \
+repair_timing -setup {*}$::env(REPAIR_TIMING_FLAGS) -setup_margin 0.05 -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) \
   -max_iterations $::env(REPAIR_ITERATIONS)
 detailed_placement
 check_placement -verbose

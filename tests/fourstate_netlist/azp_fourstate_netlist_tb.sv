@@ -94,9 +94,9 @@ module azp_fourstate_netlist_tb;
     .scan_out     (scan_out)
   );
 
-  // Clamp enables at the clamp cells of bit 0, as the engines see them
-  wire [3:0] clamps_open = {dut.\u_clamp3.g_bit[0].u_gate .B, dut.\u_clamp2.g_bit[0].u_gate .B,
-                            dut.\u_clamp1.g_bit[0].u_gate .B, dut.\u_clamp0.g_bit[0].u_gate .B};
+  // Clamp enables at the clamp cells of bit 0, as the engines see them.
+  // clamp_enables.svh names the enable pin of each, which repair may swap.
+  `include "clamp_enables.svh"
 
   // VDD_AZ as the engine netlists' cells see it
   wire [3:0] engine_supply = {dut.u_engine3.u_core.vdd_az, dut.u_engine2.u_core.vdd_az,

@@ -45,7 +45,8 @@ start=$(date +%s)
 
 python3 tests/fourstate_netlist/prepare_netlists.py --engine $ENGINE_NETLIST --top $TOP_NETLIST \
   --liberty $STDCELL_LIB $SRAM_32_LIB $SRAM_64_LIB \
-  --out-engine $OUT/azp_engine_core.v --out-top $OUT/azp_top.v --out-flops $OUT/always_on_flops.svh \
+  --out-engine $OUT/azp_engine_core.v --out-top $OUT/azp_top.v \
+  --out-flops $OUT/always_on_flops.svh --out-clamps $OUT/clamp_enables.svh \
   > $OUT/prepare.log 2>&1 || { cat $OUT/prepare.log; fail "netlist preparation"; }
 cat $OUT/prepare.log
 
