@@ -577,7 +577,10 @@ load switch, driven by ``az_switch_en``. Every engine output enters the top
 through a clamp built from an ordinary AND gate powered from VDD_AO, placed in
 the top beside the engine pins. The clamp enable is the sequencer's isolation
 register ORed with the loss flag and gated off by ``scan_mode``. A new engine
-port is not accepted without its clamp.
+port is not accepted without its clamp. Nothing else may stand between an
+engine output pin and its clamp: a buffer or delay cell there would lie in
+the top's domain and carry the unpowered output further. Antenna diodes may,
+and either input of a clamp gate may carry the data.
 
 11. Floorplan
 =============
@@ -616,7 +619,9 @@ engines' pins, and the top's global route overflowed there (run 016). The
 columns are separated by a plain channel of 40 um. A 200 x 200 um keep-out for the process and temperature monitor
 lies at the southwest corner. It pushes the south-west engine east, and the
 array is aligned to it, which leaves a 210 um band on the west side for the
-west pins, the ring and the BIST controller.
+west pins, the ring and the BIST controller. Rows above the keep-out start
+3 um clear of it, since a rail closer to it loses its grid vias to the
+keep-out's obstructions.
 
 With the measured engine of 1360.00 x 1285.20 um the die is 3010.08 x
 3088.68 um, an aspect of 1.026, inside the required 1:1 to 1.3:1 (run 013).

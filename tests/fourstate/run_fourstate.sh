@@ -72,7 +72,7 @@ TMPDIR=/tmp yosys -q -l $OUT/engine_yosys.log -p "
 
 TMPDIR=/tmp yosys -q -l $OUT/top_yosys.log -p "
   read_liberty -lib $LIBS
-  read_verilog -sv -lib tests/fourstate/azp_engine_unknown.sv
+  read_verilog -sv -I tests/common -lib tests/fourstate/azp_engine_unknown.sv
   read_slang -D FUNCTIONAL --top azp_top --blackboxed-module azp_engine $MACROS $CELLS $TOP_ONLY_FILES
   hierarchy -top azp_top
   proc
@@ -90,7 +90,7 @@ python3 tests/fourstate/always_on_flops.py --netlist $NETLIST --liberty $STDCELL
 
 # The kit's cell models draw a "sorry" for every edge-sensitive ifnone path,
 # which Icarus skips without effect on the function.
-iverilog -g2012 -DFUNCTIONAL $DEFINES -I $OUT -o $OUT/fourstate.vvp -s azp_fourstate_tb \
+iverilog -g2012 -DFUNCTIONAL $DEFINES -I $OUT -I tests/common -o $OUT/fourstate.vvp -s azp_fourstate_tb \
   tests/fourstate/azp_fourstate_tb.sv tests/fourstate/azp_engine_unknown.sv $OUT/azp_engine_core.v \
   $OUT/azp_top_rtl.v $MODELS > $OUT/build.log 2>&1 || { grep -v ifnone $OUT/build.log | head -20; fail "build, see $OUT/build.log"; }
 

@@ -102,59 +102,22 @@ endmodule
 // Scan flops
 // ============================================================================
 
-module switched_sg13g2_sdfrbpq_1 (
-  input  wire VDD_AZ,
-  output wire Q,
-  input  wire CLK,
-  input  wire D,
-  input  wire RESET_B,
-  input  wire SCD,
-  input  wire SCE
-);
-  wire state;
-  sg13g2_sdfrbpq_1 u_cell (.Q(state), .CLK(CLK), .D(D), .RESET_B(RESET_B), .SCD(SCD), .SCE(SCE));
-  switched_flop_state u_state (.VDD_AZ(VDD_AZ), .CLK(CLK), .RESET_B(RESET_B), .state(state), .Q(Q));
-endmodule
+// Both wrappers of one kit scan flop, named after the cell
+`define SCAN_FLOP_PINS output wire Q, input wire CLK, input wire D, input wire RESET_B, input wire SCD, input wire SCE
+`define SCAN_FLOP_WRAPPERS(cell) \
+  module switched_``cell (input wire VDD_AZ, `SCAN_FLOP_PINS); \
+    wire state; \
+    cell u_cell (.*, .Q(state)); \
+    switched_flop_state u_state (.*); \
+  endmodule \
+  module always_on_``cell (`SCAN_FLOP_PINS); \
+    wire state; \
+    cell u_cell (.*, .Q(state)); \
+    always_on_flop_state u_state (.*); \
+  endmodule
 
-module switched_sg13g2_sdfrbpq_2 (
-  input  wire VDD_AZ,
-  output wire Q,
-  input  wire CLK,
-  input  wire D,
-  input  wire RESET_B,
-  input  wire SCD,
-  input  wire SCE
-);
-  wire state;
-  sg13g2_sdfrbpq_2 u_cell (.Q(state), .CLK(CLK), .D(D), .RESET_B(RESET_B), .SCD(SCD), .SCE(SCE));
-  switched_flop_state u_state (.VDD_AZ(VDD_AZ), .CLK(CLK), .RESET_B(RESET_B), .state(state), .Q(Q));
-endmodule
-
-module always_on_sg13g2_sdfrbpq_1 (
-  output wire Q,
-  input  wire CLK,
-  input  wire D,
-  input  wire RESET_B,
-  input  wire SCD,
-  input  wire SCE
-);
-  wire state;
-  sg13g2_sdfrbpq_1 u_cell (.Q(state), .CLK(CLK), .D(D), .RESET_B(RESET_B), .SCD(SCD), .SCE(SCE));
-  always_on_flop_state u_state (.state(state), .Q(Q));
-endmodule
-
-module always_on_sg13g2_sdfrbpq_2 (
-  output wire Q,
-  input  wire CLK,
-  input  wire D,
-  input  wire RESET_B,
-  input  wire SCD,
-  input  wire SCE
-);
-  wire state;
-  sg13g2_sdfrbpq_2 u_cell (.Q(state), .CLK(CLK), .D(D), .RESET_B(RESET_B), .SCD(SCD), .SCE(SCE));
-  always_on_flop_state u_state (.state(state), .Q(Q));
-endmodule
+`SCAN_FLOP_WRAPPERS(sg13g2_sdfrbpq_1)
+`SCAN_FLOP_WRAPPERS(sg13g2_sdfrbpq_2)
 
 // ============================================================================
 // Clock gate
@@ -192,36 +155,32 @@ endmodule
 // SRAMs
 // ============================================================================
 
+// Pins of the kit's 256-word SRAMs, by data width
+`define SRAM_PINS(bits) \
+  input  wire              A_CLK, \
+  input  wire              A_MEN, \
+  input  wire              A_WEN, \
+  input  wire              A_REN, \
+  input  wire [7:0]        A_ADDR, \
+  input  wire [bits - 1:0] A_DIN, \
+  input  wire              A_DLY, \
+  output wire [bits - 1:0] A_DOUT, \
+  input  wire [bits - 1:0] A_BM, \
+  input  wire              A_BIST_CLK, \
+  input  wire              A_BIST_EN, \
+  input  wire              A_BIST_MEN, \
+  input  wire              A_BIST_WEN, \
+  input  wire              A_BIST_REN, \
+  input  wire [7:0]        A_BIST_ADDR, \
+  input  wire [bits - 1:0] A_BIST_DIN, \
+  input  wire [bits - 1:0] A_BIST_BM
+
 // A store SRAM loses its array and its output register when VDD_AZ drops.
-module switched_RM_IHPSG13_1P_256x32_c2_bm_bist (
-  input  wire        VDD_AZ,
-  input  wire        A_CLK,
-  input  wire        A_MEN,
-  input  wire        A_WEN,
-  input  wire        A_REN,
-  input  wire [7:0]  A_ADDR,
-  input  wire [31:0] A_DIN,
-  input  wire        A_DLY,
-  output wire [31:0] A_DOUT,
-  input  wire [31:0] A_BM,
-  input  wire        A_BIST_CLK,
-  input  wire        A_BIST_EN,
-  input  wire        A_BIST_MEN,
-  input  wire        A_BIST_WEN,
-  input  wire        A_BIST_REN,
-  input  wire [7:0]  A_BIST_ADDR,
-  input  wire [31:0] A_BIST_DIN,
-  input  wire [31:0] A_BIST_BM
-);
+module switched_RM_IHPSG13_1P_256x32_c2_bm_bist (input wire VDD_AZ, `SRAM_PINS(32));
 
   wire [31:0] data_out;
 
-  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
-    .A_CLK(A_CLK), .A_MEN(A_MEN), .A_WEN(A_WEN), .A_REN(A_REN), .A_ADDR(A_ADDR), .A_DIN(A_DIN),
-    .A_DLY(A_DLY), .A_DOUT(data_out), .A_BM(A_BM), .A_BIST_CLK(A_BIST_CLK), .A_BIST_EN(A_BIST_EN),
-    .A_BIST_MEN(A_BIST_MEN), .A_BIST_WEN(A_BIST_WEN), .A_BIST_REN(A_BIST_REN),
-    .A_BIST_ADDR(A_BIST_ADDR), .A_BIST_DIN(A_BIST_DIN), .A_BIST_BM(A_BIST_BM)
-  );
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (.*, .A_DOUT(data_out));
 
   always @(negedge VDD_AZ) begin
     for (int word = 0; word < 256; word++) begin
@@ -239,32 +198,9 @@ endmodule
 // array, which would hide an unknown on its way into a table.
 module always_on_RM_IHPSG13_1P_256x64_c2_bm_bist
   import fourstate_netlist_pkg::*;
-(
-  input  wire        A_CLK,
-  input  wire        A_MEN,
-  input  wire        A_WEN,
-  input  wire        A_REN,
-  input  wire [7:0]  A_ADDR,
-  input  wire [63:0] A_DIN,
-  input  wire        A_DLY,
-  output wire [63:0] A_DOUT,
-  input  wire [63:0] A_BM,
-  input  wire        A_BIST_CLK,
-  input  wire        A_BIST_EN,
-  input  wire        A_BIST_MEN,
-  input  wire        A_BIST_WEN,
-  input  wire        A_BIST_REN,
-  input  wire [7:0]  A_BIST_ADDR,
-  input  wire [63:0] A_BIST_DIN,
-  input  wire [63:0] A_BIST_BM
-);
+(`SRAM_PINS(64));
 
-  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
-    .A_CLK(A_CLK), .A_MEN(A_MEN), .A_WEN(A_WEN), .A_REN(A_REN), .A_ADDR(A_ADDR), .A_DIN(A_DIN),
-    .A_DLY(A_DLY), .A_DOUT(A_DOUT), .A_BM(A_BM), .A_BIST_CLK(A_BIST_CLK), .A_BIST_EN(A_BIST_EN),
-    .A_BIST_MEN(A_BIST_MEN), .A_BIST_WEN(A_BIST_WEN), .A_BIST_REN(A_BIST_REN),
-    .A_BIST_ADDR(A_BIST_ADDR), .A_BIST_DIN(A_BIST_DIN), .A_BIST_BM(A_BIST_BM)
-  );
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (.*);
 
   // Icarus 13 reports $isunknown of an inline concatenation as true, so the
   // controls are gathered in wires first.

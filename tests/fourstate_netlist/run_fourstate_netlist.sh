@@ -53,7 +53,7 @@ cat $OUT/prepare.log
 # The SRAM models are read in their functional view. The kit's cell models
 # draw a "sorry" for every edge-sensitive ifnone path, which Icarus skips
 # without effect on the function.
-iverilog -g2012 -DFUNCTIONAL -I $OUT -o $OUT/fourstate.vvp -s azp_fourstate_netlist_tb \
+iverilog -g2012 -DFUNCTIONAL -I $OUT -I tests/common -o $OUT/fourstate.vvp -s azp_fourstate_netlist_tb \
   tests/fourstate_netlist/fourstate_netlist_pkg.sv tests/fourstate_netlist/azp_fourstate_netlist_tb.sv \
   tests/fourstate_netlist/azp_engine_shell.sv tests/fourstate_netlist/fourstate_cells.sv \
   $OUT/azp_engine_core.v $OUT/azp_top.v $MODELS \
