@@ -135,15 +135,19 @@ if {$needed} {
   # The nets that repair changes lose their extracted parasitics, and a new
   # net has none, so repair sees only its pins. On the top it drove 1.5 mm of
   # spine wire with sg13g2_buf_1 (443 fF at the slow corner, run 035). Buffers
-  # that it inserts here are strong enough for the longest spine net.
-  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  # that it inserts here are strong enough for the longest spine net. With
+  # the small buffers barred, fanout repair took delay cells as the smallest
+  # buffers left (1.8 ns each on a BIST address), so those are barred too
+  # until hold repair.
+  set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set_dont_use $weak_buffers
   eco_repair "slew and capacitance repair" repair_design -slew_margin 10 -cap_margin 10
   if {![eco_repair "setup repair" repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
           -max_utilization $::env(MAX_UTILIZATION) -skip_pin_swap -max_iterations 200]} {
     eco_repair "setup sizing" repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
       -max_utilization $::env(MAX_UTILIZATION) -skip_pin_swap -skip_buffering -max_iterations 200
   }
-  unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  unset_dont_use $weak_buffers
   eco_repair "hold repair" repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
   detailed_placement
 
