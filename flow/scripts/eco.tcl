@@ -102,6 +102,32 @@ if {$needed} {
       -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
   }
 
+  # SRAM outputs
+  # repair_design leaves nets that a macro drives as they are, and the
+  # parameter tables' read data reached 80 fF against the 60 fF that the
+  # SRAM's Liberty allows. A buffer goes beside each SRAM output pin over
+  # its limit.
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $::env(SWITCHED_BLOCKS)} {
+      dict set macros [string map {\\ {}} [$inst getName]] $inst
+    }
+  }
+  with_output_to_variable violators { report_check_types -max_capacitance -violators }
+  set macro_pins {}
+  foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line match inst_name pin_name]} continue
+    if {![dict exists $macros $inst_name]} continue
+    dict set macro_pins "$inst_name/$pin_name" [[dict get $macros $inst_name] findITerm $pin_name]
+  }
+  set count 0
+  dict for {name iterm} $macro_pins {
+    lassign [$iterm getAvgXY] found x y
+    puts "ECO: buffer at $name"
+    insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_4 -buffer_name sram_output[incr count] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+
   # Buffers on failing paths
   # repair_timing judges the nets it changes by a placement estimate, which
   # showed the engine's phase lookup met while it stayed 0.23 ns short at RC
