@@ -98,13 +98,20 @@ power at the workload       6.85 mW (typical), from the top's workload run
 ir                          0.013% on VDD, 0.008% on VSS
 coverage                    98.8% lines, 98.7% branches
 mutants                     OPEN: 25 of 30 on the full draw (pending row)
-drc                         not ended when this record was written;
-                            its reports so far hold no marker
+drc                         not ended when the run was stopped
 ==========================  ==========================================
 
 Every other check passed. The engine has 53,377 cells besides fillers,
 813,557 um2 of cells and 98,977 um2 of SRAMs, at 53.95% of its core (the
 specification's 52% with 2 points of tolerance).
+
+The whole run was repeated on the same final engine, GDS and RTL (project
+files at commit 308b1e7, six cores shared with the top's run). It ended
+``SIGNOFF OPEN azp_engine (not signed off): 27 passed; open: mutants``,
+after 2 hours 8 minutes. Its DRC passed (3 of 3 items, 7,512 s, density not
+checked). Setup (+0.177 ns), hold (+0.033 ns) and power (6.85 mW) equalled
+the third run's, and sign-off measured 1,999,379 um of wire. The run's
+figures stand in ``runs/signoff.csv``.
 
 Not checked here
 ----------------
