@@ -9,7 +9,8 @@ AZP Azimuth Processor: Design Review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan added rows R12
-to R17, and rows from R18 on were found while the specification was written.
+to R17, rows R18 to R23 were found while the specification was written, and
+rows from R24 on by the checks of the final layouts.
 Each row gives the failing case, its severity, the fix in the specification
 and the test or run that covers it. A row whose cover does not exist yet says
 so.
@@ -63,9 +64,9 @@ so.
        maximum delay. Power good must be stable for 64 cycles. A loss stops
        the pass, clears the counts and drops the switch (specification 4.2).
      - bench run ``powerloss``; four-state run on the elaborated RTL
-       (``make fourstate-rtl``, run 031); on the final netlists
-       ``make fourstate-netlist`` passed with the final engine and a top
-       after its tree, and fails on the final top (run 035, open)
+       (``make fourstate-rtl``, run 031); ``make fourstate-netlist`` on the
+       final engine and the final top of run 037, through two power cycles
+       and a power-good loss at full rate (run 037)
    * - R6
      - BIST started during traffic: ``A_MEN`` high next to an ``A_BIST_EN``
        change, and both tables overwritten and used afterwards.
@@ -97,7 +98,8 @@ so.
        1.2% top and 0.4% engine (specification 12).
      - top drop on the first floorplan (runs 008 and 010, VDD_AO open);
        engine drop 0.013% at the workload's power (run 034); combined drop
-       ``make combined-ir``, not yet run on the final top
+       of both final levels at 1.25 times that power, at most 0.154% on
+       VSS (``make combined-ir``, run 037)
    * - R10
      - A 300 um spine leaves the top at about 80% density.
      - medium
@@ -208,3 +210,13 @@ so.
        and each table lies below the pin-free middle of one engine column
        (specification 11).
      - top global route (run 033)
+   * - R24
+     - Hold repair on the routed top put delay cells between engine outputs
+       and their clamps. Those cells lie in the always-on domain and carry
+       an unpowered engine output to the clamp's input (run 035).
+     - high
+     - Nothing but antenna diodes may stand between an engine output and its
+       clamp. The top's stages keep those nets out of repair
+       (specification 10).
+     - UPF check on the final top, 119 of 119 items, and its bad input with
+       a delay cell ahead of a clamp (``make check-upf-bad``, run 037)

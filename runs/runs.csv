@@ -32,3 +32,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 033,2026-12-21,2d06927,azp_engine,5_1_grt,-0.151,-0.684,0.032,0,,813466,new pin groups; insertion 2.404 ns slow (view after the tree)
 034,2026-12-21,aeeb1da,azp_engine,6_final,0.177,0.000,0.033,0,0,813557,detailed route clean after 17 passes and two antenna rounds (77 diodes); ECO at RC max and min sized six buffers; 53377 cells; utilization 53.95%
 035,2026-12-21,5585399,azp_top,6_final,0.038,0.000,-0.008,0,0,,ECO from -1.213 ns at RC max (43 buffers sized; 32 nets buffered; 901 nets routed again); sign-off timing: setup met and hold -0.008 ns at one endpoint
+036,2026-12-21,308b1e7,azp_engine,signoff,0.177,0.000,0.033,0,0,813557,whole sign-off run: SIGNOFF OPEN (27 passed; mutants open); DRC pass in 7512 s
+036,2026-12-21,308b1e7,azp_top,signoff,0.038,0.000,-0.008,0,,238680,whole sign-off run of the run-035 top: SIGNOFF FAIL; two DRC jobs stopped by the kernel for memory; 167184 TopVia2 off-grid markers in the back-end report
+037,2026-12-21,98521a3,azp_top,6_final,0.072,0.000,0.021,0,,241050,rebuilt with isolation nets kept out of repair and two ECO rounds; UPF 119 of 119; four-state netlist pass; 6 antenna nets and 2 capacitance pins left; DRC not run

@@ -61,13 +61,24 @@ proc check_layers {level supply_layers} {
     if {[$net getWire] ne "NULL"} { dict set found routed 1 }
   }
   # Placed layouts have no signal wires, so the router's layer setting stands
-  # for them. Routed ones are beyond this check.
+  # for them. A routed one is judged by the layers of the NETS section of the
+  # DEF that the final stage writes beside it.
   if {[dict exists $found routed]} {
-    result 0 "$level layers" "the database is routed; this check reads placed layouts only"
-    return
+    set def [file rootname $::env([string toupper $level]_ODB)].def
+    if {![file exists $def]} {
+      result 0 "$level routing layer" "the database is routed and $def is missing"
+    } else {
+      set used [exec awk {/^NETS /{inside = 1} /^END NETS/{inside = 0} inside} $def \
+        | grep -oE {(ROUTED|NEW) [A-Za-z0-9]+} | awk {{print $2}} | sort -u]
+      set above {}
+      foreach layer $used { if {$layer ni $::signal_layers} { lappend above $layer } }
+      result [expr {[llength $used] && ![llength $above]}] "$level routing layer" \
+        "signal wires on [join $used {, }], Metal1 to Metal5 planned"
+    }
+  } else {
+    result [expr {$::env(MAX_ROUTING_LAYER) eq "Metal5"}] "$level routing layer" \
+      "signal routing up to $::env(MAX_ROUTING_LAYER), Metal5 planned"
   }
-  result [expr {$::env(MAX_ROUTING_LAYER) eq "Metal5"}] "$level routing layer" \
-    "signal routing up to $::env(MAX_ROUTING_LAYER), Metal5 planned"
   set supply [expr {[dict exists $found 1] ? [dict keys [dict get $found 1]] : {}}]
   set bad {}
   foreach layer $supply { if {$layer ni $supply_layers} { lappend bad $layer } }

@@ -47,6 +47,12 @@ for rail, (top_net, engine_net) in rails.items():
     if engine_net and engine_net not in engine:
         fail(f"no analysis of {engine_net} in the engine")
 
+# A ground rail's analysis gives 0 V as its supply, and its bounce counts
+# against the supply of the power rails.
+nominal = max(supply for supply, _ in top.values())
+if nominal <= 0:
+    fail("no power rail with a supply voltage at the top")
+
 print(f"Static drop at {arguments.scale:.2f} times the workload's power, limit {arguments.limit:.2f}%")
 print(f"{'rail':<8} {'top (mV)':>10} {'engine (mV)':>12} {'sum (mV)':>10} {'sum (%)':>9}")
 passed = True
@@ -54,7 +60,7 @@ for rail, (top_net, engine_net) in rails.items():
     supply, top_drop = top[top_net]
     engine_drop = engine[engine_net][1] if engine_net else 0.0
     total = (top_drop + engine_drop) * arguments.scale
-    percent = 100.0 * total / supply
+    percent = 100.0 * total / (supply if supply > 0 else nominal)
     verdict = "ok" if percent <= arguments.limit else "OVER"
     passed &= percent <= arguments.limit
     print(f"{rail:<8} {1e3 * top_drop * arguments.scale:>10.3f} {1e3 * engine_drop * arguments.scale:>12.3f} "
