@@ -101,13 +101,15 @@ flat-timing                     pass: setup +0.072 ns, hold +0.030 ns
 combined-ir                     pass: at 1.25 times the workload's power
                                 0.109% on VDD_AO, 0.085% on VDD_AZ and
                                 0.154% on VSS
-floorplan-check on 6_final      fails on its layer items, which read placed
-                                layouts only; the rest pass
+floorplan-check on 6_final      pass, once its layer items read the final
+                                DEF (they had read placed layouts only)
 ==============================  =============================================
 
 The combined drop script divided by the ground rail's supply of 0 V and
 stopped on its first run here; the ground bounce now counts against the
-power rails' supply.
+power rails' supply. The floorplan check's layer items now read a routed
+level's signal layers from its final DEF, and fail on a copy of the engine's
+DEF with one signal wire moved to TopMetal1.
 
 Still open
 ----------

@@ -14,7 +14,7 @@ sequencer. The design has ten SRAMs.
 
 The picture shows the routed engine of run 034: the two store SRAMs along
 the north edge with their supply straps, and the Metal3 and Metal4 signal
-wiring over the standard cells below them. The routed top of run 035 is in
+wiring over the standard cells below them. The routed top of run 037 is in
 `runs/azp_top_routed.png`: the four engines under their TopMetal2 straps and
 the spine with one parameter table below each engine column.
 
@@ -24,71 +24,72 @@ The specification, interface, integration notes and review table are in
 
 ## Status
 
-The RTL is frozen at commit 59f942d (specification 14.3). The figures below
-come from the flow at commits aeeb1da (engine) and 5585399 (top) on that
-RTL (runs 033 to 035), and the CI figures from commit 6fcb2c8.
+The RTL is frozen at commit 59f942d (specification 14.3). The engine's
+figures come from the flow at commit aeeb1da and its whole sign-off run on
+commit 308b1e7 (runs 034 and 036). The top's come from the flow at commits
+8b08640 and 98521a3 (run 037), and the CI figure from commit b4ca5bd.
 
-The engine has been taken to GDS and through a whole sign-off run, in which
-every check that had finished passed except the engine's full mutant draw,
-which stands in `signoff/pending`. Its DRC was still running when these
-figures were written. The top has been taken to GDS (run 035), and the
-sign-off command's timing and layout checks have been run on it, but not its
-whole run. Neither level is signed off.
+Neither level is signed off. The engine has passed a whole sign-off run in
+every check but its full mutant draw, which stands open in
+`signoff/pending` (`SIGNOFF OPEN`, DRC included). The top has been rebuilt
+to GDS with its earlier misses fixed, and its timing, layout, LVS, power and
+drop checks have been run on it, but not its DRC: the whole run of the
+previous top (run 036) lost two DRC jobs to the machine's memory, and its
+back-end DRC report holds 167,184 off-grid TopVia2 markers from the top's
+grid, which the rebuilt top shares.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | at most 68 cycles per range bin | 68 | bench `workload` |
-| Engine setup at 140 MHz, slow corner, RC max, 5% OCV | met | +0.177 ns (func and mbist); scan_shift +13.380 ns | sign-off, run 034 |
-| Engine hold, fast corner, RC min | met | +0.033 ns | sign-off, run 034 |
-| Engine DRC, LVS, routing, antenna | clean | LVS, routing and antenna pass; DRC not finished | sign-off, run 034 |
-| Engine equivalence to the RTL and the synthesized netlist | proved | pass, scan held as inserted | sign-off, run 034 |
-| Engine gate-level runs from random starts | every run passes | 24 of 24 | sign-off, run 034 |
-| Engine power at the workload | - | 6.85 mW (typical) | sign-off, run 034 |
-| Engine static drop, its own share | 0.4% | 0.013% (VDD), 0.008% (VSS) | sign-off, run 034 |
+| Engine setup at 140 MHz, slow corner, RC max, 5% OCV | met | +0.177 ns (func and mbist); scan_shift +13.380 ns | whole sign-off run, run 036 |
+| Engine hold, fast corner, RC min | met | +0.033 ns | whole sign-off run, run 036 |
+| Engine DRC, LVS, routing, antenna | clean | pass | whole sign-off run, run 036 |
+| Engine equivalence to the RTL and the synthesized netlist | proved | pass, scan held as inserted | whole sign-off run, run 036 |
+| Engine gate-level runs from random starts | every run passes | 24 of 24 | whole sign-off run, run 036 |
+| Engine power at the workload | - | 6.85 mW (typical) | whole sign-off run, run 036 |
+| Engine static drop, its own share | 0.4% | 0.013% (VDD), 0.008% (VSS) | whole sign-off run, run 036 |
 | Engine utilization | 52% | 53.95% on the final layout | run 034 |
 | Engine size | about 20,000 cells (estimate) | 53,377 cells routed, corrected in the specification | run 034 |
-| Top setup, every mode, slow corner, RC max | met | met | sign-off `--only timing`, run 035 |
-| Top hold, fast corner | met | -0.008 ns at one endpoint (pending) | sign-off `--only timing`, run 035 |
-| Top slew and capacitance | within the library's limits | 2.836 ns at edge diodes (limit 2.507), 443 fF on one buffer (limit 300) (pending) | sign-off `--only timing`, run 035 |
-| Top routing, placement, macros | clean | pass | sign-off `--only layout` checks, run 035 |
-| Top antenna, grid | clean | 6 nets over the ratio; 188 filler pins cut off from VSS (pending) | sign-off `--only layout` checks, run 035 |
+| Top setup, every mode, slow corner, RC max | met | +0.072 ns | sign-off `--only timing`, run 037 |
+| Top hold, fast corner | met | +0.021 ns | sign-off `--only timing`, run 037 |
+| Top slew and capacitance | within the library's limits | slew met; 2 pins over capacitance, 337 fF (limit 300) and 65.15 fF (limit 64) (pending) | sign-off `--only timing`, run 037 |
+| Top LVS, routing, placement, macros, grid | clean | pass | sign-off `--only` layout checks, run 037 |
+| Top antenna | clean | 6 nets over the ratio, up to 1,070 against 200 (pending) | sign-off `--only` layout checks, run 037 |
+| Top DRC | clean | not run on the final top; 167,184 off-grid TopVia2 markers on the previous top | whole sign-off run, run 036 |
 | Oscillator spurious-free range | better than 90 dBc | 95.9 dBc | `model/report.txt` |
 | Outline aspect | 1:1 to 1.3:1 | 1.026 (3010.08 x 3088.68 um) | specification 14.3 |
-| Southwest keep-out, 200 x 200 um | empty | empty | floorplan check in CI |
-| Channels between partitions | at most 40 um | 40 um | floorplan check in CI |
+| Southwest keep-out, 200 x 200 um | empty | empty | floorplan check, final layouts, run 037 |
+| Channels between partitions | at most 40 um | 40 um | floorplan check, final layouts, run 037 |
 | Mutants, full and control draw | 85% and 70% | top 93% and 75%; engine 83% (25 of 30, in `signoff/pending`) and 95% | CI on the frozen RTL |
 | Line and branch coverage | 90% | top 98.5% and 98.2%; engine 98.8% and 98.7% | CI, run 034 |
-| Scan chains | 20, balanced within their level and domain | 1,330 or 1,331 flops per engine chain, 619 per top clk chain, 202 on the ring chain; all 20 shifted through on the final netlists | `make scan-shift-top`, run 035 |
-| BIST on all ten SRAMs, final netlist | passes | all ten tested and passed | `make bist-netlist`, run 035 |
-| Four-state power cycle, final netlist | no always-on flop unknown | fails: engine 3's scan outputs (`scan_out[12]` to `[15]`) unknown at cycle 9,849, cause not traced; passed with a top after its tree | `make fourstate-netlist`, run 035 |
-| Flat timing across the hierarchy | met | setup met in every mode and corner (+0.038 ns slow); hold -0.008 ns at the fast corner, the top's one endpoint | `make flat-timing`, run 035 |
-| Static drop, both levels at 1.25 times the power | 2% | not run: needs the top's whole sign-off run | |
-| Clamps and domains against the UPF | every engine output clamped, domains exact | 119 of 119 on the synthesized top; 92 of 119 on the final top (run 035) | CI, run 035 |
+| Scan chains | 20, balanced within their level and domain | 1,330 or 1,331 flops per engine chain, 619 per top clk chain, 202 on the ring chain; all 20 shifted through on the final netlists | `make scan-shift-top`, run 037 |
+| BIST on all ten SRAMs, final netlist | passes | all ten tested and passed | `make bist-netlist`, run 037 |
+| Four-state power cycle, final netlist | no always-on flop unknown, processing resumes | pass: 14,333 cycles checked, 532 output beats equal to the model | `make fourstate-netlist`, run 037 |
+| Flat timing across the hierarchy | met | pass: setup +0.072 ns (slow), hold +0.030 ns (fast) | `make flat-timing`, run 037 |
+| Static drop, both levels at 1.25 times the power | 2% | 0.109% VDD_AO, 0.085% VDD_AZ, 0.154% VSS (estimate: engine power from its views) | `make combined-ir`, run 037 |
+| Clamps and domains against the UPF | every engine output clamped, domains exact | 119 of 119 on the final top | UPF check, run 037 |
 
 ## Open items
 
-* The top's whole sign-off run, and with it the combined drop and the
-  levels check; the engine's DRC in its whole run.
-* On the final top the UPF check finds at least two hold buffers between an
-  engine output and its clamp, on the switched side: the nets from engine
-  outputs to their clamps must be kept out of repair. It also counts the
-  edge diodes and pin-swapped clamp gates as faults, which the check must
-  learn to tell apart (run 035).
-* The four-state run on the final netlists stops on unknown scan outputs
-  of engine 3 (`scan_out[12]` to `[15]`) at cycle 9,849; the cause is not
-  traced (run 035).
-* Top hold (-0.008 ns), slew at the edge diodes, one overloaded ECO buffer,
-  six antenna nets and one row of fillers cut off from VSS, each in
-  `signoff/pending` with its figure.
+* The top's DRC: 167,184 off-grid TopVia2 markers and 4,096 off-grid
+  Metal1 pin markers in the previous top's back-end report (run 036). The
+  top's grid must place its TopMetal1 to TopMetal2 vias on the 5 nm grid,
+  and the Metal1 pin markers must be traced to their cell.
+* The top's whole sign-off run. It must start after the engine's has ended,
+  on at most four cores, so that its DRC jobs of about 10 GB each fit the
+  machine's memory, and its DRC may take several hours.
+* Top antenna: the ECO's rounds route the nets of every moved cell again,
+  and each round leaves new nets over the ratio (6 after the second).
+  Unchanged cells should stay in place around the ECO's detailed placement.
+* Top capacitance: `u_merge.out_data[50]` drives its port's net at 337 fF,
+  which repair_design leaves, and one parameter-table SRAM output went over
+  in the second ECO round. Every SRAM output should get its buffer at
+  placement rather than in the ECO.
 * The engine's full mutant draw catches 25 of 30; the five survivors change
   no port, and the row in `signoff/pending` gives each reason.
 * The engine is more than twice the planned 20,000 cells, and above the
   40,000 that the limits name; the specification gives the measured size and
   its cause.
-* The netlist benches repeat the ring and link tasks of the RTL benches
-  (found by the duplicates tool); they should share one include.
-* `make ci` takes about 31 minutes against the 20-minute aim, most of it in
-  the mutant runs.
 
 ## Building and testing
 
@@ -103,7 +104,7 @@ with their stage checks, the early constraint checks of both levels, the
 power-intent check, the four-state simulation of the elaborated RTL and the
 floorplan check. The power-intent check and the four-state simulation also
 run on a bad input each, on which they must fail. On this 15-core machine
-`make ci` takes about 31 minutes, most of it in the mutant runs.
+`make ci` took 19 minutes in CI, most of it in the mutant runs.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each, the engine first, and then the project's own
@@ -114,7 +115,7 @@ takes several hours. Other targets are listed in the following table.
 |---|---|
 | `make synth-engine`, `place-engine`, `cts-engine`, `route-engine`, `final-engine` | engine synthesis, placement, clock tree, detailed route, and ECO, final database and GDS |
 | `make abstract-engine` | the engine's LEF and its Liberty views, one corner per session |
-| `make synth-top`, `place-top`, `cts-top`, `route-top`, `final-top` | the same stages of the top |
+| `make synth-top`, `place-top`, `cts-top`, `route-top`, `final-top` | the same stages of the top, whose ECO takes two rounds |
 | `make ir-top` | static drop of the top grid with estimated engine power |
 | `make floorplan-check`, `floorplan-check-bad` | the floorplan and scan targets, and the check seen to fail on a bad floorplan |
 | `make scan-shift-engine`, `scan-shift-top`, `scan-shift-bad` | scan shift through every chain of the final netlists |
