@@ -44,11 +44,21 @@ not judge because another job had failed::
   topvia2_drw_Offgrid   167,184
   metal1_pin_Offgrid      4,096
 
-Every TopVia2 marker lies in cell ``azp_top`` on an edge off the 5 nm grid
-(for example x = 2943.463 um), so the top's grid places its TopMetal1 to
-TopMetal2 via arrays off the manufacturing grid. The Metal1 pin markers were
-not traced to their cell. The rebuilt top of run 037 has the same grid, so
-both faults stand for it too.
+Every TopVia2 marker lies on an edge off the 5 nm grid (for example
+x = 2943.463 um). They come from the vias that the top's grid script draws
+between the engine column straps and the engines' TopMetal1 pins, four
+across each 10 um strap at a pitch of a third of 7 um (2.333 um), so three
+vias in four stood off the grid. The script now rounds that pitch down to
+the grid (2.330 um); a run of the grid stage alone then found 0 of 55,728
+such vias off the grid. The rebuilt top of run 037 was made before that
+change.
+
+The Metal1 pin markers lie inside the engines' store SRAMs (for example at
+2697.799, 2933.36 um, in engine 1's SRAM row). The kit's
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` layout holds 385 Metal1 pin shapes off
+the grid in its own cells. The engine's run leaves that SRAM out as a black
+box, but the top's run checks inside it, since the SRAM is not placed at the
+top's level.
 
 What follows
 ------------

@@ -150,12 +150,15 @@ proc strap_wire {net_name} {
 
 # Vias to an engine pin every 10 um along the strap, four across. pdngen
 # places none there, since the abstract obstructs TopMetal1 over the engine.
+# The pitch is a whole number of manufacturing grid steps: a third of 7 um
+# put three vias in four off the grid (167,184 DRC markers, run 036).
 proc via_column {wire x0 x1 y0 y1} {
   set via   [[ord::get_db_tech] findVia TopVia2EWNS]
   set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  set grid  [[ord::get_db_tech] getManufacturingGrid]
   set step  [expr {10 * $dbu}]
   set edge  [expr {round(1.5 * $dbu)}]
-  set pitch [expr {($x1 - $x0 - 2 * $edge) / 3}]
+  set pitch [expr {($x1 - $x0 - 2 * $edge) / 3 / $grid * $grid}]
   for {set y [expr {$y0 + $edge}]} {$y <= $y1 - $edge} {incr y $step} {
     for {set k 0} {$k < 4} {incr k} {
       odb::dbSBox_create $wire $via [expr {$x0 + $edge + $k * $pitch}] $y STRIPE

@@ -36,7 +36,8 @@ to GDS with its earlier misses fixed, and its timing, layout, LVS, power and
 drop checks have been run on it, but not its DRC: the whole run of the
 previous top (run 036) lost two DRC jobs to the machine's memory, and its
 back-end DRC report holds 167,184 off-grid TopVia2 markers from the top's
-grid, which the rebuilt top shares.
+grid, which the rebuilt top shares. The grid script has been corrected
+since, and the top not rebuilt.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -71,10 +72,13 @@ grid, which the rebuilt top shares.
 
 ## Open items
 
-* The top's DRC: 167,184 off-grid TopVia2 markers and 4,096 off-grid
-  Metal1 pin markers in the previous top's back-end report (run 036). The
-  top's grid must place its TopMetal1 to TopMetal2 vias on the 5 nm grid,
-  and the Metal1 pin markers must be traced to their cell.
+* The top's DRC. The previous top's back-end report held 167,184
+  off-grid TopVia2 markers from the top's grid script, which now puts those
+  vias on the grid (the top has not been rebuilt since), and 4,096 markers
+  of off-grid Metal1 pins inside the kit's 256x32 SRAM layout in the
+  engines. The engine's own run leaves that SRAM out as a black box and the
+  top's run does not (run 036); if the top's whole run shows them again,
+  they stand in a pending row as a fault of the sign-off command.
 * The top's whole sign-off run. It must start after the engine's has ended,
   on at most four cores, so that its DRC jobs of about 10 GB each fit the
   machine's memory, and its DRC may take several hours.
