@@ -26,8 +26,13 @@ signoff:
 signoff-engine: $(ENGINE_DIR)/6_final.gds
 	$(SIGNOFF) run signoff/azp_engine.toml -j $(SIGNOFF_JOBS)
 
+# The top's DRC runs its long jobs side by side, about 10 GB each on the
+# whole die, and two of six were stopped by the kernel for memory beside
+# other runs (run 036). Four cores keep four of them on the machine at once.
+SIGNOFF_TOP_JOBS ?= 4
+
 signoff-top: $(TOP_DIR)/6_final.gds
-	$(SIGNOFF) run signoff/azp_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/azp_top.toml -j $(SIGNOFF_TOP_JOBS)
 
 floorplan-check-final:
 	$(MAKE) --no-print-directory floorplan-check CHECK_STAGE=6_final
