@@ -116,8 +116,15 @@ Still open
 
 The six antenna nets are new ones: each round inserted diodes for the nets
 that the previous route left, and its own routing of the touched nets left
-others. The ECO routes the nets of every moved cell, so keeping unchanged
-cells in place around its detailed placement would shrink that set. The two
+others. The ECO routes the nets of every moved cell, and its detailed
+placement moved neighbours of the new cells. A third round was tried on a
+copy of the final database, with the cells that repair left as they were
+locked around that placement. It routed 14 nets again instead of 326 and
+left no antenna net, with setup +0.074 ns and hold +0.030 ns (fast) in the
+flow's figures. The ECO now locks them in every round; the final top of
+this run was made before that change. The third round still left two pins
+over capacitance: ``u_merge.out_data[50]`` and ``A_DOUT[18]`` of table 1,
+which reached 0.07 pF without being routed again. The two
 capacitance misses are a flop's output net to its port, which repair_design
 leaves, and one SRAM pin that went over in the second round. The grid's
 off-grid TopVia2 arrays (run 036) are not fixed, and the top's DRC has not

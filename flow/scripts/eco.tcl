@@ -175,7 +175,22 @@ if {$needed} {
   }
   unset_dont_use $weak_buffers
   eco_repair "hold repair" repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+  # Cells that repair left as they were keep their places, so that only new
+  # and resized cells move and fewer nets are routed again. A round on the
+  # top without it routed 326 nets again and left six new antenna nets; with
+  # it, 14 nets and none (run 037).
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
+    if {[lindex [dict get $places $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 
   foreach inst [$block getInsts] {
     set name [$inst getName]

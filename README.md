@@ -82,13 +82,15 @@ since, and the top not rebuilt.
 * The top's whole sign-off run. It must start after the engine's has ended,
   on at most four cores, so that its DRC jobs of about 10 GB each fit the
   machine's memory, and its DRC may take several hours.
-* Top antenna: the ECO's rounds route the nets of every moved cell again,
-  and each round leaves new nets over the ratio (6 after the second).
-  Unchanged cells should stay in place around the ECO's detailed placement.
-* Top capacitance: `u_merge.out_data[50]` drives its port's net at 337 fF,
-  which repair_design leaves, and one parameter-table SRAM output went over
-  in the second ECO round. Every SRAM output should get its buffer at
-  placement rather than in the ECO.
+* Top antenna: the ECO's rounds routed the nets of every moved cell again,
+  and each round left new nets over the ratio (6 after the second). The
+  ECO now keeps unchanged cells in place, and a trial round on a copy of the
+  final top then left none (run 037); the top has not been rebuilt since.
+* Top capacitance: `u_merge.out_data[50]` drives the 1.07 mm net to its
+  port buffer at 337 fF, which repair_design leaves, and the parameter-table
+  SRAM outputs stand near their 60 fF limit, so that another goes over in
+  each round. Every SRAM output should get its buffer at placement rather
+  than in the ECO.
 * The engine's full mutant draw catches 25 of 30; the five survivors change
   no port, and the row in `signoff/pending` gives each reason.
 * The engine is more than twice the planned 20,000 cells, and above the
