@@ -29,15 +29,16 @@ figures come from the flow at commit aeeb1da and its whole sign-off run on
 commit 308b1e7 (runs 034 and 036). The top's come from the flow at commits
 8b08640 and 98521a3 (run 037), and the CI figure from commit b4ca5bd.
 
-Neither level is signed off. The engine has passed a whole sign-off run in
-every check but its full mutant draw, which stands open in
-`signoff/pending` (`SIGNOFF OPEN`, DRC included). The top has been rebuilt
-to GDS with its earlier misses fixed, and its timing, layout, LVS, power and
-drop checks have been run on it, but not its DRC: the whole run of the
-previous top (run 036) lost two DRC jobs to the machine's memory, and its
-back-end DRC report holds 167,184 off-grid TopVia2 markers from the top's
-grid, which the rebuilt top shares. The grid script has been corrected
-since, and the top not rebuilt.
+Neither level is signed off. In the engine's whole sign-off run every
+check passed, DRC included, except its full mutant draw, which stands open
+in `signoff/pending` (`SIGNOFF OPEN`). The top has been rebuilt to GDS with
+its hold, grid, power-intent and four-state misses fixed, and its timing,
+layout, LVS, power and drop checks have been run on it, but not its DRC:
+the whole run of the previous top (run 036) lost two DRC jobs to the
+machine's memory, and its back-end DRC report holds 167,184 off-grid
+TopVia2 markers from the top's grid, which the rebuilt top shares. The grid
+script and the ECO have been corrected since (commits ef7a77e and d9aa470),
+and the top has not been rebuilt with them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
