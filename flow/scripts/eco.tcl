@@ -104,7 +104,7 @@ if {$needed} {
 
   # SRAM outputs
   # repair_design leaves nets that a macro drives as they are, and the
-  # parameter tables' read data reached 80 fF against the 60 fF that the
+  # parameter tables' read data reached 80 fF against the 64 fF that the
   # SRAM's Liberty allows. A buffer goes beside each SRAM output pin over
   # its limit.
   set macros {}
@@ -120,12 +120,66 @@ if {$needed} {
     if {![dict exists $macros $inst_name]} continue
     dict set macro_pins "$inst_name/$pin_name" [[dict get $macros $inst_name] findITerm $pin_name]
   }
+
+  # A pin just under its limit went over once its neighbours were routed
+  # again (A_DOUT[28], then A_DOUT[18] of table 1, run 037). Where
+  # ECO_MACRO_OUTPUT_LOAD_FF is set, every macro output whose net holds more
+  # than that at any corner gets its buffer too.
+  if {[info exists ::env(ECO_MACRO_OUTPUT_LOAD_FF)] && $::env(ECO_MACRO_OUTPUT_LOAD_FF) ne ""} {
+    set masters [lsort -unique [lmap inst [dict values $macros] {[$inst getMaster] getName}]]
+    foreach master $masters {
+      foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master"] -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set load 0.0
+        foreach corner $::env(CORNERS) {
+          set load [expr {max($load, [sta::Net_capacitance $net [sta::find_scene $corner] max])}]
+        }
+        if {$load > $::env(ECO_MACRO_OUTPUT_LOAD_FF) * 1e-15} {
+          dict set macro_pins [get_full_name $pin] [sta::sta_to_db_pin $pin]
+        }
+      }
+    }
+  }
+
   set count 0
   dict for {name iterm} $macro_pins {
     lassign [$iterm getAvgXY] found x y
     puts "ECO: buffer at $name"
     insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_4 -buffer_name sram_output[incr count] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+
+  # Cell outputs over their capacitance limit
+  # repair_design judges a net that keeps its extracted parasitics by its
+  # Steiner estimate, which is shorter and lighter than the routed wire: on
+  # the top, a merge output register drove 1.07 mm to its port buffer with
+  # 337 fF against its 300 fF limit, and two rounds of repair_design left it
+  # (run 037). Where ECO_DRIVER_BUFFERS is set, each cell output that the
+  # extracted parasitics put over its limit gets a buffer beside it, and
+  # repair_design then judges the rest of the net from that buffer. Nets that
+  # repair must leave alone (isolation inputs) and clock nets (signal type
+  # CLOCK since the tree) are skipped.
+  if {[info exists ::env(ECO_DRIVER_BUFFERS)] && $::env(ECO_DRIVER_BUFFERS)} {
+    set cells {}
+    foreach inst [$block getInsts] {
+      dict set cells [string map {\\ {}} [$inst getName]] $inst
+    }
+    set count 0
+    foreach line [split $violators "\n"] {
+      if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line match inst_name pin_name]} continue
+      if {[dict exists $macros $inst_name] || ![dict exists $cells $inst_name]} continue
+      set inst  [dict get $cells $inst_name]
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+      if {[[$inst getMaster] isBlock]} continue
+      lassign [$iterm getAvgXY] found x y
+      puts "ECO: buffer at $inst_name/$pin_name"
+      insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name driver_output[incr count] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
   }
 
   # Buffers on failing paths
