@@ -26,9 +26,10 @@ signoff:
 signoff-engine: $(ENGINE_DIR)/6_final.gds
 	$(SIGNOFF) run signoff/azp_engine.toml -j $(SIGNOFF_JOBS)
 
-# The top's DRC runs its long jobs side by side, about 10 GB each on the
-# whole die, and two of six were stopped by the kernel for memory beside
-# other runs (run 036). Four cores keep four of them on the machine at once.
+# The top's DRC takes each engine as a black box only once the engine's own
+# run has passed. Read flat, its jobs took about 10 GB each, and two of six
+# were stopped by the kernel for memory (run 036), so the top runs on four
+# cores.
 SIGNOFF_TOP_JOBS ?= 4
 
 signoff-top: $(TOP_DIR)/6_final.gds

@@ -38,15 +38,6 @@ sdc  = ["constraints/azp_top.scan_shift.sdc", "constraints/azp_top.environment.s
 name = "mbist"
 sdc  = ["constraints/azp_top.mbist.sdc", "constraints/azp_top.environment.sdc", "constraints/azp_top.ports.sdc"]
 
-# The top's DRC runs the kit's main rules (front end, back end, grid and
-# wells), and leaves out its extra rules, as a release run does over 10,000
-# cells. In the whole run of the run-035 top, those six single-threaded jobs
-# took about 10 GB each, two of them were stopped by the kernel for memory,
-# and none of the other four had ended after 1 hour 35 minutes. The engine's
-# whole run checks the extra rules on the engine's own layout.
-[decks]
-extra_rules = false
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
