@@ -65,8 +65,8 @@ so.
        the pass, clears the counts and drops the switch (specification 4.2).
      - bench run ``powerloss``; four-state run on the elaborated RTL
        (``make fourstate-rtl``, run 031); ``make fourstate-netlist`` on the
-       final engine and the final top of run 037, through two power cycles
-       and a power-good loss at full rate (run 037)
+       final engine and the final top, through two power cycles and a
+       power-good loss at full rate (runs 037 and 039)
    * - R6
      - BIST started during traffic: ``A_MEN`` high next to an ``A_BIST_EN``
        change, and both tables overwritten and used afterwards.
@@ -99,7 +99,7 @@ so.
      - top drop on the first floorplan (runs 008 and 010, VDD_AO open);
        engine drop 0.013% at the workload's power (run 034); combined drop
        of both final levels at 1.25 times that power, at most 0.154% on
-       VSS (``make combined-ir``, run 037)
+       VSS (``make combined-ir``, runs 037 and 039)
    * - R10
      - A 300 um spine leaves the top at about 80% density.
      - medium
@@ -218,5 +218,17 @@ so.
      - Nothing but antenna diodes may stand between an engine output and its
        clamp. The top's stages keep those nets out of repair
        (specification 10).
-     - UPF check on the final top, 119 of 119 items, and its bad input with
-       a delay cell ahead of a clamp (``make check-upf-bad``, run 037)
+     - UPF check on the final top, 119 of 119 items (runs 037 and 039), and
+       its bad input with a delay cell ahead of a clamp
+       (``make check-upf-bad``, run 037)
+   * - R25
+     - The engine's abstract has no gate areas, so the antenna checks of the
+       top's flow and of sign-off leave out the engines' inputs. A long top
+       wire can reach an input gate on a lower metal than the diode beside
+       the pin.
+     - medium
+     - An antenna diode beside each engine input and beside each gate that
+       an engine drives (specification 11.2). The kit's deck, counting a
+       diode only where the metal so far reaches it, runs on the top's GDS.
+     - ``make antenna-strict-top`` and its bad input (run 039); it fails on
+       one engine input gate at a ratio of 1,315, which is open

@@ -13,7 +13,7 @@ SIGNOFF_GROUPS = "final-engine" \
                  "signoff-engine final-top" \
                  "signoff-top" \
                  "floorplan-check-final check-upf-final scan-shift-engine scan-shift-top scan-shift-bad" \
-                 "flat-timing flat-timing-bad combined-ir combined-ir-bad" \
+                 "flat-timing flat-timing-bad combined-ir combined-ir-bad antenna-strict-top antenna-strict-bad" \
                  "bist-netlist bist-netlist-bad" \
                  "fourstate-netlist fourstate-netlist-bad"
 SIGNOFF_LOG = $(abspath $(BUILD))/signoff_logs
@@ -62,3 +62,38 @@ combined-ir-bad:
 	  grep -q '^COMBINED IR FAIL over the limit' $(abspath $(BUILD))/combined_ir_bad.log \
 	    || { echo "combined-ir-bad: the check failed for another reason"; exit 1; }
 	@echo "combined-ir-bad: the check failed at 1,000 times the power, as it must"
+
+# ==============================================================================
+# Strict antenna deck
+# ==============================================================================
+
+# The sign-off command's antenna check leaves out the engines' inputs, whose
+# abstract has no gate area, and the kit's deck lets a diode or driver that
+# only a higher metal joins protect the lower ones. A copy of the kit's deck
+# that counts a diode only once the metal so far reaches it is run on the
+# top's GDS, engines included. Gates up to a ratio of 220 against the rule's
+# 200 are listed and not failed, as the sign-off command's notes on this kit
+# allow for this copy.
+ANTENNA_DECKS  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR    = $(abspath $(BUILD))/antenna_strict
+ANTENNA_VERDICT = python3 scripts/antenna_strict.py --limit 200 --tolerated 220
+
+.PHONY: antenna-strict-top antenna-strict-bad
+antenna-strict-top:
+	mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	grep -q "put('has_diode', 0)" $(ANTENNA_DIR)/strict.drc && grep -q 'area(d) > 0.16 ? 0 : area' $(ANTENNA_DIR)/strict.drc \
+	  || { echo "antenna-strict-top: the kit's deck no longer takes the edits"; exit 1; }
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(TOP_DIR)/6_final.gds -rd topcell=azp_top \
+	  -rd report=$(ANTENNA_DIR)/azp_top.lyrdb > $(ANTENNA_DIR)/azp_top.log 2>&1
+	$(ANTENNA_VERDICT) --lyrdb $(ANTENNA_DIR)/azp_top.lyrdb
+
+# Bad input: a report with one gate at a ratio of 221.5
+antenna-strict-bad:
+	$(ANTENNA_VERDICT) --lyrdb tests/antenna/over_ratio.lyrdb > $(abspath $(BUILD))/antenna_strict_bad.log 2>&1; \
+	  status=$$?; cat $(abspath $(BUILD))/antenna_strict_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "antenna-strict-bad: the check passed a gate at 221.5"; exit 1; fi; \
+	  grep -q '^ANTENNA STRICT FAIL$$' $(abspath $(BUILD))/antenna_strict_bad.log \
+	    || { echo "antenna-strict-bad: the check failed for another reason"; exit 1; }
+	@echo "antenna-strict-bad: the check failed on a gate at 221.5, as it must"
