@@ -231,4 +231,5 @@ so.
        an engine drives (specification 11.2). The kit's deck, counting a
        diode only where the metal so far reaches it, runs on the top's GDS.
      - ``make antenna-strict-top`` and its bad input (run 039); it fails on
-       one engine input gate at a ratio of 1,315, which is open
+       engine 2's ``param_word[24]`` input at a ratio of 1,315, which is
+       open

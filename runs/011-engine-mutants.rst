@@ -68,3 +68,22 @@ The four survivors of the full draw are four of the five listed above.
 The reset change of commit 9e2f33d moved the draw again. On that commit the
 engine catches 25 of 30 of the full draw, with the five survivors listed
 above, and the row in ``signoff/pending`` is back.
+
+Survivors on the frozen RTL
+---------------------------
+
+The five survivors were studied again on the frozen RTL (59f942d) for an
+input sequence that a user of the engine may apply and that changes an
+output. None was found. Four of them (the position delay, bit 2 of the fill
+count, the first-frame flag and bit 0 of the pointer increment) change no
+output for any input while ``scan_mode`` is low, for the reasons above. The
+read enable during writes shows only after a read and a write to the same
+store bank in one cycle, which the bank handover rule of specification 2.5
+excludes, or after a ``bist_compare`` with no read in the cycle before,
+which the interface does not allow. A lockstep comparison of each mutated
+engine against the unmutated one, run outside the repository with random
+lines and parameter words, input gaps, output stalls of up to 700 cycles,
+resets during traffic and BIST, found no output difference in 24 runs for
+each of the five, and found differences for five mutants that the benches
+catch. A whole mutant check of the unchanged benches on commit 3834393 gave
+the same 25 of 30 and 19 of 20.

@@ -14,7 +14,7 @@ sequencer. The design has ten SRAMs.
 
 The picture shows the routed engine of run 034: the two store SRAMs along
 the north edge with their supply straps, and the Metal3 and Metal4 signal
-wiring over the standard cells below them. The routed top of run 037 is in
+wiring over the standard cells below them. The routed top of run 039 is in
 `runs/azp_top_routed.png`: the four engines under their TopMetal2 straps and
 the spine with one parameter table below each engine column.
 
@@ -26,19 +26,20 @@ The specification, interface, integration notes and review table are in
 
 The RTL is frozen at commit 59f942d (specification 14.3). The engine's
 figures come from the flow at commit aeeb1da and its whole sign-off run on
-commit 308b1e7 (runs 034 and 036). The top's come from the flow at commits
-8b08640 and 98521a3 (run 037), and the CI figure from commit b4ca5bd.
+commit 308b1e7 (runs 034 and 036). The top's come from the flow at commit
+7393eb9 and its whole sign-off run on commit e211377 (run 039), and the CI
+figure from commit b4ca5bd.
 
-Neither level is signed off. In the engine's whole sign-off run every
-check passed, DRC included, except its full mutant draw, which stands open
-in `signoff/pending` (`SIGNOFF OPEN`). The top has been rebuilt to GDS with
-its hold, grid, power-intent and four-state misses fixed, and its timing,
-layout, LVS, power and drop checks have been run on it, but not its DRC:
-the whole run of the previous top (run 036) lost two DRC jobs to the
-machine's memory, and its back-end DRC report holds 167,184 off-grid
-TopVia2 markers from the top's grid, which the rebuilt top shares. The grid
-script and the ECO have been corrected since (commits ef7a77e and d9aa470),
-and the top has not been rebuilt with them.
+Neither level is signed off. The engine has had a whole sign-off run in
+which every check ran to its end: every check passed, DRC with the kit's
+extra rules included, except its full mutant draw, which stands open in
+`signoff/pending` (`SIGNOFF OPEN`). The top of run 039 had a whole sign-off
+run in which every check but DRC ended: all of them passed except levels,
+which reads the engine's verdict, and antenna and electrical, which failed
+only because nothing failed any more under their pending rows (the rows are
+now removed). Its DRC, with the kit's extra rules, had not ended when the
+machine it ran on was shut down, and that top's databases were lost with
+it, so the top has no DRC verdict on its final layout.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -52,51 +53,49 @@ and the top has not been rebuilt with them.
 | Engine static drop, its own share | 0.4% | 0.013% (VDD), 0.008% (VSS) | whole sign-off run, run 036 |
 | Engine utilization | 52% | 53.95% on the final layout | run 034 |
 | Engine size | about 20,000 cells (estimate) | 53,377 cells routed, corrected in the specification | run 034 |
-| Top setup, every mode, slow corner, RC max | met | +0.072 ns | sign-off `--only timing`, run 037 |
-| Top hold, fast corner | met | +0.021 ns | sign-off `--only timing`, run 037 |
-| Top slew and capacitance | within the library's limits | slew met; 2 pins over capacitance, 337 fF (limit 300) and 65.15 fF (limit 64) (pending) | sign-off `--only timing`, run 037 |
-| Top LVS, routing, placement, macros, grid | clean | pass | sign-off `--only` layout checks, run 037 |
-| Top antenna | clean | 6 nets over the ratio, up to 1,070 against 200 (pending) | sign-off `--only` layout checks, run 037 |
-| Top DRC | clean | not run on the final top; 167,184 off-grid TopVia2 markers on the previous top | whole sign-off run, run 036 |
+| Top setup, every mode, slow corner, RC max | met | +0.011 ns (func, engines_off, mbist); scan_shift +5.535 ns | whole sign-off run, run 039 |
+| Top hold, fast corner, RC min | met | +0.029 ns | whole sign-off run, run 039 |
+| Top slew, capacitance and fanout | within the library's limits | pass | whole sign-off run, run 039 |
+| Top DRC | clean | not ended in the whole run (machine shut down); the previous top failed only on 167,184 off-grid TopVia2 markers, fixed since | whole sign-off runs, runs 038 and 039 |
+| Top LVS, routing, antenna, placement, macros, grid | clean | pass | whole sign-off run, run 039 |
+| Top gate-level runs, equivalence, mutants, coverage | every run passes, proved, 85% and 70%, 90% | 24 of 24, pass, 93% and 75%, 98.5% lines and 98.3% branches | whole sign-off run, run 039 |
+| Top power at the workload | - | 39.5 mW, each engine at the 6.85 mW of its own run | whole sign-off run, run 039 |
+| Antenna at the engines' edges, strict deck | ratio at most 200 | fail: engine 2's `param_word[24]` input at 1,315 (open); two inputs at 200.2 and 200.5, within the 220 that the check allows | `make antenna-strict-top`, run 039 |
 | Oscillator spurious-free range | better than 90 dBc | 95.9 dBc | `model/report.txt` |
 | Outline aspect | 1:1 to 1.3:1 | 1.026 (3010.08 x 3088.68 um) | specification 14.3 |
-| Southwest keep-out, 200 x 200 um | empty | empty | floorplan check, final layouts, run 037 |
-| Channels between partitions | at most 40 um | 40 um | floorplan check, final layouts, run 037 |
+| Southwest keep-out, 200 x 200 um | empty | empty | floorplan check, final layouts, run 039 |
+| Channels between partitions | at most 40 um | 40 um | floorplan check, final layouts, run 039 |
 | Mutants, full and control draw | 85% and 70% | top 93% and 75%; engine 83% (25 of 30, in `signoff/pending`) and 95% | CI on the frozen RTL |
 | Line and branch coverage | 90% | top 98.5% and 98.2%; engine 98.8% and 98.7% | CI, run 034 |
-| Scan chains | 20, balanced within their level and domain | 1,330 or 1,331 flops per engine chain, 619 per top clk chain, 202 on the ring chain; all 20 shifted through on the final netlists | `make scan-shift-top`, run 037 |
-| BIST on all ten SRAMs, final netlist | passes | all ten tested and passed | `make bist-netlist`, run 037 |
-| Four-state power cycle, final netlist | no always-on flop unknown, processing resumes | pass: 14,333 cycles checked, 532 output beats equal to the model | `make fourstate-netlist`, run 037 |
-| Flat timing across the hierarchy | met | pass: setup +0.072 ns (slow), hold +0.030 ns (fast) | `make flat-timing`, run 037 |
-| Static drop, both levels at 1.25 times the power | 2% | 0.109% VDD_AO, 0.085% VDD_AZ, 0.154% VSS (estimate: engine power from its views) | `make combined-ir`, run 037 |
-| Clamps and domains against the UPF | every engine output clamped, domains exact | 119 of 119 on the final top | UPF check, run 037 |
+| Scan chains | 20, balanced within their level and domain | 1,330 or 1,331 flops per engine chain, 619 per top clk chain, 202 on the ring chain; all 20 shifted through on the final netlists | `make scan-shift-top`, run 039 |
+| BIST on all ten SRAMs, final netlist | passes | all ten tested and passed | `make bist-netlist`, run 039 |
+| Four-state power cycle, final netlist | no always-on flop unknown, processing resumes | pass: 14,333 cycles checked, 532 output beats equal to the model | `make fourstate-netlist`, run 039 |
+| Flat timing across the hierarchy | met | pass: setup +0.011 ns (slow), hold +0.029 ns (fast); into the engines +0.059 ns setup and +0.403 ns hold, out of them +0.442 ns and +0.110 ns | `make flat-timing`, run 039 |
+| Static drop, both levels at 1.25 times the power | 2% | 0.109% VDD_AO, 0.085% VDD_AZ, 0.154% VSS (estimate: engine power from its views) | `make combined-ir`, run 039 |
+| Clamps and domains against the UPF | every engine output clamped, domains exact | 119 of 119 on the final top | UPF check, run 039 |
 
 ## Open items
 
-* The top's DRC. The previous top's back-end report held 167,184
-  off-grid TopVia2 markers from the top's grid script, which now puts those
-  vias on the grid (the top has not been rebuilt since), and 4,096 markers
-  of off-grid Metal1 pins inside the kit's 256x32 SRAM layout in the
-  engines. The engine's own run leaves that SRAM out as a black box and the
-  top's run does not (run 036); if the top's whole run shows them again,
-  they stand in a pending row as a fault of the sign-off command.
-* The top's whole sign-off run. It must start after the engine's has ended,
-  on at most four cores, so that its DRC jobs of about 10 GB each fit the
-  machine's memory, and its DRC may take several hours.
-* Top antenna: the ECO's rounds routed the nets of every moved cell again,
-  and each round left new nets over the ratio (6 after the second). The
-  ECO now keeps unchanged cells in place, and a trial round on a copy of the
-  final top then left none (run 037); the top has not been rebuilt since.
-* Top capacitance: `u_merge.out_data[50]` drives the 1.07 mm net to its
-  port buffer at 337 fF, which repair_design leaves, and the parameter-table
-  SRAM outputs stand near their 60 fF limit, so that another goes over in
-  each round. Every SRAM output should get its buffer at placement rather
-  than in the ECO.
-* The engine's full mutant draw catches 25 of 30; the five survivors change
-  no port, and the row in `signoff/pending` gives each reason.
+* The engine's full mutant draw catches 25 of 30 against the 26 that the
+  limits ask. No input sequence that a user of the engine may apply changes
+  an output under any of the five survivors (run 011), so no test can catch
+  them, and the row stays in `signoff/pending`. With it the engine's run is
+  OPEN, and so is the top's levels check.
+* The top's DRC on its final layout: the whole run of run 039 did not end.
+  The kit's extra rules take hours at the top (the latch-up job ran over
+  2.5 hours).
+* Antenna at the engines' inputs: the strict deck found engine 2's
+  `param_word[24]` input at a ratio of 1,315 on the top of run 039, where a
+  long Metal3 wire reaches the gate and the edge diode joins only through
+  Metal4. The sign-off command's antenna check and the top's repair did not
+  see it, as the engine's abstract carried no gate areas (review row R25).
+* The top's setup margin is +0.011 ns at the slow corner, on the merge's
+  output select, where a fanout tree of four `sg13g2_buf_1` stands in a row
+  (run 039).
 * The engine is more than twice the planned 20,000 cells, and above the
   40,000 that the limits name; the specification gives the measured size and
   its cause.
+* `make ci` takes about 19 minutes, most of it in the mutant runs.
 
 ## Building and testing
 
@@ -131,6 +130,7 @@ takes several hours. Other targets are listed in the following table.
 | `make flat-timing`, `flat-timing-bad` | flat timing across the hierarchy in sta, every top mode, slow and fast |
 | `make combined-ir`, `combined-ir-bad` | the drop of both levels added, at 1.25 times the workload's power |
 | `make check-upf`, `check-upf-bad` | clamps and domains against the UPF |
+| `make antenna-strict-top`, `antenna-strict-bad` | the kit's antenna deck, counting a diode only where the metal so far reaches it, on the top's GDS with the engines |
 | `make fourstate-rtl`, `fourstate-bad` | the four-state simulation of the elaborated RTL |
 | `make pictures` | the layout pictures in `runs/` |
 | `make model-check`, `model-report`, `cases` | the model's checks, its SFDR report and the bench cases |
