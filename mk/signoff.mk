@@ -67,9 +67,9 @@ combined-ir-bad:
 # Strict antenna deck
 # ==============================================================================
 
-# The sign-off command's antenna check leaves out the engines' inputs, whose
-# abstract has no gate area, and the kit's deck lets a diode or driver that
-# only a higher metal joins protect the lower ones. A copy of the kit's deck
+# The kit's deck lets a diode or driver that only a higher metal joins protect
+# the lower ones, and the sign-off command's antenna check reads the engines'
+# inputs only through the gate areas of their abstract. A copy of the kit's deck
 # that counts a diode only once the metal so far reaches it is run on the
 # top's GDS, engines included. Gates up to a ratio of 220 against the rule's
 # 200 are listed and not failed, as the sign-off command's notes on this kit
