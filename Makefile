@@ -124,7 +124,7 @@ ENGINE_ENV = SCAN_CHAINS=4 SCAN_DOMAINS="clk {0 1 2 3}" CORNERS="slow fast" \
   SLOW_LIB_FILES="$(STDCELL_SLOW) $(call sram_libs,$(ENGINE_SRAM),slow_1p08V_125C)" \
   FAST_LIB_FILES="$(STDCELL_FAST) $(call sram_libs,$(ENGINE_SRAM),fast_1p32V_m55C)" \
   TYP_LIB_FILES="$(STDCELL_TYP) $(call sram_libs,$(ENGINE_SRAM),typ_1p20V_25C)" \
-  PLACE_DENSITY=0.62 MAX_UTILIZATION=80 GRT_ADJUST= GRT_ANTENNA_REPAIR=0 DRT_ANTENNA_ROUNDS=3 ECO_ANTENNA_REPAIR=0 ECO_DRIVER_BUFFERS=0 ECO_MACRO_OUTPUT_LOAD_FF= REPAIR_TIMING_FLAGS= SWITCHED_BLOCKS= LEVEL=azp_engine LEVEL_DIR=$(ENGINE_DIR) SYNTH_ODB=$(ENGINE_SYNTH) SDC_FILES="$(ENGINE_SDC)" \
+  PLACE_DENSITY=0.62 MAX_UTILIZATION=80 GRT_ADJUST= GRT_ANTENNA_REPAIR=0 DRT_ANTENNA_ROUNDS=3 ECO_ANTENNA_REPAIR=1 ECO_DRIVER_BUFFERS=0 ECO_MACRO_OUTPUT_LOAD_FF= REPAIR_TIMING_FLAGS= SWITCHED_BLOCKS= LEVEL=azp_engine LEVEL_DIR=$(ENGINE_DIR) SYNTH_ODB=$(ENGINE_SYNTH) SDC_FILES="$(ENGINE_SDC)" \
   UTILIZATION=$(ENGINE_UTILIZATION) UTIL_TOLERANCE=$(ENGINE_UTIL_TOL) REPAIR_GROWTH=$(REPAIR_GROWTH) \
   ENGINE_INPUT_SPAN=$(ENGINE_INPUT_SPAN) ENGINE_OUTPUT_SPAN=$(ENGINE_OUTPUT_SPAN) CORE_MARGIN=$(ENGINE_CORE_MARGIN) SRAM_HALO=$(SRAM_HALO) STRAP_PITCH=$(STRAP_PITCH) COLUMN_CHANNEL=$(COLUMN_CHANNEL)
 
@@ -199,7 +199,7 @@ route-engine: $(ENGINE_DIR)/5_2_route.odb
 # built, and CI takes them from global placement, where the clock is ideal.
 ABSTRACT_STAGE ?= 6_final
 ABSTRACT_TREE   = $(if $(filter 4_% 5_% 6_%,$(ABSTRACT_STAGE)),1,0)
-ABSTRACT_SPEF   = $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(ENGINE_DIR)/5_3_eco)
+ABSTRACT_SPEF   = $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(ENGINE_DIR)/5_4_eco)
 
 $(ENGINE_LEF): $(ENGINE_DIR)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl flow/scripts/timing_model.tcl
 	mkdir -p $(ENGINE_VIEWS)
@@ -340,8 +340,14 @@ $(ENGINE_DIR)/5_2_route.spef: $(ENGINE_DIR)/5_2_route.odb flow/scripts/extract.t
 $(ENGINE_DIR)/5_3_eco.odb: $(ENGINE_DIR)/5_2_route.odb $(ENGINE_DIR)/5_2_route.spef flow/scripts/eco.tcl
 	$(call run_stage,$(ENGINE_PNR_ENV) ECO_IN=5_2_route ECO_OUT=5_3_eco,flow/scripts/eco.tcl,$(ENGINE_DIR)/logs/5_3_eco.log)
 
-$(ENGINE_DIR)/6_final.odb: $(ENGINE_DIR)/5_3_eco.odb flow/scripts/final.tcl
-	$(call run_stage,$(ENGINE_ENV) FINAL_IN=5_3_eco,flow/scripts/final.tcl,$(ENGINE_DIR)/logs/6_final.log)
+# The engine's first round routes its repaired nets again, and one of them
+# came out over the antenna ratio (run 040); the second round puts diodes on
+# what the first left, as at the top.
+$(ENGINE_DIR)/5_4_eco.odb: $(ENGINE_DIR)/5_3_eco.odb flow/scripts/eco.tcl
+	$(call run_stage,$(ENGINE_PNR_ENV) ECO_IN=5_3_eco ECO_OUT=5_4_eco,flow/scripts/eco.tcl,$(ENGINE_DIR)/logs/5_4_eco.log)
+
+$(ENGINE_DIR)/6_final.odb: $(ENGINE_DIR)/5_4_eco.odb flow/scripts/final.tcl
+	$(call run_stage,$(ENGINE_ENV) FINAL_IN=5_4_eco,flow/scripts/final.tcl,$(ENGINE_DIR)/logs/6_final.log)
 
 $(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/6_final.odb
 	$(call write_gds,$(ENGINE_DIR),azp_engine,$(GDS_TECH_LEF) $(SRAM_DIR)/lef/$(ENGINE_SRAM).lef,$(GDS_CELLS) $(SRAM_DIR)/gds/$(ENGINE_SRAM).gds)
@@ -372,7 +378,7 @@ $(ENGINE_DIR)/6_final.v $(ENGINE_DIR)/6_final.def: $(ENGINE_DIR)/6_final.odb ;
 $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.def: $(TOP_DIR)/6_final.odb ;
 
 .PHONY: eco-engine final-engine eco-top route-top final-top
-eco-engine:   $(ENGINE_DIR)/5_3_eco.odb
+eco-engine:   $(ENGINE_DIR)/5_4_eco.odb
 final-engine: $(ENGINE_DIR)/6_final.gds
 route-top:    $(TOP_DIR)/5_2_route.odb
 eco-top:      $(TOP_DIR)/5_4_eco.odb
