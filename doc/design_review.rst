@@ -222,13 +222,14 @@ so.
        its bad input with a delay cell ahead of a clamp
        (``make check-upf-bad``, run 037)
    * - R25
-     - The engine's abstract has no gate areas, so the antenna checks of the
-       top's flow and of sign-off leave out the engines' inputs. A long top
+     - The engine's abstract had no gate areas, so the antenna checks of the
+       top's flow and of sign-off left out the engines' inputs. A long top
        wire can reach an input gate on a lower metal than the diode beside
        the pin.
      - medium
      - An antenna diode beside each engine input and beside each gate that
-       an engine drives (specification 11.2). The kit's deck, counting a
+       an engine drives, and the gate and diffusion areas of each engine pin
+       in its abstract (specification 11.2). The kit's deck, counting a
        diode only where the metal so far reaches it, runs on the top's GDS.
      - ``make antenna-strict-top`` and its bad input (run 039); it fails on
        engine 2's ``param_word[24]`` input at a ratio of 1,315, which is

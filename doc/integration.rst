@@ -16,8 +16,8 @@ Interface).
 ========
 
 The hand-off views are listed in the following table. The build writes them
-under ``build/``. Only views of the placed design exist so far, and the GDS,
-the routed netlist and the SPEF follow the first routed run.
+under ``build/``; none of them is committed. The top's own LEF abstract and
+Liberty views for the chip are not built yet.
 
 ==================== =============================================== ==============
 View                 Content                                         State
@@ -25,10 +25,15 @@ View                 Content                                         State
 UPF                  ``upf/azp_top.upf``, domains PD_AO and PD_AZ    written
 constraints          ``constraints/azp_top.<mode>.sdc`` and the      written
                      environment and port files
-engine LEF           abstract with TopMetal1 supply pins             placed design
-engine Liberty       one view per corner, each from its own session  placed design
-GDS, LEF, Liberty    of ``azp_top``                                  not built yet
-netlist, SPEF        of ``azp_top`` and ``azp_engine``               not built yet
+engine LEF           abstract with TopMetal1 supply pins and pin     final design
+                     antenna areas
+engine Liberty       one view per corner, each from its own session  final design and
+                                                                     its SPEF
+GDS                  of ``azp_top``, engines merged                  built by
+                                                                     ``make final-top``
+LEF, Liberty         of ``azp_top``                                  not built yet
+netlist, SPEF        of ``azp_top`` and ``azp_engine``               built by the final
+                                                                     and ECO stages
 ==================== =============================================== ==============
 
 2. Supplies

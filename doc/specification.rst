@@ -622,8 +622,12 @@ array is aligned to it, which leaves a 210 um band on the west side for the
 west pins, the ring and the BIST controller. Rows above the keep-out start
 3 um clear of it, since a rail closer to it loses its grid vias to the
 keep-out's obstructions. An antenna diode stands beside each engine input
-and beside each top gate that an engine output drives, because the engine's
-abstract carries no gate areas for the top's antenna repair.
+and beside each top gate that an engine output drives. Each signal pin of
+the engine's abstract carries the gate and diffusion area of the cells that
+its net reaches inside the engine, so that the top's antenna repair sees
+the engine's input gates: the diode beside a pin protects a top wire only
+through the metal that reaches it, and a long wire on a lower layer charged
+an input gate alone before the abstract carried these areas (run 039).
 
 With the measured engine of 1360.00 x 1285.20 um the die is 3010.08 x
 3088.68 um, an aspect of 1.026, inside the required 1:1 to 1.3:1 (run 013).
