@@ -66,7 +66,7 @@ so.
      - bench run ``powerloss``; four-state run on the elaborated RTL
        (``make fourstate-rtl``, run 031); ``make fourstate-netlist`` on the
        final engine and the final top, through two power cycles and a
-       power-good loss at full rate (runs 037 and 039)
+       power-good loss at full rate (runs 037, 039 and 040)
    * - R6
      - BIST started during traffic: ``A_MEN`` high next to an ``A_BIST_EN``
        change, and both tables overwritten and used afterwards.
@@ -99,7 +99,7 @@ so.
      - top drop on the first floorplan (runs 008 and 010, VDD_AO open);
        engine drop 0.013% at the workload's power (run 034); combined drop
        of both final levels at 1.25 times that power, at most 0.154% on
-       VSS (``make combined-ir``, runs 037 and 039)
+       VSS (``make combined-ir``, runs 037, 039 and 040)
    * - R10
      - A 300 um spine leaves the top at about 80% density.
      - medium
@@ -218,7 +218,7 @@ so.
      - Nothing but antenna diodes may stand between an engine output and its
        clamp. The top's stages keep those nets out of repair
        (specification 10).
-     - UPF check on the final top, 119 of 119 items (runs 037 and 039), and
+     - UPF check on the final top, 119 of 119 items (runs 037, 039 and 040), and
        its bad input with a delay cell ahead of a clamp
        (``make check-upf-bad``, run 037)
    * - R25
@@ -231,6 +231,8 @@ so.
        an engine drives, and the gate and diffusion areas of each engine pin
        in its abstract (specification 11.2). The kit's deck, counting a
        diode only where the metal so far reaches it, runs on the top's GDS.
-     - ``make antenna-strict-top`` and its bad input (run 039); it fails on
-       engine 2's ``param_word[24]`` input at a ratio of 1,315, which is
-       open
+     - ``make antenna-strict-top`` and its bad input (run 039); it failed
+       on engine 2's ``param_word[24]`` input at a ratio of 1,315 before the
+       abstract had gate areas. On the top of run 040 the sign-off command's
+       antenna check, which now reads them, passes; the strict deck had not
+       ended on it, so the row stays open

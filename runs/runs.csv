@@ -37,3 +37,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 037,2026-12-21,98521a3,azp_top,6_final,0.072,0.000,0.021,0,,241050,rebuilt with isolation nets kept out of repair and two ECO rounds; UPF 119 of 119; four-state netlist pass; 6 antenna nets and 2 capacitance pins left; DRC not run
 038,2026-12-21,d5c2f33,azp_top,signoff,0.072,0.000,0.021,0,167184,241048,whole sign-off run of the run-037 top: SIGNOFF FAIL (26 passed); drc failed only on 167184 TopVia2 off-grid markers (fixed in ef7a77e); engines black-boxed; main DRC rules only
 039,2026-12-21,7393eb9,azp_top,6_final,0.011,0.000,0.029,0,0,,rebuilt from the grid with on-grid engine-pin vias and the new ECO steps; whole sign-off run on e211377 not ended (machine shut down in the extra-rules DRC); every other check passed but levels; strict antenna deck: 1 engine input at 1315
+040,2026-12-21,fb8e447,azp_engine,signoff,0.175,0.000,0.032,0,0,813597,clean rebuild: equal to runs 033 and 034 up to the first ECO round; a second ECO round put 2 diodes on a net that the first left at antenna ratio 266; whole sign-off run SIGNOFF OPEN (27 passed; mutants open); DRC with extra rules in 5709 s
+040,2026-12-21,fb8e447,azp_top,6_final,0.053,0.000,0.031,0,,240970,clean rebuild against the engine abstract with pin antenna areas; sign-off --only every check but drc lvs levels: 26 of 26 pass; whole run's drc and lvs not ended at the time of writing

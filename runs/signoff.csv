@@ -2,15 +2,15 @@ name,figure,value
 azp_engine,bench_range_bin_cycles,68
 azp_engine,bench_steady_end_ns,522252
 azp_engine,bench_steady_start_ns,489227
-azp_engine,cell_area_um2,813557
+azp_engine,cell_area_um2,813597
 azp_engine,core_area_um2,1.69137e+06
 azp_engine,die_area_um2,1.74787e+06
 azp_engine,excepted_endpoints,0
 azp_engine,exceptions,8
-azp_engine,hold_slack_ns,0.033425
+azp_engine,hold_slack_ns,0.032191
 azp_engine,period_ns,7.142
 azp_engine,power_mw,6.84641
-azp_engine,setup_slack_ns,0.176757
+azp_engine,setup_slack_ns,0.17531
 azp_engine,synth_cells,48432
 azp_engine,timed_endpoints,43412
-azp_engine,wire_length_um,1.99938e+06
+azp_engine,wire_length_um,2.0003e+06

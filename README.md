@@ -10,11 +10,11 @@ VDD_AZ. The always-on top `azp_top` on VDD_AO holds the link interfaces, two
 256x64 parameter tables, memory BIST, the configuration ring and the power
 sequencer. The design has ten SRAMs.
 
-![Routed engine partition, run 034](runs/azp_engine_routed.png)
+![Routed engine partition, run 040](runs/azp_engine_routed.png)
 
-The picture shows the routed engine of run 034: the two store SRAMs along
+The picture shows the routed engine of run 040: the two store SRAMs along
 the north edge with their supply straps, and the Metal3 and Metal4 signal
-wiring over the standard cells below them. The routed top of run 039 is in
+wiring over the standard cells below them. The routed top of run 040 is in
 `runs/azp_top_routed.png`: the four engines under their TopMetal2 straps and
 the spine with one parameter table below each engine column.
 
@@ -24,55 +24,59 @@ The specification, interface, integration notes and review table are in
 
 ## Status
 
-The RTL is frozen at commit 59f942d (specification 14.3). The engine's
-figures come from the flow at commit aeeb1da and its whole sign-off run on
-commit 308b1e7 (runs 034 and 036). The top's come from the flow at commit
-7393eb9 and its whole sign-off run on commit e211377 (run 039), and the CI
-figure from commit b4ca5bd.
+The RTL is frozen at commit 59f942d (specification 14.3). Both levels were
+rebuilt from a clean build folder with the flow at commit fb8e447 (run 040),
+and the figures below come from that build unless a row names another run.
+The engine's come from its whole sign-off run and the top's from a sign-off
+run of every check but DRC, LVS and levels and from the checks of its
+whole run that had ended, all on commit fb8e447. The CI figure is from
+commit fb8e447.
 
-Neither level is signed off. The engine has had a whole sign-off run in
-which every check ran to its end: every check passed, DRC with the kit's
-extra rules included, except its full mutant draw, which stands open in
-`signoff/pending` (`SIGNOFF OPEN`). The top of run 039 had a whole sign-off
-run in which every check but DRC ended: all of them passed except levels,
-which reads the engine's verdict, and antenna and electrical, which failed
-only because nothing failed any more under their pending rows (the rows are
-now removed). Its DRC, with the kit's extra rules, had not ended when the
-machine it ran on was shut down, and that top's databases were lost with
-it, so the top has no DRC verdict on its final layout.
+Neither level is signed off. The engine's whole sign-off run ended
+`SIGNOFF OPEN`: every check passed, DRC with the kit's extra rules
+included, except its full mutant draw, which stands open in
+`signoff/pending`. At the top, every check that its `--only` run took
+passed (26 of 26), antenna included now that the engine's abstract gives
+its pins' gate areas. The top's whole run, which adds DRC, LVS and levels,
+was started once the engine's had ended. When these figures were written
+its DRC (with the kit's extra rules) was still running, and the 27 checks
+of it that had ended had passed, LVS (11 of 11) among them, so the top has
+no DRC verdict on its final layout yet. Its levels check will be open while
+the engine's run is.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | at most 68 cycles per range bin | 68 | bench `workload` |
-| Engine setup at 140 MHz, slow corner, RC max, 5% OCV | met | +0.177 ns (func and mbist); scan_shift +13.380 ns | whole sign-off run, run 036 |
-| Engine hold, fast corner, RC min | met | +0.033 ns | whole sign-off run, run 036 |
-| Engine DRC, LVS, routing, antenna | clean | pass | whole sign-off run, run 036 |
-| Engine equivalence to the RTL and the synthesized netlist | proved | pass, scan held as inserted | whole sign-off run, run 036 |
-| Engine gate-level runs from random starts | every run passes | 24 of 24 | whole sign-off run, run 036 |
-| Engine power at the workload | - | 6.85 mW (typical) | whole sign-off run, run 036 |
-| Engine static drop, its own share | 0.4% | 0.013% (VDD), 0.008% (VSS) | whole sign-off run, run 036 |
-| Engine utilization | 52% | 53.95% on the final layout | run 034 |
+| Engine setup at 140 MHz, slow corner, RC max, 5% OCV | met | +0.175 ns (func and mbist) | whole sign-off run, run 040 |
+| Engine hold, fast corner, RC min | met | +0.032 ns | whole sign-off run, run 040 |
+| Engine DRC, LVS, routing, antenna | clean | pass (DRC 3 of 3 with the extra rules, 5,709 s) | whole sign-off run, run 040 |
+| Engine equivalence to the RTL and the synthesized netlist | proved | pass, scan held as inserted | whole sign-off run, run 040 |
+| Engine gate-level runs from random starts | every run passes | 24 of 24 | whole sign-off run, run 040 |
+| Engine power at the workload | - | 6.85 mW (typical) | whole sign-off run, run 040 |
+| Engine static drop, its own share | 0.4% | 0.013% (VDD), 0.008% (VSS) | whole sign-off run, run 040 |
+| Engine utilization | 52% | 54.0% on the final layout | floorplan check, run 040 |
 | Engine size | about 20,000 cells (estimate) | 53,377 cells routed, corrected in the specification | run 034 |
-| Top setup, every mode, slow corner, RC max | met | +0.011 ns (func, engines_off, mbist); scan_shift +5.535 ns | whole sign-off run, run 039 |
-| Top hold, fast corner, RC min | met | +0.029 ns | whole sign-off run, run 039 |
-| Top slew, capacitance and fanout | within the library's limits | pass | whole sign-off run, run 039 |
-| Top DRC | clean | not ended in the whole run (machine shut down); the previous top failed only on 167,184 off-grid TopVia2 markers, fixed since | whole sign-off runs, runs 038 and 039 |
-| Top LVS, routing, antenna, placement, macros, grid | clean | pass | whole sign-off run, run 039 |
-| Top gate-level runs, equivalence, mutants, coverage | every run passes, proved, 85% and 70%, 90% | 24 of 24, pass, 93% and 75%, 98.5% lines and 98.3% branches | whole sign-off run, run 039 |
-| Top power at the workload | - | 39.5 mW, each engine at the 6.85 mW of its own run | whole sign-off run, run 039 |
-| Antenna at the engines' edges, strict deck | ratio at most 200 | fail: engine 2's `param_word[24]` input at 1,315 (open); two inputs at 200.2 and 200.5, within the 220 that the check allows | `make antenna-strict-top`, run 039 |
+| Top setup, every mode, slow corner, RC max | met | +0.053 ns (func, engines_off, mbist); scan_shift +5.535 ns | sign-off `--only`, run 040 |
+| Top hold, fast corner, RC min | met | +0.031 ns | sign-off `--only`, run 040 |
+| Top slew, capacitance and fanout | within the library's limits | pass (37 of 37) | sign-off `--only`, run 040 |
+| Top DRC | clean | not ended in the whole run; the previous top failed only on 167,184 off-grid TopVia2 markers, fixed since | whole sign-off runs, runs 038 and 040 |
+| Top routing, antenna, placement, macros, grid | clean | pass | sign-off `--only`, run 040 |
+| Top LVS | clean | pass, 11 of 11 | whole sign-off run, run 040 |
+| Top gate-level runs, equivalence, mutants, coverage | every run passes, proved, 85% and 70%, 90% | 24 of 24, pass, 93% and 75%, 98.5% lines and 98.3% branches | sign-off `--only`, run 040 |
+| Top power at the workload | - | 39.5 mW: the top's cells 12.1 mW and each engine at the 6.85 mW of its own run | whole sign-off run, run 040 |
+| Antenna at the engines' edges, strict deck | ratio at most 200 | not ended on the top of run 040 (its last layer was being read); on the top of run 039, before the abstract's gate areas, engine 2's `param_word[24]` input at 1,315 | `make antenna-strict-top`, runs 039 and 040 |
 | Oscillator spurious-free range | better than 90 dBc | 95.9 dBc | `model/report.txt` |
 | Outline aspect | 1:1 to 1.3:1 | 1.026 (3010.08 x 3088.68 um) | specification 14.3 |
-| Southwest keep-out, 200 x 200 um | empty | empty | floorplan check, final layouts, run 039 |
-| Channels between partitions | at most 40 um | 40 um | floorplan check, final layouts, run 039 |
-| Mutants, full and control draw | 85% and 70% | top 93% and 75%; engine 83% (25 of 30, in `signoff/pending`) and 95% | CI on the frozen RTL |
-| Line and branch coverage | 90% | top 98.5% and 98.2%; engine 98.8% and 98.7% | CI, run 034 |
-| Scan chains | 20, balanced within their level and domain | 1,330 or 1,331 flops per engine chain, 619 per top clk chain, 202 on the ring chain; all 20 shifted through on the final netlists | `make scan-shift-top`, run 039 |
-| BIST on all ten SRAMs, final netlist | passes | all ten tested and passed | `make bist-netlist`, run 039 |
-| Four-state power cycle, final netlist | no always-on flop unknown, processing resumes | pass: 14,333 cycles checked, 532 output beats equal to the model | `make fourstate-netlist`, run 039 |
-| Flat timing across the hierarchy | met | pass: setup +0.011 ns (slow), hold +0.029 ns (fast); into the engines +0.059 ns setup and +0.403 ns hold, out of them +0.442 ns and +0.110 ns | `make flat-timing`, run 039 |
-| Static drop, both levels at 1.25 times the power | 2% | 0.109% VDD_AO, 0.085% VDD_AZ, 0.154% VSS (estimate: engine power from its views) | `make combined-ir`, run 039 |
-| Clamps and domains against the UPF | every engine output clamped, domains exact | 119 of 119 on the final top | UPF check, run 039 |
+| Southwest keep-out, 200 x 200 um | empty | empty | floorplan check, final layouts, run 040 |
+| Channels between partitions | at most 40 um | 40 um | floorplan check, final layouts, run 040 |
+| Mutants, full and control draw | 85% and 70% | top 93% and 75%; engine 83% (25 of 30, in `signoff/pending`) and 95% | sign-off runs, run 040 |
+| Line and branch coverage | 90% | top 98.5% and 98.3%; engine 100% and 100% | sign-off runs, run 040 |
+| Scan chains | 20, balanced within their level and domain | 1,330 or 1,331 flops per engine chain, 619 per top clk chain, 202 on the ring chain; all 20 shifted through on the final netlists | `make scan-shift-top`, run 040 |
+| BIST on all ten SRAMs, final netlist | passes | all ten tested and passed | `make bist-netlist`, run 040 |
+| Four-state power cycle, final netlist | no always-on flop unknown, processing resumes | pass | `make fourstate-netlist`, run 040 |
+| Flat timing across the hierarchy | met | pass: setup +0.053 ns (slow), hold +0.031 ns (fast); into the engines +0.088 ns setup and +0.403 ns hold, out of them +0.452 ns and +0.114 ns | `make flat-timing`, run 040 |
+| Static drop, both levels at 1.25 times the power | 2% | 0.109% VDD_AO, 0.085% VDD_AZ, 0.154% VSS (engine power from its own run) | `make combined-ir`, run 040 |
+| Clamps and domains against the UPF | every engine output clamped, domains exact | 119 of 119 on the final top | UPF check, run 040 |
 
 ## Open items
 
@@ -81,17 +85,21 @@ it, so the top has no DRC verdict on its final layout.
   an output under any of the five survivors (run 011), so no test can catch
   them, and the row stays in `signoff/pending`. With it the engine's run is
   OPEN, and so is the top's levels check.
-* The top's DRC on its final layout: the whole run of run 039 did not end.
-  The kit's extra rules take hours at the top (the latch-up job ran over
-  2.5 hours).
+* The top's whole sign-off run on the final layout of run 040: its DRC had
+  not ended when these figures were written. The kit's extra rules
+  take over an hour at the top, and the top's DRC can start only once the
+  engine's whole run has passed DRC and LVS on the same engine GDS, since
+  only then are the engines black boxes in it.
 * Antenna at the engines' inputs: the strict deck found engine 2's
   `param_word[24]` input at a ratio of 1,315 on the top of run 039, where a
   long Metal3 wire reaches the gate and the edge diode joins only through
-  Metal4. The sign-off command's antenna check and the top's repair did not
-  see it, as the engine's abstract carried no gate areas (review row R25).
-* The top's setup margin is +0.011 ns at the slow corner, on the merge's
-  output select, where a fanout tree of four `sg13g2_buf_1` stands in a row
-  (run 039).
+  Metal4. The engine's abstract now gives its pins' gate areas, so that the
+  top's repair and the sign-off command's antenna check (which passes on
+  the top of run 040) see such inputs; the strict deck had not ended on
+  that top when these figures were written (review row R25).
+* The top's setup margin is +0.053 ns at the slow corner, on the recovery
+  path from the core reset synchronizer to the merge's entry registers,
+  through a fanout tree of `sg13g2_buf_1` (run 040).
 * The engine is more than twice the planned 20,000 cells, and above the
   40,000 that the limits name; the specification gives the measured size and
   its cause.
@@ -110,12 +118,15 @@ with their stage checks, the early constraint checks of both levels, the
 power-intent check, the four-state simulation of the elaborated RTL and the
 floorplan check. The power-intent check and the four-state simulation also
 run on a bad input each, on which they must fail. On this 15-core machine
-`make ci` took 19 minutes in CI, most of it in the mutant runs.
+`make ci` took 19 to 20 minutes in CI (commits 1796764 and fb8e447), most
+of it in the mutant runs.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each, the engine first, and then the project's own
 checks on the final data, each with its bad input. It runs outside CI and
-takes several hours. Other targets are listed in the following table.
+takes several hours: in run 040 the engine took 2 hours 18 minutes to its
+GDS (with CI beside it), the engine's whole run 1 hour 38 minutes, and the
+top 1 hour 16 minutes to its GDS beside that run. Other targets are listed in the following table.
 
 | Target | What it does |
 |---|---|
