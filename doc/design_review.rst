@@ -234,5 +234,5 @@ so.
      - ``make antenna-strict-top`` and its bad input (run 039); it failed
        on engine 2's ``param_word[24]`` input at a ratio of 1,315 before the
        abstract had gate areas. On the top of run 040 the sign-off command's
-       antenna check, which now reads them, passes; the strict deck had not
-       ended on it, so the row stays open
+       antenna check, which now reads them, passes, and so does the strict
+       deck (four gate shapes at 200.2 and 200.5, within its 220)

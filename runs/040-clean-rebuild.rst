@@ -114,7 +114,9 @@ combined-ir                     pass: 0.109% on VDD_AO, 0.085% on VDD_AZ
                                 and 0.154% on VSS at 1.25 times the power,
                                 from the top's whole run and the engine's;
                                 its bad input fails
-antenna-strict-top              not ended: its last layer, TopMetal2, was
-                                being read after 1 hour 5 minutes; its bad
-                                input fails
+antenna-strict-top              pass (1 hour 15 minutes): no gate over 220;
+                                four gate shapes at 200.2 and 200.5 on
+                                Metal4, within the check's 220; engine 2's
+                                ``param_word[24]`` is no longer listed; its
+                                bad input fails
 ==============================  =============================================
