@@ -799,6 +799,7 @@ The aspect is 1.026. The spine needs 221 um for the top's cells at the
 placement density and is held at 400 um (review row R10).
 
 The RTL is frozen at commit 59f942d, on which both levels were taken to GDS
-and a whole sign-off run (runs 033 and 034). A later RTL change needs a
+and a whole sign-off run (runs 033 and 034; the top's first whole run in
+which every check ended is run 041). A later RTL change needs a
 reason from a report, a review row or a failing test, which its commit
 names.

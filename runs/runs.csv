@@ -39,3 +39,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 039,2026-12-21,7393eb9,azp_top,6_final,0.011,0.000,0.029,0,0,,rebuilt from the grid with on-grid engine-pin vias and the new ECO steps; whole sign-off run on e211377 not ended (machine shut down in the extra-rules DRC); every other check passed but levels; strict antenna deck: 1 engine input at 1315
 040,2026-12-21,fb8e447,azp_engine,signoff,0.175,0.000,0.032,0,0,813597,clean rebuild: equal to runs 033 and 034 up to the first ECO round; a second ECO round put 2 diodes on a net that the first left at antenna ratio 266; whole sign-off run SIGNOFF OPEN (27 passed; mutants open); DRC with extra rules in 5709 s
 040,2026-12-21,fb8e447,azp_top,6_final,0.053,0.000,0.031,0,,240970,clean rebuild against the engine abstract with pin antenna areas; sign-off --only every check but drc lvs levels: 26 of 26 pass; whole run's drc and lvs not ended at the time of writing
+041,2026-12-21,be01f34,azp_top,signoff,0.053,0.000,0.031,0,0,240974,whole sign-off run of the run-040 top: SIGNOFF OPEN (29 passed; open: levels from the engine's mutant row); drc with extra rules 0 markers in 11431 s; lvs 11 of 11; density not checked (no metal fill)

@@ -27,22 +27,19 @@ The specification, interface, integration notes and review table are in
 The RTL is frozen at commit 59f942d (specification 14.3). Both levels were
 rebuilt from a clean build folder with the flow at commit fb8e447 (run 040),
 and the figures below come from that build unless a row names another run.
-The engine's come from its whole sign-off run and the top's from a sign-off
-run of every check but DRC, LVS and levels and from the checks of its
-whole run that had ended, all on commit fb8e447. The CI figure is from
-commit fb8e447.
+The engine's come from its whole sign-off run (run 040, project files at
+commit fb8e447), the top's from its whole sign-off run on the same layout
+(run 041, project files at commit be01f34), and those of the project's own
+checks from run 040. The CI figure is from commits fb8e447 and be01f34.
 
 Neither level is signed off. The engine's whole sign-off run ended
 `SIGNOFF OPEN`: every check passed, DRC with the kit's extra rules
 included, except its full mutant draw, which stands open in
-`signoff/pending`. At the top, every check that its `--only` run took
-passed (26 of 26), antenna included now that the engine's abstract gives
-its pins' gate areas. The top's whole run, which adds DRC, LVS and levels,
-was started once the engine's had ended. When these figures were written
-its DRC (with the kit's extra rules) was still running, and the 27 checks
-of it that had ended had passed, LVS (11 of 11) among them, so the top has
-no DRC verdict on its final layout yet. Its levels check will be open while
-the engine's run is.
+`signoff/pending`. The top's whole run ended `SIGNOFF OPEN azp_top` with 29
+checks passed, DRC with the extra rules (0 markers, 11,431 s) and LVS (11 of
+11) among them; its one open check is `levels`, which reads the engine's
+OPEN verdict. Neither run checked the kit's density rules, since neither
+level carries metal fill.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -56,26 +53,26 @@ the engine's run is.
 | Engine static drop, its own share | 0.4% | 0.013% (VDD), 0.008% (VSS) | whole sign-off run, run 040 |
 | Engine utilization | 52% | 54.0% on the final layout | floorplan check, run 040 |
 | Engine size | about 20,000 cells (estimate) | 53,377 cells routed, corrected in the specification | run 034 |
-| Top setup, every mode, slow corner, RC max | met | +0.053 ns (func, engines_off, mbist); scan_shift +5.535 ns | sign-off `--only`, run 040 |
-| Top hold, fast corner, RC min | met | +0.031 ns | sign-off `--only`, run 040 |
-| Top slew, capacitance and fanout | within the library's limits | pass (37 of 37) | sign-off `--only`, run 040 |
-| Top DRC | clean | not ended in the whole run; the previous top failed only on 167,184 off-grid TopVia2 markers, fixed since | whole sign-off runs, runs 038 and 040 |
-| Top routing, antenna, placement, macros, grid | clean | pass | sign-off `--only`, run 040 |
-| Top LVS | clean | pass, 11 of 11 | whole sign-off run, run 040 |
-| Top gate-level runs, equivalence, mutants, coverage | every run passes, proved, 85% and 70%, 90% | 24 of 24, pass, 93% and 75%, 98.5% lines and 98.3% branches | sign-off `--only`, run 040 |
-| Top power at the workload | - | 39.5 mW: the top's cells 12.1 mW and each engine at the 6.85 mW of its own run | whole sign-off run, run 040 |
+| Top setup, every mode, slow corner, RC max | met | +0.053 ns (func, engines_off, mbist); scan_shift +5.535 ns | whole sign-off run, run 041 |
+| Top hold, fast corner, RC min | met | +0.031 ns | whole sign-off run, run 041 |
+| Top slew, capacitance and fanout | within the library's limits | pass (37 of 37) | whole sign-off run, run 041 |
+| Top DRC | clean | pass: 862 rules with the extra rules, 0 markers, 11,431 s; engines and SRAMs as black boxes; density rules not run (no metal fill) | whole sign-off run, run 041 |
+| Top routing, antenna, placement, macros, grid | clean | pass | whole sign-off run, run 041 |
+| Top LVS | clean | pass, 11 of 11 (289,973 instances, 10,635 nets, 188 ports) | whole sign-off run, run 041 |
+| Top gate-level runs, equivalence, mutants, coverage | every run passes, proved, 85% and 70%, 90% | 24 of 24, pass, 93% and 75%, 98.5% lines and 98.3% branches | whole sign-off run, run 041 |
+| Top power at the workload | - | 39.5 mW: the top's cells 12.1 mW and each engine at the 6.85 mW of its own run | whole sign-off run, run 041 |
 | Antenna at the engines' edges, strict deck | ratio at most 200 | pass: no gate over 220; four gate shapes at 200.2 and 200.5 (Metal4), within the 220 that the check allows (on the top of run 039, before the abstract's gate areas: engine 2's `param_word[24]` input at 1,315) | `make antenna-strict-top`, runs 039 and 040 |
 | Oscillator spurious-free range | better than 90 dBc | 95.9 dBc | `model/report.txt` |
 | Outline aspect | 1:1 to 1.3:1 | 1.026 (3010.08 x 3088.68 um) | specification 14.3 |
 | Southwest keep-out, 200 x 200 um | empty | empty | floorplan check, final layouts, run 040 |
 | Channels between partitions | at most 40 um | 40 um | floorplan check, final layouts, run 040 |
-| Mutants, full and control draw | 85% and 70% | top 93% and 75%; engine 83% (25 of 30, in `signoff/pending`) and 95% | sign-off runs, run 040 |
-| Line and branch coverage | 90% | top 98.5% and 98.3%; engine 100% and 100% | sign-off runs, run 040 |
+| Mutants, full and control draw | 85% and 70% | top 93% and 75%; engine 83% (25 of 30, in `signoff/pending`) and 95% | whole sign-off runs, runs 040 (engine) and 041 (top) |
+| Line and branch coverage | 90% | top 98.5% and 98.3%; engine 100% and 100% | whole sign-off runs, runs 040 (engine) and 041 (top) |
 | Scan chains | 20, balanced within their level and domain | 1,330 or 1,331 flops per engine chain, 619 per top clk chain, 202 on the ring chain; all 20 shifted through on the final netlists | `make scan-shift-top`, run 040 |
 | BIST on all ten SRAMs, final netlist | passes | all ten tested and passed | `make bist-netlist`, run 040 |
 | Four-state power cycle, final netlist | no always-on flop unknown, processing resumes | pass | `make fourstate-netlist`, run 040 |
 | Flat timing across the hierarchy | met | pass: setup +0.053 ns (slow), hold +0.031 ns (fast); into the engines +0.088 ns setup and +0.403 ns hold, out of them +0.452 ns and +0.114 ns | `make flat-timing`, run 040 |
-| Static drop, both levels at 1.25 times the power | 2% | 0.109% VDD_AO, 0.085% VDD_AZ, 0.154% VSS (engine power from its own run) | `make combined-ir`, run 040 |
+| Static drop, both levels at 1.25 times the power | 2% | 0.109% VDD_AO, 0.085% VDD_AZ, 0.154% VSS (engine power from its own run) | `make combined-ir`, runs 040 and 041 |
 | Clamps and domains against the UPF | every engine output clamped, domains exact | 119 of 119 on the final top | UPF check, run 040 |
 
 ## Open items
@@ -85,14 +82,15 @@ the engine's run is.
   an output under any of the five survivors (run 011), so no test can catch
   them, and the row stays in `signoff/pending`. With it the engine's run is
   OPEN, and so is the top's levels check.
-* The top's whole sign-off run on the final layout of run 040: its DRC had
-  not ended when these figures were written. The kit's extra rules
-  take over an hour at the top, and the top's DRC can start only once the
-  engine's whole run has passed DRC and LVS on the same engine GDS, since
-  only then are the engines black boxes in it.
-* The top's setup margin is +0.053 ns at the slow corner, on the recovery
-  path from the core reset synchronizer to the merge's entry registers,
-  through a fanout tree of `sg13g2_buf_1` (run 040).
+* The kit's density rules have not been run at either level: neither
+  level carries metal fill, and the sign-off configurations leave the
+  density check off, so both runs note "density was not checked". Fill and
+  its density check remain to be done, at this level or in the chip.
+* The top's setup margin is +0.053 ns at the slow corner, on the read path
+  of a parameter-table SRAM (`A_DOUT[55]` to its capture register): the
+  SRAM's 5.45 ns clock-to-output, and an SRAM clock that arrives 0.64 ns
+  after its capture register's once reconvergence pessimism is taken off
+  (`make flat-timing`, run 040; the same figure in the whole run, run 041).
 * The engine is more than twice the planned 20,000 cells, and above the
   40,000 that the limits name; the specification gives the measured size and
   its cause.
@@ -119,7 +117,10 @@ sign-off command on each, the engine first, and then the project's own
 checks on the final data, each with its bad input. It runs outside CI and
 takes several hours: in run 040 the engine took 2 hours 18 minutes to its
 GDS (with CI beside it), the engine's whole run 1 hour 38 minutes, and the
-top 1 hour 16 minutes to its GDS beside that run. Other targets are listed in the following table.
+top 1 hour 16 minutes to its GDS beside that run; the top's whole run took
+3 hours 10 minutes (run 041, on ten cores), nearly all of it in the DRC's
+latch-up and other extra rules. Other targets are listed in the following
+table.
 
 | Target | What it does |
 |---|---|
