@@ -203,9 +203,9 @@ ABSTRACT_SPEF   = $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(ENGINE_DIR)/5_4_eco
 
 $(ENGINE_LEF): $(ENGINE_DIR)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl flow/scripts/timing_model.tcl
 	mkdir -p $(ENGINE_VIEWS)
-	$(call run_stage,$(ENGINE_ENV) STAGE_IN=$(ABSTRACT_STAGE),flow/scripts/abstract.tcl,$(ENGINE_DIR)/logs/abstract.log)
+	$(call run_stage,$(ENGINE_ENV) VIEW_LEF=$(ENGINE_LEF) STAGE_IN=$(ABSTRACT_STAGE),flow/scripts/abstract.tcl,$(ENGINE_DIR)/logs/abstract.log)
 	for corner in slow fast typ; do \
-	  $(call run_stage,$(ENGINE_ENV) STAGE_IN=$(ABSTRACT_STAGE) STAGE_SPEF=$(if $(ABSTRACT_SPEF),$(ABSTRACT_SPEF)_$$corner.spef) SDC_FILES="$(MODEL_SDC)" CORNERS=$$corner CLOCK_TREE_BUILT=$(ABSTRACT_TREE),flow/scripts/timing_model.tcl,$(ENGINE_DIR)/logs/timing_model_$$corner.log) \
+	  $(call run_stage,$(ENGINE_ENV) VIEW_DIR=$(ENGINE_VIEWS) STAGE_IN=$(ABSTRACT_STAGE) STAGE_SPEF=$(if $(ABSTRACT_SPEF),$(ABSTRACT_SPEF)_$$corner.spef) SDC_FILES="$(MODEL_SDC)" CORNERS=$$corner CLOCK_TREE_BUILT=$(ABSTRACT_TREE),flow/scripts/timing_model.tcl,$(ENGINE_DIR)/logs/timing_model_$$corner.log) \
 	    || exit 1; \
 	done
 
@@ -383,6 +383,28 @@ final-engine: $(ENGINE_DIR)/6_final.gds
 route-top:    $(TOP_DIR)/5_2_route.odb
 eco-top:      $(TOP_DIR)/5_4_eco.odb
 final-top:    $(TOP_DIR)/6_final.gds
+
+# Hand-off views of the top for the chip: its LEF abstract and a Liberty view
+# for each corner, from the final top on the second ECO round's extracted
+# parasitics. Each corner is written in a session of its own, since with
+# several corners loaded the fast view would take the slow corner's
+# clock-to-output. The constraints leave out the environment file, whose
+# driving cell would enter every arc.
+TOP_VIEWS     = $(TOP_DIR)/views
+TOP_LEF       = $(TOP_VIEWS)/azp_top.lef
+TOP_MODEL_SDC = constraints/azp_top.func.sdc constraints/azp_top.ports.sdc
+TOP_TYP_LIBS  = $(STDCELL_TYP) $(call sram_libs,$(TOP_SRAM),typ_1p20V_25C) $(ENGINE_VIEWS)/azp_engine_typ.lib
+
+$(TOP_LEF): $(TOP_DIR)/6_final.odb $(TOP_DIR)/5_4_eco.spef flow/scripts/abstract.tcl flow/scripts/timing_model.tcl
+	mkdir -p $(TOP_VIEWS)
+	$(call run_stage,$(TOP_ENV) VIEW_LEF=$(TOP_LEF) STAGE_IN=6_final,flow/scripts/abstract.tcl,$(TOP_DIR)/logs/abstract.log)
+	for corner in slow fast typ; do \
+	  $(call run_stage,$(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP_LIBS)" VIEW_DIR=$(TOP_VIEWS) STAGE_IN=6_final STAGE_SPEF=$(TOP_DIR)/5_4_eco_$$corner.spef SDC_FILES="$(TOP_MODEL_SDC)" CORNERS=$$corner CLOCK_TREE_BUILT=1,flow/scripts/timing_model.tcl,$(TOP_DIR)/logs/timing_model_$$corner.log) \
+	    || exit 1; \
+	done
+
+.PHONY: abstract-top
+abstract-top: $(TOP_LEF)
 
 # ==============================================================================
 # Floorplan check

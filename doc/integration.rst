@@ -16,8 +16,7 @@ Interface).
 ========
 
 The hand-off views are listed in the following table. The build writes them
-under ``build/``; none of them is committed. The top's own LEF abstract and
-Liberty views for the chip are not built yet.
+under ``build/``; none of them is committed.
 
 ==================== =============================================== ==============
 View                 Content                                         State
@@ -31,10 +30,31 @@ engine Liberty       one view per corner, each from its own session  final desig
                                                                      its SPEF
 GDS                  of ``azp_top``, engines merged                  built by
                                                                      ``make final-top``
-LEF, Liberty         of ``azp_top``                                  not built yet
+top LEF              abstract of ``azp_top`` with its TopMetal2      built by
+                     supply taps and pin antenna areas; every layer  ``make
+                     obstructed except over the keep-out             abstract-top``
+top Liberty          one view per corner, each from its own          built by
+                     session, from the final top and its SPEF        ``make
+                                                                     abstract-top``
 netlist, SPEF        of ``azp_top`` and ``azp_engine``               built by the final
                                                                      and ECO stages
 ==================== =============================================== ==============
+
+The top's LEF covers each of Metal1 to TopMetal2 with an obstruction over
+the whole outline, cut only around the 200 x 200 um keep-out, which it
+leaves open on every layer. A chip router therefore takes the block as
+closed; routing across it on TopMetal2 between the straps needs the strap
+shapes from the GDS or the DEF. Each signal pin carries the gate area of the
+cell inputs and the diffusion area of the cell outputs and diodes that its
+net reaches inside the block, so the chip's antenna check sees them.
+
+The top's Liberty views hold the block's own arcs with no source latency.
+Their clock tree arcs give the insertion delay from the ``clk`` port to the
+earliest and latest sink: 1.86 and 5.02 ns at the slow corner, 1.17 and
+3.26 ns at the typical corner, 0.76 and 2.30 ns at the fast corner (views of
+run 042); for ``ring_clk`` 1.21 and 1.31 ns at the slow corner. A chip
+timing run that reads these views sees the block's insertion delay through
+these arcs.
 
 2. Supplies
 ===========
@@ -63,7 +83,8 @@ upstream store controller, the output stream and the switch enable leave on
 the east edge towards the formatter, and the ring enters on the north edge.
 The block routes signals up to Metal5 and uses TopMetal1 and TopMetal2 for
 its grid. Chip routing may cross it on TopMetal2 only where the block's
-straps leave room, which the LEF gives.
+straps leave room, which the DEF and the GDS give; the LEF closes every
+layer but over the keep-out (section 1).
 
 4. Clocks and Resets
 ====================

@@ -11,7 +11,7 @@ export ENGINE_FINAL_NETLIST TOP_FINAL_NETLIST
 # engine is signed off ahead of the top, whose levels check reads its verdict.
 SIGNOFF_GROUPS = "final-engine" \
                  "signoff-engine final-top" \
-                 "signoff-top" \
+                 "signoff-top abstract-top" \
                  "floorplan-check-final check-upf-final scan-shift-engine scan-shift-top scan-shift-bad" \
                  "flat-timing flat-timing-bad combined-ir combined-ir-bad antenna-strict-top antenna-strict-bad" \
                  "bist-netlist bist-netlist-bad" \

@@ -30,7 +30,8 @@ and the figures below come from that build unless a row names another run.
 The engine's come from its whole sign-off run (run 040, project files at
 commit fb8e447), the top's from its whole sign-off run on the same layout
 (run 041, project files at commit be01f34), and those of the project's own
-checks from run 040. The CI figure is from commits fb8e447 and be01f34.
+checks from run 040. The top's hand-off views (LEF and a Liberty view per
+corner) were first written from that layout in run 042. The CI figure is from commits fb8e447, be01f34 and 285a41a.
 
 Neither level is signed off. The engine's whole sign-off run ended
 `SIGNOFF OPEN`: every check passed, DRC with the kit's extra rules
@@ -91,10 +92,22 @@ level carries metal fill.
   SRAM's 5.45 ns clock-to-output, and an SRAM clock that arrives 0.64 ns
   after its capture register's once reconvergence pessimism is taken off
   (`make flat-timing`, run 040; the same figure in the whole run, run 041).
+* The engine's Liberty views, on which the top was built, were written
+  from the final engine with the parasitics of its second ECO round, whose
+  names for seven input buffers of `param_word` (bits 24 to 26, 49 and 52
+  to 54) carry unescaped brackets. The timing model's reader matched
+  neither their pins nor their nets (48 warnings a corner), so those 14
+  nets are only partly annotated in the views. Sign-off and flat timing
+  extract the final database themselves and are not affected; flat timing
+  puts the worst path into the engines at +0.088 ns of setup and +0.403 ns
+  of hold (run 040). The views should read parasitics extracted after the
+  final stage's renaming, at the next rebuild of both levels.
+* The top's LEF closes every layer over its outline but the keep-out, so a
+  chip router cannot cross the block on TopMetal2 between its straps.
 * The engine is more than twice the planned 20,000 cells, and above the
   40,000 that the limits name; the specification gives the measured size and
   its cause.
-* `make ci` takes about 19 minutes, most of it in the mutant runs.
+* `make ci` takes 18 to 20 minutes, most of it in the mutant runs.
 
 ## Building and testing
 
@@ -109,16 +122,17 @@ with their stage checks, the early constraint checks of both levels, the
 power-intent check, the four-state simulation of the elaborated RTL and the
 floorplan check. The power-intent check and the four-state simulation also
 run on a bad input each, on which they must fail. On this 15-core machine
-`make ci` took 19 to 20 minutes in CI (commits 1796764 and fb8e447), most
-of it in the mutant runs.
+`make ci` took 18 to 20 minutes in CI (commits fb8e447, be01f34 and
+285a41a), most of it in the mutant runs.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
-sign-off command on each, the engine first, and then the project's own
-checks on the final data, each with its bad input. It runs outside CI and
+sign-off command on each, the engine first, writes the top's hand-off
+views, and then runs the project's own checks on the final data, each with
+its bad input. It runs outside CI and
 takes several hours: in run 040 the engine took 2 hours 18 minutes to its
 GDS (with CI beside it), the engine's whole run 1 hour 38 minutes, and the
 top 1 hour 16 minutes to its GDS beside that run; the top's whole run took
-3 hours 10 minutes (run 041, on ten cores), nearly all of it in the DRC's
+3 hours 10 minutes (run 041, with ten jobs; `make signoff` gives it four), nearly all of it in the DRC's
 latch-up and other extra rules. Other targets are listed in the following
 table.
 
@@ -126,6 +140,7 @@ table.
 |---|---|
 | `make synth-engine`, `place-engine`, `cts-engine`, `route-engine`, `final-engine` | engine synthesis, placement, clock tree, detailed route, and ECO, final database and GDS |
 | `make abstract-engine` | the engine's LEF and its Liberty views, one corner per session |
+| `make abstract-top` | the top's hand-off LEF (keep-out left open) and its Liberty views, one corner per session |
 | `make synth-top`, `place-top`, `cts-top`, `route-top`, `final-top` | the same stages of the top, whose ECO takes two rounds |
 | `make ir-top` | static drop of the top grid with estimated engine power |
 | `make floorplan-check`, `floorplan-check-bad` | the floorplan and scan targets, and the check seen to fail on a bad floorplan |
