@@ -40,4 +40,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 040,2026-12-21,fb8e447,azp_engine,signoff,0.175,0.000,0.032,0,0,813597,clean rebuild: equal to runs 033 and 034 up to the first ECO round; a second ECO round put 2 diodes on a net that the first left at antenna ratio 266; whole sign-off run SIGNOFF OPEN (27 passed; mutants open); DRC with extra rules in 5709 s
 040,2026-12-21,fb8e447,azp_top,6_final,0.053,0.000,0.031,0,,240970,clean rebuild against the engine abstract with pin antenna areas; sign-off --only every check but drc lvs levels: 26 of 26 pass; whole run's drc and lvs not ended at the time of writing
 041,2026-12-21,be01f34,azp_top,signoff,0.053,0.000,0.031,0,0,240974,whole sign-off run of the run-040 top: SIGNOFF OPEN (29 passed; open: levels from the engine's mutant row); drc with extra rules 0 markers in 11431 s; lvs 11 of 11; density not checked (no metal fill)
-042,2026-12-21,HEAD,azp_top,views,,,,,,,hand-off LEF (keep-out open on every layer; 188 pins with antenna areas) and Liberty views of the run-040 top one corner per session; engine views written again byte for byte equal
+042,2026-12-21,d7d8cd6,azp_top,views,,,,,,,hand-off LEF (keep-out open on every layer; 188 pins with antenna areas) and Liberty views of the run-040 top one corner per session; engine views written again byte for byte equal
