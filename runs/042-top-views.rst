@@ -66,8 +66,9 @@ name seven input buffers of ``param_word`` with unescaped brackets
 nor the nets that they join. Reading the same parasitics on the database of
 the second ECO round gave the same 48 warnings, so the final stage's
 renaming is not the cause. The engine's views therefore hold those 14 nets
-only partly annotated. Sign-off and flat timing extract the final database
-themselves and are not affected. The fix, parasitics extracted after the
+only partly annotated. Sign-off extracts the final database itself, and
+flat timing reads that extraction with no such warning (its logs of run 040
+hold no STA-1648 or STA-1650 line), so neither is affected. The fix, parasitics extracted after the
 final stage's renaming for the views, changes the engine's views and so the
 top, and waits for the next rebuild of both levels.
 

@@ -31,7 +31,8 @@ The engine's come from its whole sign-off run (run 040, project files at
 commit fb8e447), the top's from its whole sign-off run on the same layout
 (run 041, project files at commit be01f34), and those of the project's own
 checks from run 040. The top's hand-off views (LEF and a Liberty view per
-corner) were first written from that layout in run 042. The CI figure is from commits fb8e447, be01f34 and 285a41a.
+corner) were first written from that layout in run 042. The CI figure is
+from commits fb8e447, be01f34 and 285a41a.
 
 Neither level is signed off. The engine's whole sign-off run ended
 `SIGNOFF OPEN`: every check passed, DRC with the kit's extra rules
@@ -97,8 +98,9 @@ level carries metal fill.
   names for seven input buffers of `param_word` (bits 24 to 26, 49 and 52
   to 54) carry unescaped brackets. The timing model's reader matched
   neither their pins nor their nets (48 warnings a corner), so those 14
-  nets are only partly annotated in the views. Sign-off and flat timing
-  extract the final database themselves and are not affected; flat timing
+  nets are only partly annotated in the views. Sign-off extracts the final
+  database itself, and flat timing reads that extraction with no such
+  warning, so neither is affected; flat timing
   puts the worst path into the engines at +0.088 ns of setup and +0.403 ns
   of hold (run 040). The views should read parasitics extracted after the
   final stage's renaming, at the next rebuild of both levels.
