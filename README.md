@@ -32,7 +32,7 @@ commit fb8e447), the top's from its whole sign-off run on the same layout
 (run 041, project files at commit be01f34), and those of the project's own
 checks from run 040. The top's hand-off views (LEF and a Liberty view per
 corner) were first written from that layout in run 042. The CI figure is
-from commits fb8e447, be01f34 and 285a41a.
+from commits fb8e447, be01f34, 285a41a and f108197.
 
 Neither level is signed off. The engine's whole sign-off run ended
 `SIGNOFF OPEN`: every check passed, DRC with the kit's extra rules
@@ -124,8 +124,8 @@ with their stage checks, the early constraint checks of both levels, the
 power-intent check, the four-state simulation of the elaborated RTL and the
 floorplan check. The power-intent check and the four-state simulation also
 run on a bad input each, on which they must fail. On this 15-core machine
-`make ci` took 18 to 20 minutes in CI (commits fb8e447, be01f34 and
-285a41a), most of it in the mutant runs.
+`make ci` took 18 to 20 minutes in CI (commits fb8e447, be01f34, 285a41a
+and f108197), most of it in the mutant runs.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each, the engine first, writes the top's hand-off
