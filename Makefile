@@ -28,6 +28,21 @@ TOP_FILES    ?= $(if $(wildcard designs/azp_top.json),$(call json_files,designs/
 export ENGINE_FILES TOP_FILES FFT_LENGTH
 
 # ==============================================================================
+# Source stamps
+# ==============================================================================
+
+# Stages depend on their sources through stamps that change only with the
+# sources' content, so a new checkout rebuilds only what its changes touch.
+# A source whose content is unchanged takes its stamp's date, so that make -n
+# shows only real work.
+STAMP_DIR = $(abspath $(BUILD))/stamps
+src = $(addprefix $(STAMP_DIR)/,$(addsuffix .md5,$(patsubst $(CURDIR)/%,%,$(abspath $(1)))))
+
+$(STAMP_DIR)/%.md5: %
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ 2> /dev/null && touch -r $@ $< || md5sum $< > $@
+
+# ==============================================================================
 # Platform copy
 # ==============================================================================
 
@@ -38,7 +53,7 @@ PLATFORM_STAMP = $(PLATFORM_DIR)/.made
 
 # The kit's ORFS platform is copied at run time, and only its tracks and
 # global-route adjustments are replaced.
-$(PLATFORM_STAMP): flow/platform/make_tracks.tcl flow/platform/fastroute.tcl
+$(PLATFORM_STAMP): $(call src,flow/platform/make_tracks.tcl) $(call src,flow/platform/fastroute.tcl)
 	rm -rf $(PLATFORM_DIR)
 	mkdir -p $(dir $(PLATFORM_DIR))
 	cp -r $(FLOW_HOME)/platforms/ihp-sg13g2 $(PLATFORM_DIR)
@@ -135,55 +150,55 @@ ENGINE_PNR_ENV = $(ENGINE_ENV) SDC_FILES="$(ENGINE_PNR_SDC)"
 .PHONY: synth-engine place-engine abstract-engine
 synth-engine: $(ENGINE_DIR)/reports/unit_cells_fft$(FFT_LENGTH).rpt
 
-$(ENGINE_SYNTH): $(ENGINE_FILES) flow/azp_engine.mk flow/platform.mk $(PLATFORM_STAMP)
+$(ENGINE_SYNTH): $(call src,$(ENGINE_FILES)) $(call src,flow/azp_engine.mk) $(call src,flow/platform.mk) $(PLATFORM_STAMP)
 	$(ORFS) DESIGN_CONFIG=$(abspath flow/azp_engine.mk) FLOW_VARIANT=fft$(FFT_LENGTH) \
 	  ENGINE_FLOW_SDC=$(abspath constraints/azp_engine.func.sdc) synth
 
-$(ENGINE_DIR)/reports/unit_cells_fft$(FFT_LENGTH).rpt: $(ENGINE_SYNTH) flow/scripts/unit_cells.tcl
+$(ENGINE_DIR)/reports/unit_cells_fft$(FFT_LENGTH).rpt: $(ENGINE_SYNTH) $(call src,flow/scripts/unit_cells.tcl)
 	$(call run_stage,$(ENGINE_ENV),flow/scripts/unit_cells.tcl,$(ENGINE_DIR)/logs/unit_cells.log)
 
-$(ENGINE_DIR)/2_1_floorplan.odb: $(ENGINE_SYNTH) flow/scripts/engine_floorplan.tcl flow/scripts/load.tcl $(ENGINE_SDC)
+$(ENGINE_DIR)/2_1_floorplan.odb: $(ENGINE_SYNTH) $(call src,flow/scripts/engine_floorplan.tcl) $(call src,flow/scripts/load.tcl) $(call src,$(ENGINE_SDC))
 	$(call run_stage,$(ENGINE_ENV),flow/scripts/engine_floorplan.tcl,$(ENGINE_DIR)/logs/2_1_floorplan.log)
 
-$(ENGINE_DIR)/2_2_scan.odb: $(ENGINE_DIR)/2_1_floorplan.odb flow/scripts/scan.tcl
+$(ENGINE_DIR)/2_2_scan.odb: $(ENGINE_DIR)/2_1_floorplan.odb $(call src,flow/scripts/scan.tcl)
 	$(call run_stage,$(ENGINE_ENV) STAGE_IN=2_1_floorplan,flow/scripts/scan.tcl,$(ENGINE_DIR)/logs/2_2_scan.log)
 
-$(ENGINE_DIR)/2_3_pdn.odb: $(ENGINE_DIR)/2_2_scan.odb flow/scripts/engine_pdn.tcl
+$(ENGINE_DIR)/2_3_pdn.odb: $(ENGINE_DIR)/2_2_scan.odb $(call src,flow/scripts/engine_pdn.tcl)
 	$(call run_stage,$(ENGINE_ENV),flow/scripts/engine_pdn.tcl,$(ENGINE_DIR)/logs/2_3_pdn.log)
 
-$(ENGINE_DIR)/3_1_place_gp.odb: $(ENGINE_DIR)/2_3_pdn.odb flow/scripts/global_place.tcl
+$(ENGINE_DIR)/3_1_place_gp.odb: $(ENGINE_DIR)/2_3_pdn.odb $(call src,flow/scripts/global_place.tcl)
 	$(call run_stage,$(ENGINE_ENV),flow/scripts/global_place.tcl,$(ENGINE_DIR)/logs/3_1_place_gp.log)
 
-$(ENGINE_DIR)/reports/3_1_place_gp.checks: $(ENGINE_DIR)/3_1_place_gp.odb flow/scripts/stage_checks.tcl $(ENGINE_SDC)
+$(ENGINE_DIR)/reports/3_1_place_gp.checks: $(ENGINE_DIR)/3_1_place_gp.odb $(call src,flow/scripts/stage_checks.tcl) $(call src,$(ENGINE_SDC))
 	$(call run_stage,$(ENGINE_ENV) STAGE_IN=3_1_place_gp,flow/scripts/stage_checks.tcl,$(ENGINE_DIR)/logs/3_1_checks.log)
 	cp $(ENGINE_DIR)/logs/3_1_checks.log $@
 
-$(ENGINE_DIR)/3_2_scan_chains.odb: $(ENGINE_DIR)/3_1_place_gp.odb flow/scripts/scan_stitch.tcl
+$(ENGINE_DIR)/3_2_scan_chains.odb: $(ENGINE_DIR)/3_1_place_gp.odb $(call src,flow/scripts/scan_stitch.tcl)
 	$(call run_stage,$(ENGINE_ENV),flow/scripts/scan_stitch.tcl,$(ENGINE_DIR)/logs/3_2_scan_chains.log)
 
-$(ENGINE_DIR)/3_3_place.odb: $(ENGINE_DIR)/3_2_scan_chains.odb flow/scripts/place.tcl $(ENGINE_PNR_SDC)
+$(ENGINE_DIR)/3_3_place.odb: $(ENGINE_DIR)/3_2_scan_chains.odb $(call src,flow/scripts/place.tcl) $(call src,$(ENGINE_PNR_SDC))
 	$(call run_stage,$(ENGINE_PNR_ENV),flow/scripts/place.tcl,$(ENGINE_DIR)/logs/3_place.log)
 
-$(ENGINE_DIR)/reports/3_3_place.rpt: $(ENGINE_DIR)/3_3_place.odb flow/scripts/report.tcl
+$(ENGINE_DIR)/reports/3_3_place.rpt: $(ENGINE_DIR)/3_3_place.odb $(call src,flow/scripts/report.tcl)
 	$(call run_stage,$(ENGINE_ENV) STAGE_IN=3_3_place,flow/scripts/report.tcl,$(ENGINE_DIR)/logs/3_report.log)
 
 place-engine: $(ENGINE_DIR)/reports/3_3_place.rpt
 
-$(ENGINE_DIR)/4_1_cts.odb: $(ENGINE_DIR)/3_3_place.odb flow/scripts/cts.tcl flow/scripts/repair.tcl
+$(ENGINE_DIR)/4_1_cts.odb: $(ENGINE_DIR)/3_3_place.odb $(call src,flow/scripts/cts.tcl) $(call src,flow/scripts/repair.tcl)
 	$(call run_stage,$(ENGINE_PNR_ENV),flow/scripts/cts.tcl,$(ENGINE_DIR)/logs/4_1_cts.log)
 
 # Clock latency is measured in functional mode, where the test controls are
 # held.
-$(ENGINE_DIR)/reports/4_1_cts_clocks.rpt: $(ENGINE_DIR)/4_1_cts.odb flow/scripts/clock_report.tcl
+$(ENGINE_DIR)/reports/4_1_cts_clocks.rpt: $(ENGINE_DIR)/4_1_cts.odb $(call src,flow/scripts/clock_report.tcl)
 	$(call run_stage,$(ENGINE_ENV) CLOCK_TREE_BUILT=1 STAGE_IN=4_1_cts,flow/scripts/clock_report.tcl,$(ENGINE_DIR)/logs/4_1_clocks.log)
 
-$(ENGINE_DIR)/5_1_grt.odb: $(ENGINE_DIR)/4_1_cts.odb flow/scripts/global_route.tcl flow/scripts/repair.tcl
+$(ENGINE_DIR)/5_1_grt.odb: $(ENGINE_DIR)/4_1_cts.odb $(call src,flow/scripts/global_route.tcl) $(call src,flow/scripts/repair.tcl)
 	$(call run_stage,$(ENGINE_PNR_ENV) CLOCK_TREE_BUILT=1,flow/scripts/global_route.tcl,$(ENGINE_DIR)/logs/5_1_grt.log)
 
-$(ENGINE_DIR)/5_2_route.odb: $(ENGINE_DIR)/5_1_grt.odb flow/scripts/detail_route.tcl
+$(ENGINE_DIR)/5_2_route.odb: $(ENGINE_DIR)/5_1_grt.odb $(call src,flow/scripts/detail_route.tcl)
 	$(call run_stage,$(ENGINE_PNR_ENV) CLOCK_TREE_BUILT=1,flow/scripts/detail_route.tcl,$(ENGINE_DIR)/logs/5_2_route.log)
 
-$(ENGINE_DIR)/reports/4_1_cts.rpt: $(ENGINE_DIR)/4_1_cts.odb flow/scripts/report.tcl
+$(ENGINE_DIR)/reports/4_1_cts.rpt: $(ENGINE_DIR)/4_1_cts.odb $(call src,flow/scripts/report.tcl)
 	$(call run_stage,$(ENGINE_ENV) CLOCK_TREE_BUILT=1 STAGE_IN=4_1_cts,flow/scripts/report.tcl,$(ENGINE_DIR)/logs/4_1_report.log)
 
 .PHONY: cts-engine grt-engine route-engine
@@ -199,9 +214,16 @@ route-engine: $(ENGINE_DIR)/5_2_route.odb
 # built, and CI takes them from global placement, where the clock is ideal.
 ABSTRACT_STAGE ?= 6_final
 ABSTRACT_TREE   = $(if $(filter 4_% 5_% 6_%,$(ABSTRACT_STAGE)),1,0)
-ABSTRACT_SPEF   = $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(ENGINE_DIR)/5_4_eco)
+ABSTRACT_SPEF   = $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(ENGINE_DIR)/6_final)
 
-$(ENGINE_LEF): $(ENGINE_DIR)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl flow/scripts/timing_model.tcl
+# The final stage renames the buffers that repair named after a bus bit, so
+# the views read parasitics extracted from the final database. The ECO
+# round's own extraction holds the old names, and 14 of its nets were left
+# partly annotated in the views of run 040.
+$(ENGINE_DIR)/6_final.spef: $(ENGINE_DIR)/6_final.odb $(call src,flow/scripts/extract.tcl)
+	$(call run_stage,$(ENGINE_ENV) STAGE_IN=6_final,flow/scripts/extract.tcl,$(ENGINE_DIR)/logs/6_extract.log)
+
+$(ENGINE_LEF): $(ENGINE_DIR)/$(ABSTRACT_STAGE).odb $(if $(ABSTRACT_SPEF),$(ABSTRACT_SPEF).spef) $(call src,flow/scripts/abstract.tcl) $(call src,flow/scripts/timing_model.tcl)
 	mkdir -p $(ENGINE_VIEWS)
 	$(call run_stage,$(ENGINE_ENV) VIEW_LEF=$(ENGINE_LEF) STAGE_IN=$(ABSTRACT_STAGE),flow/scripts/abstract.tcl,$(ENGINE_DIR)/logs/abstract.log)
 	for corner in slow fast typ; do \
@@ -247,46 +269,46 @@ TOP_PNR_ENV = $(TOP_ENV) SDC_FILES="$(TOP_PNR_SDC)"
 .PHONY: synth-top place-top ir-top
 synth-top: $(TOP_SYNTH)
 
-$(TOP_SYNTH): $(TOP_FILES) flow/azp_top.mk flow/platform.mk $(ENGINE_LEF) $(PLATFORM_STAMP)
+$(TOP_SYNTH): $(call src,$(TOP_FILES)) $(call src,flow/azp_top.mk) $(call src,flow/platform.mk) $(ENGINE_LEF) $(PLATFORM_STAMP)
 	$(ORFS) DESIGN_CONFIG=$(abspath flow/azp_top.mk) TOP_FLOW_SDC=$(abspath constraints/azp_top.func.sdc) synth
 
-$(TOP_DIR)/2_1_floorplan.odb: $(TOP_SYNTH) flow/scripts/top_floorplan.tcl flow/scripts/load.tcl $(TOP_SDC)
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_SYNTH) $(call src,flow/scripts/top_floorplan.tcl) $(call src,flow/scripts/load.tcl) $(call src,$(TOP_SDC))
 	$(call run_stage,$(TOP_ENV),flow/scripts/top_floorplan.tcl,$(TOP_DIR)/logs/2_1_floorplan.log)
 
-$(TOP_DIR)/2_2_scan.odb: $(TOP_DIR)/2_1_floorplan.odb flow/scripts/scan.tcl
+$(TOP_DIR)/2_2_scan.odb: $(TOP_DIR)/2_1_floorplan.odb $(call src,flow/scripts/scan.tcl)
 	$(call run_stage,$(TOP_ENV) STAGE_IN=2_1_floorplan,flow/scripts/scan.tcl,$(TOP_DIR)/logs/2_2_scan.log)
 
-$(TOP_DIR)/2_3_pdn.odb: $(TOP_DIR)/2_2_scan.odb flow/scripts/top_pdn.tcl
+$(TOP_DIR)/2_3_pdn.odb: $(TOP_DIR)/2_2_scan.odb $(call src,flow/scripts/top_pdn.tcl)
 	$(call run_stage,$(TOP_ENV),flow/scripts/top_pdn.tcl,$(TOP_DIR)/logs/2_3_pdn.log)
 
-$(TOP_DIR)/3_1_place_gp.odb: $(TOP_DIR)/2_3_pdn.odb flow/scripts/global_place.tcl
+$(TOP_DIR)/3_1_place_gp.odb: $(TOP_DIR)/2_3_pdn.odb $(call src,flow/scripts/global_place.tcl)
 	$(call run_stage,$(TOP_ENV),flow/scripts/global_place.tcl,$(TOP_DIR)/logs/3_1_place_gp.log)
 
-$(TOP_DIR)/reports/3_1_place_gp.checks: $(TOP_DIR)/3_1_place_gp.odb flow/scripts/stage_checks.tcl $(TOP_SDC)
+$(TOP_DIR)/reports/3_1_place_gp.checks: $(TOP_DIR)/3_1_place_gp.odb $(call src,flow/scripts/stage_checks.tcl) $(call src,$(TOP_SDC))
 	$(call run_stage,$(TOP_ENV) STAGE_IN=3_1_place_gp,flow/scripts/stage_checks.tcl,$(TOP_DIR)/logs/3_1_checks.log)
 	cp $(TOP_DIR)/logs/3_1_checks.log $@
 
-$(TOP_DIR)/3_2_scan_chains.odb: $(TOP_DIR)/3_1_place_gp.odb flow/scripts/scan_stitch.tcl
+$(TOP_DIR)/3_2_scan_chains.odb: $(TOP_DIR)/3_1_place_gp.odb $(call src,flow/scripts/scan_stitch.tcl)
 	$(call run_stage,$(TOP_ENV),flow/scripts/scan_stitch.tcl,$(TOP_DIR)/logs/3_2_scan_chains.log)
 
-$(TOP_DIR)/3_3_place.odb: $(TOP_DIR)/3_2_scan_chains.odb flow/scripts/place.tcl $(TOP_PNR_SDC)
+$(TOP_DIR)/3_3_place.odb: $(TOP_DIR)/3_2_scan_chains.odb $(call src,flow/scripts/place.tcl) $(call src,$(TOP_PNR_SDC))
 	$(call run_stage,$(TOP_PNR_ENV),flow/scripts/place.tcl,$(TOP_DIR)/logs/3_place.log)
 
-$(TOP_DIR)/reports/3_3_place.rpt: $(TOP_DIR)/3_3_place.odb flow/scripts/report.tcl
+$(TOP_DIR)/reports/3_3_place.rpt: $(TOP_DIR)/3_3_place.odb $(call src,flow/scripts/report.tcl)
 	$(call run_stage,$(TOP_ENV) STAGE_IN=3_3_place,flow/scripts/report.tcl,$(TOP_DIR)/logs/3_report.log)
 
 place-top: $(TOP_DIR)/reports/3_3_place.rpt
 
-$(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/3_3_place.odb flow/scripts/cts.tcl flow/scripts/repair.tcl
+$(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/3_3_place.odb $(call src,flow/scripts/cts.tcl) $(call src,flow/scripts/repair.tcl)
 	$(call run_stage,$(TOP_PNR_ENV),flow/scripts/cts.tcl,$(TOP_DIR)/logs/4_1_cts.log)
 
-$(TOP_DIR)/reports/4_1_cts_clocks.rpt: $(TOP_DIR)/4_1_cts.odb flow/scripts/clock_report.tcl
+$(TOP_DIR)/reports/4_1_cts_clocks.rpt: $(TOP_DIR)/4_1_cts.odb $(call src,flow/scripts/clock_report.tcl)
 	$(call run_stage,$(TOP_ENV) CLOCK_TREE_BUILT=1 STAGE_IN=4_1_cts,flow/scripts/clock_report.tcl,$(TOP_DIR)/logs/4_1_clocks.log)
 
-$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_1_cts.odb flow/scripts/global_route.tcl flow/scripts/repair.tcl
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_1_cts.odb $(call src,flow/scripts/global_route.tcl) $(call src,flow/scripts/repair.tcl)
 	$(call run_stage,$(TOP_PNR_ENV) CLOCK_TREE_BUILT=1,flow/scripts/global_route.tcl,$(TOP_DIR)/logs/5_1_grt.log)
 
-$(TOP_DIR)/reports/4_1_cts.rpt: $(TOP_DIR)/4_1_cts.odb flow/scripts/report.tcl
+$(TOP_DIR)/reports/4_1_cts.rpt: $(TOP_DIR)/4_1_cts.odb $(call src,flow/scripts/report.tcl)
 	$(call run_stage,$(TOP_ENV) CLOCK_TREE_BUILT=1 STAGE_IN=4_1_cts,flow/scripts/report.tcl,$(TOP_DIR)/logs/4_1_report.log)
 
 .PHONY: cts-top grt-top
@@ -302,7 +324,7 @@ ENGINE_POWER_MW ?= 75
 TOP_POWER_MW    ?= 30
 # Cells draw current only once they sit in rows, so the drop is taken on the
 # placed database.
-ir-top: $(TOP_DIR)/3_3_place.odb flow/scripts/top_ir.tcl
+ir-top: $(TOP_DIR)/3_3_place.odb $(call src,flow/scripts/top_ir.tcl)
 	$(call run_stage,$(TOP_ENV) STAGE_IN=3_3_place ENGINE_POWER_MW=$(ENGINE_POWER_MW) TOP_POWER_MW=$(TOP_POWER_MW),flow/scripts/top_ir.tcl,$(TOP_DIR)/logs/ir.log)
 
 # ==============================================================================
@@ -334,40 +356,40 @@ define write_gds
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/6_gds.log
 endef
 
-$(ENGINE_DIR)/5_2_route.spef: $(ENGINE_DIR)/5_2_route.odb flow/scripts/extract.tcl
+$(ENGINE_DIR)/5_2_route.spef: $(ENGINE_DIR)/5_2_route.odb $(call src,flow/scripts/extract.tcl)
 	$(call run_stage,$(ENGINE_PNR_ENV) STAGE_IN=5_2_route,flow/scripts/extract.tcl,$(ENGINE_DIR)/logs/5_2_extract.log)
 
-$(ENGINE_DIR)/5_3_eco.odb: $(ENGINE_DIR)/5_2_route.odb $(ENGINE_DIR)/5_2_route.spef flow/scripts/eco.tcl
+$(ENGINE_DIR)/5_3_eco.odb: $(ENGINE_DIR)/5_2_route.odb $(ENGINE_DIR)/5_2_route.spef $(call src,flow/scripts/eco.tcl) $(call src,flow/scripts/bus_names.tcl)
 	$(call run_stage,$(ENGINE_PNR_ENV) ECO_IN=5_2_route ECO_OUT=5_3_eco,flow/scripts/eco.tcl,$(ENGINE_DIR)/logs/5_3_eco.log)
 
 # The engine's first round routes its repaired nets again, and one of them
 # came out over the antenna ratio (run 040); the second round puts diodes on
 # what the first left, as at the top.
-$(ENGINE_DIR)/5_4_eco.odb: $(ENGINE_DIR)/5_3_eco.odb flow/scripts/eco.tcl
+$(ENGINE_DIR)/5_4_eco.odb: $(ENGINE_DIR)/5_3_eco.odb $(call src,flow/scripts/eco.tcl) $(call src,flow/scripts/bus_names.tcl)
 	$(call run_stage,$(ENGINE_PNR_ENV) ECO_IN=5_3_eco ECO_OUT=5_4_eco,flow/scripts/eco.tcl,$(ENGINE_DIR)/logs/5_4_eco.log)
 
-$(ENGINE_DIR)/6_final.odb: $(ENGINE_DIR)/5_4_eco.odb flow/scripts/final.tcl
+$(ENGINE_DIR)/6_final.odb: $(ENGINE_DIR)/5_4_eco.odb $(call src,flow/scripts/final.tcl) $(call src,flow/scripts/bus_names.tcl)
 	$(call run_stage,$(ENGINE_ENV) FINAL_IN=5_4_eco,flow/scripts/final.tcl,$(ENGINE_DIR)/logs/6_final.log)
 
 $(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/6_final.odb
 	$(call write_gds,$(ENGINE_DIR),azp_engine,$(GDS_TECH_LEF) $(SRAM_DIR)/lef/$(ENGINE_SRAM).lef,$(GDS_CELLS) $(SRAM_DIR)/gds/$(ENGINE_SRAM).gds)
 
-$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb flow/scripts/detail_route.tcl
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(call src,flow/scripts/detail_route.tcl)
 	$(call run_stage,$(TOP_PNR_ENV) CLOCK_TREE_BUILT=1,flow/scripts/detail_route.tcl,$(TOP_DIR)/logs/5_2_route.log)
 
-$(TOP_DIR)/5_2_route.spef: $(TOP_DIR)/5_2_route.odb flow/scripts/extract.tcl
+$(TOP_DIR)/5_2_route.spef: $(TOP_DIR)/5_2_route.odb $(call src,flow/scripts/extract.tcl)
 	$(call run_stage,$(TOP_PNR_ENV) STAGE_IN=5_2_route,flow/scripts/extract.tcl,$(TOP_DIR)/logs/5_2_extract.log)
 
 # The top takes a second round on the first one's extracted wires: nets that
 # the first round rebuffers have no parasitics while it repairs, and on the
 # top they are long spine nets.
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.spef flow/scripts/eco.tcl
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.spef $(call src,flow/scripts/eco.tcl) $(call src,flow/scripts/bus_names.tcl)
 	$(call run_stage,$(TOP_PNR_ENV) ECO_IN=5_2_route ECO_OUT=5_3_eco,flow/scripts/eco.tcl,$(TOP_DIR)/logs/5_3_eco.log)
 
-$(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_eco.odb flow/scripts/eco.tcl
+$(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_eco.odb $(call src,flow/scripts/eco.tcl) $(call src,flow/scripts/bus_names.tcl)
 	$(call run_stage,$(TOP_PNR_ENV) ECO_IN=5_3_eco ECO_OUT=5_4_eco,flow/scripts/eco.tcl,$(TOP_DIR)/logs/5_4_eco.log)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_4_eco.odb flow/scripts/final.tcl
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_4_eco.odb $(call src,flow/scripts/final.tcl) $(call src,flow/scripts/bus_names.tcl)
 	$(call run_stage,$(TOP_ENV) FINAL_IN=5_4_eco,flow/scripts/final.tcl,$(TOP_DIR)/logs/6_final.log)
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(ENGINE_DIR)/6_final.gds
@@ -385,8 +407,7 @@ eco-top:      $(TOP_DIR)/5_4_eco.odb
 final-top:    $(TOP_DIR)/6_final.gds
 
 # Hand-off views of the top for the chip: its LEF abstract and a Liberty view
-# for each corner, from the final top on the second ECO round's extracted
-# parasitics. Each corner is written in a session of its own, since with
+# for each corner, from the final top and its own extracted parasitics. Each corner is written in a session of its own, since with
 # several corners loaded the fast view would take the slow corner's
 # clock-to-output. The constraints leave out the environment file, whose
 # driving cell would enter every arc.
@@ -395,11 +416,14 @@ TOP_LEF       = $(TOP_VIEWS)/azp_top.lef
 TOP_MODEL_SDC = constraints/azp_top.func.sdc constraints/azp_top.ports.sdc
 TOP_TYP_LIBS  = $(STDCELL_TYP) $(call sram_libs,$(TOP_SRAM),typ_1p20V_25C) $(ENGINE_VIEWS)/azp_engine_typ.lib
 
-$(TOP_LEF): $(TOP_DIR)/6_final.odb $(TOP_DIR)/5_4_eco.spef flow/scripts/abstract.tcl flow/scripts/timing_model.tcl
+$(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb $(call src,flow/scripts/extract.tcl)
+	$(call run_stage,$(TOP_ENV) STAGE_IN=6_final,flow/scripts/extract.tcl,$(TOP_DIR)/logs/6_extract.log)
+
+$(TOP_LEF): $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(call src,flow/scripts/abstract.tcl) $(call src,flow/scripts/timing_model.tcl)
 	mkdir -p $(TOP_VIEWS)
 	$(call run_stage,$(TOP_ENV) VIEW_LEF=$(TOP_LEF) STAGE_IN=6_final,flow/scripts/abstract.tcl,$(TOP_DIR)/logs/abstract.log)
 	for corner in slow fast typ; do \
-	  $(call run_stage,$(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP_LIBS)" VIEW_DIR=$(TOP_VIEWS) STAGE_IN=6_final STAGE_SPEF=$(TOP_DIR)/5_4_eco_$$corner.spef SDC_FILES="$(TOP_MODEL_SDC)" CORNERS=$$corner CLOCK_TREE_BUILT=1,flow/scripts/timing_model.tcl,$(TOP_DIR)/logs/timing_model_$$corner.log) \
+	  $(call run_stage,$(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP_LIBS)" VIEW_DIR=$(TOP_VIEWS) STAGE_IN=6_final STAGE_SPEF=$(TOP_DIR)/6_final_$$corner.spef SDC_FILES="$(TOP_MODEL_SDC)" CORNERS=$$corner CLOCK_TREE_BUILT=1,flow/scripts/timing_model.tcl,$(TOP_DIR)/logs/timing_model_$$corner.log) \
 	    || exit 1; \
 	done
 
@@ -480,13 +504,19 @@ layout_picture = STAGE_ODB=$(1) STAGE_DEF=$(basename $(1)).def $(OPENROAD) flow/
     -rd width=$(PICTURE_WIDTH) -rd lefs="$(3)" -rd layers="$(4)" -rd source="make pictures from $(notdir $(1))"
 
 .PHONY: pictures
-pictures: runs/azp_engine_routed.png runs/azp_top_routed.png
+pictures: runs/azp_engine_routed.png runs/azp_top_routed.png runs/azp_top_placement.png
 
-runs/azp_engine_routed.png: $(ENGINE_DIR)/6_final.odb flow/scripts/write_def.tcl flow/scripts/layout_picture.py
+runs/azp_engine_routed.png: $(ENGINE_DIR)/6_final.odb $(call src,flow/scripts/write_def.tcl) $(call src,flow/scripts/layout_picture.py)
 	$(call layout_picture,$<,$@,$(call picture_lefs,$(ENGINE_SRAM)),OUTLINE:#f3f3f3 Metal3:#3c9a3c Metal4:#3a62c8 TopMetal1:#d8823a)
 
-runs/azp_top_routed.png: $(TOP_DIR)/6_final.odb flow/scripts/write_def.tcl flow/scripts/layout_picture.py
+runs/azp_top_routed.png: $(TOP_DIR)/6_final.odb $(call src,flow/scripts/write_def.tcl) $(call src,flow/scripts/layout_picture.py)
 	$(call layout_picture,$<,$@,$(call picture_lefs,$(TOP_SRAM)) $(ENGINE_LEF),OUTLINE:#f3f3f3 Metal3:#3c9a3c Metal4:#3a62c8 TopMetal2:#d8823a)
+
+# Both top pictures rewrite 6_final.def, so they are made one after the other.
+runs/azp_top_placement.png: $(TOP_DIR)/6_final.odb $(call src,flow/scripts/write_def.tcl) $(call src,flow/scripts/placement_picture.py) | runs/azp_top_routed.png
+	STAGE_ODB=$< STAGE_DEF=$(basename $<).def $(OPENROAD) flow/scripts/write_def.tcl && \
+	  klayout -b -r flow/scripts/placement_picture.py -rd def_file=$(basename $<).def -rd png_file=$@ \
+	    -rd width=$(PICTURE_WIDTH) -rd lefs="$(call picture_lefs,$(TOP_SRAM)) $(ENGINE_LEF)" -rd source="make pictures from $(notdir $<)"
 
 # ==============================================================================
 # Function
@@ -500,3 +530,4 @@ include mk/signoff.mk
 include mk/netlist_sims.mk
 include mk/fourstate_netlist.mk
 include mk/flat_timing.mk
+include mk/handoff.mk

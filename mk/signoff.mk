@@ -8,23 +8,25 @@ export ENGINE_FINAL_NETLIST TOP_FINAL_NETLIST
 
 # Steps in one group run side by side and the groups in turn. Every step runs
 # even when another failed, and make signoff fails if any step failed. The
-# engine is signed off ahead of the top, whose levels check reads its verdict.
+# engine is signed off while the top is built on its views, and the top's
+# levels check reads the engine's verdict. The checks on final netlists run
+# beside the top's sign-off, and those that read its analyses after it.
 SIGNOFF_GROUPS = "final-engine" \
                  "signoff-engine final-top" \
-                 "signoff-top abstract-top" \
-                 "floorplan-check-final check-upf-final scan-shift-engine scan-shift-top scan-shift-bad" \
-                 "flat-timing flat-timing-bad combined-ir combined-ir-bad antenna-strict-top antenna-strict-bad" \
-                 "bist-netlist bist-netlist-bad" \
-                 "fourstate-netlist fourstate-netlist-bad"
+                 "signoff-top abstract-top antenna-strict-top antenna-strict-bad floorplan-check-final check-upf-final scan-shift-engine scan-shift-top scan-shift-bad bist-netlist bist-netlist-bad fourstate-netlist fourstate-netlist-bad" \
+                 "flat-timing flat-timing-bad combined-ir combined-ir-bad"
 SIGNOFF_LOG = $(abspath $(BUILD))/signoff_logs
 
 .PHONY: signoff signoff-engine signoff-top floorplan-check-final check-upf-final
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_LOG) $(SIGNOFF_GROUPS)
 
-# A whole run of each level, into the command's own folder
+# A whole run of each level, into the command's own folder. The engine's run
+# shares the machine with the top's eight-thread build.
+SIGNOFF_ENGINE_JOBS ?= 6
+
 signoff-engine: $(ENGINE_DIR)/6_final.gds
-	$(SIGNOFF) run signoff/azp_engine.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/azp_engine.toml -j $(SIGNOFF_ENGINE_JOBS)
 
 # The top's DRC takes each engine as a black box only once the engine's own
 # run has passed. Read flat, its jobs took about 10 GB each, and two of six
@@ -34,6 +36,17 @@ SIGNOFF_TOP_JOBS ?= 4
 
 signoff-top: $(TOP_DIR)/6_final.gds
 	$(SIGNOFF) run signoff/azp_top.toml -j $(SIGNOFF_TOP_JOBS)
+
+# The kit's extra DRC rules on the signed-off layouts, each in a run of its
+# own after make signoff. The top's run needs the engine's passed run.
+.PHONY: drc-extra drc-extra-engine drc-extra-top
+drc-extra: drc-extra-engine drc-extra-top
+
+drc-extra-engine: $(ENGINE_DIR)/6_final.gds
+	$(SIGNOFF) run signoff/azp_engine.extra_drc.toml --only drc -j $(SIGNOFF_TOP_JOBS)
+
+drc-extra-top: $(TOP_DIR)/6_final.gds
+	$(SIGNOFF) run signoff/azp_top.extra_drc.toml --only drc -j $(SIGNOFF_TOP_JOBS)
 
 floorplan-check-final:
 	$(MAKE) --no-print-directory floorplan-check CHECK_STAGE=6_final
@@ -97,3 +110,19 @@ antenna-strict-bad:
 	  grep -q '^ANTENNA STRICT FAIL$$' $(abspath $(BUILD))/antenna_strict_bad.log \
 	    || { echo "antenna-strict-bad: the check failed for another reason"; exit 1; }
 	@echo "antenna-strict-bad: the check failed on a gate at 221.5, as it must"
+
+# ==============================================================================
+# Density
+# ==============================================================================
+
+# The kit's density rules on each final layout, in a run of its own. The
+# block carries no fill, so its minimum-density windows are left to the
+# chip's fill; a window over a maximum fails.
+.PHONY: density density-engine density-top
+density: density-engine density-top
+
+density-engine: $(ENGINE_DIR)/6_final.gds
+	$(SIGNOFF) run signoff/azp_engine.density.toml --only drc -j $(SIGNOFF_TOP_JOBS)
+
+density-top: $(TOP_DIR)/6_final.gds
+	$(SIGNOFF) run signoff/azp_top.density.toml --only drc -j $(SIGNOFF_TOP_JOBS)

@@ -2,77 +2,11 @@
 # azp_engine.toml: sign-off configuration of the engine partition
 # ------------------------------------------------------------------------------
 
-include = "signoff/azp_engine.limits.toml"
-design  = "designs/azp_engine.json"
+include = "signoff/azp_engine.base.toml"
 
-# Every tool's time-out is multiplied by this: single DRC jobs took over
-# 75 minutes in the engine's whole run.
-patience = 3
-
-[files]
-synth = "build/orfs/results/ihp-sg13g2/azp_engine/fft16/1_2_yosys.v"
-odb   = "build/azp_engine/6_final.odb"
-gds   = "build/azp_engine/6_final.gds"
-
-# Scan is stitched after synthesis. Functional mode holds the test controls
-# low, and the chains' ports are compared in no mode.
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and stitched into chains after synthesis"
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/azp_engine.func.sdc", "constraints/azp_engine.environment.sdc", "constraints/azp_engine.ports.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc  = ["constraints/azp_engine.scan_shift.sdc", "constraints/azp_engine.environment.sdc", "constraints/azp_engine.ports.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc  = ["constraints/azp_engine.mbist.sdc", "constraints/azp_engine.environment.sdc", "constraints/azp_engine.ports.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# Engine boundary: the top takes 60% of the period on every port.
-[[timing.port]]
-name       = "*"
-input_pct  = [0.0, 60.0]
-output_pct = [0.0, 60.0]
-driver     = "sg13g2_buf_4"
-load_ff    = 10
-
-# Used only by the top-level bench that tests the engine where it stands
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# Engine bench on its own: bank handover, line spacing and BIST patterns
-[[extra_bench]]
-top      = "azp_engine_tb"
-files    = [
-  "rtl/lib/azp_clock_gate.sv",
-  "rtl/lib/azp_reset_sync.sv",
-  "rtl/lib/azp_sram_256x32.sv",
-  "rtl/lib/azp_sync.sv",
-  "rtl/engine/azp_engine_pkg.sv",
-  "rtl/engine/azp_bin_reader.sv",
-  "rtl/engine/azp_bist_collar.sv",
-  "rtl/engine/azp_complex_multiplier.sv",
-  "rtl/engine/azp_correction.sv",
-  "rtl/engine/azp_deramp.sv",
-  "rtl/engine/azp_detect.sv",
-  "rtl/engine/azp_engine.sv",
-  "rtl/engine/azp_fft.sv",
-  "rtl/engine/azp_input_stage.sv",
-  "rtl/engine/azp_oscillator.sv",
-  "rtl/engine/azp_overlap_buffer.sv",
-  "rtl/engine/azp_phase_lookup.sv",
-  "rtl/engine/azp_reorder.sv",
-  "rtl/engine/azp_serial_oscillator.sv",
-  "rtl/engine/azp_store.sv",
-  "tb/engine/azp_engine_tb.sv",
-]
-plusargs = ["+test=fullrate", "+test=stalls", "+test=bist", "+test=burst", "+test=spaced", "+test=handover"]
+# The kit's extra DRC rules, latch-up above all, took 1.6 hours of the engine's whole
+# run (run 040). They are left out here, as at a release of over 10,000
+# cells, and run on the same layout in a run of their own
+# (azp_engine.extra_drc.toml).
+[decks]
+extra_rules = false

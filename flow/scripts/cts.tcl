@@ -19,6 +19,19 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # insertion delay of its timing view. Left to itself the builder takes
 # sg13g2_buf_16 for every buffer, which put the engine 3 points over its
 # utilization, so the tree is built from its smaller buffers.
+# The builder balanced the parameter tables' SRAMs with the engines, whose
+# views carry their own insertion delay, and so clocked them 0.64 ns after
+# the registers that capture their read data (run 041). Their clock pins are
+# left out of the tree and joined after it to the leaf that clocks their
+# table's capture gate, through one buffer beside the pin.
+set table_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match RM_IHPSG13_1P_256x64_* [[$inst getMaster] getName]]} {
+    lappend table_clocks $inst
+    [$inst findITerm A_CLK] disconnect
+  }
+}
+
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
@@ -58,6 +71,23 @@ proc split_clock_fanout {limit} {
   puts "Clock fanout: $splits tree buffers over $limit loads split"
 }
 split_clock_fanout 8
+
+# table SRAM clock taps
+set block [ord::get_db_block]
+set tap 0
+foreach inst $table_clocks {
+  set gate [$block findInst [string map {u_sram.u_macro u_gate_capture.u_cell} [$inst getName]]]
+  set leaf [[$gate findITerm CLK] getNet]
+  set clock_pin [$inst findITerm A_CLK]
+  $clock_pin connect $leaf
+  lassign [$clock_pin getAvgXY] found x y
+  set pin [get_pins "[$inst getName]/A_CLK"]
+  insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin -buffer_cell sg13g2_buf_8 \
+    -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 8.0}]] \
+    -buffer_name table_clock_$tap -net_name table_clock_$tap
+  puts "Table SRAM [$inst getName]: clock from [$leaf getName], capture gate [$gate getName]"
+  incr tap
+}
 
 detailed_placement
 estimate_parasitics -placement

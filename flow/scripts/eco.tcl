@@ -11,6 +11,7 @@ foreach corner $::env(CORNERS) {
     read_liberty -corner $corner $library
   }
 }
+source [file join [file dirname [info script]] bus_names.tcl]
 source [file join [file dirname [info script]] load.tcl]
 read_db $::env(LEVEL_DIR)/$::env(ECO_IN).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -272,6 +273,7 @@ if {$needed} {
     filler_placement {sg13g2_fill_1 sg13g2_fill_2}
   global_connect
   check_placement -verbose
+  rename_bus_buffers
   write_db $::env(LEVEL_DIR)/$::env(ECO_OUT).odb
 }
 

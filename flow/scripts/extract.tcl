@@ -15,3 +15,4 @@ write_spef $::env(LEVEL_DIR)/$::env(STAGE_IN).spef
 set scale [file join [file dirname [info script]] scale_spef.py]
 exec python3 $scale $::env(LEVEL_DIR)/$::env(STAGE_IN).spef $::env(LEVEL_DIR)/$::env(STAGE_IN)_slow.spef 1.12
 exec python3 $scale $::env(LEVEL_DIR)/$::env(STAGE_IN).spef $::env(LEVEL_DIR)/$::env(STAGE_IN)_fast.spef 0.88
+exec python3 $scale $::env(LEVEL_DIR)/$::env(STAGE_IN).spef $::env(LEVEL_DIR)/$::env(STAGE_IN)_typ.spef 1.0
