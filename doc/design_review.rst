@@ -12,8 +12,8 @@ working concrete cases through it. A second review of the plan added rows R12
 to R17, rows R18 to R23 were found while the specification was written, and
 rows from R24 on by the checks of the final layouts.
 Each row gives the failing case, its severity, the fix in the specification
-and the test or run that covers it. A row whose cover does not exist yet says
-so.
+and the tests, make targets or runs that cover it. What no test covers is
+marked as not covered.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -32,27 +32,32 @@ so.
      - Deramp fields latched at line start. Walk and correction fields copied
        at the line's first store write into a register of that bank
        (specification 2.1).
-     - bench run ``params``
+     - bench run ``params``, in which every group has its own word and the
+       case generator asserts that a neighbour's word changes at least 64
+       beats of each group
    * - R2
      - Tones at 0, fs/16 and 2fs/16 with walk and chirp 0 appear twice, since
        FFT 2 spans two coarse bins when subarrays hop by half their length.
      - high
      - Only the central half of each FFT 2 frame is kept, 128 cells per group
        in ascending frequency (specification 2.7).
-     - model tone check, bench run ``tones``
+     - model checks of the tones and of the output order (``make
+       model-check``, in CI); bench run ``tones``
    * - R3
      - Frequency word 2^32 with no chirp: 15 resolved phase bits give a spur
        at -86.4 dBc, against better than 90 dBc.
      - high
      - Seven correction bits, 17 resolved phase bits (specification 2.2).
-     - model SFDR measurement (specification 14.1)
+     - model SFDR measurement, worst case 95.9 dBc (``make model-report``,
+       specification 14.1). The measurement has no limit of its own and
+       fails on nothing.
    * - R4
      - ``FFT_LENGTH`` 8 gives a 32-point FFT 2 that two 16-entry reorder buffers
        cannot hold.
      - medium
      - Reorder buffers of ``256 / FFT_LENGTH`` entries.
      - engine synthesis at 8, 16 and 32 (run 005); engine bench at 8, 16
-       and 32 (``make bench-engine``)
+       and 32 (``make bench-engine``, in CI)
    * - R5
      - Power good falls at full rate. Through a synchronizer and a register
        the clamps close three cycles late, and unknown engine outputs reach
@@ -63,31 +68,43 @@ so.
      - Asynchronous loss flag ORed into the clamp enable, bounded by a
        maximum delay. Power good must be stable for 64 cycles. A loss stops
        the pass, clears the counts and drops the switch (specification 4.2).
-     - bench run ``powerloss``; four-state run on the elaborated RTL
-       (``make fourstate-rtl``, run 031); ``make fourstate-netlist`` on the
-       final engine and the final top, through two power cycles and a
-       power-good loss at full rate (runs 037, 039 and 040)
+     - bench run ``powerloss``, with a loss at full rate and glitches on
+       power good while the rail ramps; four-state run on the elaborated RTL
+       (``make fourstate-rtl``, in CI, run 031); ``make fourstate-netlist`` on
+       the final engine and the final top, through two power cycles and a
+       power-good loss at full rate (runs 037, 039 and 040). Its bad inputs
+       (``make fourstate-netlist-bad``, one of them the loss flag without its
+       asynchronous set) have no run on record.
    * - R6
      - BIST started during traffic: ``A_MEN`` high next to an ``A_BIST_EN``
        change, and both tables overwritten and used afterwards.
      - high
      - BIST refused during a pass, guard cycles around ``A_BIST_EN``, valid
        flags cleared, engines reset after BIST (specification 7).
-     - bench run ``bist``
+     - bench run ``bist``: BIST with the engines off and on, refused
+       during traffic and during a load, and traffic refused until a table
+       is loaded; BIST of all ten SRAMs on the final netlists (``make
+       bist-netlist``, runs 035, 037, 039 and 040). The guard cycles around
+       ``A_BIST_EN`` are not covered: no bench checks ``A_MEN`` and
+       ``A_BIST_MEN`` at the SRAM pins.
    * - R7
      - ``rst_n`` during beat 141: the count restarts and every later line is
        misaligned. The table select resets too.
      - medium
      - ``in_ready`` low after ``rst_n`` until a new start, whose first beat is
        the first beat of a group. Valid flags cleared by ``rst_n``.
-     - bench run ``core_reset``
+     - bench run ``core_reset``: ``rst_n`` in mid-traffic with ``in_valid``
+       held high, then a new start with its first beat already offered, and
+       every output group compared with the model
    * - R8
      - Swap requested during the last group of a pass: the read-ahead has
        already fetched the next pass's first word from the old table.
      - medium
      - A pending swap is applied at the start command, before the read of the
        pass's first group (specification 3.2).
-     - bench run ``swap``
+     - bench runs ``swap`` (swap requested in the last group of a pass,
+       then a pass on the new table) and ``powercycle`` (swap while the
+       engines are off)
    * - R9
      - A power estimate of 42 mW on VDD_AZ is below what the store SRAMs and
        the flops draw. At about 100 mW a TopMetal1 strap in the 40 um channel
@@ -96,22 +113,27 @@ so.
      - Estimate 100 mW on VDD_AZ and 15 mW on VDD_AO. TopMetal2 straps over
        each engine column, joined to the engine's TopMetal1 pins. Drop split
        1.2% top and 0.4% engine (specification 12).
-     - top drop on the first floorplan (runs 008 and 010, VDD_AO open);
-       engine drop 0.013% at the workload's power (run 034); combined drop
-       of both final levels at 1.25 times that power, at most 0.154% on
-       VSS (``make combined-ir``, runs 037, 039 and 040)
+     - top drop on the first floorplans (``make ir-top``, runs 008, 010
+       and 012), within the top's share on every rail in run 013; the
+       sign-off command's drop on the final top, at most 0.115% on VSS (run
+       041), and on the final engine, 0.013% (runs 034 and 040); combined
+       drop of both final levels at 1.25 times the workload's power, at most
+       0.154% on VSS (``make combined-ir``, runs 037 and 039 to 041)
    * - R10
      - A 300 um spine leaves the top at about 80% density.
      - medium
      - Spine about 400 um, ring and BIST in the west band.
-     - top placement (run 010)
+     - top placement (run 010); the top's global route without overflow
+       (runs 033 and 037)
    * - R11
      - The plan's utilization and the sign-off figure differ by 4 points.
      - medium
      - Utilization counted as cells and SRAMs over the engine core, the
        sign-off basis (specification 11.1).
-     - floorplan check (run 010); utilization of the final engine, 53.95%
-       (run 034)
+     - floorplan check at global placement (``make floorplan-check``, in
+       CI, and run 010) and on the final layouts (``make
+       floorplan-check-final``, runs 037, 039 and 040); utilization of the
+       final engine, 53.95% (run 034)
    * - R12
      - A target that walks from bin 3 to bin 4 in mid-line gets a phase step
        of -168.75 degrees at the walk, which a chirp cannot remove. The two
@@ -119,7 +141,10 @@ so.
      - high
      - Oscillator 2's phase includes ``-walk(s) (N - 1) / (2 N)`` of a turn
        (specification 2.6).
-     - model point-target check
+     - model check of a target that walks from bin 3 to bin 4 in mid-line,
+       at ``FFT_LENGTH`` 8, 16 and 32 (``make model-check``, in CI); the
+       RTL's walk term compared with the model in the bench run ``params``
+       (walk rate 48) and the engine bench (a walk of three bins)
    * - R13
      - Power-up requested soon after a power-down: the board still holds
        power good high, and a sequencer that raises the switch before waiting
@@ -127,14 +152,16 @@ so.
      - high
      - The sequencer waits for a synchronized low power good before it raises
        the switch, also after ``rst_n`` (specification 4.1).
-     - bench run ``powercycle``
+     - bench run ``powercycle``, in which a ``POWER_UP`` sent while power
+       good is still high waits in ``WAIT_LOW``
    * - R14
      - A pass resumed after a loss restarts at group 0 with word 0, and the
        groups still inside the engines are lost.
      - high
      - The start command carries the first group. ``NEXT_GROUP`` counts groups
        fully output, and the upstream resends from it (specification 3.3).
-     - bench runs ``powercycle`` and ``powerloss``
+     - bench runs ``powercycle``, ``powerloss`` and ``core_reset``, each of
+       which resumes from ``NEXT_GROUP``
    * - R15
      - A load interrupted by ``ring_rst_n``, or a BIST in mid-load, leaves a
        valid flag over a partly loaded or overwritten table.
@@ -142,22 +169,28 @@ so.
      - The flag is cleared at ``LOAD_START`` and set only after word 255.
        Either reset aborts the load, and BIST is refused during a load
        (specification 3.2).
-     - bench runs ``ring_reset`` and ``bist``
+     - bench runs ``ring_reset`` (load cut by ``ring_rst_n``) and ``bist``
+       (``BIST_START`` refused during a load)
    * - R16
      - During scan shift ``az_switch_en`` follows the pattern and turns the
        engines' supply off. Power good then sets the loss flag asynchronously.
      - high
      - ``az_switch_en`` forced high and the loss flag's set blocked while
        ``scan_mode`` is high (specification 4.3).
-     - bench run ``registers`` (switch enable held and no loss flag with
-       ``scan_mode`` high); scan shift simulation of the netlist (not built
-       yet)
+     - bench run ``registers`` on the RTL (switch enable held, and no loss
+       flag, with ``scan_mode`` high); ``make scan-shift-top``, which watches
+       ``az_switch_en`` through every shift and capture of the final
+       netlists, with power good from a model of the board's switch, and its
+       bad input, the final top without the ``scan_mode`` term of the switch
+       enable (``make scan-shift-switch-bad``). The netlist run keeps power
+       good high, so the blocked loss flag rests on the RTL run alone.
    * - R17
      - An output group cut short leaves the receiver, which counts 128 beats,
        displaced for every later group.
      - high
      - Output ``out_first`` with beat 0 of every group (interface 1).
-     - bench runs ``powerloss`` and ``core_reset``
+     - bench runs ``powerloss`` and ``core_reset``, each with a group cut
+       short and ``out_first`` checked on the next
    * - R18
      - A ring command acknowledged by the core just before ``rst_n`` is taken
        again after the reset, because the ring side has not yet seen the
@@ -165,21 +198,27 @@ so.
      - medium
      - The core discards a request in flight while ``rst_n`` is asserted
        (specification 5).
-     - bench run ``core_reset``
+     - bench run ``core_reset``, in which commands that reach the core
+       during ``rst_n`` and in the first cycle after it are discarded with
+       ``REFUSED`` set
    * - R19
      - The cell at -fs/2 lies in the middle of coarse bin ``N/2``, so that bin's
        central half is split across the start and the end of a group.
      - medium
      - The reorder holds the lower quarter of bin ``N/2`` to the end of the
        line (specification 2.7).
-     - model tone check, bench run ``tones``
+     - model check of the output order, every cell once in ascending
+       frequency at ``FFT_LENGTH`` 8, 16 and 32 (``make model-check``, in CI);
+       all 128 cells of every group compared with the model in the bench
+       runs ``tones`` and ``workload``
    * - R20
      - The BIST fail flag of a powered-off engine is clamped to 0, which reads
        as a pass.
      - medium
      - Engines that are off, or lose power during BIST, report not tested,
        from the sequencer's state (specification 7).
-     - bench run ``bist``
+     - bench run ``bist``, with the engines off and with a loss of power
+       good during BIST
    * - R21
      - ``rst_n`` asserted at the ``ring_clk`` edge that captures a status
        snapshot resets the snapshot flops while they are sampled. The ring
@@ -188,8 +227,8 @@ so.
      - low
      - The ring-side copy is updated only when two successive snapshots
        agree on it (specification 3.3).
-     - no directed test: a reset at the capture edge cannot be placed in a
-       zero-delay simulation
+     - not covered: a reset at the capture edge cannot be placed in a
+       zero-delay simulation, and no other check reaches it
    * - R22
      - The ring domain has 202 flops and the top's ``clk`` domain about 1,850.
        One ring chain cannot be within 10% of the mean of the top's four
@@ -198,7 +237,10 @@ so.
      - low
      - Chains are balanced within their level and clock domain
        (specification 9).
-     - floorplan check on the stitched databases (run 017)
+     - floorplan check on the stitched databases (run 017) and on the final
+       layouts (runs 037, 039 and 040); chain lengths measured by the scan
+       shift on the final netlists (``make scan-shift-top``, runs 035, 037,
+       039 and 040)
    * - R23
      - The two parameter tables side by side in the middle of the spine lie
        below both north engines' pins. Nets between the spine's south half
@@ -209,7 +251,8 @@ so.
      - Each engine's pins stand in two groups at the ends of its south edge,
        and each table lies below the pin-free middle of one engine column
        (specification 11).
-     - top global route (run 033)
+     - top global route (run 033), and again without overflow on the
+       rebuilt top (run 037)
    * - R24
      - Hold repair on the routed top put delay cells between engine outputs
        and their clamps. Those cells lie in the always-on domain and carry
@@ -218,9 +261,10 @@ so.
      - Nothing but antenna diodes may stand between an engine output and its
        clamp. The top's stages keep those nets out of repair
        (specification 10).
-     - UPF check on the final top, 119 of 119 items (runs 037, 039 and 040), and
-       its bad input with a delay cell ahead of a clamp
-       (``make check-upf-bad``, run 037)
+     - UPF check on the final top, 119 of 119 items (``make
+       check-upf-final``, runs 037, 039 and 040), and its bad inputs, a
+       bypassed clamp and a delay cell ahead of a clamp (``make
+       check-upf-bad``, runs 037 and 040)
    * - R25
      - The engine's abstract had no gate areas, so the antenna checks of the
        top's flow and of sign-off left out the engines' inputs. A long top
@@ -231,8 +275,10 @@ so.
        an engine drives, and the gate and diffusion areas of each engine pin
        in its abstract (specification 11.2). The kit's deck, counting a
        diode only where the metal so far reaches it, runs on the top's GDS.
-     - ``make antenna-strict-top`` and its bad input (run 039); it failed
-       on engine 2's ``param_word[24]`` input at a ratio of 1,315 before the
-       abstract had gate areas. On the top of run 040 the sign-off command's
-       antenna check, which now reads them, passes, and so does the strict
-       deck (four gate shapes at 200.2 and 200.5, within its 220)
+     - ``make antenna-strict-top`` and its bad input (``make
+       antenna-strict-bad``, runs 039 and 040). The strict deck failed on
+       engine 2's ``param_word[24]`` input at a ratio of 1,315 before the
+       abstract had gate areas (run 039) and passes on the top of run 040,
+       with four gate shapes at 200.2 and 200.5 within its 220. The sign-off
+       command's antenna check, which now reads the gate areas, passes on
+       the same top (runs 040 and 041)

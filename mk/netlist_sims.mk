@@ -19,7 +19,7 @@ SCAN_ENV = PDK_ROOT=$(PDK_ROOT) CELL_MODELS=$(SIM_CELLS) \
 BIST_ENV = PDK_ROOT=$(PDK_ROOT) CELL_MODELS=$(SIM_CELLS) \
   ENGINE_NETLIST=$(ENGINE_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST)
 
-.PHONY: scan-shift-engine scan-shift-top scan-shift-bad bist-netlist bist-netlist-bad
+.PHONY: scan-shift-engine scan-shift-top scan-shift-bad scan-shift-switch-bad bist-netlist bist-netlist-bad
 
 # ==============================================================================
 # Cell models
@@ -68,6 +68,33 @@ scan-shift-bad: $(SIM_CELLS) $(ENGINE_FINAL_NETLIST)
 	    && ! grep -q '^SCAN SHIFT FAIL chain [013] ' $(SCAN_BAD)/scan_enable_tied.log \
 	    || { echo "scan-shift-bad: the check failed for another reason on the tied scan enable"; exit 1; }
 	@echo "scan-shift-bad: the trace refused the tied scan input and the simulation lost chain 2 alone, as they must"
+
+# Bad input: a copy of the top netlist in which the gate that brings scan_mode
+# into az_switch_en has that input tied to its value with scan_mode low. The
+# enable then follows its scan flop, and the bench must see it fall, and power
+# good with it, in both runs, while every chain still shifts.
+SCAN_SWITCH_BAD = $(NETLIST_SIMS)/scan_switch_bad
+SWITCH_OTHER    = ^SCAN SHIFT FAIL (?!az_switch_en|az_power_good|supply:|\d+ errors)
+
+scan-shift-switch-bad: $(SIM_CELLS) $(ENGINE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
+	rm -rf $(SCAN_SWITCH_BAD)
+	mkdir -p $(SCAN_SWITCH_BAD)
+	python3 tests/scan/switch_scan_term.py --models $(SIM_MODELS) --engine $(ENGINE_FINAL_NETLIST) \
+	  --netlist $(TOP_FINAL_NETLIST) --out $(SCAN_SWITCH_BAD)/switch_term_tied.v
+	$(SCAN_ENV) LEVEL=top TOP_NETLIST=$(SCAN_SWITCH_BAD)/switch_term_tied.v OUT=$(SCAN_SWITCH_BAD)/run \
+	  tests/scan/run_scan.sh > $(SCAN_SWITCH_BAD)/run.log 2>&1; \
+	  status=$$?; grep -E 'FAIL|time' $(SCAN_SWITCH_BAD)/run.log; \
+	  if [ $$status -eq 0 ]; then echo "scan-shift-switch-bad: the check passed a switch enable without its scan term"; exit 1; fi; \
+	  grep -q '^SCAN SHIFT FAIL see ' $(SCAN_SWITCH_BAD)/run.log \
+	    || { echo "scan-shift-switch-bad: the bench did not run to its verdict"; exit 1; }; \
+	  for seed in 1 2; do \
+	    log=$(SCAN_SWITCH_BAD)/run/run_$$seed.log; \
+	    grep -q '^SCAN SHIFT FAIL az_switch_en . with scan_mode high' $$log \
+	      && grep -q '^SCAN SHIFT FAIL az_power_good 0' $$log \
+	      && ! grep -qP '$(SWITCH_OTHER)' $$log \
+	      || { echo "scan-shift-switch-bad: seed $$seed failed for another reason, see $$log"; exit 1; }; \
+	  done
+	@echo "scan-shift-switch-bad: az_switch_en fell in scan and power good with it, as they must"
 
 # ==============================================================================
 # Memory BIST

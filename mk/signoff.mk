@@ -13,7 +13,7 @@ export ENGINE_FINAL_NETLIST TOP_FINAL_NETLIST
 # beside the top's sign-off, and those that read its analyses after it.
 SIGNOFF_GROUPS = "final-engine" \
                  "signoff-engine final-top" \
-                 "signoff-top abstract-top antenna-strict-top antenna-strict-bad floorplan-check-final check-upf-final scan-shift-engine scan-shift-top scan-shift-bad bist-netlist bist-netlist-bad fourstate-netlist fourstate-netlist-bad" \
+                 "signoff-top abstract-top antenna-strict-top antenna-strict-bad floorplan-check-final check-upf-final scan-shift-engine scan-shift-top scan-shift-bad scan-shift-switch-bad bist-netlist bist-netlist-bad fourstate-netlist fourstate-netlist-bad" \
                  "flat-timing flat-timing-bad combined-ir combined-ir-bad"
 SIGNOFF_LOG = $(abspath $(BUILD))/signoff_logs
 

@@ -27,6 +27,9 @@ module azp_scan_tb;
   logic [CHAINS-1:0] scan_out;
 
 `ifdef SCAN_TOP
+  logic              az_switch_en;
+  logic              az_power_good;
+
   azp_top dut (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -39,8 +42,8 @@ module azp_scan_tb;
     .out_valid    (),
     .out_first    (),
     .out_ready    (1'b0),
-    .az_switch_en (),
-    .az_power_good(1'b0),
+    .az_switch_en (az_switch_en),
+    .az_power_good(az_power_good),
     .ring_sel     (1'b0),
     .ring_in      (1'b0),
     .ring_out     (),
@@ -80,6 +83,104 @@ module azp_scan_tb;
 `endif
 
   // ==========================================================================
+  // Board supply
+  // ==========================================================================
+
+  string phase;
+  int    cycle;
+
+`ifdef SCAN_TOP
+  // The board's load switch feeds VDD_AZ while az_switch_en is high, and the
+  // board lowers az_power_good as soon as the rail falls (AZP Azimuth
+  // Processor: Integration, section 2). The rail is taken to fall in the
+  // instant that the switch opens, so that an opening of any length shows as
+  // a fall of power good.
+  localparam real RAIL_RISE_NS = 700.0;
+
+  int   cycles_checked = 0;
+  int   switch_drops = 0;
+  int   power_good_lows = 0;
+  logic supply_armed = 1'b0;
+
+  initial begin
+    az_power_good = 1'b0;
+    forever begin
+      wait (az_switch_en === 1'b1);
+      fork
+        #(RAIL_RISE_NS);
+        wait (az_switch_en !== 1'b1);
+      join_any
+      disable fork;
+      if (az_switch_en === 1'b1) begin
+        az_power_good = 1'b1;
+        wait (az_switch_en !== 1'b1);
+      end
+      az_power_good = 1'b0;
+    end
+  end
+
+  // scan_mode forces az_switch_en high, so that the engines keep their supply
+  // through every shift and capture (AZP Azimuth Processor: Specification,
+  // section 4.3, and AZP Azimuth Processor: Interface, section 1). Every
+  // change of the enable is watched, and power good is sampled before the
+  // edges of every cycle.
+  task automatic check_switch();
+    if (supply_armed && scan_mode === 1'b1 && az_switch_en !== 1'b1) begin
+      switch_drops++;
+      if (switch_drops <= 3) begin
+        $display("SCAN SHIFT FAIL az_switch_en %b with scan_mode high at %0.0f ns, %s cycle %0d",
+                 az_switch_en, $realtime, phase, cycle);
+      end
+    end
+  endtask
+
+  always @(az_switch_en or scan_mode) begin
+    check_switch();
+  end
+
+  task automatic power_good_low(input string where);
+    power_good_lows++;
+    if (power_good_lows <= 3) begin
+      $display("SCAN SHIFT FAIL az_power_good %b at %0.0f ns, %s", az_power_good, $realtime, where);
+    end
+  endtask
+
+  // A tester waits for power good before the first shift
+  task automatic wait_for_rail();
+    supply_armed = 1'b1;
+    check_switch();
+    fork
+      wait (az_power_good === 1'b1);
+      #(2 * RAIL_RISE_NS);
+    join_any
+    disable fork;
+    if (az_power_good !== 1'b1) begin
+      power_good_low("still low before the first shift");
+    end
+  endtask
+
+  function automatic int report_supply();
+    if (switch_drops == 0 && power_good_lows == 0) begin
+      $display("SCAN SUPPLY az_switch_en high throughout, az_power_good high in all %0d shift and capture cycles",
+               cycles_checked);
+    end else begin
+      $display("SCAN SHIFT FAIL supply: az_switch_en low %0d times with scan_mode high, az_power_good low %0d times",
+               switch_drops, power_good_lows);
+    end
+    return switch_drops + power_good_lows;
+  endfunction
+`endif
+
+  task automatic check_supply();
+`ifdef SCAN_TOP
+    cycles_checked++;
+    if (az_power_good !== 1'b1) begin
+      power_good_low($sformatf("%s cycle %0d", phase, cycle));
+    end
+`endif
+  endtask
+
+  // ==========================================================================
   // Shift cycles
   // ==========================================================================
 
@@ -91,11 +192,14 @@ module azp_scan_tb;
   // clk. scan_out is sampled before the edges, so a bit sent in cycle c comes
   // out in cycle c + L on a chain of L flops.
   task automatic shift_cycle(input int index);
+    cycle = index;
     for (int chain = 0; chain < CHAINS; chain++) begin
       seen[chain][index] = scan_out[chain];
       scan_in[chain] = sent[chain][index];
     end
-    #10 clk = 1'b1;
+    #10;
+    check_supply();
+    clk = 1'b1;
     #10 ring_clk = 1'b1;
     #10 clk = 1'b0;
     #10 ring_clk = 1'b0;
@@ -186,6 +290,7 @@ module azp_scan_tb;
 
   initial begin
     errors = 0;
+    cycle = 0;
     clk = 1'b0;
     ring_clk = 1'b0;
     rst_n = 1'b1;
@@ -193,30 +298,46 @@ module azp_scan_tb;
     scan_mode = 1'b1;
     scan_en = 1'b1;
     scan_in = '0;
+    phase = "power-up";
     #100;
 
+`ifdef SCAN_TOP
+    wait_for_rail();
+`endif
+
     // load and measure
+    phase = "shift";
     shift_pattern(1);
     check_lengths("shift");
 
     // one capture cycle, then unload behind a new pattern
+    phase = "capture";
+    cycle = 0;
     scan_en = 1'b0;
-    #10 clk = 1'b1;
+    #10;
+    check_supply();
+    clk = 1'b1;
     #10 ring_clk = 1'b1;
     #10 clk = 1'b0;
     #10 ring_clk = 1'b0;
     scan_en = 1'b1;
+    phase = "shift after capture";
     shift_pattern(2);
     check_lengths("after capture");
     print_capture();
 
     // scan_mode must hold every reset inactive
+    phase = "shift with resets asserted";
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     shift_pattern(3);
     check_lengths("with resets asserted");
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
+
+`ifdef SCAN_TOP
+    errors += report_supply();
+`endif
 
     if (errors == 0) begin
       $display("SCAN SHIFT PASS %0d chains", CHAINS);
