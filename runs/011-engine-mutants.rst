@@ -77,13 +77,48 @@ input sequence that a user of the engine may apply and that changes an
 output. None was found. Four of them (the position delay, bit 2 of the fill
 count, the first-frame flag and bit 0 of the pointer increment) change no
 output for any input while ``scan_mode`` is low, for the reasons above. The
-read enable during writes shows only after a read and a write to the same
-store bank in one cycle, which the bank handover rule of specification 2.5
-excludes, or after a ``bist_compare`` with no read in the cycle before,
-which the interface does not allow. A lockstep comparison of each mutated
-engine against the unmutated one, run outside the repository with random
-lines and parameter words, input gaps, output stalls of up to 700 cycles,
-resets during traffic and BIST, found no output difference in 24 runs for
-each of the five, and found differences for five mutants that the benches
-catch. A whole mutant check of the unchanged benches on commit 3834393 gave
-the same 25 of 30 and 19 of 20.
+read enable during writes shows at the ports only after a read and a write
+to the same store bank in one cycle, which the bank handover rule of
+section 2.5 of the specification excludes, or after a ``bist_compare`` with
+no read in the cycle before, which the interface does not allow. These
+findings come from reading the RTL. No simulation other than the sign-off
+benches was run for them. A whole mutant check of the unchanged benches on
+commit 3834393 gave the same 25 of 30 and 19 of 20.
+
+Store bank access check
+-----------------------
+
+The engine bench now checks the handover rule where it can be seen, at the
+pins of each store SRAM. In no cycle may a bank be both read and written:
+the first write of a line lands after the last read of the line before
+(specification, section 2.5), and a BIST access is a write or else a read
+(interface, section 2). The check is bound to the SRAM macro by its module
+name, so it runs alike on the RTL and on the flattened netlist that the
+mutant check simulates. The survivor ``A_REN`` high during writes breaks it
+at the first write of the first line. Because it watches pins inside the
+engine, the check belongs in the engine's own bench, which sign-off runs as
+an extra bench and does not count at a release. The design's bench, which
+may not reach inside the design, is unchanged.
+
+The check was seen to fail on a copy of the RTL with ``A_REN`` tied high,
+in all six runs of the engine bench, and on one with ``A_BIST_REN`` tied
+high, in the BIST run. On the unchanged RTL all six runs pass, also at
+``FFT_LENGTH`` 8 and 32. These runs were built with Verilator from the
+engine bench alone, outside sign-off, from a start of zeros and of ones.
+With the check added, ``signoff run --only bench,mutants`` gave the same
+figures on commits 370ec31 and f25d78b, and ``--only coverage`` was run on
+370ec31. The results are given in the following table.
+
+==========================  ==================
+figure                      engine
+==========================  ==================
+full draw caught            26 of 30 (86.7%)
+control draw caught         19 of 20 (95%)
+line coverage               100% (648 of 648)
+branch coverage             100% (230 of 230)
+==========================  ==================
+
+The full draw now passes, and sign-off asks for its row in the pending
+list to be removed. The four other survivors remain, for the reasons given
+above. A release counts the design's own bench alone, with which both
+draws reach 80%, so the full draw would still miss its bar there.

@@ -431,3 +431,47 @@ module azp_engine_tb #(
   /* verilator lint_on ZERODLY */
 
 endmodule
+
+// ----------------------------------------------------------------------------
+// Store bank access check
+// ----------------------------------------------------------------------------
+
+// An access to a store bank is a read or a write, never both. The bank
+// handover lands the first write of a line after the last read of the line
+// before (AZP Azimuth Processor: Specification, section 2.5), and bist_write
+// selects a write or else a read (AZP Azimuth Processor: Interface,
+// section 2). The check is bound to the SRAM macro by module name, so that it
+// finds both banks in the RTL and in a flattened netlist alike.
+module azp_engine_tb_bank_check (
+  input logic A_CLK,
+  input logic A_MEN,
+  input logic A_WEN,
+  input logic A_REN,
+  input logic A_BIST_EN,
+  input logic A_BIST_MEN,
+  input logic A_BIST_WEN,
+  input logic A_BIST_REN
+);
+
+  // The pin registers hold their start values until the reset has acted
+  always @(posedge A_CLK) begin
+    if (azp_engine_tb.rst_n) begin
+      if (A_BIST_EN ? (A_BIST_MEN && A_BIST_WEN && A_BIST_REN) : (A_MEN && A_WEN && A_REN)) begin
+        $display("BENCH FAIL %m: store bank read and written in one cycle at %0t, BIST port %b", $time, A_BIST_EN);
+        $finish;
+      end
+    end
+  end
+
+endmodule
+
+bind RM_IHPSG13_1P_256x32_c2_bm_bist azp_engine_tb_bank_check u_bank_check (
+  .A_CLK     (A_CLK),
+  .A_MEN     (A_MEN),
+  .A_WEN     (A_WEN),
+  .A_REN     (A_REN),
+  .A_BIST_EN (A_BIST_EN),
+  .A_BIST_MEN(A_BIST_MEN),
+  .A_BIST_WEN(A_BIST_WEN),
+  .A_BIST_REN(A_BIST_REN)
+);
