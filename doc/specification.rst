@@ -603,6 +603,15 @@ the scan flops' growth and 8% for repair and the clock tree, and rounds the
 width so that an engine and the 40 um channel are a whole number of 100 um
 strap pitches.
 
+The floorplan check accepts the final layout within 2 points of the 52%.
+Two points are 33,800 um2, 4.3% of the planned cell area and about half of
+the 8% that the core allows for repair and the clock tree. Repair grows
+with how far timing is missed before it, so the tolerance takes a growth of
+up to 12.7% before the core must be sized again. In the final engine of run
+043, repair, the tree and the antenna diodes added 12.6% (813,597 um2 of
+cells against 722,303 um2 after scan), and the engine stands at 53.95%, at
+the edge of the tolerance. A new engine outline would be sized with 13%.
+
 11.2 Die
 --------
 

@@ -10,11 +10,12 @@ export ENGINE_FINAL_NETLIST TOP_FINAL_NETLIST
 # even when another failed, and make signoff fails if any step failed. The
 # engine is signed off while the top is built on its views, and the top's
 # levels check reads the engine's verdict. The checks on final netlists run
-# beside the top's sign-off, and those that read its analyses after it.
+# beside the top's sign-off, and those that read its analyses after it,
+# with the hand-off views and their read-back.
 SIGNOFF_GROUPS = "final-engine" \
                  "signoff-engine final-top" \
                  "signoff-top abstract-top antenna-strict-top antenna-strict-bad floorplan-check-final check-upf-final scan-shift-engine scan-shift-top scan-shift-bad scan-shift-switch-bad bist-netlist bist-netlist-bad fourstate-netlist fourstate-netlist-bad" \
-                 "flat-timing flat-timing-bad combined-ir combined-ir-bad"
+                 "flat-timing flat-timing-bad combined-ir combined-ir-bad handoff-check handoff-check-bad"
 SIGNOFF_LOG = $(abspath $(BUILD))/signoff_logs
 
 .PHONY: signoff signoff-engine signoff-top floorplan-check-final check-upf-final

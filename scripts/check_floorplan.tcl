@@ -453,8 +453,15 @@ set taps {}
 set bad_taps {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} continue
-  dict incr taps [[$bterm getNet] getName]
-  if {[pin_edge $bterm] ni {north south} || [pin_layer $bterm] ne "TopMetal2"} { lappend bad_taps [$bterm getName] }
+  foreach pin [$bterm getBPins] {
+    dict incr taps [[$bterm getNet] getName]
+    set box [$pin getBBox]
+    set die [$block getDieArea]
+    set layer [[[lindex [$pin getBoxes] 0] getTechLayer] getName]
+    if {([$box yMin] != [$die yMin] && [$box yMax] != [$die yMax]) || $layer ne "TopMetal2"} {
+      lappend bad_taps [$bterm getName]
+    }
+  }
 }
 set want_taps {VDD_AO 5 VDD_AZ 5 VSS 10}
 set counts_ok 1

@@ -20,12 +20,18 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_cong
 # ==============================================================================
 
 # Routed wires are longer and more resistive than the placement estimate:
-# the engine lost about 0.7 ns of setup slack from the tree to here. Only
-# the nets that repair and legalization touch are routed again.
+# the engine lost about 0.7 ns of setup slack from the tree to here. The
+# engine routes again only the nets that repair and legalization touch. At
+# the top the incremental router stopped in hold repair on an edge whose
+# usage had wrapped below zero (GRT-0228), and in another build ended with
+# overflow, so the top repairs on the first route and is routed again whole,
+# which takes under a minute there.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-global_route -start_incremental
+if {$::env(GRT_INCREMENTAL)} {
+  global_route -start_incremental
+}
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup {*}$::env(REPAIR_TIMING_FLAGS) -setup_margin 0.05 -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) \
   -max_iterations $::env(GRT_REPAIR_ITERATIONS)
@@ -35,7 +41,11 @@ if {[remove_buffer_chains]} {
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion.rpt
+if {$::env(GRT_INCREMENTAL)} {
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion.rpt
+} else {
+  global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+}
 check_placement -verbose
 
 # Antenna repair on the global route, where the top inserts its diodes ahead

@@ -267,12 +267,18 @@ pdngen
 # Five VDD_AO, five VDD_AZ and ten VSS taps on TopMetal2, each at the die-edge
 # end of a column strap of its net. Each edge's taps of a net are spread
 # evenly along the array, and the margin straps share them among the columns.
-proc add_tap {net_name index x0 x1 y0 y1} {
+# The taps of a net are shapes of one port named after the net, as in the
+# UPF. With a port for each tap, the netlist with supply pins left every port
+# apart from the net that the cells use.
+proc add_tap {net_name x0 x1 y0 y1} {
   set block [ord::get_db_block]
   set net   [$block findNet $net_name]
-  set bterm [odb::dbBTerm_create $net ${net_name}_tap$index]
-  $bterm setSigType [$net getSigType]
-  $bterm setIoType INOUT
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+  }
   set pin [odb::dbBPin_create $bterm]
   odb::dbBox_create $pin [[ord::get_db_tech] findLayer TopMetal2] $x0 $y0 $x1 $y1
   $pin setPlacementStatus FIRM
@@ -307,8 +313,8 @@ dict for {net edges} $quota {
       lassign $nearest x0 x1
       set y0 [expr {$edge eq "north" ? [$die yMax] - $tap_depth : [$die yMin]}]
       set y1 [expr {$edge eq "north" ? [$die yMax] : [$die yMin] + $tap_depth}]
-      add_tap $net $index $x0 $x1 $y0 $y1
-      puts [format "  %-12s %-5s at x %8.2f um" ${net}_tap$index $edge [expr {($x0 + $x1) / 2.0 / $dbu}]]
+      add_tap $net $x0 $x1 $y0 $y1
+      puts [format "  %-6s tap %d %-5s at x %8.2f um" $net $index $edge [expr {($x0 + $x1) / 2.0 / $dbu}]]
       incr index
     }
   }
