@@ -183,6 +183,32 @@ if {$needed} {
     }
   }
 
+  # Drivers of pins over their slew limit
+  # repair_design misjudges these nets by the same Steiner estimate: a
+  # sg13g2_buf_1 that drove 200 um of a BIST data net to a table SRAM gave
+  # 0.613 ns at the SRAM's pin against its 0.595 ns limit through three
+  # rounds (run 043). Each such driver that is a small buffer is sized to
+  # sg13g2_buf_4.
+  with_output_to_variable slew_violators { report_check_types -max_slew -violators }
+  set slew_drivers {}
+  foreach line [split $slew_violators "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line match pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
+        dict set slew_drivers [get_full_name $cell] 1
+      }
+    }
+  }
+  foreach name [dict keys $slew_drivers] {
+    replace_cell [get_cells $name] sg13g2_buf_4
+  }
+  puts "ECO: [dict size $slew_drivers] drivers of pins over their slew limit sized to sg13g2_buf_4"
+
   # Buffers on failing paths
   # repair_timing judges the nets it changes by a placement estimate, which
   # showed the engine's phase lookup met while it stayed 0.23 ns short at RC
