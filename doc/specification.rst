@@ -618,8 +618,12 @@ the edge of the tolerance. A new engine outline would be sized with 13%.
 The engines form a 2 x 2 array. The north pair is placed R0 with its pins
 facing south, and the south pair is mirrored (MX) with its pins facing north,
 so inputs stay west in every copy. Between the rows lies the top's spine,
-about 400 um tall, with the distributor at its west end, the merge at its
-east end and the clamps along each engine edge. The parameter SRAMs
+about 400 um tall, with the clamps along each engine edge. The plan put the
+distributor at the spine's west end and the merge at its east end. The
+placer puts the distributor, the ring and the BIST in the middle of the
+spine, between the tables, where the nets of the west input link meet those
+to the four engines' input groups, and the merge east of them towards the
+output pins (``runs/azp_top_placement.png``, run 043). The parameter SRAMs
 (784.48 x 118.78 um each) lie halfway up the spine, one below each engine
 column, centered between that column's pin groups. Nets that cross the
 tables' row then pass beside the tables, in three vertical channels of 218

@@ -83,8 +83,9 @@ pins = []
 for statement in section("PINS").split(";")[:-1]:
     name = re.search(r"- (\S+)", statement).group(1)
     net = re.search(r"\+ NET (\S+)", statement).group(1)
-    x, y = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", statement).groups()
-    pins.append((name, net, "USE POWER" in statement or "USE GROUND" in statement, int(x) / scale, int(y) / scale))
+    # A supply port holds one shape for each of its taps
+    for x, y in re.findall(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", statement):
+        pins.append((name, net, "USE POWER" in statement or "USE GROUND" in statement, int(x) / scale, int(y) / scale))
 
 # Only the connections ahead of the first option of a net statement are read,
 # since the routing after it holds coordinates in the same brackets.
