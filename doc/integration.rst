@@ -10,51 +10,52 @@ AZP Azimuth Processor: Integration
 AZP is a hard block for the quicklook chip, with the always-on top and four
 engine partitions placed inside it. These notes give what chip integration
 needs beyond the ports of the interface description (AZP Azimuth Processor:
-Interface).
+Interface). Figures name the run that measured them (``runs/``).
 
 1. Views
 ========
 
-The hand-off views are listed in the following table. The build writes them
-under ``build/``; none of them is committed.
+``make handoff`` writes every view below from each level's final database
+into ``build/azp_top/handoff/`` and ``build/azp_engine/handoff/``, and
+``make handoff-check`` reads each one back. Nothing under ``build/`` is
+committed. The views of the following table were built and read back in
+run 046 from the layouts of run 043.
 
-==================== =============================================== ==============
-View                 Content                                         State
-==================== =============================================== ==============
-UPF                  ``upf/azp_top.upf``, domains PD_AO and PD_AZ    written
-constraints          ``constraints/azp_top.<mode>.sdc`` and the      written
-                     environment and port files
-engine LEF           abstract with TopMetal1 supply pins and pin     final design
-                     antenna areas
-engine Liberty       one view per corner, each from its own session  final design and
-                                                                     its SPEF
-GDS                  of ``azp_top``, engines merged                  built by
-                                                                     ``make final-top``
-top LEF              abstract of ``azp_top`` with its TopMetal2      built by
-                     supply taps and pin antenna areas; every layer  ``make
-                     obstructed except over the keep-out             abstract-top``
-top Liberty          one view per corner, each from its own          built by
-                     session, from the final top and its SPEF        ``make
-                                                                     abstract-top``
-netlist, SPEF        of ``azp_top`` and ``azp_engine``               built by the final
-                                                                     and ECO stages
-==================== =============================================== ==============
+==================== ===================================== ===================================== ===================
+View                 Top (``azp_top``)                     Engine (``azp_engine``)               Corner or mode
+==================== ===================================== ===================================== ===================
+GDS                  ``azp_top.gds``, engines and SRAMs    ``azp_engine.gds``                    
+                     merged
+LEF abstract         ``azp_top.lef``: 168 signal pins      ``azp_engine.lef``: 168 signal pins,  
+                     with antenna areas, one port each     VDD and VSS on TopMetal1
+                     for VDD_AO, VDD_AZ and VSS
+Liberty              ``azp_top_{slow,typ,fast}.lib``       ``azp_engine_{slow,typ,fast}.lib``    one per corner,
+                                                                                                 each from a
+                                                                                                 session of its own
+netlist              ``azp_top.v`` (simulation),           ``azp_engine.v``, ``azp_engine_pg.v``
+                     ``azp_top_pg.v`` (supply pins)
+SPEF                 ``azp_top_rcmax.spef``,               ``azp_engine_rcmax.spef``,            RC max at slow,
+                     ``azp_top_rcmin.spef``                ``azp_engine_rcmin.spef``             RC min at fast
+SDC                  ``azp_top.<mode>.sdc``                ``azp_engine.<mode>.sdc``             top: func,
+                                                                                                 engines_off,
+                                                                                                 scan_shift, mbist;
+                                                                                                 engine: func,
+                                                                                                 scan_shift, mbist
+UPF                  ``azp_top.upf`` (PD_AO and PD_AZ)     none: the engine is PD_AZ of the top
+==================== ===================================== ===================================== ===================
+
+The SDC files are written from the final databases with the clock tree in
+place, so the mean clock arrivals that the project's constraints take from
+the sign-off command's helper are numbers in them. The head of each file
+names the database and the arrivals. The SPEF files are the flow's own
+extraction of the final database with the kit's nominal rules, with
+capacitance scaled by 1.12 and 0.88 as sign-off does.
 
 The top's LEF covers each of Metal1 to TopMetal2 with an obstruction over
 the whole outline, cut only around the 200 x 200 um keep-out, which it
-leaves open on every layer. A chip router therefore takes the block as
-closed; routing across it on TopMetal2 between the straps needs the strap
-shapes from the GDS or the DEF. Each signal pin carries the gate area of the
+leaves open on every layer. Each signal pin carries the gate area of the
 cell inputs and the diffusion area of the cell outputs and diodes that its
 net reaches inside the block, so the chip's antenna check sees them.
-
-The top's Liberty views hold the block's own arcs with no source latency.
-Their clock tree arcs give the insertion delay from the ``clk`` port to the
-earliest and latest sink: 1.86 and 5.02 ns at the slow corner, 1.17 and
-3.26 ns at the typical corner, 0.76 and 2.30 ns at the fast corner (views of
-run 042); for ``ring_clk`` 1.21 and 1.31 ns at the slow corner. A chip
-timing run that reads these views sees the block's insertion delay through
-these arcs.
 
 2. Supplies
 ===========
@@ -63,42 +64,137 @@ VDD_AO feeds the top and must stay on whenever the chip is on, because it
 holds the parameter tables and the ring state. VDD_AZ feeds the four engines
 through the board's load switch, whose enable is ``az_switch_en``. Both rails
 are 1.2 V nominal and VSS is common. Each supply enters at TopMetal2 taps on
-the north and south edges: five for VDD_AO, five for VDD_AZ and ten for VSS.
-The block's share of the static drop is 1.6% per rail at the full-rate
-workload's power, 1.2% in the top and 0.4% in the engines. The chip grid must
-hold its own drop to the taps within the rest of the chip's budget.
+the north and south edges, all taps of a rail being shapes of one port named
+after it. The taps and the currents at the full-rate workload (typical
+corner, run 044) are given in the following table.
 
-The board must raise ``az_power_good`` only when VDD_AZ is within its limits,
-and lower it at once when the rail falls. The sequencer waits for a low power
-good before it raises the switch, so a board whose power good stays high for
-a while after the switch opens only delays the next power-up.
+======== ===================== ================= ==================
+Rail     Taps (south, north)   Power (mW)        Current (mA)
+======== ===================== ================= ==================
+VDD_AO   3, 2                  AO_MW             AO_MA
+VDD_AZ   2, 3                  AZ_MW             AZ_MA
+VSS      5, 5                                    VSS_MA
+======== ===================== ================= ==================
 
-3. Floorplan
-============
+The specification gives the block 2% of static drop per rail at 1.25 times
+the workload's power, from its taps to its cells, shared as 1.2% in the top
+and 0.4% in the engines with the rest held back. At 1.25 times the power the
+block drops COMBINED_IR (``make combined-ir``, run 044). The chip's grid
+adds its own drop up to the taps, which the block's budget does not cover;
+the chip must hold the taps within its own supply budget with every tap of a
+rail connected.
 
-The block is a rectangle with a 200 x 200 um keep-out at its southwest corner
-for the process and temperature monitor. No cell, wire or pin of the block
-lies in the keep-out. The sample link enters on the west edge next to the
-upstream store controller, the output stream and the switch enable leave on
-the east edge towards the formatter, and the ring enters on the north edge.
-The block routes signals up to Metal5 and uses TopMetal1 and TopMetal2 for
-its grid. Chip routing may cross it on TopMetal2 only where the block's
-straps leave room, which the DEF and the GDS give; the LEF closes every
-layer but over the keep-out (section 1).
+3. Power Sequence
+=================
 
-4. Clocks and Resets
-====================
+The board's load switch and power good must follow the sequencer
+(specification, section 4):
+
+1. ``az_switch_en`` rises only after the sequencer has seen
+   ``az_power_good`` low, so the board must lower power good whenever
+   VDD_AZ is off, and may hold it high while the rail is still charged.
+2. The board raises ``az_power_good`` only when VDD_AZ is within its
+   limits. The sequencer waits 64 cycles of steady power good, then runs the
+   engines' clocks in reset for 16 cycles and releases them.
+3. At a power-down the sequencer drains the engines and the merge, closes
+   the clamps, stops the engine clocks, asserts engine reset and then drops
+   ``az_switch_en``.
+
+If ``az_power_good`` falls while the engines should be powered, a loss flag
+closes the clamps at once, without waiting for the synchronizer, and the
+sequencer stops the pass, clears the merge lanes and the read-ahead, sets
+``POWER_LOSS`` in the status, drops the switch and enters ``OFF``. The range
+group in flight is lost, and the upstream resends from the group that the
+status names. During scan (``scan_mode`` high) ``az_switch_en`` is held high
+and the loss flag cannot be set, so the engines keep their supply.
+
+4. Clocks and Port Timing
+=========================
 
 ``clk`` is 140 MHz and ``ring_clk`` 25 MHz, asynchronous to each other. The
 scan shift runs both at 25 MHz. ``rst_n`` and ``ring_rst_n`` are asynchronous
-and act alone, with the effects given in the specification (AZP Azimuth
-Processor: Specification, section 5). A ring frame must start at least two
-``ring_clk`` cycles after ``ring_rst_n`` rises.
+and act alone, with the effects given in the specification, section 5. A
+ring frame must start at least two ``ring_clk`` cycles after ``ring_rst_n``
+rises.
 
-5. Test
+The block's clock insertion from its ports to its registers, as its Liberty
+views give it (run 043), is listed in the following table. The engines'
+registers are the latest ``clk`` sinks.
+
+========  ======================  ======================
+corner    ``clk`` earliest,       ``ring_clk`` earliest,
+          latest (ns)             latest (ns)
+========  ======================  ======================
+slow      CLK_SLOW                RING_SLOW
+typical   CLK_TYP                 RING_TYP
+fast      CLK_FAST                RING_FAST
+========  ======================  ======================
+
+The chip must meet the port budgets of the specification (section 8.2),
+which count from the mean clock arrival at the block's port registers. They
+are listed in the following table with the load and driver that the block
+was signed off with.
+
+=========================================== ====== =========================== ========
+Ports                                       Edge   Budget outside the block    Load
+=========================================== ====== =========================== ========
+``in_data``, ``in_valid``, ``in_ready``     west   2.9 ns                      10 fF
+``out_data``, ``out_valid``, ``out_first``,  east   3.6 ns                      25 fF
+``out_ready``, ``az_switch_en``
+``ring_sel``, ``ring_in``, ``ring_out``     north  18 ns                       10 fF
+``scan_in``, ``scan_out`` (scan shift)      west   10 ns                       10 fF
+=========================================== ====== =========================== ========
+
+Every input was driven by an ``sg13g2_buf_4``. ``az_power_good``,
+``rst_n`` and ``ring_rst_n`` are asynchronous.
+
+5. Floorplan and Top Metals
+===========================
+
+The block is a rectangle of 3,010.08 x 3,088.68 um with a 200 x 200 um
+keep-out at its southwest corner for the process and temperature monitor.
+No cell, wire or pin of the block lies in the keep-out. The sample link
+enters on the west edge next to the upstream store controller, the output
+stream and the switch enable leave on the east edge towards the formatter,
+and the ring enters on the north edge.
+
+The block routes signals on Metal1 to Metal5 and its grid on TopMetal1 and
+TopMetal2 (specification, section 12). TopMetal1 carries the engines'
+supply pins and the top's straps in the spine, the margins and beside the
+array. TopMetal2 carries straps of all three nets over the whole outline,
+10 um wide with 5 um between neighbours, and the taps at their ends. The
+chip must not route over the block on Metal1 to TopMetal1. On TopMetal2 it
+may route only in the gaps between the block's straps, whose shapes the GDS
+and the DEF give; the LEF closes the layer. Over the keep-out every layer
+is free.
+
+6. Fill
+=======
+
+The block carries no metal fill, and its extraction has none. The kit's
+density rules were run on both levels' final layouts (run 045). No window
+is over a maximum density. Every minimum is missed, as the following table
+gives, so the chip's fill must bring each layer over the block to its
+minimum, in every window and overall, while it keeps out of the keep-out
+only if the monitor needs that.
+
+DENSITY_TABLE
+
+Fill adds capacitance to the block's nets, which its timing did not see. At
+sign-off the top's setup slack is TOP_SETUP ns and the engine's ENGINE_SETUP
+ns at the slow corner, with RC max taken as 1.12 times the nominal
+capacitance. The effect of the chip's fill on those margins has not been
+analysed, so a timing run with the fill's extraction must confirm them.
+
+7. Test
 =======
 
 ``scan_mode`` high holds every reset inactive, opens the clamps and the
 engine clock gates, and forces ``az_switch_en`` high, so the engines keep
 their supply through the whole scan test. The twenty chains enter and leave
 on the west edge. Memory BIST is started and read over the ring.
+
+8. Known Weaknesses
+===================
+
+WEAKNESSES

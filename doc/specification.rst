@@ -623,7 +623,7 @@ distributor at the spine's west end and the merge at its east end. The
 placer puts the distributor, the ring and the BIST in the middle of the
 spine, between the tables, where the nets of the west input link meet those
 to the four engines' input groups, and the merge east of them towards the
-output pins (``runs/azp_top_placement.png``, run 043). The parameter SRAMs
+output pins (the placement picture of run 043). The parameter SRAMs
 (784.48 x 118.78 um each) lie halfway up the spine, one below each engine
 column, centered between that column's pin groups. Nets that cross the
 tables' row then pass beside the tables, in three vertical channels of 218
