@@ -282,3 +282,50 @@ marked as not covered.
        with four gate shapes at 200.2 and 200.5 within its 220. The sign-off
        command's antenna check, which now reads the gate areas, passes on
        the same top (runs 040 and 041)
+   * - R26
+     - Repair names a port's buffer after the port with unescaped brackets.
+       The parasitics of each ECO round could not be mapped to those nets,
+       so the engine's second round and its Liberty views read 14 nets
+       without their parasitics (runs 040 and 042).
+     - medium
+     - Each ECO round renames such buffers before it extracts, and the views
+       read an extraction of the final database.
+     - view logs with no unmatched name (run 043); hand-off SPEF read-back
+       with 0 nets unannotated (``make handoff-check``, run 046)
+   * - R27
+     - The tree builder balanced the parameter tables' SRAMs with the
+       engines, whose views carry their insertion delay, and clocked each
+       SRAM 0.64 ns after the register that captures its read data. The
+       read path had +0.053 ns at sign-off (run 041).
+     - high
+     - The tree is built without the SRAMs' clock pins, and each is joined
+       after it to the leaf that clocks its table's capture gate.
+     - top sign-off run 044: the read path at +0.809 ns, hold at the SRAMs'
+       inputs +0.041 ns (fast)
+   * - R28
+     - Each of the top's 20 supply taps was a port of its own, so the
+       netlist with supply pins left every port apart from the net that the
+       cells use, and its names differed from the UPF's.
+     - high
+     - The taps of a net are shapes of one port named after the net.
+     - hand-off netlist read-back with supply pins (``make handoff-check``,
+       run 046); top LVS 11 of 11 and the floorplan check's tap count (run
+       044)
+   * - R29
+     - The top's incremental global route stopped in hold repair on an edge
+       whose usage wrapped below zero (GRT-0228), and another trial ended
+       with overflow after repair.
+     - medium
+     - The top repairs on its first global route and is routed again whole.
+     - top global route without overflow (run 043); the stop itself was not
+       traced to a net
+   * - R30
+     - A ``sg13g2_buf_1`` drove 200 um to a table SRAM's BIST data input at
+       0.613 ns against the pin's 0.595 ns limit, and three rounds of
+       ``repair_design``, which judges the net by its Steiner estimate, left
+       it (run 043).
+     - medium
+     - The ECO sizes each small buffer that drives a pin over its slew limit
+       to ``sg13g2_buf_4``.
+     - top sign-off electrical check, 37 of 37, worst slew 0.481 ns (run
+       044)

@@ -71,18 +71,20 @@ corner, run 044) are given in the following table.
 ======== ===================== ================= ==================
 Rail     Taps (south, north)   Power (mW)        Current (mA)
 ======== ===================== ================= ==================
-VDD_AO   3, 2                  AO_MW             AO_MA
-VDD_AZ   2, 3                  AZ_MW             AZ_MA
-VSS      5, 5                                    VSS_MA
+VDD_AO   3, 2                  12.0              10.0
+VDD_AZ   2, 3                  27.4              22.8
+VSS      5, 5                                    32.8
 ======== ===================== ================= ==================
 
 The specification gives the block 2% of static drop per rail at 1.25 times
 the workload's power, from its taps to its cells, shared as 1.2% in the top
-and 0.4% in the engines with the rest held back. At 1.25 times the power the
-block drops COMBINED_IR (``make combined-ir``, run 044). The chip's grid
-adds its own drop up to the taps, which the block's budget does not cover;
-the chip must hold the taps within its own supply budget with every tap of a
-rail connected.
+and 0.4% in the engines. At 1.25 times the power the block drops 0.114% on
+VDD_AO, 0.085% on VDD_AZ and 0.158% on VSS (``make combined-ir``, run
+044). The chip's grid adds its own drop up to the taps, which the block's
+budget does not cover, so the chip must hold the taps within its own
+supply budget with every tap of a rail connected. The engines' power is
+that of the engine's own sign-off run, 6.85 mW each, and the top's 12.0 mW
+includes the parameter tables.
 
 3. Power Sequence
 =================
@@ -125,9 +127,9 @@ registers are the latest ``clk`` sinks.
 corner    ``clk`` earliest,       ``ring_clk`` earliest,
           latest (ns)             latest (ns)
 ========  ======================  ======================
-slow      CLK_SLOW                RING_SLOW
-typical   CLK_TYP                 RING_TYP
-fast      CLK_FAST                RING_FAST
+slow      1.86, 4.71                1.21, 1.31
+typical   1.16, 3.01                 0.80, 0.88
+fast      0.76, 2.09                0.58, 0.62
 ========  ======================  ======================
 
 The chip must meet the port budgets of the specification (section 8.2),
@@ -172,16 +174,32 @@ is free.
 =======
 
 The block carries no metal fill, and its extraction has none. The kit's
-density rules were run on both levels' final layouts (run 045). No window
-is over a maximum density. Every minimum is missed, as the following table
-gives, so the chip's fill must bring each layer over the block to its
-minimum, in every window and overall, while it keeps out of the keep-out
-only if the monitor needs that.
+density rules were run on the engine's final layout (run 045): no window is
+over a maximum density, and every minimum is missed. The top's run had not
+ended at hand-off. The chip's fill must bring each layer over the block to
+its minimum, overall and in every window, and stay under each maximum. The
+engine's global densities are given in the following table with the kit's
+limits.
 
-DENSITY_TABLE
+==========  ==========  ===========  ===========
+Layer       Engine      Minimum      Maximum
+==========  ==========  ===========  ===========
+Activ       31.48%      35%          55%
+GatPoly     18.52%      15%
+Metal1      26.34%      35%          60%
+Metal2      9.93%       35%          60%
+Metal3      12.11%      35%          60%
+Metal4      8.38%       35%          60%
+Metal5      17.07%      35%          60%
+TopMetal1   19.85%      25%          70%
+TopMetal2   0.00%       25%          70%
+==========  ==========  ===========  ===========
+
+Metal2 to Metal5 also miss their 25% minimum in each of the engine's nine
+800 x 800 um windows.
 
 Fill adds capacitance to the block's nets, which its timing did not see. At
-sign-off the top's setup slack is TOP_SETUP ns and the engine's ENGINE_SETUP
+sign-off the top's setup slack is +0.176 ns and the engine's +0.175
 ns at the slow corner, with RC max taken as 1.12 times the nominal
 capacitance. The effect of the chip's fill on those margins has not been
 analysed, so a timing run with the fill's extraction must confirm them.
@@ -197,4 +215,23 @@ on the west edge. Memory BIST is started and read over the ring.
 8. Known Weaknesses
 ===================
 
-WEAKNESSES
+The weaknesses known at hand-off are listed below. The README keeps the
+same list with the runs that found them.
+
+* The block has not had its release candidate run, one ``make signoff``
+  from a clean clone on one commit, so it is not signed off as a release.
+* The kit's extra DRC rules have not passed on the layouts of run 043;
+  both levels passed them on the layouts of run 040 (runs 040 and 041).
+* The strict antenna deck finds table 1's SRAM clock input at a ratio of
+  232.6 against 200 on the net from its clock tap buffer (run 044). The
+  sign-off command's antenna check passes; a diode at the pin is the fix.
+* The block carries no fill, and its timing was signed off without the
+  fill's capacitance (section 6).
+* The LEF closes TopMetal2 over the whole outline, and no chip-level timing
+  run has read the block's views.
+* The hand-off SDC files name one reference register a clock for all three
+  corners, a few picoseconds apart from the register that sign-off picks in
+  each corner's session, at the port paths.
+* The Liberty views list the supply pins as plain input pins.
+* ``az_switch_en`` is held high during scan by one gate term on
+  ``scan_mode``; a netlist without it fails the scan run, as it must.

@@ -41,3 +41,9 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 040,2026-12-21,fb8e447,azp_top,6_final,0.053,0.000,0.031,0,,240970,clean rebuild against the engine abstract with pin antenna areas; sign-off --only every check but drc lvs levels: 26 of 26 pass; whole run's drc and lvs not ended at the time of writing
 041,2026-12-21,be01f34,azp_top,signoff,0.053,0.000,0.031,0,0,240974,whole sign-off run of the run-040 top: SIGNOFF OPEN (29 passed; open: levels from the engine's mutant row); drc with extra rules 0 markers in 11431 s; lvs 11 of 11; density not checked (no metal fill)
 042,2026-12-21,d7d8cd6,azp_top,views,,,,,,,hand-off LEF (keep-out open on every layer; 188 pins with antenna areas) and Liberty views of the run-040 top one corner per session; engine views written again byte for byte equal
+043,2026-12-22,e4e79b5,azp_engine,6_final,0.175,0.000,0.032,0,0,813597,ECO rounds again with buffers named after a bus bit renamed before extraction; views from the final database's own extraction: 0 unmatched-name warnings (48 a corner before)
+043,2026-12-22,8c12f48,azp_top,6_final,0.176,0.000,0.031,0,0,236030,rebuilt from the grid: table SRAM clocks tapped beside their capture gates (read path +0.053 to +0.809 ns at sign-off); one supply port per net; whole second global route after repair (incremental route stopped with GRT-0228); third ECO round with small slew drivers sized
+044,2026-12-22,652224c,azp_engine,signoff,0.175,0.000,0.032,0,0,813597,whole sign-off run without the extra DRC rules: SIGNOFF PASS (29 passed); mutants 26 of 30 with the engine bench's bank handover check; 2564 s with 5 jobs
+044,2026-12-22,8c12f48,azp_top,signoff,0.176,0.000,0.031,0,0,236030,whole sign-off run without the extra DRC rules: SIGNOFF PASS (30 passed); levels read the engine's PASS; 1942 s with 6 jobs; own checks pass on the same data
+045,2026-12-22,652224c,azp_engine,drc,,,,,,,kit's density rules on the final layout: no window over a maximum; 12 minimum rules missed (no fill); extra rules in a run of their own
+046,2026-12-22,8c12f48,both,views,,,,,,,make handoff and handoff-check: every view of both levels read back (HANDOFF CHECK PASS); each read-back fails on its bad input

@@ -10,13 +10,14 @@ VDD_AZ. The always-on top `azp_top` on VDD_AO holds the link interfaces, two
 256x64 parameter tables, memory BIST, the configuration ring and the power
 sequencer. The design has ten SRAMs.
 
-![Routed engine partition, run 040](runs/azp_engine_routed.png)
+![Routed engine partition, run 043](runs/azp_engine_routed.png)
 
-The picture shows the routed engine of run 040: the two store SRAMs along
+The picture shows the routed engine of run 043: the two store SRAMs along
 the north edge with their supply straps, and the Metal3 and Metal4 signal
-wiring over the standard cells below them. The routed top of run 040 is in
-`runs/azp_top_routed.png`: the four engines under their TopMetal2 straps and
-the spine with one parameter table below each engine column.
+wiring over the standard cells below them. The routed top is in
+`runs/azp_top_routed.png` (the four engines under their TopMetal2 straps),
+and its placement, coloured by unit with the engines, the parameter tables,
+the keep-out and the pin sides, in `runs/azp_top_placement.png`.
 
 The specification, interface, integration notes and review table are in
 `doc/`. Each run that decided something has a record in `runs/`, and
@@ -24,92 +25,121 @@ The specification, interface, integration notes and review table are in
 
 ## Status
 
-The RTL is frozen at commit 59f942d (specification 14.3). Both levels were
-rebuilt from a clean build folder with the flow at commit fb8e447 (run 040),
-and the figures below come from that build unless a row names another run.
-The engine's come from its whole sign-off run (run 040, project files at
-commit fb8e447), the top's from its whole sign-off run on the same layout
-(run 041, project files at commit be01f34), and those of the project's own
-checks from run 040. The top's hand-off views (LEF and a Liberty view per
-corner) were first written from that layout in run 042. The CI figure is
-from commits fb8e447, be01f34, 285a41a and f108197.
+Both levels give `SIGNOFF PASS` on the layouts of run 043, in whole
+sign-off runs (run 044): the engine on commit 652224c (29 checks passed)
+and the top on commit 8c12f48 (30 passed, its `levels` check reading the
+engine's PASS). The project's own checks passed on the same final data
+(run 044) but one: the strict antenna deck finds a table SRAM's clock input
+at a ratio of 232.6 (below, and in `signoff/pending`). The hand-off views
+were written and read back (run 046).
+The figures below come from those runs unless a row names another.
 
-Neither level is signed off. The engine's whole sign-off run ended
-`SIGNOFF OPEN`: every check passed, DRC with the kit's extra rules
-included, except its full mutant draw, which stands open in
-`signoff/pending`. The top's whole run ended `SIGNOFF OPEN azp_top` with 29
-checks passed, DRC with the extra rules (0 markers, 11,431 s) and LVS (11 of
-11) among them; its one open check is `levels`, which reads the engine's
-OPEN verdict. Neither run checked the kit's density rules, since neither
-level carries metal fill.
+The design is not yet signed off as a release. That needs one
+`make signoff` from a clean clone on one commit, with both levels at
+`SIGNOFF PASS` and every own check passing on that run, and it has not been
+run: the layouts above were built by the flow of commits e4e79b5 to
+8c12f48 in steps (run 043), and the top's last ECO round was run again
+with a rule that a clean build applies from its first round. The sign-off
+runs leave out the kit's extra DRC rules, as a release of over 10,000 cells
+does. Both levels passed the extra rules on the layouts of run 040 (runs
+040 and 041). On the layouts of run 043 the engine's run of them had not
+ended when these figures were taken, and the top's had not been started
+(run 045). The kit's density rules find no window over a maximum on the
+engine, and every minimum missed, since the block carries no fill; the
+top's density run had not ended (run 045).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | at most 68 cycles per range bin | 68 | bench `workload` |
-| Engine setup at 140 MHz, slow corner, RC max, 5% OCV | met | +0.175 ns (func and mbist) | whole sign-off run, run 040 |
-| Engine hold, fast corner, RC min | met | +0.032 ns | whole sign-off run, run 040 |
-| Engine DRC, LVS, routing, antenna | clean | pass (DRC 3 of 3 with the extra rules, 5,709 s) | whole sign-off run, run 040 |
-| Engine equivalence to the RTL and the synthesized netlist | proved | pass, scan held as inserted | whole sign-off run, run 040 |
-| Engine gate-level runs from random starts | every run passes | 24 of 24 | whole sign-off run, run 040 |
-| Engine power at the workload | - | 6.85 mW (typical) | whole sign-off run, run 040 |
-| Engine static drop, its own share | 0.4% | 0.013% (VDD), 0.008% (VSS) | whole sign-off run, run 040 |
-| Engine utilization | 52% | 54.0% on the final layout | floorplan check, run 040 |
-| Engine size | about 20,000 cells (estimate) | 53,377 cells routed, corrected in the specification | run 034 |
-| Top setup, every mode, slow corner, RC max | met | +0.053 ns (func, engines_off, mbist); scan_shift +5.535 ns | whole sign-off run, run 041 |
-| Top hold, fast corner, RC min | met | +0.031 ns | whole sign-off run, run 041 |
-| Top slew, capacitance and fanout | within the library's limits | pass (37 of 37) | whole sign-off run, run 041 |
-| Top DRC | clean | pass: 862 rules with the extra rules, 0 markers, 11,431 s; engines and SRAMs as black boxes; density rules not run (no metal fill) | whole sign-off run, run 041 |
-| Top routing, antenna, placement, macros, grid | clean | pass | whole sign-off run, run 041 |
-| Top LVS | clean | pass, 11 of 11 (289,973 instances, 10,635 nets, 188 ports) | whole sign-off run, run 041 |
-| Top gate-level runs, equivalence, mutants, coverage | every run passes, proved, 85% and 70%, 90% | 24 of 24, pass, 93% and 75%, 98.5% lines and 98.3% branches | whole sign-off run, run 041 |
-| Top power at the workload | - | 39.5 mW: the top's cells 12.1 mW and each engine at the 6.85 mW of its own run | whole sign-off run, run 041 |
-| Antenna at the engines' edges, strict deck | ratio at most 200 | pass: no gate over 220; four gate shapes at 200.2 and 200.5 (Metal4), within the 220 that the check allows (on the top of run 039, before the abstract's gate areas: engine 2's `param_word[24]` input at 1,315) | `make antenna-strict-top`, runs 039 and 040 |
+| Throughput | at most 68 cycles per range bin | 68 | bench `workload`, run 044 |
+| Engine setup at 140 MHz, slow corner, RC max, 5% OCV | met | +0.175 ns | whole sign-off run, run 044 |
+| Engine hold, fast corner, RC min | met | +0.032 ns | whole sign-off run, run 044 |
+| Engine DRC, LVS, routing, antenna | clean | pass (DRC 590 rules, 0 markers; LVS 10 of 10) | whole sign-off run, run 044 |
+| Engine DRC, the kit's extra rules | clean | pass on the run-040 engine (DRC with the extra rules 5,709 s); on the run-043 engine not ended | runs 040 and 045 |
+| Engine equivalence to the RTL and the synthesized netlist | proved | pass, scan held as inserted | whole sign-off run, run 044 |
+| Engine gate-level runs from random starts | every run passes | 24 of 24 | whole sign-off run, run 044 |
+| Engine power at the workload | - | 6.85 mW (typical) | whole sign-off run, run 044 |
+| Engine static drop, its own share | 0.4% | 0.013% (VDD), 0.008% (VSS) | whole sign-off run, run 044 |
+| Engine utilization | 52% with 2 points of tolerance (specification 11.1) | 53.95% on the final layout | floorplan check, run 044 |
+| Engine size | about 20,000 cells (estimate) | 53,377 cells routed, corrected in the specification | run 043 |
+| Top setup, every mode, slow corner, RC max | met | +0.176 ns (func, engines_off, mbist); table SRAM read +0.809 ns; scan_shift +5.476 ns | whole sign-off run, run 044 |
+| Top hold, fast corner, RC min | met | +0.031 ns | whole sign-off run, run 044 |
+| Top slew, capacitance and fanout | within the library's limits | pass (37 of 37; worst slew 0.481 ns against 0.595) | whole sign-off run, run 044 |
+| Top DRC | clean | pass: 590 rules, 0 markers; engines and SRAMs as black boxes | whole sign-off run, run 044 |
+| Top DRC, the kit's extra rules | clean | pass on the run-040 top (862 rules, 0 markers, 11,431 s); not run on the run-043 top | runs 041 and 045 |
+| Density | no window over a maximum | engine: none over a maximum, every minimum missed (no fill); top: run not ended | run 045 |
+| Top routing, antenna, placement, macros, grid | clean | pass | whole sign-off run, run 044 |
+| Top LVS | clean | pass, 11 of 11 (291,129 instances, 10,397 nets, 171 ports) | whole sign-off run, run 044 |
+| Top gate-level runs, equivalence | every run passes, proved | 24 of 24, pass | whole sign-off run, run 044 |
+| Top power at the workload | - | 39.4 mW: the top's cells and SRAMs 12.0 mW and each engine at the 6.85 mW of its own run | whole sign-off run, run 044 |
+| Mutants, full and control draw | 85% and 70% | top 93% and 75%; engine 87% (26 of 30) and 95% | whole sign-off runs, run 044 |
+| Line and branch coverage | 90% | top 98.5% and 98.3%; engine 100% and 100% | whole sign-off runs, run 044 |
+| Antenna at the engines' edges, strict deck | ratio at most 200 | fail: 2 gate shapes at 232.6 (Metal3) at table 1's SRAM clock input, on the net from its new clock tap; 4 at 200.2 and 200.5 within the 220 allowed; in `signoff/pending` | `make antenna-strict-top`, run 044 |
+| Scan chains | 20, balanced within their level and domain | 1,330 or 1,331 flops per engine chain, 619 per top clk chain, 202 on the ring chain; all 20 shifted through on the final netlists, `az_switch_en` high through every shift and capture | `make scan-shift-top`, run 044 |
+| BIST on all ten SRAMs, final netlist | passes | all ten tested and passed | `make bist-netlist`, run 044 |
+| Four-state power cycle, final netlist | no always-on flop unknown, processing resumes | pass | `make fourstate-netlist`, run 044 |
+| Flat timing across the hierarchy | met | pass: setup +0.170 ns (slow), hold +0.031 ns (fast); into the engines +0.797 ns setup and +0.363 ns hold, out of them +0.678 ns and +0.105 ns | `make flat-timing`, run 044 |
+| Static drop, both levels at 1.25 times the power | 2% | 0.114% VDD_AO, 0.085% VDD_AZ, 0.158% VSS (engine power from its own run) | `make combined-ir`, run 044 |
+| Clamps and domains against the UPF | every engine output clamped, domains exact | 119 of 119 on the final top | UPF check, run 044 |
+| Hand-off views read back | every view reads cleanly | 17 read-backs and the UPF check pass; each fails on its bad input | `make handoff-check`, run 046 |
 | Oscillator spurious-free range | better than 90 dBc | 95.9 dBc | `model/report.txt` |
-| Outline aspect | 1:1 to 1.3:1 | 1.026 (3010.08 x 3088.68 um) | specification 14.3 |
-| Southwest keep-out, 200 x 200 um | empty | empty | floorplan check, final layouts, run 040 |
-| Channels between partitions | at most 40 um | 40 um | floorplan check, final layouts, run 040 |
-| Mutants, full and control draw | 85% and 70% | top 93% and 75%; engine 83% (25 of 30, in `signoff/pending`) and 95% | whole sign-off runs, runs 040 (engine) and 041 (top) |
-| Line and branch coverage | 90% | top 98.5% and 98.3%; engine 100% and 100% | whole sign-off runs, runs 040 (engine) and 041 (top) |
-| Scan chains | 20, balanced within their level and domain | 1,330 or 1,331 flops per engine chain, 619 per top clk chain, 202 on the ring chain; all 20 shifted through on the final netlists | `make scan-shift-top`, run 040 |
-| BIST on all ten SRAMs, final netlist | passes | all ten tested and passed | `make bist-netlist`, run 040 |
-| Four-state power cycle, final netlist | no always-on flop unknown, processing resumes | pass | `make fourstate-netlist`, run 040 |
-| Flat timing across the hierarchy | met | pass: setup +0.053 ns (slow), hold +0.031 ns (fast); into the engines +0.088 ns setup and +0.403 ns hold, out of them +0.452 ns and +0.114 ns | `make flat-timing`, run 040 |
-| Static drop, both levels at 1.25 times the power | 2% | 0.109% VDD_AO, 0.085% VDD_AZ, 0.154% VSS (engine power from its own run) | `make combined-ir`, runs 040 and 041 |
-| Clamps and domains against the UPF | every engine output clamped, domains exact | 119 of 119 on the final top | UPF check, run 040 |
+| Outline | 1:1 to 1.3:1, the die area of specification 14.3 | 1.026 (3010.08 x 3088.68 um), die-area goal met at both levels | specification 14.3, run 044 |
+| Southwest keep-out, 200 x 200 um | empty | empty | floorplan check, final layouts, run 044 |
+| Channels between partitions | at most 40 um | 40 um | floorplan check, final layouts, run 044 |
 
 ## Open items
 
-* The engine's full mutant draw catches 25 of 30 against the 26 that the
-  limits ask. No input sequence that a user of the engine may apply changes
-  an output under any of the five survivors (run 011), so no test can catch
-  them, and the row stays in `signoff/pending`. With it the engine's run is
-  OPEN, and so is the top's levels check.
-* The kit's density rules have not been run at either level: neither
-  level carries metal fill, and the sign-off configurations leave the
-  density check off, so both runs note "density was not checked". Fill and
-  its density check remain to be done, at this level or in the chip.
-* The top's setup margin is +0.053 ns at the slow corner, on the read path
-  of a parameter-table SRAM (`A_DOUT[55]` to its capture register): the
-  SRAM's 5.45 ns clock-to-output, and an SRAM clock that arrives 0.64 ns
-  after its capture register's once reconvergence pessimism is taken off
-  (`make flat-timing`, run 040; the same figure in the whole run, run 041).
-* The engine's Liberty views, on which the top was built, were written
-  from the final engine with the parasitics of its second ECO round, whose
-  names for seven input buffers of `param_word` (bits 24 to 26, 49 and 52
-  to 54) carry unescaped brackets. The timing model's reader matched
-  neither their pins nor their nets (48 warnings a corner), so those 14
-  nets are only partly annotated in the views. Sign-off extracts the final
-  database itself, and flat timing reads that extraction with no such
-  warning, so neither is affected; flat timing
-  puts the worst path into the engines at +0.088 ns of setup and +0.403 ns
-  of hold (run 040). The views should read parasitics extracted after the
-  final stage's renaming, at the next rebuild of both levels.
-* The top's LEF closes every layer over its outline but the keep-out, so a
-  chip router cannot cross the block on TopMetal2 between its straps.
-* The engine is more than twice the planned 20,000 cells, and above the
-  40,000 that the limits name; the specification gives the measured size and
-  its cause.
-* `make ci` takes 18 to 20 minutes, most of it in the mutant runs.
+* The release candidate has not been run: one `make signoff` from a clean
+  clone on one commit, with both levels at `SIGNOFF PASS` and every own
+  check passing on that run. Until it runs, the design is not signed off.
+* `make signoff` is planned to end within about five hours, but the stage
+  times measured here add up to about 5 hours 45 minutes to 6 hours (run 044). The
+  engine's detailed route, about 1 hour 45 minutes with 8 threads, is most
+  of the difference. Building the engine with 14 threads in the first group,
+  where nothing runs beside it, or putting its antenna diodes in at global
+  route as the top does, would shorten it; either changes the engine's
+  layout and waits for a rebuild.
+* The strict antenna deck fails on the top of run 043: table 1's SRAM clock
+  input reaches a ratio of 232.6 against 200 on Metal3 (220 tolerated), on
+  the short net from the clock tap buffer that run 043 added. The sign-off
+  command's antenna check passes on the same top. A diode beside each
+  table SRAM's clock pin at the tap is the fix in hand, and it needs the
+  top's clock tree stage and the rest of its build again. The row is in
+  `signoff/pending`.
+* The kit's extra DRC rules have not passed on the layouts of run 043: the
+  engine's run of them had not ended when these figures were taken, and
+  the top's (about 3 hours, most of it in the latch-up part) had not been
+  started. Both levels passed them on the layouts of run 040 (runs 040 and
+  041). The top's density run on the layout of run 043 had not ended
+  either.
+* The block carries no metal fill, so the kit's minimum densities are
+  missed on every layer (run 045). The chip's fill must raise them, and the
+  block's timing margins (+0.175 ns engine, +0.176 ns top) were signed off
+  without the fill's capacitance.
+* At a release the sign-off command counts only each design's own bench.
+  The engine's own bench is the top's, tested through the level above,
+  and its full mutant draw is 80% there (24 of 30, against 85%), so
+  `signoff run --release` would fail on the engine. The check of the bank
+  handover that brought the engine's draw to 26 of 30 is in the engine's
+  extra bench, and it watches the store SRAMs' pins inside the engine.
+  `--release` has not been run at either level.
+* The engine stands at 53.95% utilization, inside the floorplan check's 2
+  points but at their edge (specification 11.1), and its 53,377 cells are
+  above the 40,000 that the limits name.
+* The top's LEF closes TopMetal2 over the whole outline (crossing between
+  straps needs the DEF or GDS), and no chip-level timing run has read the
+  top's views. The hand-off SDC files name one reference register a clock
+  for all corners, a few picoseconds apart from sign-off's choice at the
+  port paths, and the Liberty views list the supply pins as plain inputs.
+* The four-state benches' board model holds power good for 400 ns after
+  the switch opens, so a short drop of the switch would not show there; the
+  netlist scan run drops power good at once.
+* Review rows R6 (guard cycles around a BIST enable change) and R21 are not
+  covered by any check (`doc/design_review.rst`).
+* The top's incremental global route stopped once in hold repair with an
+  edge usage wrapped below zero (GRT-0228); the top now routes whole after
+  repair, and the stop was not traced to a net (run 043).
+* `make ci` took 23 minutes on commit 7892f42 with a build of the top beside
+  it, over the 20 minutes aimed at; alone it took 18 minutes (083f0c2).
 
 ## Building and testing
 
@@ -124,29 +154,46 @@ with their stage checks, the early constraint checks of both levels, the
 power-intent check, the four-state simulation of the elaborated RTL and the
 floorplan check. The power-intent check and the four-state simulation also
 run on a bad input each, on which they must fail. On this 15-core machine
-`make ci` took 18 to 20 minutes in CI (commits fb8e447, be01f34, 285a41a
-and f108197), most of it in the mutant runs.
+`make ci` took 18 minutes in CI on commit 083f0c2 and 23 minutes on
+commit 7892f42, beside a build of the top, most of it in the mutant runs.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
-sign-off command on each, the engine first, writes the top's hand-off
-views, and then runs the project's own checks on the final data, each with
-its bad input. It runs outside CI and
-takes several hours: in run 040 the engine took 2 hours 18 minutes to its
-GDS (with CI beside it), the engine's whole run 1 hour 38 minutes, and the
-top 1 hour 16 minutes to its GDS beside that run; the top's whole run took
-3 hours 10 minutes (run 041, with ten jobs; `make signoff` gives it four), nearly all of it in the DRC's
-latch-up and other extra rules. Other targets are listed in the following
-table.
+sign-off command on each, checks every final netlist and layout with the
+project's own scripts, each with its bad input, and writes and reads back
+the hand-off views. It runs outside CI, in four groups whose steps run side
+by side:
+
+1. the engine to its GDS and views (8 threads);
+2. the engine's whole sign-off run (six jobs) beside the top's build to its
+   GDS (8 threads);
+3. the top's whole sign-off run (four jobs) beside the top's views, the
+   strict antenna deck, the floorplan and power-intent checks, and the
+   scan, BIST and four-state simulations of the final netlists;
+4. flat timing, the combined drop, and the read-back of the hand-off views.
+
+From the stage times measured in runs 040, 043 and 044 with 8 threads,
+`make signoff` takes about 5 hours 45 minutes to 6 hours on this machine:
+the engine about 2 hours 45 minutes to its views, the top about 1 hour 45
+minutes beside the engine's sign-off, the strict antenna deck 75 minutes
+beside the top's sign-off (32 minutes), and 15 minutes for the last group.
+
+The sign-off configurations leave out the kit's extra DRC rules, as a
+release of over 10,000 cells does. `make drc-extra` runs them on the same
+layouts afterwards, each level in a run of its own, and `make density` runs
+the kit's density rules. Other targets are listed in the following table.
 
 | Target | What it does |
 |---|---|
 | `make synth-engine`, `place-engine`, `cts-engine`, `route-engine`, `final-engine` | engine synthesis, placement, clock tree, detailed route, and ECO, final database and GDS |
 | `make abstract-engine` | the engine's LEF and its Liberty views, one corner per session |
-| `make abstract-top` | the top's hand-off LEF (keep-out left open) and its Liberty views, one corner per session |
-| `make synth-top`, `place-top`, `cts-top`, `route-top`, `final-top` | the same stages of the top, whose ECO takes two rounds |
+| `make synth-top`, `place-top`, `cts-top`, `route-top`, `final-top` | the same stages of the top, whose ECO takes three rounds |
+| `make abstract-top` | the top's LEF (keep-out left open) and its Liberty views, one corner per session |
+| `make handoff`, `handoff-check`, `handoff-check-bad` | every hand-off view of both levels (GDS, LEF, Liberty, netlists with and without supply pins, SPEF, SDC per mode, UPF), their read-back, and each read-back seen to fail on a bad input |
+| `make signoff-engine`, `signoff-top` | the sign-off command's whole run of one level |
+| `make drc-extra`, `density` | the kit's extra DRC rules and its density rules on the final layouts, in runs of their own |
 | `make ir-top` | static drop of the top grid with estimated engine power |
 | `make floorplan-check`, `floorplan-check-bad` | the floorplan and scan targets, and the check seen to fail on a bad floorplan |
-| `make scan-shift-engine`, `scan-shift-top`, `scan-shift-bad` | scan shift through every chain of the final netlists |
+| `make scan-shift-engine`, `scan-shift-top`, `scan-shift-bad`, `scan-shift-switch-bad` | scan shift through every chain of the final netlists, with the board's switch held on through scan, and two bad inputs |
 | `make bist-netlist`, `bist-netlist-bad` | BIST on all ten SRAMs in the final netlists |
 | `make fourstate-netlist`, `fourstate-netlist-bad` | four-state simulation of the final netlists through power cycles |
 | `make flat-timing`, `flat-timing-bad` | flat timing across the hierarchy in sta, every top mode, slow and fast |
@@ -159,7 +206,9 @@ table.
 | `make bench-engine` | the engine bench at `FFT_LENGTH` 8, 16 and 32 |
 
 `build/` is a link to a folder outside the checkout, made by hand (CI makes
-its own). The sign-off command writes its results under `build/signoff`.
+its own). Each stage depends on its sources through checksums kept under
+`build/stamps`, so a new checkout rebuilds only what its changes touch. The
+sign-off command writes its results under `build/signoff`.
 
 ## Tools
 
