@@ -174,29 +174,28 @@ is free.
 =======
 
 The block carries no metal fill, and its extraction has none. The kit's
-density rules were run on the engine's final layout (run 045): no window is
-over a maximum density, and every minimum is missed. The top's run had not
-ended at hand-off. The chip's fill must bring each layer over the block to
-its minimum, overall and in every window, and stay under each maximum. The
-engine's global densities are given in the following table with the kit's
-limits.
+density rules were run on both levels' final layouts (run 045): no window
+is over a maximum density, and every minimum is missed but TopMetal2's at
+the top. The chip's fill must bring each layer over the block to its
+minimum, overall and in every window, and stay under each maximum. The
+global densities are given in the following table with the kit's limits.
 
-==========  ==========  ===========  ===========
-Layer       Engine      Minimum      Maximum
-==========  ==========  ===========  ===========
-Activ       31.48%      35%          55%
-GatPoly     18.52%      15%
-Metal1      26.34%      35%          60%
-Metal2      9.93%       35%          60%
-Metal3      12.11%      35%          60%
-Metal4      8.38%       35%          60%
-Metal5      17.07%      35%          60%
-TopMetal1   19.85%      25%          70%
-TopMetal2   0.00%       25%          70%
-==========  ==========  ===========  ===========
+==========  ==========  ==========  ===========  ===========
+Layer       Engine      Top         Minimum      Maximum
+==========  ==========  ==========  ===========  ===========
+Activ       31.48%      27.88%      35%          55%
+GatPoly     18.52%      17.30%      15%
+Metal1      26.34%      22.94%      35%          60%
+Metal2      9.93%       8.94%       35%          60%
+Metal3      12.11%      11.27%      35%          60%
+Metal4      8.38%       7.79%       35%          60%
+Metal5      17.07%      14.75%      35%          60%
+TopMetal1   19.85%      23.91%      25%          70%
+TopMetal2   0.00%       39.46%      25%          70%
+==========  ==========  ==========  ===========  ===========
 
-Metal2 to Metal5 also miss their 25% minimum in each of the engine's nine
-800 x 800 um windows.
+At the top, the 25% window minimum of 800 x 800 um is missed in 49 windows
+on each of Metal2 to Metal5, 27 on Metal1 and 3 on Activ.
 
 Fill adds capacitance to the block's nets, which its timing did not see. At
 sign-off the top's setup slack is +0.176 ns and the engine's +0.175
@@ -220,8 +219,9 @@ same list with the runs that found them.
 
 * The block has not had its release candidate run, one ``make signoff``
   from a clean clone on one commit, so it is not signed off as a release.
-* The kit's extra DRC rules have not passed on the layouts of run 043;
-  both levels passed them on the layouts of run 040 (runs 040 and 041).
+* The kit's extra DRC rules have not been run on the top's layout of run
+  043; they passed on the engine of run 043 and on the top of run 040
+  (runs 045 and 041).
 * The strict antenna deck finds table 1's SRAM clock input at a ratio of
   232.6 against 200 on the net from its clock tap buffer (run 044). The
   sign-off command's antenna check passes; a diode at the pin is the fix.

@@ -8,28 +8,24 @@ layouts in configurations of their own (``make drc-extra``), and the kit's
 density rules likewise (``make density``). Both were run with the command's
 ``--only drc`` on the final layouts of run 043, project files at commits
 652224c (engine) and 8c12f48 (top), command version 1.6d.
+Both levels' layouts have no window over a maximum density.
 
 Extra rules
 -----------
 
-The engine's run (``make drc-extra-engine`` with two jobs) passed the main
-rules again (front end, wells and back end, 0 markers, after 35 minutes)
-and then ran the extra rules as one job, the kit's ``sg13g2_maximal.drc``
-in flat mode on one thread. With two jobs the command does not split them;
-with four or more it runs them in six parts, as in run 040, where the
-longest part took 88 minutes. That job had not ended after 4 hours 15
-minutes, when this record was written, beside the top's build and its
-sign-off run, and has no result here.
+The engine's run (``make drc-extra-engine`` with two jobs) passed: 862
+rules with the extra ones, 0 markers, 15,726 s. With two jobs the command
+ran the extra rules as one job, the kit's ``sg13g2_maximal.drc`` in flat
+mode on one thread, beside the top's build and sign-off runs; with four or
+more it runs them in six parts, as in run 040, where the longest part took
+88 minutes.
 
 The top's run was not started on the layout of run 043: its latch-up part
 alone took 2 hours 54 minutes in run 041, and the top's last layout was
 ready too late for it to end before this record. A first start on the
-layout before the top's last ECO fix was stopped with it.
-
-Both levels passed the extra rules with 0 markers on their layouts of run
-040 (runs 040 and 041). The engine of run 043 differs from that engine only
-in what its two ECO rounds routed again (31 nets), and the top of run 043
-is a new layout, so the extra rules remain to be run on both.
+layout before the top's last ECO fix was stopped with it. The top passed
+the extra rules with 0 markers on its layout of run 040 (run 041), and the
+top of run 043 is a new layout, so they remain to be run there.
 
 Density
 -------
@@ -61,9 +57,14 @@ each of the nine 800 x 800 um windows (M2Fil.h to M5Fil.h). The main rules
 passed again (front end, back end and wells, 0 markers). The run took
 1,967 s, of which the density deck 852 s.
 
-The top's density run (main rules, then the density deck, two jobs) had
-not ended when this record was written: its density deck was still on the
-window rules of Metal1 after more than an hour, beside the other runs.
+The top's run (5,546 s) passed the main rules and missed 13 minimum
+rules, none of them a maximum: the global minimum of Activ, Metal1 to
+Metal5 and TopMetal1, and the 800 x 800 um window minimum of Activ (3
+windows), Metal1 (27) and Metal2 to Metal5 (49 each). TopMetal2, with the
+top's straps, stands at 39.46%, inside its limits. The top's global
+densities were Activ 27.88%, GatPoly 17.30%, Metal1 22.94%, Metal2 8.94%,
+Metal3 11.27%, Metal4 7.79%, Metal5 14.75%, TopMetal1 23.91% and
+TopMetal2 39.46%.
 
 What the chip's fill must do
 ----------------------------

@@ -45,5 +45,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 043,2026-12-22,8c12f48,azp_top,6_final,0.176,0.000,0.031,0,0,236030,rebuilt from the grid: table SRAM clocks tapped beside their capture gates (read path +0.053 to +0.809 ns at sign-off); one supply port per net; whole second global route after repair (incremental route stopped with GRT-0228); third ECO round with small slew drivers sized
 044,2026-12-22,652224c,azp_engine,signoff,0.175,0.000,0.032,0,0,813597,whole sign-off run without the extra DRC rules: SIGNOFF PASS (29 passed); mutants 26 of 30 with the engine bench's bank handover check; 2564 s with 5 jobs
 044,2026-12-22,8c12f48,azp_top,signoff,0.176,0.000,0.031,0,0,236030,whole sign-off run without the extra DRC rules: SIGNOFF PASS (30 passed); levels read the engine's PASS; 1942 s with 6 jobs; own checks pass on the same data
-045,2026-12-22,652224c,azp_engine,drc,,,,,,,kit's density rules on the final layout: no window over a maximum; 12 minimum rules missed (no fill); extra rules in a run of their own
+045,2026-12-22,652224c,azp_engine,drc,,,,,0,,kit's extra DRC rules in a run of their own: pass (862 rules, 0 markers, 15726 s in one flat job); density rules: no window over a maximum, 12 minimum rules missed (no fill)
+045,2026-12-22,8c12f48,azp_top,drc,,,,,,,density rules: no window over a maximum, 13 minimum rules missed (no fill); extra rules not run on this layout
 046,2026-12-22,8c12f48,both,views,,,,,,,make handoff and handoff-check: every view of both levels read back (HANDOFF CHECK PASS); each read-back fails on its bad input

@@ -41,12 +41,11 @@ run: the layouts above were built by the flow of commits e4e79b5 to
 8c12f48 in steps (run 043), and the top's last ECO round was run again
 with a rule that a clean build applies from its first round. The sign-off
 runs leave out the kit's extra DRC rules, as a release of over 10,000 cells
-does. Both levels passed the extra rules on the layouts of run 040 (runs
-040 and 041). On the layouts of run 043 the engine's run of them had not
-ended when these figures were taken, and the top's had not been started
-(run 045). The kit's density rules find no window over a maximum on the
-engine, and every minimum missed, since the block carries no fill; the
-top's density run had not ended (run 045).
+does. In runs of their own they passed on the engine of run 043 (862
+rules, 0 markers) and have not been run on the top of run 043; the top
+passed them on its layout of run 040 (run 041). The kit's density rules
+find no window over a maximum on either level, and every minimum missed,
+since the block carries no fill (run 045).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -54,7 +53,7 @@ top's density run had not ended (run 045).
 | Engine setup at 140 MHz, slow corner, RC max, 5% OCV | met | +0.175 ns | whole sign-off run, run 044 |
 | Engine hold, fast corner, RC min | met | +0.032 ns | whole sign-off run, run 044 |
 | Engine DRC, LVS, routing, antenna | clean | pass (DRC 590 rules, 0 markers; LVS 10 of 10) | whole sign-off run, run 044 |
-| Engine DRC, the kit's extra rules | clean | pass on the run-040 engine (DRC with the extra rules 5,709 s); on the run-043 engine not ended | runs 040 and 045 |
+| Engine DRC, the kit's extra rules | clean | pass: 862 rules, 0 markers, 15,726 s in one job | run 045 |
 | Engine equivalence to the RTL and the synthesized netlist | proved | pass, scan held as inserted | whole sign-off run, run 044 |
 | Engine gate-level runs from random starts | every run passes | 24 of 24 | whole sign-off run, run 044 |
 | Engine power at the workload | - | 6.85 mW (typical) | whole sign-off run, run 044 |
@@ -66,7 +65,7 @@ top's density run had not ended (run 045).
 | Top slew, capacitance and fanout | within the library's limits | pass (37 of 37; worst slew 0.481 ns against 0.595) | whole sign-off run, run 044 |
 | Top DRC | clean | pass: 590 rules, 0 markers; engines and SRAMs as black boxes | whole sign-off run, run 044 |
 | Top DRC, the kit's extra rules | clean | pass on the run-040 top (862 rules, 0 markers, 11,431 s); not run on the run-043 top | runs 041 and 045 |
-| Density | no window over a maximum | engine: none over a maximum, every minimum missed (no fill); top: run not ended | run 045 |
+| Density, both levels | no window over a maximum | none over a maximum; every minimum missed but TopMetal2 at the top (no fill) | run 045 |
 | Top routing, antenna, placement, macros, grid | clean | pass | whole sign-off run, run 044 |
 | Top LVS | clean | pass, 11 of 11 (291,129 instances, 10,397 nets, 171 ports) | whole sign-off run, run 044 |
 | Top gate-level runs, equivalence | every run passes, proved | 24 of 24, pass | whole sign-off run, run 044 |
@@ -105,12 +104,10 @@ top's density run had not ended (run 045).
   table SRAM's clock pin at the tap is the fix in hand, and it needs the
   top's clock tree stage and the rest of its build again. The row is in
   `signoff/pending`.
-* The kit's extra DRC rules have not passed on the layouts of run 043: the
-  engine's run of them had not ended when these figures were taken, and
-  the top's (about 3 hours, most of it in the latch-up part) had not been
-  started. Both levels passed them on the layouts of run 040 (runs 040 and
-  041). The top's density run on the layout of run 043 had not ended
-  either.
+* The kit's extra DRC rules have not been run on the top of run 043 (about
+  3 hours, most of it in the latch-up part); the top passed them on its
+  layout of run 040 (run 041). On the engine of run 043 they passed (run
+  045).
 * The block carries no metal fill, so the kit's minimum densities are
   missed on every layer (run 045). The chip's fill must raise them, and the
   block's timing margins (+0.175 ns engine, +0.176 ns top) were signed off
