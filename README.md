@@ -151,8 +151,9 @@ with their stage checks, the early constraint checks of both levels, the
 power-intent check, the four-state simulation of the elaborated RTL and the
 floorplan check. The power-intent check and the four-state simulation also
 run on a bad input each, on which they must fail. On this 15-core machine
-`make ci` took 18 minutes in CI on commit 083f0c2 and 23 minutes on
-commit 7892f42, beside a build of the top, most of it in the mutant runs.
+`make ci` took 18 to 19 minutes in CI on commits 083f0c2 and 7e950e7, and
+23 minutes on commit 7892f42 beside a build of the top, most of it in the
+mutant runs.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each, checks every final netlist and layout with the
