@@ -112,6 +112,13 @@ run_stage = mkdir -p $(dir $(3)) && $(1) $(OPENROAD) $(2) 2>&1 | tee $(3)
 # ==============================================================================
 
 ENGINE_DIR   = $(abspath $(BUILD))/azp_engine
+
+# The engine's stages to its final database run alone at the start of make
+# signoff, so they take 14 of the machine's 15 cores; its detailed route took
+# 1 h 45 min at 8 threads (run 043). The count is pinned, since the router
+# repeats exactly only at a fixed count.
+ENGINE_THREADS ?= 14
+$(ENGINE_DIR)/%.odb: THREADS = $(ENGINE_THREADS)
 ENGINE_SYNTH = $(ORFS_WORK)/results/ihp-sg13g2/azp_engine/fft$(FFT_LENGTH)/1_synth.odb
 ENGINE_SDC   = constraints/azp_engine.func.sdc constraints/azp_engine.environment.sdc constraints/azp_engine.ports.sdc
 ENGINE_VIEWS = $(ENGINE_DIR)/views

@@ -6,16 +6,23 @@ ENGINE_FINAL_NETLIST ?= $(ENGINE_DIR)/6_final.v
 TOP_FINAL_NETLIST    ?= $(TOP_DIR)/6_final.v
 export ENGINE_FINAL_NETLIST TOP_FINAL_NETLIST
 
-# Steps in one group run side by side and the groups in turn. Every step runs
-# even when another failed, and make signoff fails if any step failed. The
-# engine is signed off while the top is built on its views, and the top's
-# levels check reads the engine's verdict. The checks on final netlists run
-# beside the top's sign-off, and those that read its analyses after it,
-# with the hand-off views and their read-back.
+# Steps in one group run side by side and the groups in turn; a step a+b runs
+# b after a in one slot. Every step runs even when another failed, and make
+# signoff fails if any step failed. The engine is built alone, on 14 threads.
+# It is signed off while the top is built on its views, and the top's levels
+# check reads the engine's verdict. The strict antenna deck on the top's GDS
+# is the longest check (81 min in run 044), so everything else that reads the
+# final top runs beside it: the top's sign-off and then the checks that read
+# its analyses, the hand-off views and their read-back, and the simulations
+# of the final netlists, each followed by its bad input.
 SIGNOFF_GROUPS = "final-engine" \
                  "signoff-engine final-top" \
-                 "signoff-top abstract-top antenna-strict-top antenna-strict-bad floorplan-check-final check-upf-final scan-shift-engine scan-shift-top scan-shift-bad scan-shift-switch-bad bist-netlist bist-netlist-bad fourstate-netlist fourstate-netlist-bad" \
-                 "flat-timing flat-timing-bad combined-ir combined-ir-bad handoff-check handoff-check-bad"
+                 "antenna-strict-top \
+                  signoff-top+combined-ir+combined-ir-bad+flat-timing+flat-timing-bad \
+                  abstract-top+handoff-check+handoff-check-bad \
+                  scan-shift-top+scan-shift-switch-bad scan-shift-engine+scan-shift-bad \
+                  bist-netlist+bist-netlist-bad fourstate-netlist+fourstate-netlist-bad \
+                  floorplan-check-final+check-upf-final+antenna-strict-bad"
 SIGNOFF_LOG = $(abspath $(BUILD))/signoff_logs
 
 .PHONY: signoff signoff-engine signoff-top floorplan-check-final check-upf-final
@@ -23,11 +30,14 @@ signoff:
 	scripts/run_steps.sh $(SIGNOFF_LOG) $(SIGNOFF_GROUPS)
 
 # A whole run of each level, into the command's own folder. The engine's run
-# shares the machine with the top's eight-thread build.
+# shares the machine with the top's eight-thread build. A release candidate
+# is run with SIGNOFF_RECORD=--record, which writes its figures into
+# runs/signoff.csv; without it the runs compare their figures with that file.
 SIGNOFF_ENGINE_JOBS ?= 6
+SIGNOFF_RECORD      ?=
 
 signoff-engine: $(ENGINE_DIR)/6_final.gds
-	$(SIGNOFF) run signoff/azp_engine.toml -j $(SIGNOFF_ENGINE_JOBS)
+	$(SIGNOFF) run signoff/azp_engine.toml -j $(SIGNOFF_ENGINE_JOBS) $(SIGNOFF_RECORD)
 
 # The top's DRC takes each engine as a black box only once the engine's own
 # run has passed. Read flat, its jobs took about 10 GB each, and two of six
@@ -36,7 +46,7 @@ signoff-engine: $(ENGINE_DIR)/6_final.gds
 SIGNOFF_TOP_JOBS ?= 4
 
 signoff-top: $(TOP_DIR)/6_final.gds
-	$(SIGNOFF) run signoff/azp_top.toml -j $(SIGNOFF_TOP_JOBS)
+	$(SIGNOFF) run signoff/azp_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD)
 
 # The kit's extra DRC rules on the signed-off layouts, each in a run of its
 # own after make signoff. The top's run needs the engine's passed run.

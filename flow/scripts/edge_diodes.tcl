@@ -39,6 +39,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+# The parameter tables' SRAM clock pins join the tree after it is built,
+# through a buffer below the SRAM (cts.tcl). On that short net the strict
+# antenna deck found the SRAM's clock gates at a ratio of 232.6 against 200
+# on Metal3 (run 044), since nothing on it is a diode. A diode goes beside
+# each of those pins; the legaliser moves it out of the SRAM's halo.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match RM_IHPSG13_1P_256x64_* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm A_CLK]
+    lassign [$iterm getAvgXY] found x y
+    add_diode [$iterm getNet] $x $y
+  }
+}
 puts "edge diodes: $::edge_diodes"
 keep_isolation_inputs 1
 detailed_placement
