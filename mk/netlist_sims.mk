@@ -119,3 +119,37 @@ bist-netlist-bad: $(SIM_CELLS) $(ENGINE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
 	    && test $$(grep -c '^BIST FAIL with' $(BIST_BAD).log) -eq 1 \
 	    || { echo "bist-netlist-bad: BIST failed for another reason"; exit 1; }
 	@echo "bist-netlist-bad: BIST reported SRAM 5 (engine 2 bank 1) alone as failed, as it must"
+
+# ==============================================================================
+# Memory BIST guard cycles
+# ==============================================================================
+
+.PHONY: bist-guard bist-guard-bad
+
+bist-guard: $(SIM_CELLS) $(ENGINE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
+	$(BIST_ENV) OUT=$(NETLIST_SIMS)/bist_guard tests/gatesim/run_bist_guard.sh
+
+# Bad input: a copy of the top netlist in which A_MEN of parameter table 1
+# (SRAM 9) is its enable ORed with A_BIST_EN. The check must fail at SRAM 9
+# alone, on A_MEN after each rise and before each fall, while the march
+# itself still passes.
+BIST_GUARD_BAD = $(NETLIST_SIMS)/bist_guard_bad
+GUARD_MISS     = ^guard miss SRAM 9 \(parameter table 1\): A_MEN high at the edge
+GUARD_MISS_OK  = $(GUARD_MISS) (after A_BIST_EN rose|before A_BIST_EN fell),
+
+bist-guard-bad: $(SIM_CELLS) $(ENGINE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
+	rm -rf $(BIST_GUARD_BAD)
+	mkdir -p $(BIST_GUARD_BAD)
+	python3 tests/gatesim/break_bist_guard.py --netlist $(TOP_FINAL_NETLIST) \
+	  --instance 'u_param_table.g_table[1].u_sram.u_macro' --out $(BIST_GUARD_BAD)/table_1_men.v
+	$(BIST_ENV) TOP_NETLIST=$(BIST_GUARD_BAD)/table_1_men.v OUT=$(BIST_GUARD_BAD)/run tests/gatesim/run_bist_guard.sh \
+	  > $(BIST_GUARD_BAD)/run.log 2>&1; \
+	  status=$$?; cat $(BIST_GUARD_BAD)/run.log; \
+	  if [ $$status -eq 0 ]; then echo "bist-guard-bad: the check passed A_MEN high next to A_BIST_EN changes"; exit 1; fi; \
+	  test "$$(tail -n 1 $(BIST_GUARD_BAD)/run.log)" = "BIST GUARD FAIL at SRAM 9" \
+	    && grep -q '^bench: BIST PASS' $(BIST_GUARD_BAD)/run.log \
+	    && grep -qE '$(GUARD_MISS) after A_BIST_EN rose,' $(BIST_GUARD_BAD)/run.log \
+	    && grep -qE '$(GUARD_MISS) before A_BIST_EN fell,' $(BIST_GUARD_BAD)/run.log \
+	    && ! grep '^guard miss ' $(BIST_GUARD_BAD)/run.log | grep -qvE '$(GUARD_MISS_OK)' \
+	    || { echo "bist-guard-bad: the check failed for another reason"; exit 1; }
+	@echo "bist-guard-bad: the check failed at SRAM 9 alone, on A_MEN next to A_BIST_EN changes, as it must"
