@@ -84,9 +84,12 @@ marked as not covered.
      - bench run ``bist``: BIST with the engines off and on, refused
        during traffic and during a load, and traffic refused until a table
        is loaded; BIST of all ten SRAMs on the final netlists (``make
-       bist-netlist``, runs 035, 037, 039 and 040). The guard cycles around
-       ``A_BIST_EN`` are not covered: no bench checks ``A_MEN`` and
-       ``A_BIST_MEN`` at the SRAM pins.
+       bist-netlist``, runs 035, 037, 039, 040 and 047); the guard cycles at
+       the pins of all ten SRAMs in the final netlists, low at the last edge
+       that samples the old ``A_BIST_EN`` and the first that samples the new
+       one, around all 24 changes of the BIST run (``make bist-guard``, run
+       047). The march's first write comes at the edge after that, which
+       meets the datasheet's note only as specification 7 reads it.
    * - R7
      - ``rst_n`` during beat 141: the count restarts and every later line is
        misaligned. The table select resets too.
@@ -227,8 +230,15 @@ marked as not covered.
      - low
      - The ring-side copy is updated only when two successive snapshots
        agree on it (specification 3.3).
-     - not covered: a reset at the capture edge cannot be placed in a
-       zero-delay simulation, and no other check reaches it
+     - ``make snapshot-reset``: an RTL run of the top with real traffic in
+       which 12 chosen status captures take a snapshot with some or all
+       progress bits cleared, the last with ``rst_n`` asserted 1 ns after
+       the capture edge. ``NEXT_GROUP``, read over the ring, never shows the
+       corrupted value. With the agreement term taken out of a copy of the
+       crossing it shows it at five of the injections
+       (``make snapshot-reset-bad``), run 047. The race itself is modelled
+       by forcing the snapshot, since a zero-delay simulation cannot place
+       it.
    * - R22
      - The ring domain has 202 flops and the top's ``clk`` domain about 1,850.
        One ring chain cannot be within 10% of the mean of the top's four

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# checks.mk: power intent check and four-state simulation
+# checks.mk: power intent, four-state and snapshot reset checks
 # ------------------------------------------------------------------------------
 
 KIT_LIBS        = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -70,3 +70,47 @@ fourstate-bad: $(TOP_NETLIST)
 	  if [ $$status -eq 0 ]; then echo "fourstate-bad: the bench passed with the clamps open"; exit 1; fi; \
 	  grep -q 'always-on flops unknown' $(CHECK_DIR)/fourstate_bad.log || { echo "fourstate-bad: the bench failed for another reason"; exit 1; }
 	@echo "fourstate-bad: an unknown reached an always-on flop, as it must"
+
+# ==============================================================================
+# Status snapshot against a core reset
+# ==============================================================================
+
+# An RTL run of the top in which chosen status captures take a snapshot with
+# bits cleared, as rst_n at the capture edge leaves it (review row R21). The
+# build takes about 40 s on one thread and the run about 6 s.
+SNAPSHOT_ENV = PDK_ROOT=$(PDK_ROOT) TIME_LIMIT=120 BUILD_JOBS=1
+
+.PHONY: snapshot-reset snapshot-reset-bad
+
+snapshot-reset:
+	$(SNAPSHOT_ENV) OUT=$(CHECK_DIR)/snapshot_reset tests/snapshot/run_snapshot_reset.sh
+
+# Bad input: a copy of the crossing whose NEXT_GROUP takes every snapshot of a
+# started pass without waiting for two to agree. The bench must read the
+# corrupted value at exactly the injections that keep pass started and are
+# read before the next capture (12 also after rst_n), and the update one
+# snapshot early at the two injections read after one capture, and fail for
+# nothing else.
+SNAPSHOT_BAD       = $(CHECK_DIR)/snapshot_reset_bad
+SNAPSHOT_CORRUPTED = 4 5 7 10 12
+SNAPSHOT_EARLY     = 1 2
+SNAPSHOT_FAIL_LINE = ^SNAPSHOT RESET FAIL at [0-9.]+ ns: injection ([0-9]+): NEXT_GROUP 0x[0-9a-f]{2}
+
+snapshot-reset-bad:
+	rm -rf $(SNAPSHOT_BAD)
+	mkdir -p $(SNAPSHOT_BAD)
+	sed 's/^\(  assign progress_agrees = pass_started_snapshot\) && progress_previous == {1.b1, next_group_snapshot};$$/\1;/' \
+	  rtl/top/azp_ring_crossing.sv > $(SNAPSHOT_BAD)/azp_ring_crossing.sv
+	grep -qx '  assign progress_agrees = pass_started_snapshot;' $(SNAPSHOT_BAD)/azp_ring_crossing.sv \
+	  || { echo "snapshot-reset-bad: the agreement term was not found"; exit 1; }
+	$(SNAPSHOT_ENV) OUT=$(SNAPSHOT_BAD)/run CROSSING=$(SNAPSHOT_BAD)/azp_ring_crossing.sv tests/snapshot/run_snapshot_reset.sh \
+	  > $(SNAPSHOT_BAD)/run.log 2>&1; \
+	  status=$$?; grep -E '^SNAPSHOT RESET|time' $(SNAPSHOT_BAD)/run.log; \
+	  if [ $$status -eq 0 ]; then echo "snapshot-reset-bad: the bench passed without the agreement term"; exit 1; fi; \
+	  corrupted=$$(sed -nE 's/$(SNAPSHOT_FAIL_LINE) is the corrupted value, .*/\1/p' $(SNAPSHOT_BAD)/run.log | sort -nu | xargs); \
+	  early=$$(sed -nE 's/$(SNAPSHOT_FAIL_LINE) one snapshot early, .*/\1/p' $(SNAPSHOT_BAD)/run.log | sort -nu | xargs); \
+	  others=$$(grep '^SNAPSHOT RESET FAIL at ' $(SNAPSHOT_BAD)/run.log | grep -cvE '$(SNAPSHOT_FAIL_LINE) (is the corrupted value|one snapshot early),'); \
+	  test "$$corrupted" = "$(SNAPSHOT_CORRUPTED)" -a "$$early" = "$(SNAPSHOT_EARLY)" -a "$$others" = 0 \
+	    && grep -q '^FIGURE injections 12$$' $(SNAPSHOT_BAD)/run.log \
+	    || { echo "snapshot-reset-bad: the bench failed for another reason (corrupted value at $${corrupted:-none}, early at $${early:-none}, $$others other errors)"; exit 1; }
+	@echo "snapshot-reset-bad: NEXT_GROUP showed the corrupted snapshot at injections $(SNAPSHOT_CORRUPTED), as it must"

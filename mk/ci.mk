@@ -6,7 +6,7 @@
 # runs even when another failed, and make ci fails if any step failed.
 CI_GROUPS = "ci-function-top ci-function-engine ci-flow-engine" \
             "ci-top-netlist ci-model ci-bench-engine ci-early-engine" \
-            "ci-early-top check-upf check-upf-bad fourstate-rtl fourstate-bad" \
+            "ci-early-top check-upf check-upf-bad fourstate-rtl fourstate-bad snapshot-reset+snapshot-reset-bad" \
             "ci-floorplan"
 CI_LOG    = $(abspath $(BUILD))/ci
 
