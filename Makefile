@@ -401,8 +401,14 @@ $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_eco.odb $(call src,flow/scripts/eco.tcl) 
 $(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_4_eco.odb $(call src,flow/scripts/eco.tcl) $(call src,flow/scripts/bus_names.tcl)
 	$(call run_stage,$(TOP_PNR_ENV) ECO_IN=5_4_eco ECO_OUT=5_5_eco,flow/scripts/eco.tcl,$(TOP_DIR)/logs/5_5_eco.log)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_5_eco.odb $(call src,flow/scripts/final.tcl) $(call src,flow/scripts/bus_names.tcl)
-	$(call run_stage,$(TOP_ENV) FINAL_IN=5_5_eco,flow/scripts/final.tcl,$(TOP_DIR)/logs/6_final.log)
+# A fourth round, for the same reason. In run 047 the third left one net
+# (net2748, five gates) at an antenna ratio of 292 on Metal4 after its two
+# diodes, and the sign-off command's antenna check failed on it.
+$(TOP_DIR)/5_6_eco.odb: $(TOP_DIR)/5_5_eco.odb $(call src,flow/scripts/eco.tcl) $(call src,flow/scripts/bus_names.tcl)
+	$(call run_stage,$(TOP_PNR_ENV) ECO_IN=5_5_eco ECO_OUT=5_6_eco,flow/scripts/eco.tcl,$(TOP_DIR)/logs/5_6_eco.log)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_6_eco.odb $(call src,flow/scripts/final.tcl) $(call src,flow/scripts/bus_names.tcl)
+	$(call run_stage,$(TOP_ENV) FINAL_IN=5_6_eco,flow/scripts/final.tcl,$(TOP_DIR)/logs/6_final.log)
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(ENGINE_DIR)/6_final.gds
 	$(call write_gds,$(TOP_DIR),azp_top,$(GDS_TECH_LEF) $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(ENGINE_LEF),$(GDS_CELLS) $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(ENGINE_DIR)/6_final.gds)
@@ -415,7 +421,7 @@ $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.def: $(TOP_DIR)/6_final.odb ;
 eco-engine:   $(ENGINE_DIR)/5_4_eco.odb
 final-engine: $(ENGINE_DIR)/6_final.gds
 route-top:    $(TOP_DIR)/5_2_route.odb
-eco-top:      $(TOP_DIR)/5_5_eco.odb
+eco-top:      $(TOP_DIR)/5_6_eco.odb
 final-top:    $(TOP_DIR)/6_final.gds
 
 # Hand-off views of the top for the chip: its LEF abstract and a Liberty view
