@@ -339,3 +339,23 @@ marked as not covered.
        to ``sg13g2_buf_4``.
      - top sign-off electrical check, 37 of 37, worst slew 0.481 ns (run
        044)
+   * - R31
+     - The clock tap buffer that run 043 placed 26 um below each table SRAM
+       drove the SRAM's small clock gate over Metal3 alone, at an antenna
+       ratio of 232.6 in the strict deck, while the sign-off command's
+       antenna check, which reads the gate area from the SRAM's LEF, passed
+       (run 044).
+     - medium
+     - A diode is placed beside each table SRAM's clock pin at the tap.
+     - strict antenna deck on the top of run 047: no gate at the table
+       SRAMs' clock pins over 200
+   * - R32
+     - The top's third ECO round inserted diodes on its last antenna nets
+       but left one net (``net2748``, five gate pins) at a cumulative ratio
+       of 292 on Metal4 against 200, in both the sign-off command's check
+       and the strict deck (run 047).
+     - medium
+     - The top's ECO has a fourth round, which repairs the nets that the
+       third left, before the final stage.
+     - top sign-off antenna check and strict antenna deck on the build of
+       commit 18cacb0 (run 048)

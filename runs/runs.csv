@@ -48,3 +48,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 045,2026-12-22,652224c,azp_engine,drc,,,,,0,,kit's extra DRC rules in a run of their own: pass (862 rules, 0 markers, 15726 s in one flat job); density rules: no window over a maximum, 12 minimum rules missed (no fill)
 045,2026-12-22,8c12f48,azp_top,drc,,,,,,,density rules: no window over a maximum, 13 minimum rules missed (no fill); extra rules not run on this layout
 046,2026-12-22,8c12f48,both,views,,,,,,,make handoff and handoff-check: every view of both levels read back (HANDOFF CHECK PASS); each read-back fails on its bad input
+047,2026-12-22,813c7f5,azp_engine,signoff,0.175,0.000,0.032,0,0,,release candidate make signoff from a clean clone: SIGNOFF PASS (29 passed) after 858 s; engine built in 2174 s on 14 threads
+047,2026-12-22,813c7f5,azp_top,signoff,0.080,0.000,0.030,0,0,,release candidate: SIGNOFF FAIL (29 passed) on antenna: net2748 at 292.14 on Metal4 after three ECO rounds; strict deck fails on the same net (293.1); every other own check passes

@@ -148,32 +148,31 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the model's checks, the engine bench at
 `FFT_LENGTH` 8, 16 and 32, the engine and top flows through global placement
 with their stage checks, the early constraint checks of both levels, the
-power-intent check, the four-state simulation of the elaborated RTL and the
-floorplan check. The power-intent check and the four-state simulation also
+power-intent check, the four-state simulation of the elaborated RTL, the
+status snapshot against a core reset and the floorplan check. The
+power-intent check, the four-state simulation and the snapshot run also
 run on a bad input each, on which they must fail. On this 15-core machine
-`make ci` took 18 to 19 minutes in CI on commits 083f0c2 and 7e950e7, and
-23 minutes on commit 7892f42 beside a build of the top, most of it in the
-mutant runs.
+`make ci` took 18 to 19 minutes in CI on commits 083f0c2 and 7e950e7, most
+of it in the mutant runs, and 33 minutes on commit 813c7f5 at a lower
+priority beside the engine's 14-thread build (15 of 15 steps passed).
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each, checks every final netlist and layout with the
 project's own scripts, each with its bad input, and writes and reads back
-the hand-off views. It runs outside CI, in four groups whose steps run side
-by side:
+the hand-off views. It runs outside CI, in three groups whose steps run
+side by side:
 
-1. the engine to its GDS and views (8 threads);
-2. the engine's whole sign-off run (six jobs) beside the top's build to its
-   GDS (8 threads);
-3. the top's whole sign-off run (four jobs) beside the top's views, the
-   strict antenna deck, the floorplan and power-intent checks, and the
-   scan, BIST and four-state simulations of the final netlists;
-4. flat timing, the combined drop, and the read-back of the hand-off views.
+1. the engine to its GDS (14 threads, nothing beside it);
+2. the engine's whole sign-off run (six jobs) beside the engine's views and
+   the top's build to its GDS (8 threads);
+3. the strict antenna deck on the top's GDS, the longest check, beside
+   everything else that reads the final top: its whole sign-off run (four
+   jobs) followed by the combined drop and flat timing, its views and the
+   hand-off read-back, the scan, BIST and four-state simulations of the
+   final netlists, and the floorplan and power-intent checks.
 
-From the stage times measured in runs 040, 043 and 044 with 8 threads,
-`make signoff` takes about 5 hours 45 minutes to 6 hours on this machine:
-the engine about 2 hours 45 minutes to its views, the top about 1 hour 45
-minutes beside the engine's sign-off, the strict antenna deck 75 minutes
-beside the top's sign-off (32 minutes), and 15 minutes for the last group.
+`make signoff SIGNOFF_RECORD=--record` writes the runs' figures into
+`runs/signoff.csv`, as a release candidate does.
 
 The sign-off configurations leave out the kit's extra DRC rules, as a
 release of over 10,000 cells does. `make drc-extra` runs them on the same
@@ -193,12 +192,14 @@ the kit's density rules. Other targets are listed in the following table.
 | `make floorplan-check`, `floorplan-check-bad` | the floorplan and scan targets, and the check seen to fail on a bad floorplan |
 | `make scan-shift-engine`, `scan-shift-top`, `scan-shift-bad`, `scan-shift-switch-bad` | scan shift through every chain of the final netlists, with the board's switch held on through scan, and two bad inputs |
 | `make bist-netlist`, `bist-netlist-bad` | BIST on all ten SRAMs in the final netlists |
+| `make bist-guard`, `bist-guard-bad` | `A_MEN` and `A_BIST_MEN` low at every SRAM around each `A_BIST_EN` change, in the final netlists |
 | `make fourstate-netlist`, `fourstate-netlist-bad` | four-state simulation of the final netlists through power cycles |
 | `make flat-timing`, `flat-timing-bad` | flat timing across the hierarchy in sta, every top mode, slow and fast |
 | `make combined-ir`, `combined-ir-bad` | the drop of both levels added, at 1.25 times the workload's power |
 | `make check-upf`, `check-upf-bad` | clamps and domains against the UPF |
 | `make antenna-strict-top`, `antenna-strict-bad` | the kit's antenna deck, counting a diode only where the metal so far reaches it, on the top's GDS with the engines |
 | `make fourstate-rtl`, `fourstate-bad` | the four-state simulation of the elaborated RTL |
+| `make snapshot-reset`, `snapshot-reset-bad` | status captures corrupted as a core reset at the capture edge would leave them, with `NEXT_GROUP` read over the ring |
 | `make pictures` | the layout pictures in `runs/` |
 | `make model-check`, `model-report`, `cases` | the model's checks, its SFDR report and the bench cases |
 | `make bench-engine` | the engine bench at `FFT_LENGTH` 8, 16 and 32 |
