@@ -21,7 +21,8 @@ SIGNOFF_GROUPS = "final-engine" \
                   signoff-top+combined-ir+combined-ir-bad+flat-timing+flat-timing-bad \
                   abstract-top+handoff-check+handoff-check-bad \
                   scan-shift-top+scan-shift-switch-bad scan-shift-engine+scan-shift-bad \
-                  bist-netlist+bist-netlist-bad fourstate-netlist+fourstate-netlist-bad \
+                  bist-netlist+bist-netlist-bad+bist-guard+bist-guard-bad \
+                  fourstate-netlist+fourstate-netlist-bad \
                   floorplan-check-final+check-upf-final+antenna-strict-bad"
 SIGNOFF_LOG = $(abspath $(BUILD))/signoff_logs
 

@@ -92,7 +92,7 @@ python3 tests/fourstate/always_on_flops.py --netlist $NETLIST --liberty $STDCELL
 # which Icarus skips without effect on the function.
 iverilog -g2012 -DFUNCTIONAL $DEFINES -I $OUT -I tests/common -o $OUT/fourstate.vvp -s azp_fourstate_tb \
   tests/fourstate/azp_fourstate_tb.sv tests/fourstate/azp_engine_unknown.sv $OUT/azp_engine_core.v \
-  $OUT/azp_top_rtl.v $MODELS > $OUT/build.log 2>&1 || { grep -v ifnone $OUT/build.log | head -20; fail "build, see $OUT/build.log"; }
+  $OUT/azp_top_rtl.v $MODELS > $OUT/build.log 2>&1 || { grep -v ifnone $OUT/build.log | head -20 || true; fail "build, see $OUT/build.log"; }
 
 # ------------------------------------------------------------------------------
 # Run

@@ -57,7 +57,7 @@ iverilog -g2012 -DFUNCTIONAL -I $OUT -I tests/common -o $OUT/fourstate.vvp -s az
   tests/fourstate_netlist/fourstate_netlist_pkg.sv tests/fourstate_netlist/azp_fourstate_netlist_tb.sv \
   tests/fourstate_netlist/azp_engine_shell.sv tests/fourstate_netlist/fourstate_cells.sv \
   $OUT/azp_engine_core.v $OUT/azp_top.v $MODELS \
-  > $OUT/build.log 2>&1 || { grep -v ifnone $OUT/build.log | head -20; fail "build, see $OUT/build.log"; }
+  > $OUT/build.log 2>&1 || { grep -v ifnone $OUT/build.log | head -20 || true; fail "build, see $OUT/build.log"; }
 echo "build time $(( $(date +%s) - start )) s"
 
 # ------------------------------------------------------------------------------

@@ -54,7 +54,7 @@ start=$(date +%s)
 timeout $BUILD_LIMIT verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   -DFUNCTIONAL --x-initial unique -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
   --top-module azp_bist_tb -Mdir $OUT/obj -Itests/common tests/gatesim/azp_bist_tb.sv $MODELS $ENGINE_NETLIST $TOP_NETLIST \
-  > $OUT/build.log 2>&1 || { grep -m 20 '%Error' $OUT/build.log; fail "build failed or ran past $BUILD_LIMIT s, see $OUT/build.log"; }
+  > $OUT/build.log 2>&1 || { grep -m 20 '%Error' $OUT/build.log || true; fail "build failed or ran past $BUILD_LIMIT s, see $OUT/build.log"; }
 echo "build time $(( $(date +%s) - start )) s"
 
 status=0

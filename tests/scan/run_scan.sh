@@ -73,7 +73,7 @@ python3 tests/scan/scan_chains.py --models $MODELS --engine $ENGINE_NETLIST --en
 timeout $BUILD_LIMIT verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   -DFUNCTIONAL $DEFINES --x-initial unique -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
   --top-module azp_scan_tb -Mdir $OUT/obj -I$OUT tests/scan/azp_scan_tb.sv $MODELS $NETLISTS \
-  > $OUT/build.log 2>&1 || { grep -m 20 '%Error' $OUT/build.log; fail "build failed or ran past $BUILD_LIMIT s, see $OUT/build.log"; }
+  > $OUT/build.log 2>&1 || { grep -m 20 '%Error' $OUT/build.log || true; fail "build failed or ran past $BUILD_LIMIT s, see $OUT/build.log"; }
 echo "build time $(( $(date +%s) - start )) s"
 
 # ------------------------------------------------------------------------------
