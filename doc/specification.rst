@@ -709,7 +709,9 @@ Run                    Purpose
                        activity for power
 ``params``             a different parameter word in every group
 ``tones``              tones at known frequencies, cell order and uniqueness
-``backpressure``       random output ready and input gaps, stalls at the bank handover
+``backpressure``       random output ready and input gaps, stalls at the bank handover, then
+                       the output held at every group's first beat, with the same link
+                       stall in every group once the pipeline is full (both banks alike)
 ``swap``               table load during a pass, swap at a pass boundary, refused commands
 ``powercycle``         power-down and power-up mid-pass, power-up while power good is high
 ``powerloss``          power-good loss at full rate, power-good glitch while ramping

@@ -56,6 +56,11 @@ module azp_top_tb;
 
   localparam logic [31:0] MASK_STATE = 32'h0000_000F;
 
+  // Output held at each group's first beat in the backpressure run, and the
+  // groups that fill the pipeline before the link stalls settle
+  localparam int HOLD_CYCLES = 200;
+  localparam int HOLD_SETTLE = 3;
+
   localparam int READY_HIGH   = 0;
   localparam int READY_RANDOM = 1;
 
@@ -654,6 +659,7 @@ module azp_top_tb;
   int   gap_percent;
   int   gap_per_mille_long;
   int   gap_left;
+  int   link_stalls [0:MAX_GROUPS-1];
 
   task automatic driver_new_pass(input int slot, input int first, input int count);
     feed_slot = slot;
@@ -663,6 +669,9 @@ module azp_top_tb;
     feed_limit = feed_total;
     feed_hold_at = -1;
     feed_active = 1'b1;
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      link_stalls[g] = 0;
+    end
   endtask
 
   function automatic logic offer_gap();
@@ -700,6 +709,9 @@ module azp_top_tb;
     end
     offer = feed_active && feed_beat < feed_total && feed_beat != feed_hold_at && !offer_gap();
     if (offer) begin
+      if (ready !== 1'b1 && rst_n === 1'b1) begin
+        link_stalls[feed_beat / BEATS_PER_GROUP] = link_stalls[feed_beat / BEATS_PER_GROUP] + 1;
+      end
       in_valid = 1'b1;
       in_data = input_beat(feed_slot, feed_first + feed_beat / BEATS_PER_GROUP, feed_beat % BEATS_PER_GROUP);
       if (ready === 1'b1 && rst_n === 1'b1) begin
@@ -727,6 +739,8 @@ module azp_top_tb;
   logic        handover_stalls;
   int          handover_beat;
   logic        handover_done;
+  int          group_hold_cycles;
+  int          held_group;
   logic        out_hold_pending;
   logic [63:0] out_hold_data;
   logic        out_hold_first;
@@ -748,12 +762,12 @@ module azp_top_tb;
   int          groups_bad;
 
   function automatic logic choose_out_ready();
-    if (ready_mode == READY_HIGH) begin
-      return 1'b1;
-    end
     if (stall_left > 0) begin
       stall_left = stall_left - 1;
       return 1'b0;
+    end
+    if (ready_mode == READY_HIGH) begin
+      return 1'b1;
     end
     if ($urandom_range(999, 0) < stall_per_mille) begin
       stall_left = $urandom_range(stall_max, stall_min);
@@ -821,6 +835,10 @@ module azp_top_tb;
     if (handover_stalls && mon_open && !handover_done && mon_beat == handover_beat) begin
       stall_left = $urandom_range(800, 200);
       handover_done = 1'b1;
+    end
+    if (group_hold_cycles > 0 && out_valid === 1'b1 && out_first === 1'b1 && held_group != mon_pass_next) begin
+      stall_left = group_hold_cycles;
+      held_group = mon_pass_next;
     end
     out_ready = choose_out_ready();
     take = rst_n === 1'b1 && out_valid === 1'b1 && out_ready === 1'b1;
@@ -1100,6 +1118,35 @@ module azp_top_tb;
     stall_max = 1200;
     handover_stalls = 1'b1;
     run_case(0, 600.0 + case_count(0) * 60.0);
+
+    // output held at the first beat of every group, link offered in every cycle
+    install_table(1);
+    gap_percent = 0;
+    gap_per_mille_long = 0;
+    ready_mode = READY_HIGH;
+    stall_per_mille = 0;
+    stall_left = 0;
+    handover_stalls = 1'b0;
+    group_hold_cycles = HOLD_CYCLES;
+    run_case(1, 400.0 + case_count(1) * 20.0);
+    group_hold_cycles = 0;
+
+    // Both store banks are handed over by one rule, so once the first
+    // groups have filled the pipeline every group holds the link alike.
+    if (case_count(1) < HOLD_SETTLE + 2) begin
+      fatal($sformatf("case %s needs %0d groups for a steady handover", case_names[1], HOLD_SETTLE + 2));
+    end
+    for (int g = 0; g < case_count(1); g++) begin
+      note($sformatf("group %0d held the link for %0d cycles", case_first(1) + g, link_stalls[g]));
+    end
+    if (link_stalls[case_count(1) - 1] == 0) begin
+      fail("the output hold at each group's first beat never reached the link");
+    end
+    for (int g = HOLD_SETTLE + 1; g < case_count(1); g++) begin
+      if (link_stalls[g] != link_stalls[g-1]) begin
+        fail($sformatf("group %0d held the link for %0d cycles and group %0d for %0d, with the output held alike", case_first(1) + g, link_stalls[g], case_first(1) + g - 1, link_stalls[g-1]));
+      end
+    end
   endtask
 
   // Table load and swap during a pass, refusals, back-to-back passes
@@ -1732,6 +1779,8 @@ module azp_top_tb;
     handover_stalls = 1'b0;
     handover_beat = 0;
     handover_done = 1'b0;
+    group_hold_cycles = 0;
+    held_group = -1;
     out_hold_pending = 1'b0;
     out_hold_data = '0;
     out_hold_first = 1'b0;
@@ -1779,7 +1828,11 @@ module azp_top_tb;
       "powerloss", "core_reset": begin
         case_names[0] = "resume";
       end
-      "backpressure", "ring_reset", "registers": begin
+      "backpressure": begin
+        case_names[0] = "params";
+        case_names[1] = "resume";
+      end
+      "ring_reset", "registers": begin
         case_names[0] = "params";
       end
       "bist": begin
