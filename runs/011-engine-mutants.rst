@@ -122,3 +122,88 @@ The full draw now passes, and sign-off asks for its row in the pending
 list to be removed. The four other survivors remain, for the reasons given
 above. A release counts the design's own bench alone, with which both
 draws reach 80%, so the full draw would still miss its bar there.
+
+Release counting
+----------------
+
+A release counts the design's own bench alone, and ``--release`` does not
+combine with ``--only``. The engine's draw was therefore run with a
+throwaway configuration, not committed, that includes the engine's limits
+and repeats its base configuration without the extra bench. On commit
+18cacb0 it gave the following lines.
+
+::
+
+   FAIL  mutants      1 of 2 items passed, 354 s
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+
+The survivors of both draws, and the runs of the engine bench that catch
+them, are given in the following table. Each was run on all six runs of
+the engine bench.
+
+====== ======= ============================================================== ====================
+Mutant Draw    Place and change                                               Engine bench run
+====== ======= ============================================================== ====================
+1      full    ``u_correction.position_delay`` without reset                  none
+2      full    bit 2 of ``write_pointer`` stuck at 0 in the fill count        none
+6      full    ``background[0]`` stuck at 1 in the collar's ``2'd1`` item     ``bist``
+8      full    ``issue_first`` stuck low in the bin reader                    none
+16     full    ``A_REN`` of bank 0 stuck high during writes                   all six (bank check)
+31     full    bit 0 of ``write_pointer + 1`` stuck at 0                      none
+90     control ``u_input_stage.beat_loaded`` without reset                    none
+97     control correction ``idle`` term stuck at 0                            ``spaced``
+107    control ``read_bank == i`` inverted in ``bank_claimable``              ``handover``
+109    control ``tag_delay[3]`` inverted in the correction ``idle``           ``spaced``
+====== ======= ============================================================== ====================
+
+Mutant 6 writes 0xAAAA_AAAA, and 0x5555_5555 inverted, in place of the
+solid background, and compares against the same pattern. The top drives
+only the solid and checkerboard backgrounds, so a fault-free SRAM still
+passes, and the checkerboard half of the march then rewrites every word.
+Nothing at the top's ports differs. Mutant 16 shows only after a read and
+a write of one bank in one cycle, as found above. Mutants 97 and 109 stop
+the stage 2 frame grid from waiting at position 0, so a line into an idle
+engine reaches its first cell 369 to 380 cycles after its first beat
+instead of at one fixed figure. The specification states no such latency,
+so the top's bench has no rule to hold them to, and they stay.
+
+Mutant 107 offers the early bank claim of section 2.5 of the
+specification to the bank that is not being read. The output stays
+correct, but stage 1 then waits longer for one bank than for the other.
+Section 2.5 hands both banks over by one rule, so the top's
+``backpressure`` run now ends with a pass of the ``resume`` case with
+``in_valid`` held high and the output held for 200 cycles at the first
+beat of every group. Every group from the fourth on must hold the link for
+as many cycles as the group before. The unchanged RTL gives 119 cycles in
+each. With the mutant, its ``.cmd`` file gives the following lines.
+
+::
+
+   BENCH FAIL at 252114.3 ns: group 36 held the link for 140 cycles and group 35 for 98, with the output held alike
+   BENCH FAIL at 252114.3 ns: group 37 held the link for 98 cycles and group 36 for 140, with the output held alike
+   BENCH FAIL backpressure: 6 errors
+
+The figures before and after the check, on commits 18cacb0 and f648bb6,
+are given in the following table. The top was run with
+``--only bench,coverage,mutants``.
+
+======================================= ================== ==================
+Figure                                  Before             After
+======================================= ================== ==================
+engine full draw, release counting      24 of 30 (80%)     24 of 30 (80%)
+engine control draw, release counting   16 of 20 (80%)     17 of 20 (85%)
+top bench items                         16 of 16           16 of 16
+top line coverage                       98.5% (1283/1303)  98.5% (1283/1303)
+top branch coverage                     98.3% (510/519)    98.3% (510/519)
+top full draw                           28 of 30           28 of 30
+top control draw                        15 of 20           15 of 20
+top bench simulation time, 12 runs      12.9 s             14.2 s
+======================================= ================== ==================
+
+With the extra bench counted, as outside a release, the engine's draws
+stay at 26 of 30 and 19 of 20 on both commits.
+
+The engine's full draw still misses its bar at release counting, so
+``signoff run --release`` would fail on the engine. None of its six
+survivors changes anything at the top's ports that the specification or
+the interface rules on. Gate-level runs of the changed bench were not made.

@@ -118,7 +118,11 @@ since the block carries no fill (run 045).
   `signoff run --release` would fail on the engine. The check of the bank
   handover that brought the engine's draw to 26 of 30 is in the engine's
   extra bench, and it watches the store SRAMs' pins inside the engine.
-  `--release` has not been run at either level.
+  Of the six survivors there, none changes anything at the top's ports
+  that the specification or the interface rules on (run 011). The control
+  draw is 17 of 20 there, since the top's backpressure run checks that
+  both store banks are handed over alike. `--release` has not been run at
+  either level.
 * The engine stands at 53.95% utilization, inside the floorplan check's 2
   points but at their edge (specification 11.1), and its 53,377 cells are
   above the 40,000 that the limits name.
