@@ -401,11 +401,12 @@ $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_eco.odb $(call src,flow/scripts/eco.tcl) 
 $(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_4_eco.odb $(call src,flow/scripts/eco.tcl) $(call src,flow/scripts/bus_names.tcl)
 	$(call run_stage,$(TOP_PNR_ENV) ECO_IN=5_4_eco ECO_OUT=5_5_eco,flow/scripts/eco.tcl,$(TOP_DIR)/logs/5_5_eco.log)
 
-# A fourth round, for the same reason. In run 047 the third left one net
-# (net2748, five gates) at an antenna ratio of 292 on Metal4 after its two
-# diodes, and the sign-off command's antenna check failed on it.
+# A fourth round puts a diode beside every gate of a net still over the
+# antenna ratio. In run 047 the third round left the scan_mode net to engine 1
+# at 292 on Metal4, and in run 048 a fourth round of single diodes moved that
+# miss to another of its gates (205.6 on Metal3).
 $(TOP_DIR)/5_6_eco.odb: $(TOP_DIR)/5_5_eco.odb $(call src,flow/scripts/eco.tcl) $(call src,flow/scripts/bus_names.tcl)
-	$(call run_stage,$(TOP_PNR_ENV) ECO_IN=5_5_eco ECO_OUT=5_6_eco,flow/scripts/eco.tcl,$(TOP_DIR)/logs/5_6_eco.log)
+	$(call run_stage,$(TOP_PNR_ENV) ECO_ANTENNA_REPAIR=gates ECO_IN=5_5_eco ECO_OUT=5_6_eco,flow/scripts/eco.tcl,$(TOP_DIR)/logs/5_6_eco.log)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_6_eco.odb $(call src,flow/scripts/final.tcl) $(call src,flow/scripts/bus_names.tcl)
 	$(call run_stage,$(TOP_ENV) FINAL_IN=5_6_eco,flow/scripts/final.tcl,$(TOP_DIR)/logs/6_final.log)

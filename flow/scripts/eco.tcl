@@ -79,7 +79,34 @@ if {$needed} {
   # Nets that the detailed route left over the ratio get diodes beside their
   # gates, judged on their routed wires. Jumpers would change layers under
   # the router's feet, so only diodes go in.
-  if {$antenna_nets > 0 && $::env(ECO_ANTENNA_REPAIR)} {
+  # In the last round each gate of a net still over the ratio gets a diode
+  # beside it. A diode at the worst gate alone moved the top's last miss, on
+  # the scan_mode net to engine 1, to another of its gates once the net was
+  # routed again (run 047: a nor2 at 292 on Metal4; run 048: a clock gate's
+  # SCE at 205.6 on Metal3).
+  if {$antenna_nets > 0 && $::env(ECO_ANTENNA_REPAIR) eq "gates"} {
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set report [open $reports/$::env(ECO_OUT)_antenna_before.rpt]
+    set diodes 0
+    foreach line [split [read $report] "\n"] {
+      if {![regexp {^Net: (\S+)} $line match net_name]} continue
+      set net [$block findNet $net_name]
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] eq "sg13g2_antennanp"} continue
+        set box   [[$iterm getInst] getBBox]
+        set diode [odb::dbInst_create $block $diode_master "$::env(ECO_OUT)_diode_[incr diodes]"]
+        $diode setLocation [$box xMin] [$box yMin]
+        $diode setPlacementStatus PLACED
+        odb::dbITerm_connect [$diode findITerm A] $net
+      }
+    }
+    close $report
+    puts "ECO: $diodes diodes beside the gates of the nets over the ratio"
+    if {$diodes == 0} {
+      error "ECO: no gate found on the $antenna_nets nets over the ratio"
+    }
+  } elseif {$antenna_nets > 0 && $::env(ECO_ANTENNA_REPAIR)} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
   }
   keep_isolation_inputs
