@@ -95,7 +95,7 @@ if {$needed} {
         set master [[$iterm getInst] getMaster]
         if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] eq "sg13g2_antennanp"} continue
         set box   [[$iterm getInst] getBBox]
-        set diode [odb::dbInst_create $block $diode_master "$::env(ECO_OUT)_diode_[incr diodes]"]
+        set diode [odb::dbInst_create $block $diode_master "eco_diode_$::env(ECO_OUT)_[incr diodes]"]
         $diode setLocation [$box xMin] [$box yMin]
         $diode setPlacementStatus PLACED
         odb::dbITerm_connect [$diode findITerm A] $net
