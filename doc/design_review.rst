@@ -347,15 +347,16 @@ marked as not covered.
        (run 044).
      - medium
      - A diode is placed beside each table SRAM's clock pin at the tap.
-     - strict antenna deck on the top of run 047: no gate at the table
-       SRAMs' clock pins over 200
+     - strict antenna deck on the tops of runs 047 to 050: no gate at the
+       table SRAMs' clock pins over 200
    * - R32
      - The top's third ECO round inserted diodes on its last antenna nets
        but left one net (``net2748``, five gate pins) at a cumulative ratio
        of 292 on Metal4 against 200, in both the sign-off command's check
        and the strict deck (run 047).
      - medium
-     - The top's ECO has a fourth round, which repairs the nets that the
-       third left, before the final stage.
-     - top sign-off antenna check and strict antenna deck on the build of
-       commit 18cacb0 (run 048)
+     - The top's ECO has a fourth round, which puts a diode beside every
+       gate of a net still over the ratio. A single diode there moved the
+       miss to another gate of the net (205.6 on Metal3, run 048).
+     - top sign-off antenna check, 0 nets, and strict antenna deck, 4 gate
+       shapes within the 220 tolerated (run 050)

@@ -19,7 +19,7 @@ Interface). Figures name the run that measured them (``runs/``).
 into ``build/azp_top/handoff/`` and ``build/azp_engine/handoff/``, and
 ``make handoff-check`` reads each one back. Nothing under ``build/`` is
 committed. The views of the following table were built and read back in
-run 046 from the layouts of run 043.
+the release candidate run, run 050, from its own layouts.
 
 ==================== ===================================== ===================================== ===================
 View                 Top (``azp_top``)                     Engine (``azp_engine``)               Corner or mode
@@ -66,7 +66,7 @@ through the board's load switch, whose enable is ``az_switch_en``. Both rails
 are 1.2 V nominal and VSS is common. Each supply enters at TopMetal2 taps on
 the north and south edges, all taps of a rail being shapes of one port named
 after it. The taps and the currents at the full-rate workload (typical
-corner, run 044) are given in the following table.
+corner, run 050) are given in the following table.
 
 ======== ===================== ================= ==================
 Rail     Taps (south, north)   Power (mW)        Current (mA)
@@ -78,9 +78,9 @@ VSS      5, 5                                    32.8
 
 The specification gives the block 2% of static drop per rail at 1.25 times
 the workload's power, from its taps to its cells, shared as 1.2% in the top
-and 0.4% in the engines. At 1.25 times the power the block drops 0.114% on
-VDD_AO, 0.085% on VDD_AZ and 0.158% on VSS (``make combined-ir``, run
-044). The chip's grid adds its own drop up to the taps, which the block's
+and 0.4% in the engines. At 1.25 times the power the block drops 0.113% on
+VDD_AO, 0.085% on VDD_AZ and 0.159% on VSS (``make combined-ir``, run
+049). The chip's grid adds its own drop up to the taps, which the block's
 budget does not cover, so the chip must hold the taps within its own
 supply budget with every tap of a rail connected. The engines' power is
 that of the engine's own sign-off run, 6.85 mW each, and the top's 12.0 mW
@@ -120,16 +120,16 @@ ring frame must start at least two ``ring_clk`` cycles after ``ring_rst_n``
 rises.
 
 The block's clock insertion from its ports to its registers, as its Liberty
-views give it (run 043), is listed in the following table. The engines'
+views give it (run 050), is listed in the following table. The engines'
 registers are the latest ``clk`` sinks.
 
 ========  ======================  ======================
 corner    ``clk`` earliest,       ``ring_clk`` earliest,
           latest (ns)             latest (ns)
 ========  ======================  ======================
-slow      1.86, 4.71                1.21, 1.31
-typical   1.16, 3.01                 0.80, 0.88
-fast      0.76, 2.09                0.58, 0.62
+slow      1.96, 4.71              1.21, 1.31
+typical   1.22, 3.01              0.80, 0.88
+fast      0.79, 2.10              0.57, 0.62
 ========  ======================  ======================
 
 The chip must meet the port budgets of the specification (section 8.2),
@@ -174,11 +174,13 @@ is free.
 =======
 
 The block carries no metal fill, and its extraction has none. The kit's
-density rules were run on both levels' final layouts (run 045): no window
-is over a maximum density, and every minimum is missed but TopMetal2's at
-the top. The chip's fill must bring each layer over the block to its
-minimum, overall and in every window, and stay under each maximum. The
-global densities are given in the following table with the kit's limits.
+density rules were run on both levels' layouts of run 043 (run 045), not
+on the released ones, which differ from them in their clock taps, diodes
+and ECO cells. No window was over a maximum density, and every minimum was
+missed but TopMetal2's at the top. The chip's fill must bring each layer
+over the block to its minimum, overall and in every window, and stay under
+each maximum. The global densities are given in the following table with
+the kit's limits.
 
 ==========  ==========  ==========  ===========  ===========
 Layer       Engine      Top         Minimum      Maximum
@@ -198,7 +200,7 @@ At the top, the 25% window minimum of 800 x 800 um is missed in 49 windows
 on each of Metal2 to Metal5, 27 on Metal1 and 3 on Activ.
 
 Fill adds capacitance to the block's nets, which its timing did not see. At
-sign-off the top's setup slack is +0.176 ns and the engine's +0.175
+sign-off the top's setup slack is +0.080 ns and the engine's +0.175
 ns at the slow corner, with RC max taken as 1.12 times the nominal
 capacitance. The effect of the chip's fill on those margins has not been
 analysed, so a timing run with the fill's extraction must confirm them.
@@ -217,16 +219,17 @@ on the west edge. Memory BIST is started and read over the ring.
 The weaknesses known at hand-off are listed below. The README keeps the
 same list with the runs that found them.
 
-* The block has not had its release candidate run, one ``make signoff``
-  from a clean clone on one commit, so it is not signed off as a release.
-* The kit's extra DRC rules have not been run on the top's layout of run
-  043; they passed on the engine of run 043 and on the top of run 040
-  (runs 045 and 041).
-* The strict antenna deck finds table 1's SRAM clock input at a ratio of
-  232.6 against 200 on the net from its clock tap buffer (run 044). The
-  sign-off command's antenna check passes; a diode at the pin is the fix.
+* ``signoff run --release`` fails on the engine: a release counts only the
+  design's own bench, the top's, with which the engine's full mutant draw
+  reaches 24 of 30 against 26. The engine's own bench, which sign-off runs
+  as an extra bench, brings it to 26 of 30 in the whole runs.
+* The top's setup margin is +0.080 ns at the slow corner, on a read path
+  of the merge, and the engine's +0.175 ns.
 * The block carries no fill, and its timing was signed off without the
   fill's capacitance (section 6).
+* The top of the release was checked with the kit's extra DRC rules in the
+  layout of run 048, which differs from the released one by its last ECO
+  round (seven diodes and five nets routed again).
 * The LEF closes TopMetal2 over the whole outline, and no chip-level timing
   run has read the block's views.
 * The hand-off SDC files name one reference register a clock for all three

@@ -50,3 +50,10 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 046,2026-12-22,8c12f48,both,views,,,,,,,make handoff and handoff-check: every view of both levels read back (HANDOFF CHECK PASS); each read-back fails on its bad input
 047,2026-12-22,813c7f5,azp_engine,signoff,0.175,0.000,0.032,0,0,,release candidate make signoff from a clean clone: SIGNOFF PASS (29 passed) after 858 s; engine built in 2174 s on 14 threads
 047,2026-12-22,813c7f5,azp_top,signoff,0.080,0.000,0.030,0,0,,release candidate: SIGNOFF FAIL (29 passed) on antenna: net2748 at 292.14 on Metal4 after three ECO rounds; strict deck fails on the same net (293.1); every other own check passes
+048,2026-12-22,18cacb0,azp_engine,signoff,0.175,0.000,0.032,0,0,,release candidate make signoff from a clean clone (1 h 47 min in all): SIGNOFF PASS (29 passed) after 898 s; engine built in 2468 s on 14 threads
+048,2026-12-22,18cacb0,azp_top,signoff,0.080,0.000,0.032,0,0,,release candidate: SIGNOFF FAIL (29 passed) on antenna: the fourth ECO round moved net2748's miss to a clock gate SCE (205.64 on Metal3); strict deck passes (6 within 220); every other own check passes
+049,2026-12-22,0cf47e7,azp_engine,signoff,0.175,0.000,0.032,0,0,,release candidate make signoff: SIGNOFF PASS (29 passed) after 785 s; layout equal in content to run 048's
+049,2026-12-22,0cf47e7,azp_top,6_final,0.080,0.000,0.032,0,,,fourth ECO round with a diode at every gate of the last antenna net: 0 antenna nets; run stopped in group 3: the diodes' names (5_6_eco_diode_N) are no Verilog identifiers and every reader of the final netlist failed
+048,2026-12-22,18cacb0,both,drc,,,,,0,,kit's extra DRC rules in runs of their own with four jobs: engine pass (862 rules, 0 markers, 2121 s), top pass (862 rules, 0 markers, 4781 s)
+050,2026-12-22,cd599a6,azp_engine,signoff,0.175,0.000,0.032,0,0,813600,release candidate make signoff from a clean clone (6474 s, 25 of 25 steps passed): SIGNOFF PASS (29 passed); layout equal in content to run 048's; --release fails on mutants (24 of 30 with the design's own bench)
+050,2026-12-22,cd599a6,azp_top,signoff,0.080,0.000,0.032,0,0,235968,release candidate: SIGNOFF PASS (30 passed); fourth ECO round left 0 antenna nets; strict deck pass (4 within 220); every own check passes; --release fails only on levels (the engine's release verdict)

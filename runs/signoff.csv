@@ -17,16 +17,16 @@ azp_engine,wire_length_um,2.0003e+06
 azp_top,bench_range_bin_cycles,68
 azp_top,bench_steady_end_ns,522252
 azp_top,bench_steady_start_ns,489227
-azp_top,cell_area_um2,236030
+azp_top,cell_area_um2,235968
 azp_top,core_area_um2,9.16584e+06
 azp_top,die_area_um2,9.29717e+06
 azp_top,excepted_endpoints,1244
 azp_top,exceptions,17
-azp_top,hold_slack_ns,0.030861
+azp_top,hold_slack_ns,0.032309
 azp_top,max_delays_ns,7.142
 azp_top,period_ns,7.142
-azp_top,power_mw,39.4034
-azp_top,setup_slack_ns,0.176184
+azp_top,power_mw,39.4196
+azp_top,setup_slack_ns,0.079922
 azp_top,synth_cells,6846
 azp_top,timed_endpoints,25703
-azp_top,wire_length_um,1.36393e+06
+azp_top,wire_length_um,1.36368e+06

@@ -10,9 +10,9 @@ VDD_AZ. The always-on top `azp_top` on VDD_AO holds the link interfaces, two
 256x64 parameter tables, memory BIST, the configuration ring and the power
 sequencer. The design has ten SRAMs.
 
-![Routed engine partition, run 043](runs/azp_engine_routed.png)
+![Routed engine partition, run 050](runs/azp_engine_routed.png)
 
-The picture shows the routed engine of run 043: the two store SRAMs along
+The picture shows the routed engine of run 050: the two store SRAMs along
 the north edge with their supply straps, and the Metal3 and Metal4 signal
 wiring over the standard cells below them. The routed top is in
 `runs/azp_top_routed.png` (the four engines under their TopMetal2 straps),
@@ -25,105 +25,105 @@ The specification, interface, integration notes and review table are in
 
 ## Status
 
-Both levels give `SIGNOFF PASS` on the layouts of run 043, in whole
-sign-off runs (run 044): the engine on commit 652224c (29 checks passed)
-and the top on commit 8c12f48 (30 passed, its `levels` check reading the
-engine's PASS). The project's own checks passed on the same final data
-(run 044) but one: the strict antenna deck finds a table SRAM's clock input
-at a ratio of 232.6 (below, and in `signoff/pending`). The hand-off views
-were written and read back (run 046).
-The figures below come from those runs unless a row names another.
+The release candidate, one `make signoff SIGNOFF_RECORD=--record` from a
+clean clone of commit cd599a6 (run 050), gives `SIGNOFF PASS` at both
+levels: the engine with 29 checks passed and the top with 30, its `levels`
+check reading the engine's PASS. Every own check of `make signoff` passed
+on the same run's data, each bad input failing as it must. The design is
+signed off on that run, but it does not pass the command's release bars
+(below). The figures below come from run 050 on commit cd599a6 unless a row
+names another.
 
-The design is not yet signed off as a release. That needs one
-`make signoff` from a clean clone on one commit, with both levels at
-`SIGNOFF PASS` and every own check passing on that run, and it has not been
-run: the layouts above were built by the flow of commits e4e79b5 to
-8c12f48 in steps (run 043), and the top's last ECO round was run again
-with a rule that a clean build applies from its first round. The sign-off
-runs leave out the kit's extra DRC rules, as a release of over 10,000 cells
-does. In runs of their own they passed on the engine of run 043 (862
-rules, 0 markers) and have not been run on the top of run 043; the top
-passed them on its layout of run 040 (run 041). The kit's density rules
-find no window over a maximum on either level, and every minimum missed,
-since the block carries no fill (run 045).
+The sign-off configurations leave out the kit's extra DRC rules, as a
+release of over 10,000 cells does. In runs of their own they passed on the
+engine of run 048, whose layout run 050 rebuilt equal in content (862
+rules, 0 markers), and on the top of run 048 (862 rules, 0 markers). The
+top of run 050 differs from run 048's by its fourth ECO round, seven
+diodes and five nets routed again, and the extra rules have not been run
+on it. The kit's density rules find no window over a maximum on either
+level's layout of run 043, and every minimum missed, since the block carries
+no fill (run 045). They have not been run on the layouts of run 050.
+
+Release 1.0 is commit cd599a6, the commit of run 050, and its views are
+those that `make handoff` builds from it (below). `signoff run --release`
+was run at both levels on the build of run 050, and neither level passes
+it. The engine passes 29 of its checks and fails `mutants`: a release
+counts only the design's own bench, the top's, with which the engine's full
+draw catches 24 of 30 (80%) against the 26 (85%) asked. The top passes all
+30 of its own checks and fails `levels`, which reads the engine's release
+verdict. No row of `signoff/pending` is involved, since the whole runs pass
+that check; the miss is listed under the open items.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | at most 68 cycles per range bin | 68 | bench `workload`, run 044 |
-| Engine setup at 140 MHz, slow corner, RC max, 5% OCV | met | +0.175 ns | whole sign-off run, run 044 |
-| Engine hold, fast corner, RC min | met | +0.032 ns | whole sign-off run, run 044 |
-| Engine DRC, LVS, routing, antenna | clean | pass (DRC 590 rules, 0 markers; LVS 10 of 10) | whole sign-off run, run 044 |
-| Engine DRC, the kit's extra rules | clean | pass: 862 rules, 0 markers, 15,726 s in one job | run 045 |
-| Engine equivalence to the RTL and the synthesized netlist | proved | pass, scan held as inserted | whole sign-off run, run 044 |
-| Engine gate-level runs from random starts | every run passes | 24 of 24 | whole sign-off run, run 044 |
-| Engine power at the workload | - | 6.85 mW (typical) | whole sign-off run, run 044 |
-| Engine static drop, its own share | 0.4% | 0.013% (VDD), 0.008% (VSS) | whole sign-off run, run 044 |
-| Engine utilization | 52% with 2 points of tolerance (specification 11.1) | 53.95% on the final layout | floorplan check, run 044 |
+| Throughput | at most 68 cycles per range bin | 68 | bench `workload`, run 050 |
+| Engine setup at 140 MHz, slow corner, RC max, 5% OCV | met | +0.175 ns | whole sign-off run, run 050 |
+| Engine hold, fast corner, RC min | met | +0.032 ns | whole sign-off run, run 050 |
+| Engine DRC, LVS, routing, antenna | clean | pass (DRC 590 rules, 0 markers; LVS 10 of 10) | whole sign-off run, run 050 |
+| Engine DRC, the kit's extra rules | clean | pass: 862 rules, 0 markers, 2,121 s with four jobs, on the layout of run 048, equal in content to run 050's | extra-rules run of its own, run 048 |
+| Engine equivalence to the RTL and the synthesized netlist | proved | pass, scan held as inserted | whole sign-off run, run 050 |
+| Engine gate-level runs from random starts | every run passes | 24 of 24 | whole sign-off run, run 050 |
+| Engine power at the workload | - | 6.85 mW (typical) | whole sign-off run, run 050 |
+| Engine static drop, its own share | 0.4% | 0.013% (VDD), 0.008% (VSS) | whole sign-off run, run 050 |
+| Engine utilization | 52% with 2 points of tolerance (specification 11.1) | 54.0% on the final layout | floorplan check, run 050 |
 | Engine size | about 20,000 cells (estimate) | 53,377 cells routed, corrected in the specification | run 043 |
-| Top setup, every mode, slow corner, RC max | met | +0.176 ns (func, engines_off, mbist); table SRAM read +0.809 ns; scan_shift +5.476 ns | whole sign-off run, run 044 |
-| Top hold, fast corner, RC min | met | +0.031 ns | whole sign-off run, run 044 |
-| Top slew, capacitance and fanout | within the library's limits | pass (37 of 37; worst slew 0.481 ns against 0.595) | whole sign-off run, run 044 |
-| Top DRC | clean | pass: 590 rules, 0 markers; engines and SRAMs as black boxes | whole sign-off run, run 044 |
-| Top DRC, the kit's extra rules | clean | pass on the run-040 top (862 rules, 0 markers, 11,431 s); not run on the run-043 top | runs 041 and 045 |
-| Density, both levels | no window over a maximum | none over a maximum; every minimum missed but TopMetal2 at the top (no fill) | run 045 |
-| Top routing, antenna, placement, macros, grid | clean | pass | whole sign-off run, run 044 |
-| Top LVS | clean | pass, 11 of 11 (291,129 instances, 10,397 nets, 171 ports) | whole sign-off run, run 044 |
-| Top gate-level runs, equivalence | every run passes, proved | 24 of 24, pass | whole sign-off run, run 044 |
-| Top power at the workload | - | 39.4 mW: the top's cells and SRAMs 12.0 mW and each engine at the 6.85 mW of its own run | whole sign-off run, run 044 |
-| Mutants, full and control draw | 85% and 70% | top 93% and 75%; engine 87% (26 of 30) and 95% | whole sign-off runs, run 044 |
-| Line and branch coverage | 90% | top 98.5% and 98.3%; engine 100% and 100% | whole sign-off runs, run 044 |
-| Antenna at the engines' edges, strict deck | ratio at most 200 | fail: 2 gate shapes at 232.6 (Metal3) at table 1's SRAM clock input, on the net from its new clock tap; 4 at 200.2 and 200.5 within the 220 allowed; in `signoff/pending` | `make antenna-strict-top`, run 044 |
-| Scan chains | 20, balanced within their level and domain | 1,330 or 1,331 flops per engine chain, 619 per top clk chain, 202 on the ring chain; all 20 shifted through on the final netlists, `az_switch_en` high through every shift and capture | `make scan-shift-top`, run 044 |
-| BIST on all ten SRAMs, final netlist | passes | all ten tested and passed | `make bist-netlist`, run 044 |
-| Four-state power cycle, final netlist | no always-on flop unknown, processing resumes | pass | `make fourstate-netlist`, run 044 |
-| Flat timing across the hierarchy | met | pass: setup +0.170 ns (slow), hold +0.031 ns (fast); into the engines +0.797 ns setup and +0.363 ns hold, out of them +0.678 ns and +0.105 ns | `make flat-timing`, run 044 |
-| Static drop, both levels at 1.25 times the power | 2% | 0.114% VDD_AO, 0.085% VDD_AZ, 0.158% VSS (engine power from its own run) | `make combined-ir`, run 044 |
-| Clamps and domains against the UPF | every engine output clamped, domains exact | 119 of 119 on the final top | UPF check, run 044 |
-| Hand-off views read back | every view reads cleanly | 17 read-backs and the UPF check pass; each fails on its bad input | `make handoff-check`, run 046 |
+| Top setup, every mode, slow corner, RC max | met | +0.080 ns (func, engines_off, mbist; `u_merge.read_ptr[0]` to `u_merge.out_data[44]`); scan_shift +5.441 ns | whole sign-off run, run 050 |
+| Top hold, fast corner, RC min | met | +0.032 ns | whole sign-off run, run 050 |
+| Top slew, capacitance and fanout | within the library's limits | pass (37 of 37; worst slew 0.380 ns against 0.595) | whole sign-off run, run 050 |
+| Top DRC | clean | pass: 590 rules, 0 markers; engines and SRAMs as black boxes | whole sign-off run, run 050 |
+| Top DRC, the kit's extra rules | clean | pass on the top of run 048 (862 rules, 0 markers, 4,781 s with four jobs); not run on the top of run 050 | extra-rules run of its own, run 048 |
+| Density, both levels | no window over a maximum | none over a maximum; every minimum missed but TopMetal2 at the top (no fill); on the layouts of run 043 | run 045 |
+| Top routing, antenna, placement, macros, grid | clean | pass | whole sign-off run, run 050 |
+| Top LVS | clean | pass, 11 of 11 (291,165 instances, 10,386 nets, 171 ports) | whole sign-off run, run 050 |
+| Top gate-level runs, equivalence | every run passes, proved | 24 of 24, pass | whole sign-off run, run 050 |
+| Top power at the workload | - | 39.4 mW: the top's cells and SRAMs 12.0 mW and each engine at the 6.85 mW of its own run | whole sign-off run, run 050 |
+| Mutants, full and control draw | 85% and 70% | top 93% (28 of 30) and 75%; engine 87% (26 of 30) and 95% with its own bench counted as an extra bench, and 80% (24 of 30) at a release, below | whole sign-off runs, run 050 |
+| Line and branch coverage | 90% | top 98.5% and 98.3%; engine 100% and 100% | whole sign-off runs, run 050 |
+| Antenna at the engines' edges, strict deck | ratio at most 200, up to 220 tolerated | pass: 4 gate shapes at 200.2 and 200.5 (Metal4), within the 220 tolerated | `make antenna-strict-top`, run 050 |
+| Scan chains | 20, balanced within their level and domain | 1,330 or 1,331 flops per engine chain, 619 per top clk chain, 202 on the ring chain; all 20 shifted through on the final netlists, `az_switch_en` high through every shift and capture | `make scan-shift-top`, run 050 |
+| BIST on all ten SRAMs, final netlist | passes | all ten tested and passed | `make bist-netlist`, run 050 |
+| BIST guard cycles, final netlist | `A_MEN` and `A_BIST_MEN` low around each `A_BIST_EN` change | pass at all ten SRAMs, no miss; its bad input fails at SRAM 9 alone | `make bist-guard`, run 050 |
+| Four-state power cycle, final netlist | no always-on flop unknown, processing resumes | pass | `make fourstate-netlist`, run 050 |
+| Flat timing across the hierarchy | met | pass: setup +0.080 ns (slow), hold +0.032 ns (fast); into the engines +0.810 ns setup and +0.402 ns hold, out of them +0.514 ns and +0.118 ns | `make flat-timing`, run 050 |
+| Static drop, both levels at 1.25 times the power | 2% | 0.113% VDD_AO, 0.085% VDD_AZ, 0.159% VSS (engine power from its own run) | `make combined-ir`, run 050 |
+| Clamps and domains against the UPF | every engine output clamped, domains exact | 119 of 119 on the final top | UPF check, run 050 |
+| Hand-off views read back | every view reads cleanly | every view of both levels read back, and the UPF check passes; each read-back fails on its bad input | `make handoff-check`, run 050 |
 | Oscillator spurious-free range | better than 90 dBc | 95.9 dBc | `model/report.txt` |
-| Outline | 1:1 to 1.3:1, the die area of specification 14.3 | 1.026 (3010.08 x 3088.68 um), die-area goal met at both levels | specification 14.3, run 044 |
-| Southwest keep-out, 200 x 200 um | empty | empty | floorplan check, final layouts, run 044 |
-| Channels between partitions | at most 40 um | 40 um | floorplan check, final layouts, run 044 |
+| Outline | 1:1 to 1.3:1, the die area of specification 14.3 | 1.026 (3010.08 x 3088.68 um), die-area goal met at both levels | specification 14.3, run 050 |
+| Southwest keep-out, 200 x 200 um | empty | empty | floorplan check, final layouts, run 050 |
+| Channels between partitions | at most 40 um | 40 um | floorplan check, final layouts, run 050 |
+| `make signoff` from a clean clone | about five hours | 1 hour 48 minutes (6,474 s), 25 of 25 steps passed | run 050 |
 
 ## Open items
 
-* The release candidate has not been run: one `make signoff` from a clean
-  clone on one commit, with both levels at `SIGNOFF PASS` and every own
-  check passing on that run. Until it runs, the design is not signed off.
-* `make signoff` is planned to end within about five hours, but the stage
-  times measured here add up to about 5 hours 45 minutes to 6 hours (run 044). The
-  engine's detailed route, about 1 hour 45 minutes with 8 threads, is most
-  of the difference. Building the engine with 14 threads in the first group,
-  where nothing runs beside it, or putting its antenna diodes in at global
-  route as the top does, would shorten it; either changes the engine's
-  layout and waits for a rebuild.
-* The strict antenna deck fails on the top of run 043: table 1's SRAM clock
-  input reaches a ratio of 232.6 against 200 on Metal3 (220 tolerated), on
-  the short net from the clock tap buffer that run 043 added. The sign-off
-  command's antenna check passes on the same top. A diode beside each
-  table SRAM's clock pin at the tap is the fix in hand, and it needs the
-  top's clock tree stage and the rest of its build again. The row is in
-  `signoff/pending`.
-* The kit's extra DRC rules have not been run on the top of run 043 (about
-  3 hours, most of it in the latch-up part); the top passed them on its
-  layout of run 040 (run 041). On the engine of run 043 they passed (run
-  045).
+* `signoff run --release` fails at the engine on its full mutant draw,
+  24 of 30 against 26, and so at the top's `levels` check (run 050). The
+  engine's own bench, which sign-off counts as an extra bench outside a
+  release, brings the draw to 26 of 30. Of the six survivors with the top's
+  bench alone, none changes anything at the top's ports that the
+  specification or the interface rules on (run 011): four change no output,
+  one breaks the bank handover only inside the engine, and one changes the
+  BIST background that a fault-free SRAM passes either way. Three attempts
+  are recorded in run 011 (new engine bench runs, the bank access check,
+  and the top bench's handover check, which brought the control draw at a
+  release from 16 to 17 of 20).
+* The kit's extra DRC rules have not been run on the top of run 050. They
+  passed on the top of run 048, which differs from it by the fourth ECO
+  round (seven diodes, five nets routed again), and on the engine, whose
+  layout run 050 rebuilt equal in content.
+* The top's setup margin is +0.080 ns at the slow corner, on a merge read
+  path (`u_merge.read_ptr[0]` to `u_merge.out_data[44]`), against +0.176 ns
+  on the top of run 043, which was built in steps. The clean builds of runs
+  047 to 050 all end there after their ECO rounds. The path was not worked
+  on, and the chip's fill will take some of the margin (below).
 * The block carries no metal fill, so the kit's minimum densities are
   missed on every layer (run 045). The chip's fill must raise them, and the
-  block's timing margins (+0.175 ns engine, +0.176 ns top) were signed off
+  block's timing margins (+0.175 ns engine, +0.080 ns top) were signed off
   without the fill's capacitance.
-* At a release the sign-off command counts only each design's own bench.
-  The engine's own bench is the top's, tested through the level above,
-  and its full mutant draw is 80% there (24 of 30, against 85%), so
-  `signoff run --release` would fail on the engine. The check of the bank
-  handover that brought the engine's draw to 26 of 30 is in the engine's
-  extra bench, and it watches the store SRAMs' pins inside the engine.
-  Of the six survivors there, none changes anything at the top's ports
-  that the specification or the interface rules on (run 011). The control
-  draw is 17 of 20 there, since the top's backpressure run checks that
-  both store banks are handed over alike. `--release` has not been run at
-  either level.
-* The engine stands at 53.95% utilization, inside the floorplan check's 2
+* The strict antenna deck passes with four gate shapes at 200.2 and 200.5,
+  between the limit of 200 and the 220 that its use here tolerates (run
+  050); the sign-off command's own antenna check passes on every net.
+* The engine stands at 54.0% utilization, inside the floorplan check's 2
   points but at their edge (specification 11.1), and its 53,377 cells are
   above the 40,000 that the limits name.
 * The top's LEF closes TopMetal2 over the whole outline (crossing between
@@ -134,13 +134,12 @@ since the block carries no fill (run 045).
 * The four-state benches' board model holds power good for 400 ns after
   the switch opens, so a short drop of the switch would not show there; the
   netlist scan run drops power good at once.
-* Review rows R6 (guard cycles around a BIST enable change) and R21 are not
-  covered by any check (`doc/design_review.rst`).
 * The top's incremental global route stopped once in hold repair with an
   edge usage wrapped below zero (GRT-0228); the top now routes whole after
   repair, and the stop was not traced to a net (run 043).
-* `make ci` took 23 minutes on commit 7892f42 with a build of the top beside
-  it, over the 20 minutes aimed at; alone it took 18 minutes (083f0c2).
+* `make ci` took 28 minutes on commit 18cacb0 beside the engine's build in
+  `make signoff`, over the 20 minutes aimed at; alone it took 18 to 19
+  minutes (083f0c2 and 7e950e7).
 
 ## Building and testing
 
@@ -157,8 +156,8 @@ status snapshot against a core reset and the floorplan check. The
 power-intent check, the four-state simulation and the snapshot run also
 run on a bad input each, on which they must fail. On this 15-core machine
 `make ci` took 18 to 19 minutes in CI on commits 083f0c2 and 7e950e7, most
-of it in the mutant runs, and 33 minutes on commit 813c7f5 at a lower
-priority beside the engine's 14-thread build (15 of 15 steps passed).
+of it in the mutant runs, and 27 to 28 minutes on commits 18cacb0 and
+cd599a6 at a lower priority beside `make signoff` (15 of 15 steps passed).
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each, checks every final netlist and layout with the
@@ -172,8 +171,9 @@ side by side:
 3. the strict antenna deck on the top's GDS, the longest check, beside
    everything else that reads the final top: its whole sign-off run (four
    jobs) followed by the combined drop and flat timing, its views and the
-   hand-off read-back, the scan, BIST and four-state simulations of the
-   final netlists, and the floorplan and power-intent checks.
+   hand-off read-back, the scan, BIST, BIST guard and four-state
+   simulations of the final netlists, and the floorplan and power-intent
+   checks.
 
 `make signoff SIGNOFF_RECORD=--record` writes the runs' figures into
 `runs/signoff.csv`, as a release candidate does.
@@ -187,7 +187,7 @@ the kit's density rules. Other targets are listed in the following table.
 |---|---|
 | `make synth-engine`, `place-engine`, `cts-engine`, `route-engine`, `final-engine` | engine synthesis, placement, clock tree, detailed route, and ECO, final database and GDS |
 | `make abstract-engine` | the engine's LEF and its Liberty views, one corner per session |
-| `make synth-top`, `place-top`, `cts-top`, `route-top`, `final-top` | the same stages of the top, whose ECO takes three rounds |
+| `make synth-top`, `place-top`, `cts-top`, `route-top`, `final-top` | the same stages of the top, whose ECO takes four rounds |
 | `make abstract-top` | the top's LEF (keep-out left open) and its Liberty views, one corner per session |
 | `make handoff`, `handoff-check`, `handoff-check-bad` | every hand-off view of both levels (GDS, LEF, Liberty, netlists with and without supply pins, SPEF, SDC per mode, UPF), their read-back, and each read-back seen to fail on a bad input |
 | `make signoff-engine`, `signoff-top` | the sign-off command's whole run of one level |
