@@ -326,6 +326,19 @@ module azp_snapshot_reset_tb;
     end
   endtask
 
+  // Injection made, and read after the planned number of captures
+  task automatic check_injection(input int number, input longint sample_edge, input int window);
+    int seen;
+
+    if (injections != number) begin
+      fatal($sformatf("injection %0d not made, %0d made so far", number, injections));
+    end
+    seen = captures_between(injected_edge, sample_edge);
+    if (seen != window) begin
+      fatal($sformatf("injection %0d: read after %0d captures, planned %0d", number, seen, window));
+    end
+  endtask
+
   // Stable progress: the snapshot after the next capture is corrupted. The
   // frame is started so that the read falls in the given window.
   task automatic inject_stable(input int number, input logic [8:0] mask, input int window);
@@ -333,7 +346,6 @@ module azp_snapshot_reset_tb;
     longint sample_edge;
     int     value;
     int     expected;
-    int     seen;
 
     @(capture_due);
     capture = ring_edge + 1;
@@ -344,13 +356,7 @@ module azp_snapshot_reset_tb;
     wait_ring_edge(capture + CAPTURE_EDGES * window, $sformatf("injection %0d", number));
     read_next_group(value, sample_edge);
 
-    if (injections != number) begin
-      fatal($sformatf("injection %0d not made, %0d made so far", number, injections));
-    end
-    seen = captures_between(injected_edge, sample_edge);
-    if (seen != window) begin
-      fatal($sformatf("injection %0d: read after %0d captures, planned %0d", number, seen, window));
-    end
+    check_injection(number, sample_edge, window);
     expected = read_progress;
     if (read_progress_ns > injected_ns - SETTLED_NS || int'(injected_true[7:0]) != expected) begin
       fatal($sformatf("injection %0d: progress 0x%02h not settled, last delivery at %0.1f ns", number, expected,
@@ -366,7 +372,6 @@ module azp_snapshot_reset_tb;
     longint sample_edge;
     int     value;
     int     expected;
-    int     seen;
 
     wait_delivered(delivered_groups, 40.0);
     clear_mask = mask;
@@ -377,13 +382,7 @@ module azp_snapshot_reset_tb;
     wait_ring_edge(injected_edge + CAPTURE_EDGES * (window - 1), $sformatf("injection %0d", number));
     read_next_group(value, sample_edge);
 
-    if (injections != number) begin
-      fatal($sformatf("injection %0d not made, %0d made so far", number, injections));
-    end
-    seen = captures_between(injected_edge, sample_edge);
-    if (seen != window) begin
-      fatal($sformatf("injection %0d: read after %0d captures, planned %0d", number, seen, window));
-    end
+    check_injection(number, sample_edge, window);
     if (int'(injected_true[7:0]) != read_progress || read_progress_ns > injected_ns) begin
       fatal($sformatf("injection %0d: captured 0x%02h, group 0x%02h was the first not delivered at the read", number,
                       injected_true[7:0], read_progress));
