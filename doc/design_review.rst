@@ -360,3 +360,12 @@ marked as not covered.
        miss to another gate of the net (205.6 on Metal3, run 048).
      - top sign-off antenna check, 0 nets, and strict antenna deck, 4 gate
        shapes within the 220 tolerated (run 050)
+   * - R33
+     - The fourth ECO round named its diodes after the round
+       (``5_6_eco_diode_1``). A name that starts with a digit is no Verilog
+       identifier, OpenROAD wrote it unescaped, and every reader of the
+       top's final netlist refused it (run 049).
+     - medium
+     - ECO cells are named with a leading word (``eco_diode_5_6_eco_1``).
+     - scan, BIST, four-state and power-intent runs and the hand-off
+       netlist read-back on the netlist of run 050

@@ -174,13 +174,13 @@ is free.
 =======
 
 The block carries no metal fill, and its extraction has none. The kit's
-density rules were run on both levels' layouts of run 043 (run 045), not
-on the released ones, which differ from them in their clock taps, diodes
-and ECO cells. No window was over a maximum density, and every minimum was
-missed but TopMetal2's at the top. The chip's fill must bring each layer
-over the block to its minimum, overall and in every window, and stay under
-each maximum. The global densities are given in the following table with
-the kit's limits.
+density rules were run on the released engine (run 050) and on the top's
+layout of run 043 (run 045), which differs from the released one in its
+clock taps, diodes and ECO cells. No window was over a maximum density, and
+every minimum was missed but TopMetal2's at the top. The chip's fill must
+bring each layer over the block to its minimum, overall and in every
+window, and stay under each maximum. The global densities of run 045 are
+given in the following table with the kit's limits.
 
 ==========  ==========  ==========  ===========  ===========
 Layer       Engine      Top         Minimum      Maximum
@@ -227,9 +227,8 @@ same list with the runs that found them.
   of the merge, and the engine's +0.175 ns.
 * The block carries no fill, and its timing was signed off without the
   fill's capacitance (section 6).
-* The top of the release was checked with the kit's extra DRC rules in the
-  layout of run 048, which differs from the released one by its last ECO
-  round (seven diodes and five nets routed again).
+* The kit's density rules have run on the released engine but not to their
+  end on the released top (section 6).
 * The LEF closes TopMetal2 over the whole outline, and no chip-level timing
   run has read the block's views.
 * The hand-off SDC files name one reference register a clock for all three

@@ -123,6 +123,15 @@ top's, so the engine's bench, an extra bench in the whole runs, leaves its
 draw (run 011). The top fails only by reading that verdict. The figures
 of both release runs equal those recorded in ``runs/signoff.csv``.
 
-The kit's extra DRC rules passed on the engine of run 048, which this run
-rebuilt equal in content, and on the top of run 048 (run 048). They have
-not been run on this run's top.
+The kit's extra DRC rules were run on this run's top in a run of their own
+with the command line of ``make drc-extra-top`` (``--only drc -j 4``),
+beside the end of the run and the release runs. They passed: 862 rules, 0
+markers, 4,451 s, with the engines and the table SRAMs as black boxes. On
+the engine they passed in run 048, whose layout this run rebuilt equal in
+content.
+
+The kit's density rules were run on this run's engine with the command line
+of ``make density-engine`` (656 s). No window is over a maximum density,
+and 12 minimum rules are missed, as in run 045, since the block carries no
+fill. The same run on the top was started and had not ended when this
+record was written, so it is not counted.

@@ -57,3 +57,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 048,2026-12-22,18cacb0,both,drc,,,,,0,,kit's extra DRC rules in runs of their own with four jobs: engine pass (862 rules, 0 markers, 2121 s), top pass (862 rules, 0 markers, 4781 s)
 050,2026-12-22,cd599a6,azp_engine,signoff,0.175,0.000,0.032,0,0,813600,release candidate make signoff from a clean clone (6474 s, 25 of 25 steps passed): SIGNOFF PASS (29 passed); layout equal in content to run 048's; --release fails on mutants (24 of 30 with the design's own bench)
 050,2026-12-22,cd599a6,azp_top,signoff,0.080,0.000,0.032,0,0,235968,release candidate: SIGNOFF PASS (30 passed); fourth ECO round left 0 antenna nets; strict deck pass (4 within 220); every own check passes; --release fails only on levels (the engine's release verdict)
+050,2026-12-22,cd599a6,both,drc,,,,,0,,kit's extra DRC rules on the run-050 top in a run of their own: pass (862 rules, 0 markers, 4451 s with four jobs); density rules on the run-050 engine: no window over a maximum, 12 minimum rules missed (no fill); top density run not ended

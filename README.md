@@ -35,14 +35,14 @@ signed off on that run, but it does not pass the command's release bars
 names another.
 
 The sign-off configurations leave out the kit's extra DRC rules, as a
-release of over 10,000 cells does. In runs of their own they passed on the
-engine of run 048, whose layout run 050 rebuilt equal in content (862
-rules, 0 markers), and on the top of run 048 (862 rules, 0 markers). The
-top of run 050 differs from run 048's by its fourth ECO round, seven
-diodes and five nets routed again, and the extra rules have not been run
-on it. The kit's density rules find no window over a maximum on either
-level's layout of run 043, and every minimum missed, since the block carries
-no fill (run 045). They have not been run on the layouts of run 050.
+release of over 10,000 cells does. In runs of their own, with four jobs,
+they passed on the top of run 050 (862 rules, 0 markers, 4,451 s) and on
+the engine of run 048 (862 rules, 0 markers, 2,121 s), whose layout run 050
+rebuilt equal in content. The kit's density rules find no window over a
+maximum on the engine of run 050, and every minimum missed, since the block
+carries no fill. On the top they ran on its layout of run 043 (run 045),
+with the same result, and were started on the top of run 050 but are not
+counted, since that run had not ended when this was written.
 
 Release 1.0 is commit cd599a6, the commit of run 050, and its views are
 those that `make handoff` builds from it (below). `signoff run --release`
@@ -71,8 +71,8 @@ that check; the miss is listed under the open items.
 | Top hold, fast corner, RC min | met | +0.032 ns | whole sign-off run, run 050 |
 | Top slew, capacitance and fanout | within the library's limits | pass (37 of 37; worst slew 0.380 ns against 0.595) | whole sign-off run, run 050 |
 | Top DRC | clean | pass: 590 rules, 0 markers; engines and SRAMs as black boxes | whole sign-off run, run 050 |
-| Top DRC, the kit's extra rules | clean | pass on the top of run 048 (862 rules, 0 markers, 4,781 s with four jobs); not run on the top of run 050 | extra-rules run of its own, run 048 |
-| Density, both levels | no window over a maximum | none over a maximum; every minimum missed but TopMetal2 at the top (no fill); on the layouts of run 043 | run 045 |
+| Top DRC, the kit's extra rules | clean | pass: 862 rules, 0 markers, 4,451 s with four jobs | extra-rules run of its own, run 050 |
+| Density, both levels | no window over a maximum | none over a maximum; every minimum missed (no fill): engine of run 050, 12 minimum rules; top of run 043, 13 | density runs of their own, runs 050 and 045 |
 | Top routing, antenna, placement, macros, grid | clean | pass | whole sign-off run, run 050 |
 | Top LVS | clean | pass, 11 of 11 (291,165 instances, 10,386 nets, 171 ports) | whole sign-off run, run 050 |
 | Top gate-level runs, equivalence | every run passes, proved | 24 of 24, pass | whole sign-off run, run 050 |
@@ -107,10 +107,9 @@ that check; the miss is listed under the open items.
   are recorded in run 011 (new engine bench runs, the bank access check,
   and the top bench's handover check, which brought the control draw at a
   release from 16 to 17 of 20).
-* The kit's extra DRC rules have not been run on the top of run 050. They
-  passed on the top of run 048, which differs from it by the fourth ECO
-  round (seven diodes, five nets routed again), and on the engine, whose
-  layout run 050 rebuilt equal in content.
+* The kit's density rules have not been run to their end on the top of
+  run 050; they found no window over a maximum on its layout of run 043
+  (run 045).
 * The top's setup margin is +0.080 ns at the slow corner, on a merge read
   path (`u_merge.read_ptr[0]` to `u_merge.out_data[44]`), against +0.176 ns
   on the top of run 043, which was built in steps. The clean builds of runs
