@@ -136,9 +136,6 @@ that check; the miss is listed under the open items.
 * The top's incremental global route stopped once in hold repair with an
   edge usage wrapped below zero (GRT-0228); the top now routes whole after
   repair, and the stop was not traced to a net (run 043).
-* `make ci` took 28 minutes on commit 18cacb0 beside the engine's build in
-  `make signoff`, over the 20 minutes aimed at; alone it took 18 to 19
-  minutes (083f0c2 and 7e950e7).
 
 ## Building and testing
 
@@ -155,8 +152,9 @@ status snapshot against a core reset and the floorplan check. The
 power-intent check, the four-state simulation and the snapshot run also
 run on a bad input each, on which they must fail. On this 15-core machine
 `make ci` took 18 to 19 minutes in CI on commits 083f0c2 and 7e950e7, most
-of it in the mutant runs, and 27 to 28 minutes on commits 18cacb0 and
-cd599a6 at a lower priority beside `make signoff` (15 of 15 steps passed).
+of it in the mutant runs, 27 to 28 minutes on commits 18cacb0 and cd599a6
+at a lower priority beside `make signoff`, and 13 minutes on commit ba4b00c
+beside two DRC runs (15 of 15 steps passed each time).
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each, checks every final netlist and layout with the
