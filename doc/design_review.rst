@@ -369,3 +369,68 @@ marked as not covered.
      - ECO cells are named with a leading word (``eco_diode_5_6_eco_1``).
      - scan, BIST, four-state and power-intent runs and the hand-off
        netlist read-back on the netlist of run 050
+
+Plans after release 1.0
+=======================
+
+The plans for the release bars and for a release with decap and fill were
+reviewed before the work, against the sign-off command's rules, the kit's
+fill and density rules and the figures of runs 011, 045 and 050. The
+findings are given in the following table.
+
+.. list-table:: Findings on the plans after release 1.0
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The engine alone has no TopMetal2, so it misses TopMetal2's global
+       minimum (TM2.c, 25%). The top's straps run over the engines on
+       TopMetal2 with 5 um gaps, so TopMetal2 fill in the engine would short
+       or crowd them.
+     - high
+     - No TopMetal2 fill in the engine. The top's density run reads the
+       engines' shapes and must pass, and the engine's own run may miss
+       TM2.c alone.
+     - density runs of both levels on the layouts with fill (not yet run)
+   * - P2
+     - No fill stage after the last ECO round can raise Activ: every row is
+       closed with plain fillers, and no device layer may cover a cell. The
+       open areas of the engine hold about 74,000 um2 of Activ fill against
+       about 61,500 um2 needed.
+     - high
+     - Decap cells take the rows' gaps before detailed routing, and the
+       tiled fill covers what remains.
+     - Activ figures of the density runs with decap and fill (not yet run)
+   * - P3
+     - The engine bench's bank access check is bound into the SRAM model and
+       reads the bench's reset, and a design bench may not reach inside the
+       design. Without the check the engine's own bench catches at most 25
+       of 30 at a release.
+     - high
+     - The bench's standing was tried with ``--only design,bench`` on a
+       throwaway configuration first. The command refused the bind, and the
+       engine's bench without it caught 24 of 30, as the top's does, so the
+       configuration was kept.
+     - run 051
+   * - P4
+     - With density in every whole run, the top's run would take about
+       5,800 s, and each ``--release`` would run it again.
+     - medium
+     - Density runs in configurations of their own on the release layouts,
+       beside the extra DRC rules (``make density``).
+     - runs 045 and 051
+   * - P5
+     - Moving the engine's design bench moves its power, and with it the
+       top's power, the VDD_AZ current and the combined drop, while
+       ``--record`` rewrites the figures that the record check compares
+       against.
+     - medium
+     - Compare these figures with run 050 before any recorded run, and hold
+       the top to the engine's power in place if the new figure is lower.
+     - did not arise, since the engine's design bench was not changed (run
+       051)

@@ -207,3 +207,15 @@ The engine's full draw still misses its bar at release counting, so
 ``signoff run --release`` would fail on the engine. None of its six
 survivors changes anything at the top's ports that the specification or
 the interface rules on. Gate-level runs of the changed bench were not made.
+
+Fourth attempt
+--------------
+
+The engine's own bench was tried as its design bench on a throwaway
+configuration (run 051). The command refuses it, because the store bank
+check is bound inside the design (``bench/inside``). With the check cut
+from a copy, the bench alone catches 24 of 30 of the full draw and 19 of 20
+of the control draw, with 100% of lines and branches. Mutant 6 is then
+caught and mutant 30, a twiddle multiplier bit that the top's bench
+reaches, survives, so the release figure stays at 24 of 30 and the
+configuration was not changed.

@@ -58,3 +58,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 050,2026-12-22,cd599a6,azp_engine,signoff,0.175,0.000,0.032,0,0,813600,release candidate make signoff from a clean clone (6474 s, 25 of 25 steps passed): SIGNOFF PASS (29 passed); layout equal in content to run 048's; --release fails on mutants (24 of 30 with the design's own bench)
 050,2026-12-22,cd599a6,azp_top,signoff,0.080,0.000,0.032,0,0,235968,release candidate: SIGNOFF PASS (30 passed); fourth ECO round left 0 antenna nets; strict deck pass (4 within 220); every own check passes; --release fails only on levels (the engine's release verdict)
 050,2026-12-22,cd599a6,both,drc,,,,,0,,kit's extra DRC rules on the run-050 top in a run of their own: pass (862 rules, 0 markers, 4451 s with four jobs); density rules on the run-050 engine: no window over a maximum, 12 minimum rules missed (no fill); top density run not ended
+051,2026-12-23,96f0ba4,azp_engine,bench,,,,,,,engine's own bench as its design bench on a throwaway configuration: refused (bench/inside, the bank check's bind); without the bind 24 of 30 full and 19 of 20 control at release counting, coverage 100/100; configuration unchanged
+051,2026-12-23,cd599a6,azp_top,drc,,,,,0,,density rules on the run-050 top in a run of its own (2219 s): no window over a maximum; 13 minimum rules missed (no fill); Activ 27.88% global

@@ -39,10 +39,8 @@ release of over 10,000 cells does. In runs of their own, with four jobs,
 they passed on the top of run 050 (862 rules, 0 markers, 4,451 s) and on
 the engine of run 048 (862 rules, 0 markers, 2,121 s), whose layout run 050
 rebuilt equal in content. The kit's density rules find no window over a
-maximum on the engine of run 050, and every minimum missed, since the block
-carries no fill. On the top they ran on its layout of run 043 (run 045),
-with the same result, and were started on the top of run 050 but are not
-counted, since that run had not ended when this was written.
+maximum on the engine of run 050 or on the top of run 050 (run 051), and
+every minimum missed, since the block carries no fill.
 
 Release 1.0 is commit cd599a6, the commit of run 050, and its views are
 those that `make handoff` builds from it (below). `signoff run --release`
@@ -51,8 +49,13 @@ it. The engine passes 29 of its checks and fails `mutants`: a release
 counts only the design's own bench, the top's, with which the engine's full
 draw catches 24 of 30 (80%) against the 26 (85%) asked. The top passes all
 30 of its own checks and fails `levels`, which reads the engine's release
-verdict. No row of `signoff/pending` is involved, since the whole runs pass
-that check; the miss is listed under the open items.
+verdict. The release bar that fails is therefore the engine's full mutant
+draw, 2 mutants short. No row of `signoff/pending` is involved, since the
+whole runs pass that check; the miss is listed under the open items. A
+fourth attempt made the engine's own bench its design bench (run 051). The
+command refuses that bench as it stands, because its store bank check is
+bound inside the design, and without the check it catches 24 of 30 as
+well, so release 1.0 and its configuration stand.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -72,7 +75,7 @@ that check; the miss is listed under the open items.
 | Top slew, capacitance and fanout | within the library's limits | pass (37 of 37; worst slew 0.380 ns against 0.595) | whole sign-off run, run 050 |
 | Top DRC | clean | pass: 590 rules, 0 markers; engines and SRAMs as black boxes | whole sign-off run, run 050 |
 | Top DRC, the kit's extra rules | clean | pass: 862 rules, 0 markers, 4,451 s with four jobs | extra-rules run of its own, run 050 |
-| Density, both levels | no window over a maximum | none over a maximum; every minimum missed (no fill): engine of run 050, 12 minimum rules; top of run 043, 13 | density runs of their own, runs 050 and 045 |
+| Density, both levels | no window over a maximum | none over a maximum; every minimum missed (no fill): engine, 12 minimum rules; top, 13 | density runs of their own on the layouts of run 050, runs 050 and 051 |
 | Top routing, antenna, placement, macros, grid | clean | pass | whole sign-off run, run 050 |
 | Top LVS | clean | pass, 11 of 11 (291,165 instances, 10,386 nets, 171 ports) | whole sign-off run, run 050 |
 | Top gate-level runs, equivalence | every run passes, proved | 24 of 24, pass | whole sign-off run, run 050 |
@@ -106,10 +109,9 @@ that check; the miss is listed under the open items.
   BIST background that a fault-free SRAM passes either way. Three attempts
   are recorded in run 011 (new engine bench runs, the bank access check,
   and the top bench's handover check, which brought the control draw at a
-  release from 16 to 17 of 20).
-* The kit's density rules have not been run to their end on the top of
-  run 050; they found no window over a maximum on its layout of run 043
-  (run 045).
+  release from 16 to 17 of 20). A fourth, the engine's own bench as its
+  design bench, is refused by the command for its bank access check, and
+  catches 24 of 30 without it (run 051).
 * The top's setup margin is +0.080 ns at the slow corner, on a merge read
   path (`u_merge.read_ptr[0]` to `u_merge.out_data[44]`), against +0.176 ns
   on the top of run 043, which was built in steps. The clean builds of runs
