@@ -339,8 +339,11 @@ ir-top: $(TOP_DIR)/3_3_place.odb $(call src,flow/scripts/top_ir.tcl)
 # ==============================================================================
 
 # The ECO repairs on parasitics that OpenRCX extracts from the routed wires,
-# to a small margin, and routes only the nets of new, resized or moved cells.
-ECO_SETUP_MARGIN ?= 0.05
+# and routes only the nets of new, resized or moved cells. Its setup margin
+# holds the load of the GDS fill, which the database and its extraction do
+# not see. Taken as grounded, a trial fill cost the engine's worst path
+# 0.10 ns and the top's 0.04 ns (run 052).
+ECO_SETUP_MARGIN ?= 0.3
 ECO_HOLD_MARGIN  ?= 0.03
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
@@ -359,8 +362,33 @@ define write_gds
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(1)/klayout.lyt --lef-files $(3) --reference-dir $(1) --map-files $(PLATFORM_DIR)/sg13g2.map
 	klayout -zz -rd design_name=$(2) -rd in_def=$(1)/6_final.def -rd in_files="$(4)" -rd seal_file= \
-	  -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	  -rd out_file=$(1)/6_nofill.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/6_gds.log
+endef
+
+# Density fill
+# The fill goes into the GDS alone, in the level's own cell, after the last
+# ECO round. It floats, so the database, the netlist and LVS do not see it.
+# It keeps clear of the wires of clock nets and of nets on paths with less
+# setup slack than FILL_GUARD_SLACK, which the guard stage lists.
+FILL_GUARD_SLACK ?= 0.85
+export FILL_GUARD_SLACK
+
+# $(1) level folder, $(2) environment
+define write_fill_guard
+	$(call run_stage,$(2) CLOCK_TREE_BUILT=1 FILL_GUARD_NETS=$(1)/6_fill_guard_nets.txt,flow/scripts/fill_guard.tcl,$(1)/logs/6_fill_guard.log)
+	python3 flow/scripts/fill_guard.py $(1)/6_final.def $(1)/6_fill_guard_nets.txt $(1)/6_fill_guard.txt \
+	  2>&1 | tee -a $(1)/logs/6_fill_guard.log
+endef
+
+# The engine's metal fill stays under its abstract's obstructions, since
+# the top routes in the strips that they leave open along its edges.
+FILL_THREADS ?= 4
+
+# $(1) level folder, $(2) level, $(3) further options
+define write_fill
+	klayout -b -r flow/scripts/fill.py -rd input=$(1)/6_nofill.gds -rd output=$(1)/6_final.gds -rd level=$(2) \
+	  -rd guard=$(1)/6_fill_guard.txt -rd threads=$(FILL_THREADS) $(3) 2>&1 | tee $(1)/logs/6_fill.log
 endef
 
 $(ENGINE_DIR)/5_2_route.spef: $(ENGINE_DIR)/5_2_route.odb $(call src,flow/scripts/extract.tcl)
@@ -378,8 +406,14 @@ $(ENGINE_DIR)/5_4_eco.odb: $(ENGINE_DIR)/5_3_eco.odb $(call src,flow/scripts/eco
 $(ENGINE_DIR)/6_final.odb: $(ENGINE_DIR)/5_4_eco.odb $(call src,flow/scripts/final.tcl) $(call src,flow/scripts/bus_names.tcl)
 	$(call run_stage,$(ENGINE_ENV) FINAL_IN=5_4_eco,flow/scripts/final.tcl,$(ENGINE_DIR)/logs/6_final.log)
 
-$(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/6_final.odb
+$(ENGINE_DIR)/6_nofill.gds: $(ENGINE_DIR)/6_final.odb
 	$(call write_gds,$(ENGINE_DIR),azp_engine,$(GDS_TECH_LEF) $(SRAM_DIR)/lef/$(ENGINE_SRAM).lef,$(GDS_CELLS) $(SRAM_DIR)/gds/$(ENGINE_SRAM).gds)
+
+$(ENGINE_DIR)/6_fill_guard.txt: $(ENGINE_DIR)/6_final.spef $(call src,flow/scripts/fill_guard.tcl) $(call src,flow/scripts/fill_guard.py)
+	$(call write_fill_guard,$(ENGINE_DIR),$(ENGINE_ENV))
+
+$(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/6_nofill.gds $(ENGINE_DIR)/6_fill_guard.txt $(ENGINE_LEF) $(call src,flow/scripts/fill.py)
+	$(call write_fill,$(ENGINE_DIR),azp_engine,-rd abstract=$(ENGINE_LEF))
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(call src,flow/scripts/detail_route.tcl)
 	$(call run_stage,$(TOP_PNR_ENV) CLOCK_TREE_BUILT=1,flow/scripts/detail_route.tcl,$(TOP_DIR)/logs/5_2_route.log)
@@ -411,8 +445,14 @@ $(TOP_DIR)/5_6_eco.odb: $(TOP_DIR)/5_5_eco.odb $(call src,flow/scripts/eco.tcl) 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_6_eco.odb $(call src,flow/scripts/final.tcl) $(call src,flow/scripts/bus_names.tcl)
 	$(call run_stage,$(TOP_ENV) FINAL_IN=5_6_eco,flow/scripts/final.tcl,$(TOP_DIR)/logs/6_final.log)
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(ENGINE_DIR)/6_final.gds
+$(TOP_DIR)/6_nofill.gds: $(TOP_DIR)/6_final.odb $(ENGINE_DIR)/6_final.gds
 	$(call write_gds,$(TOP_DIR),azp_top,$(GDS_TECH_LEF) $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(ENGINE_LEF),$(GDS_CELLS) $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(ENGINE_DIR)/6_final.gds)
+
+$(TOP_DIR)/6_fill_guard.txt: $(TOP_DIR)/6_final.spef $(call src,flow/scripts/fill_guard.tcl) $(call src,flow/scripts/fill_guard.py)
+	$(call write_fill_guard,$(TOP_DIR),$(TOP_ENV))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_nofill.gds $(TOP_DIR)/6_fill_guard.txt $(call src,flow/scripts/fill.py)
+	$(call write_fill,$(TOP_DIR),azp_top)
 
 # The final stage writes the netlist and the DEF with the database.
 $(ENGINE_DIR)/6_final.v $(ENGINE_DIR)/6_final.def: $(ENGINE_DIR)/6_final.odb ;

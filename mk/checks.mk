@@ -114,3 +114,11 @@ snapshot-reset-bad:
 	    && grep -q '^FIGURE injections 12$$' $(SNAPSHOT_BAD)/run.log \
 	    || { echo "snapshot-reset-bad: the bench failed for another reason (corrupted value at $${corrupted:-none}, early at $${early:-none}, $$others other errors)"; exit 1; }
 	@echo "snapshot-reset-bad: NEXT_GROUP showed the corrupted snapshot at injections $(SNAPSHOT_CORRUPTED), as it must"
+
+# ==============================================================================
+# Decap capacitance
+# ==============================================================================
+
+.PHONY: decap-capacitance
+decap-capacitance: $(ENGINE_DIR)/6_final.def $(TOP_DIR)/6_final.def
+	scripts/decap_capacitance.sh $(CHECK_DIR)/decap $(ENGINE_DIR)/6_final.def $(TOP_DIR)/6_final.def

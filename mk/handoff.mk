@@ -55,18 +55,27 @@ $(HANDOFF_ENGINE)/azp_engine_rcmin.spef: $(ENGINE_DIR)/6_final_fast.spef
 $(HANDOFF_TOP)/azp_top_rcmax.spef: $(TOP_DIR)/6_final_slow.spef
 $(HANDOFF_TOP)/azp_top_rcmin.spef: $(TOP_DIR)/6_final_fast.spef
 
-$(addprefix $(HANDOFF_ENGINE)/azp_engine,.gds .lef .v _rcmax.spef _rcmin.spef) \
-$(addprefix $(HANDOFF_TOP)/azp_top,.gds .lef .v _rcmax.spef _rcmin.spef):
+$(addprefix $(HANDOFF_ENGINE)/azp_engine,.gds .lef .v) \
+$(addprefix $(HANDOFF_TOP)/azp_top,.gds .lef .v):
 	mkdir -p $(@D)
 	cp $< $@
+
+# The GDS holds the density fill, and the database that the parasitics and
+# the timing views come from does not. Each of those files says so.
+FILL_NOTE = the density fill of the GDS is not included. Its load, taken as grounded, is given in the integration notes, section 6.
+
+$(addprefix $(HANDOFF_ENGINE)/azp_engine,_rcmax.spef _rcmin.spef) \
+$(addprefix $(HANDOFF_TOP)/azp_top,_rcmax.spef _rcmin.spef):
+	mkdir -p $(@D)
+	sed '1a // Parasitics of the routed wires alone: $(FILL_NOTE)' $< > $@
 
 $(call handoff_corner_files,$(HANDOFF_ENGINE)/azp_engine_,.lib): $(HANDOFF_ENGINE)/azp_engine_%.lib: $(ENGINE_VIEWS)/azp_engine_%.lib
 	mkdir -p $(@D)
-	cp $< $@
+	{ echo '/* Timing of the routed wires alone: $(FILL_NOTE) */'; cat $<; } > $@
 
 $(call handoff_corner_files,$(HANDOFF_TOP)/azp_top_,.lib): $(HANDOFF_TOP)/azp_top_%.lib: $(TOP_VIEWS)/azp_top_%.lib
 	mkdir -p $(@D)
-	cp $< $@
+	{ echo '/* Timing of the routed wires alone: $(FILL_NOTE) */'; cat $<; } > $@
 
 $(HANDOFF_TOP)/azp_top.upf: $(call src,upf/azp_top.upf)
 	mkdir -p $(@D)
@@ -105,7 +114,7 @@ $(HANDOFF_ENGINE)/README.txt: $(call src,upf/azp_top.upf)
 	printf '%s\n' \
 	  'azp_engine hand-off views' \
 	  '' \
-	  'azp_engine.gds                  final layout' \
+	  'azp_engine.gds                  final layout, with decap cells and its density fill' \
 	  'azp_engine.lef                  abstract with TopMetal1 supply pins and pin antenna areas' \
 	  'azp_engine_{slow,typ,fast}.lib  timing views, one corner each' \
 	  'azp_engine.v                    final netlist for simulation, without supply pins' \

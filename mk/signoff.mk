@@ -14,7 +14,8 @@ export ENGINE_FINAL_NETLIST TOP_FINAL_NETLIST
 # is the longest check (81 min in run 044), so everything else that reads the
 # final top runs beside it: the top's sign-off and then the checks that read
 # its analyses, the hand-off views and their read-back, and the simulations
-# of the final netlists, each followed by its bad input.
+# of the final netlists, each followed by its bad input, and the timing of
+# both levels with their fill.
 SIGNOFF_GROUPS = "final-engine" \
                  "signoff-engine final-top" \
                  "antenna-strict-top \
@@ -23,7 +24,8 @@ SIGNOFF_GROUPS = "final-engine" \
                   scan-shift-top+scan-shift-switch-bad scan-shift-engine+scan-shift-bad \
                   bist-netlist+bist-netlist-bad+bist-guard+bist-guard-bad \
                   fourstate-netlist+fourstate-netlist-bad \
-                  floorplan-check-final+check-upf-final+antenna-strict-bad"
+                  floorplan-check-final+check-upf-final+antenna-strict-bad \
+                  fill-timing+fill-timing-bad+decap-capacitance"
 SIGNOFF_LOG = $(abspath $(BUILD))/signoff_logs
 
 .PHONY: signoff signoff-engine signoff-top floorplan-check-final check-upf-final
@@ -127,9 +129,9 @@ antenna-strict-bad:
 # Density
 # ==============================================================================
 
-# The kit's density rules on each final layout, in a run of its own. The
-# block carries no fill, so its minimum-density windows are left to the
-# chip's fill; a window over a maximum fails.
+# The kit's density rules on each final layout with its fill, in a run of
+# its own. The engine alone has no TopMetal2, whose global minimum the top's
+# straps meet over it, so its run misses TM2.c and nothing else.
 .PHONY: density density-engine density-top
 density: density-engine density-top
 

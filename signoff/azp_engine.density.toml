@@ -2,9 +2,10 @@
 # azp_engine.density.toml: the kit's density rules on the engine partition
 # ------------------------------------------------------------------------------
 
-# Run with --only drc on the final layout, which carries no fill. Windows
-# below a minimum density are left to the chip's fill, and a window above a
-# maximum must not occur, since fill cannot remove metal.
+# Run with --only drc on the final layout with its fill. The engine alone
+# has no TopMetal2, whose global minimum (TM2.c) the top's straps meet over
+# it, so that rule alone may fail here; the top's run reads the engines'
+# shapes.
 include = "signoff/azp_engine.base.toml"
 name    = "azp_engine_density"
 

@@ -2,9 +2,8 @@
 # azp_top.density.toml: the kit's density rules on the top level
 # ------------------------------------------------------------------------------
 
-# Run with --only drc on the final layout, which carries no fill. Windows
-# below a minimum density are left to the chip's fill, and a window above a
-# maximum must not occur, since fill cannot remove metal.
+# Run with --only drc on the final layout with its fill and the engines'.
+# Every minimum and maximum must hold.
 include = "signoff/azp_top.base.toml"
 name    = "azp_top_density"
 

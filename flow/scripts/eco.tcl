@@ -66,7 +66,13 @@ if {!$needed} {
 
 set touched {}
 if {$needed} {
-  remove_fillers
+  # Only the plain fillers go. Decap cells stay where they were routed
+  # around, since one placed after routing can break M1.b.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {sg13g2_fill_1 sg13g2_fill_2}} {
+      odb::dbInst_destroy $inst
+    }
+  }
 
   # Cells and their places are recorded, so that only the nets of new,
   # resized or moved cells lose their wires.
@@ -283,6 +289,34 @@ if {$needed} {
   }
   unset_dont_use $weak_buffers
   eco_repair "hold repair" repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+  # Room for new cells
+  # The decap cells stay locked, and a port buffer at the engine's pins found
+  # no free site near it. Decap cells within reach of a new or resized cell
+  # are taken out, which is safe on a routed database, and plain fillers
+  # close the gaps after the route.
+  set moving {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+    if {[dict exists $places $name] && [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName]} continue
+    lappend moving [$inst getLocation]
+  }
+  set reach_x [expr {15 * $dbu}]
+  set reach_y [expr {8 * $dbu}]
+  set cleared 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    foreach place $moving {
+      if {abs($x - [lindex $place 0]) <= $reach_x && abs($y - [lindex $place 1]) <= $reach_y} {
+        odb::dbInst_destroy $inst
+        incr cleared
+        break
+      }
+    }
+  }
+  puts "ECO: [llength $moving] new or resized cells, $cleared decap cells taken out beside them"
+
   # Cells that repair left as they were keep their places, so that only new
   # and resized cells move and fewer nets are routed again. A round on the
   # top without it routed 326 nets again and left six new antenna nets; with
