@@ -32,8 +32,26 @@ foreach driver [get_pins -hierarchical -filter "direction == output" *] {
   set db_net [sta::sta_to_db_net $net]
   if {$db_net ne "NULL" && ![$db_net isSpecial]} { dict set guarded [$db_net getName] $db_net }
 }
-puts [format "fill_guard: %d clock nets and %d nets whose driver has under %.2f ns of setup slack" \
-  $clocks [expr {[dict size $guarded] - $clocks}] $::env(FILL_GUARD_SLACK)]
+set timed [expr {[dict size $guarded] - $clocks}]
+
+# A level's slack at its ports rests on the port budgets, not on the paths
+# across the boundary. The engine's output nets kept their fill while paths
+# from them into the top's merge lost 0.6 ns flat (run 052), so every net on
+# a port of the level, and at the top every net on a pin of a partition, is
+# guarded too.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial]} { dict set guarded [$net getName] $net }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(SWITCHED_BLOCKS)} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set guarded [$net getName] $net }
+  }
+}
+puts [format "fill_guard: %d clock nets, %d nets whose driver has under %.2f ns of setup slack, %d boundary nets" \
+  $clocks $timed $::env(FILL_GUARD_SLACK) [expr {[dict size $guarded] - $clocks - $timed}]]
 
 # The names go to a file, from which fill_guard.py takes the nets' routed
 # wires in the final DEF.
