@@ -37,18 +37,12 @@ set timed [expr {[dict size $guarded] - $clocks}]
 # A level's slack at its ports rests on the port budgets, not on the paths
 # across the boundary. The engine's output nets kept their fill while paths
 # from them into the top's merge lost 0.6 ns flat (run 052), so every net on
-# a port of the level, and at the top every net on a pin of a partition, is
-# guarded too.
+# a port of the level is guarded too. At the top the engines' timing views
+# carry the paths inside them, so the top's own slack already covers the
+# nets at their pins: guarding those as well took Metal2 to 34.8% (run 053).
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net ne "NULL" && ![$net isSpecial]} { dict set guarded [$net getName] $net }
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $::env(SWITCHED_BLOCKS)} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set guarded [$net getName] $net }
-  }
 }
 puts [format "fill_guard: %d clock nets, %d nets whose driver has under %.2f ns of setup slack, %d boundary nets" \
   $clocks $timed $::env(FILL_GUARD_SLACK) [expr {[dict size $guarded] - $clocks - $timed}]]
