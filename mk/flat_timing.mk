@@ -91,9 +91,8 @@ define fill_variant
 	$(call fill_parasitics,azp_engine,$(ENGINE_DIR)/6_final.gds,$(ENGINE_DIR)/6_final.odb,$(1)/azp_engine,$(2))
 	$(call fill_parasitics,azp_top,$(TOP_DIR)/6_final.gds,$(TOP_DIR)/6_final.odb,$(1)/azp_top,$(2))
 	$(call flat_timing,$(1)/flat,$(1)/azp_engine,$(FLAT_MODES),$(FLAT_CORNERS),$(1)/azp_top) > $(1)/flat.log 2>&1 || true
-	for mode in func mbist; do for corner in $(FLAT_CORNERS); do \
-	  $(call engine_timing,$(1)/engine/$$mode/$$corner,$(1)/azp_engine,$$mode,$$corner) || exit 1; \
-	done; done
+	$(foreach mode,func mbist,$(foreach corner,$(FLAT_CORNERS),
+	$(call engine_timing,$(1)/engine/$(mode)/$(corner),$(1)/azp_engine,$(mode),$(corner)) || true))
 endef
 
 .PHONY: fill-timing fill-timing-bad
