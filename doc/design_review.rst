@@ -396,7 +396,7 @@ findings are given in the following table.
      - No TopMetal2 fill in the engine. The top's density run reads the
        engines' shapes and must pass, and the engine's own run may miss
        TM2.c alone.
-     - density runs of both levels on the layouts with fill (not yet run)
+     - density runs of both levels on the layouts of run 053
    * - P2
      - No fill stage after the last ECO round can raise Activ: every row is
        closed with plain fillers, and no device layer may cover a cell. The
@@ -405,7 +405,8 @@ findings are given in the following table.
      - high
      - Decap cells take the rows' gaps before detailed routing, and the
        tiled fill covers what remains.
-     - Activ figures of the density runs with decap and fill (not yet run)
+     - Activ figures of run 052 and of the density runs on the layouts of
+       run 053; decap capacitance per rail (``make decap-capacitance``)
    * - P3
      - The engine bench's bank access check is bound into the SRAM model and
        reads the bench's reset, and a design bench may not reach inside the
@@ -434,3 +435,47 @@ findings are given in the following table.
        the top to the engine's power in place if the new figure is lower.
      - did not arise, since the engine's design bench was not changed (run
        051)
+   * - P6
+     - With the decap cells locked in the rows, the engine's first ECO round
+       stopped with DPL-0036: a port buffer at the engine's pins found no
+       free site (run 052).
+     - medium
+     - The ECO takes out every decap cell within 15 um and 8 um of a new or
+       resized cell before it places them, and plain fillers close the gaps.
+     - engine and top ECO rounds of runs 052 and 053
+   * - P7
+     - On the top, the plain fillers after the route overlapped the decap
+       cells (DPL-0033, 198,569 overlaps), since the placer kept its view of
+       the rows from the first filler placement. The engine passed only
+       because its antenna rounds legalized the rows in between (run 052).
+     - medium
+     - The rows are legalized once the decap cells are in.
+     - placement check of the route stage and the sign-off command's
+       placement check, run 053
+   * - P8
+     - OpenRCX reads no fill objects, so neither the sign-off command nor
+       the flow sees the fill's load. Taken as grounded, the project's fill
+       at the kit's spacings took the engine's worst path from +0.175 to
+       -0.096 ns (run 052).
+     - high
+     - The ECO repairs to a setup margin of 0.3 ns, and the fill keeps clear
+       of clock nets and of every net whose driver has under 0.85 ns of
+       setup slack. ``make fill-timing`` times both levels with the fill as
+       a grounded net.
+     - ``make fill-timing`` and its bad input, run 053
+   * - P9
+     - A guard that took only the worst path to each endpoint missed a
+       reset fanout tree into a clock gate's enable, which lost 0.65 ns to
+       the fill (run 052).
+     - medium
+     - The guard takes every net whose driver has less slack than the
+       limit.
+     - ``make fill-timing``, runs 052 and 053
+   * - P10
+     - A first version of the fill script took the SRAMs' outlines from the
+       wrong instance box and put metal fill inside both store SRAMs of the
+       engine (about 34,000 um2 on Metal5).
+     - high
+     - The outlines come from each SRAM instance's own box.
+     - DRC of the engine of run 050 with the corrected fill, 0 markers (run
+       052), and of both levels in run 053

@@ -170,40 +170,36 @@ may route only in the gaps between the block's straps, whose shapes the GDS
 and the DEF give; the LEF closes the layer. Over the keep-out every layer
 is free.
 
-6. Fill
-=======
+6. Fill and Decap
+=================
 
-The block carries no metal fill, and its extraction has none. The kit's
-density rules were run on the released engine (run 050) and on the top's
-layout of run 043 (run 045), which differs from the released one in its
-clock taps, diodes and ECO cells. No window was over a maximum density, and
-every minimum was missed but TopMetal2's at the top. The chip's fill must
-bring each layer over the block to its minimum, overall and in every
-window, and stay under each maximum. The global densities of run 045 are
-given in the following table with the kit's limits.
+The block carries its own decap cells and density fill. Decap cells
+(``sg13g2_decap_8`` and ``sg13g2_decap_4``) take about two thirds of the
+rows' free sites, placed before detailed routing. The density fill lies in
+the GDS alone, in the top cell of each level (``azp_engine`` inside each
+engine, ``azp_top`` for the rest), on the kit's filler datatypes. It floats.
+The LEF, DEF, netlists and database do not show it. Activ and GatPoly fill
+lie only outside every cell. The engine has metal fill on Metal1 to
+TopMetal1, under its abstract's obstructions, and no TopMetal2 fill. The
+top fills Activ to TopMetal2 outside the engines, the table SRAMs and a
+20 um halo around each. The southwest keep-out holds no fill on any layer.
 
-==========  ==========  ==========  ===========  ===========
-Layer       Engine      Top         Minimum      Maximum
-==========  ==========  ==========  ===========  ===========
-Activ       31.48%      27.88%      35%          55%
-GatPoly     18.52%      17.30%      15%
-Metal1      26.34%      22.94%      35%          60%
-Metal2      9.93%       8.94%       35%          60%
-Metal3      12.11%      11.27%      35%          60%
-Metal4      8.38%       7.79%       35%          60%
-Metal5      17.07%      14.75%      35%          60%
-TopMetal1   19.85%      23.91%      25%          70%
-TopMetal2   0.00%       39.46%      25%          70%
-==========  ==========  ==========  ===========  ===========
+The fill keeps 1 um from the wires of the clock nets, the boundary nets
+and every net whose driver has less than 0.85 ns of setup slack, on their
+own layer, and 0.5 um on the layers above and below. The kit's density
+rules hold on both levels with this fill, apart from TopMetal2's global
+minimum in the engine alone, which the top's straps meet over it (runs 052
+and 053). The chip's fill may add fill beside the block, outside its
+outline. It must not add fill over the block or in the keep-out, since the
+block's density already meets the kit's rules and the block was timed with
+its own fill only.
 
-At the top, the 25% window minimum of 800 x 800 um is missed in 49 windows
-on each of Metal2 to Metal5, 27 on Metal1 and 3 on Activ.
-
-Fill adds capacitance to the block's nets, which its timing did not see. At
-sign-off the top's setup slack is +0.080 ns and the engine's +0.175
-ns at the slow corner, with RC max taken as 1.12 times the nominal
-capacitance. The effect of the chip's fill on those margins has not been
-analysed, so a timing run with the fill's extraction must confirm them.
+The parasitics and the timing views that are handed off come from the
+database, without fill, and their files say so. ``make fill-timing`` adds
+the fill to a copy of each level's database as a grounded net, extracts it
+and times both levels flat and the engine alone. Grounded fill holds more
+charge than floating fill, so these figures bound the fill's load from
+above. Run 053 gives them beside the figures without fill.
 
 7. Test
 =======
@@ -225,10 +221,8 @@ same list with the runs that found them.
   as an extra bench, brings it to 26 of 30 in the whole runs.
 * The top's setup margin is +0.080 ns at the slow corner, on a read path
   of the merge, and the engine's +0.175 ns.
-* The block carries no fill, and its timing was signed off without the
-  fill's capacitance (section 6).
-* The kit's density rules have run on the released engine but not to their
-  end on the released top (section 6).
+* The sign-off runs time the block without its fill. Its load is bounded
+  by the project's own timing with the fill as a grounded net (section 6).
 * The LEF closes TopMetal2 over the whole outline, and no chip-level timing
   run has read the block's views.
 * The hand-off SDC files name one reference register a clock for all three

@@ -60,3 +60,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 050,2026-12-22,cd599a6,both,drc,,,,,0,,kit's extra DRC rules on the run-050 top in a run of their own: pass (862 rules, 0 markers, 4451 s with four jobs); density rules on the run-050 engine: no window over a maximum, 12 minimum rules missed (no fill); top density run not ended
 051,2026-12-23,96f0ba4,azp_engine,bench,,,,,,,engine's own bench as its design bench on a throwaway configuration: refused (bench/inside, the bank check's bind); without the bind 24 of 30 full and 19 of 20 control at release counting, coverage 100/100; configuration unchanged
 051,2026-12-23,cd599a6,azp_top,drc,,,,,0,,density rules on the run-050 top in a run of its own (2219 s): no window over a maximum; 13 minimum rules missed (no fill); Activ 27.88% global
+052,2026-12-23,cd2bb5f,azp_engine,6_final,0.294,0.000,0.034,0,,813657,decap cells before detailed route (39043 after thinning) and ECO setup margin 0.3 built in steps from the run-050 global route; fill trials timed with the fill grounded: no guard -0.096 ns on the run-050 engine; driver-slack guard at 0.85 ns +0.170 ns with Metal2 35.1%
+052,2026-12-23,cd2bb5f,azp_top,6_final,0.304,0.000,0.028,0,,,top rebuilt on the new engine views: decap overlap of the fillers (DPL-0033) mended by a legalization; ECO to +0.304 ns; fill meets every density by the script's measure; flat timing with grounded fill -0.055 ns out of engine 3 before the boundary guard and -0.016 ns after

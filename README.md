@@ -25,37 +25,38 @@ The specification, interface, integration notes and review table are in
 
 ## Status
 
-The release candidate, one `make signoff SIGNOFF_RECORD=--record` from a
-clean clone of commit cd599a6 (run 050), gives `SIGNOFF PASS` at both
-levels: the engine with 29 checks passed and the top with 30, its `levels`
-check reading the engine's PASS. Every own check of `make signoff` passed
-on the same run's data, each bad input failing as it must. The design is
-signed off on that run, but it does not pass the command's release bars
-(below). The figures below come from run 050 on commit cd599a6 unless a row
-names another.
+Release 1.0 is commit cd599a6, signed off at both levels by one
+`make signoff SIGNOFF_RECORD=--record` from a clean clone (run 050), without
+decap cells or fill. The figures in the table below come from that run
+unless a row names another.
+
+Release 1.1 adds decap cells in the rows, a density fill in each level's
+GDS, an ECO setup margin of 0.3 ns for the fill's load and a timing check
+with the fill (runs 052 and 053). Its candidate is one `make signoff
+SIGNOFF_RECORD=--record` from a clean clone of commit 15e80a9 (run 053).
+On that run the engine gives `SIGNOFF PASS` with 29 checks passed, setup
++0.294 ns and hold +0.034 ns without fill, and its density run misses only
+TopMetal2's global minimum, which the top's straps meet over it. The
+engine's timing with its fill taken as a grounded net is +0.170 ns, 5 ps
+under release 1.0's +0.175 ns. The top's results of run 053 are recorded in
+`runs/053-release-candidate.rst` as they end. The top's fill on that run
+reaches 34.8% of Metal2 against the 35% minimum, because its guard also
+kept the fill off every net at an engine pin, and commit f3fd116 limits the
+guard to the top's own ports (35.2% by the fill script's own measure).
 
 The sign-off configurations leave out the kit's extra DRC rules, as a
-release of over 10,000 cells does. In runs of their own, with four jobs,
-they passed on the top of run 050 (862 rules, 0 markers, 4,451 s) and on
-the engine of run 048 (862 rules, 0 markers, 2,121 s), whose layout run 050
-rebuilt equal in content. The kit's density rules find no window over a
-maximum on the engine of run 050 or on the top of run 050 (run 051), and
-every minimum missed, since the block carries no fill.
+release of over 10,000 cells does, and the density rules. Both run on the
+same layouts in runs of their own (`make drc-extra`, `make density`).
 
-Release 1.0 is commit cd599a6, the commit of run 050, and its views are
-those that `make handoff` builds from it (below). `signoff run --release`
-was run at both levels on the build of run 050, and neither level passes
-it. The engine passes 29 of its checks and fails `mutants`: a release
-counts only the design's own bench, the top's, with which the engine's full
-draw catches 24 of 30 (80%) against the 26 (85%) asked. The top passes all
-30 of its own checks and fails `levels`, which reads the engine's release
-verdict. The release bar that fails is therefore the engine's full mutant
-draw, 2 mutants short. No row of `signoff/pending` is involved, since the
-whole runs pass that check; the miss is listed under the open items. A
-fourth attempt made the engine's own bench its design bench (run 051). The
-command refuses that bench as it stands, because its store bank check is
-bound inside the design, and without the check it catches 24 of 30 as
-well, so release 1.0 and its configuration stand.
+`signoff run --release` fails at both levels on release 1.0 and on the
+candidate of release 1.1 for one reason. The engine passes 29 of its checks
+and fails `mutants`: a release counts only the design's own bench, the
+top's, with which the engine's full draw catches 24 of 30 (80%) against the
+26 (85%) asked, 2 mutants short. The top fails `levels`, which reads the
+engine's release verdict. A fourth attempt made the engine's own bench its
+design bench (run 051). The command refuses that bench as it stands,
+because its store bank check is bound inside the design, and without the
+check it catches 24 of 30 as well, so the configuration stands.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -75,7 +76,10 @@ well, so release 1.0 and its configuration stand.
 | Top slew, capacitance and fanout | within the library's limits | pass (37 of 37; worst slew 0.380 ns against 0.595) | whole sign-off run, run 050 |
 | Top DRC | clean | pass: 590 rules, 0 markers; engines and SRAMs as black boxes | whole sign-off run, run 050 |
 | Top DRC, the kit's extra rules | clean | pass: 862 rules, 0 markers, 4,451 s with four jobs | extra-rules run of its own, run 050 |
-| Density, both levels | no window over a maximum | none over a maximum; every minimum missed (no fill): engine, 12 minimum rules; top, 13 | density runs of their own on the layouts of run 050, runs 050 and 051 |
+| Density, both levels, release 1.0 | no window over a maximum | none over a maximum; every minimum missed (no fill): engine, 12 minimum rules; top, 13 | density runs of their own on the layouts of run 050, runs 050 and 051 |
+| Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.38%, Metal1 41.71%, Metal2 35.10%, Metal3 35.85%, Metal4 41.77%, Metal5 52.51%, TopMetal1 39.96% | density run of its own, run 053 |
+| Engine setup with its fill, grounded | no smaller than release 1.0's +0.175 ns | +0.170 ns (+0.294 ns without fill) | `make fill-timing`, run 053 |
+| Decap capacitance | - | VDD_AZ 5.18 nF (1.294 nF per engine), VDD_AO 1.83 nF | `make decap-capacitance`, run 053 |
 | Top routing, antenna, placement, macros, grid | clean | pass | whole sign-off run, run 050 |
 | Top LVS | clean | pass, 11 of 11 (291,165 instances, 10,386 nets, 171 ports) | whole sign-off run, run 050 |
 | Top gate-level runs, equivalence | every run passes, proved | 24 of 24, pass | whole sign-off run, run 050 |
@@ -112,15 +116,17 @@ well, so release 1.0 and its configuration stand.
   release from 16 to 17 of 20). A fourth, the engine's own bench as its
   design bench, is refused by the command for its bank access check, and
   catches 24 of 30 without it (run 051).
-* The top's setup margin is +0.080 ns at the slow corner, on a merge read
-  path (`u_merge.read_ptr[0]` to `u_merge.out_data[44]`), against +0.176 ns
-  on the top of run 043, which was built in steps. The clean builds of runs
-  047 to 050 all end there after their ECO rounds. The path was not worked
-  on, and the chip's fill will take some of the margin (below).
-* The block carries no metal fill, so the kit's minimum densities are
-  missed on every layer (run 045). The chip's fill must raise them, and the
-  block's timing margins (+0.175 ns engine, +0.080 ns top) were signed off
-  without the fill's capacitance.
+* Release 1.0's top setup margin is +0.080 ns at the slow corner, on a
+  merge read path (`u_merge.read_ptr[0]` to `u_merge.out_data[44]`). The
+  ECO margin of 0.3 ns of release 1.1 took it to +0.304 ns in the top's ECO
+  rounds (runs 052 and 053).
+* Release 1.0 carries no fill. Release 1.1 carries it, but its timing
+  with the fill, taken as a grounded net, is 5 ps under release 1.0's
+  figure at the engine (+0.170 against +0.175 ns, run 053), and its
+  top's Metal2 density was 34.8% against 35% on the candidate run, fixed
+  in the fill guard of commit f3fd116 and measured by the fill script
+  only. A guard of every net under 1.0 ns of slack kept the engine at
+  +0.176 ns but took its Metal2 and Metal3 under their minimum (run 052).
 * The strict antenna deck passes with four gate shapes at 200.2 and 200.5,
   between the limit of 200 and the 220 that its use here tolerates (run
   050); the sign-off command's own antenna check passes on every net.
