@@ -186,10 +186,11 @@ top fills Activ to TopMetal2 outside the engines, the table SRAMs and a
 
 The fill keeps 1 um from the wires of the clock nets, the boundary nets
 and every net whose driver has less than 0.85 ns of setup slack, on their
-own layer, and 0.5 um on the layers above and below. The kit's density
-rules hold on both levels with this fill, apart from TopMetal2's global
-minimum in the engine alone, which the top's straps meet over it (runs 052
-and 053). The chip's fill may add fill beside the block, outside its
+own layer, and 0.5 um on the layers above and below. At the top the
+guard takes only the top's own ports among the boundary nets. With this
+fill the kit's density rules hold on both levels, apart from TopMetal2's
+global minimum in the engine alone, which the top's straps meet over it
+(run 053). The chip's fill may add fill beside the block, outside its
 outline. It must not add fill over the block or in the keep-out, since the
 block's density already meets the kit's rules and the block was timed with
 its own fill only.
@@ -199,7 +200,10 @@ database, without fill, and their files say so. ``make fill-timing`` adds
 the fill to a copy of each level's database as a grounded net, extracts it
 and times both levels flat and the engine alone. Grounded fill holds more
 charge than floating fill, so these figures bound the fill's load from
-above. Run 053 gives them beside the figures without fill.
+above. On run 053 the engine alone keeps +0.170 ns of setup with its
+fill, and flat timing misses setup by 0.016 ns on paths from an engine
+output register through its clamp to the merge's clock gates, whose
+drivers carry over 0.25 pF. The fast corner keeps +0.029 ns of hold.
 
 7. Test
 =======
@@ -221,8 +225,10 @@ same list with the runs that found them.
   as an extra bench, brings it to 26 of 30 in the whole runs.
 * The top's setup margin is +0.080 ns at the slow corner, on a read path
   of the merge, and the engine's +0.175 ns.
-* The sign-off runs time the block without its fill. Its load is bounded
-  by the project's own timing with the fill as a grounded net (section 6).
+* The sign-off runs time the block without its fill. Bounded with the
+  fill as a grounded net, the engine's setup is 5 ps under release 1.0's
+  figure and flat setup misses by 0.016 ns at the engine outputs into the
+  merge (section 6).
 * The LEF closes TopMetal2 over the whole outline, and no chip-level timing
   run has read the block's views.
 * The hand-off SDC files name one reference register a clock for all three

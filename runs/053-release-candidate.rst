@@ -45,11 +45,68 @@ it. The deck's global densities are Activ 39.38%, GatPoly 22.72%, Metal1
 TopMetal1 39.96%, and no 800 um window fails.
 
 ``signoff run signoff/azp_engine.toml --release -j 4`` failed only on
-mutants, 24 of 30 of the full draw (80%), as on release 1.0.
+mutants, 24 of 30 of the full draw (80%), as on release 1.0, and
+``signoff run signoff/azp_top.toml --release -j 3`` passed 30 checks and
+failed only ``levels``, which reads that verdict.
 
 The decap cells add 1.294 nF to each engine's VDD and 1.826 nF to the
 top's, so VDD_AZ gains 5.18 nF and VDD_AO 1.83 nF (``make
 decap-capacitance``).
+
+Top
+---
+
+``SIGNOFF PASS azp_top: 30 passed; not applicable: frozen, rebuilt, faults,
+record`` after 2,226 s, its ``levels`` check reading the engine's PASS. The
+DRC passed 590 rules with 0 markers on the GDS with its fill, LVS compared
+174,983 instances, 10,417 nets and 171 ports with no fault, and no net
+breaks an antenna rule. The figures are given in the following table.
+
+==============================  ==================  ==================
+figure                          run 050             run 053
+==============================  ==================  ==================
+setup, slow, RC max             +0.080 ns           +0.304 ns
+hold, fast, RC min              +0.032 ns           +0.028 ns
+power at the workload           39.42 mW            39.57 mW
+worst slew (limit 0.595 ns)     0.380 ns            0.422 ns
+worst load (limit 300 fF)       not recorded        297.2 fF
+flat setup / hold               +0.080 / +0.032 ns  +0.304 / +0.028 ns
+combined drop, VDD_AO           0.113%              0.111%
+combined drop, VDD_AZ           0.085%              0.086%
+combined drop, VSS              0.159%              0.160%
+==============================  ==================  ==================
+
+Every own check of the run passed with its bad input failing, apart from
+``make fill-timing`` below: the scan shift through all 20 chains, BIST and
+the BIST guard at all ten SRAMs, the four-state power cycle, the hand-off
+views and their read-back, the floorplan check (engine 54.0%), the UPF
+check (119 of 119) and the combined drop.
+
+The top's density run (``make density-top`` with three jobs, 2,356 s)
+passed the main rules and every window, with no window over a maximum, and
+missed M2.j alone: Metal2 stands at 34.81% against the 35% minimum. The
+deck's global densities are Activ 37.68%, GatPoly 21.57%, Metal1 40.02%,
+Metal2 34.81%, Metal3 35.43%, Metal4 39.88%, Metal5 48.39%, TopMetal1
+40.78% and TopMetal2 41.25%. The top's fill guarded every net at an engine
+pin as well as the top's own ports. Commit f3fd116 limits the guard at the
+top to its own ports, since the engines' timing views carry the paths
+inside them, and the fill script then gives Metal2 35.2% on the same
+layout.
+
+The strict antenna deck on the top's GDS with its fill passed, with four
+gate shapes over 200 and none over the 220 tolerated (3,555 s).
+
+Top fill with the guard of commit f3fd116
+-----------------------------------------
+
+The fill stage of commit f3fd116 was applied to the top of this run alone,
+in a build folder that takes every other file from this run, and the
+kit's density rules were run on its output with two jobs (2,156 s). They
+passed: the main rules with 0 markers, every global minimum and every
+window, with no window over a maximum. Metal2 stands at 35.20%, Metal3 at
+35.89%, Activ at 37.68%, Metal1 at 40.08%, Metal4 at 40.73%, Metal5 at
+48.94%, TopMetal1 at 41.18% and TopMetal2 at 41.25%. This is no clean run:
+the sign-off runs and the other checks were not repeated on that GDS.
 
 Timing with the fill
 --------------------
@@ -68,11 +125,23 @@ its clamp drives 0.25 pF in the top with an ``sg13g2_and2_1``, so both
 wires take the fill's load on a weak driver. The fast corner passes with
 hold +0.029 ns.
 
-Top
----
+``make fill-timing`` was run again on the data of this run from a clone of
+commit cd0c771, with the mended loop, and failed on the flat setup miss.
+Its figures are given in the following table. Without the fill the check's
+own extraction gives the sign-off runs' figures exactly, at both levels.
 
-The top's fill on this run guarded every net at an engine pin as well as
-the top's own ports, and its own measure gave Metal2 34.8% against the 35%
-minimum. Commit f3fd116 limits the guard at the top to its own ports, since
-the engines' timing views carry the paths inside them, and the fill script
-then gives Metal2 35.2% on the same layout.
+================================  ==============  ==============  ==========
+figure                            with fill       without fill    floor
+================================  ==============  ==============  ==========
+flat setup, slow                  -0.016 ns       +0.304 ns       +0.080 ns
+flat setup, top alone             +0.165 ns       +0.304 ns       +0.080 ns
+(``engines_off``)
+flat hold, fast                   +0.029 ns       +0.028 ns       0
+engine setup, slow                +0.170 ns       +0.294 ns       +0.175 ns
+engine hold, fast                 +0.035 ns       +0.034 ns       0
+loads over the limit, slow        5               0               0
+================================  ==============  ==============  ==========
+
+The miss was not worked on further in this run. Stronger drivers on the
+nets that carry over 0.25 pF across the engine's boundary, or a guard of
+those nets by load rather than by slack, are the next steps.

@@ -34,15 +34,25 @@ Release 1.1 adds decap cells in the rows, a density fill in each level's
 GDS, an ECO setup margin of 0.3 ns for the fill's load and a timing check
 with the fill (runs 052 and 053). Its candidate is one `make signoff
 SIGNOFF_RECORD=--record` from a clean clone of commit 15e80a9 (run 053).
-On that run the engine gives `SIGNOFF PASS` with 29 checks passed, setup
-+0.294 ns and hold +0.034 ns without fill, and its density run misses only
-TopMetal2's global minimum, which the top's straps meet over it. The
-engine's timing with its fill taken as a grounded net is +0.170 ns, 5 ps
-under release 1.0's +0.175 ns. The top's results of run 053 are recorded in
-`runs/053-release-candidate.rst` as they end. The top's fill on that run
-reaches 34.8% of Metal2 against the 35% minimum, because its guard also
-kept the fill off every net at an engine pin, and commit f3fd116 limits the
-guard to the top's own ports (35.2% by the fill script's own measure).
+It gives `SIGNOFF PASS` at both levels, the engine with 29 checks passed
+and the top with 30, on the GDS with fill: setup +0.294 ns and +0.304 ns,
+hold +0.034 ns and +0.028 ns, without the fill's load. Every own check of
+that run passes except `make fill-timing`, so release 1.1 is not made, and
+release 1.0 stays the release. The candidate misses three of its bars:
+
+* the top's Metal2 density is 34.81% against the 35% minimum (M2.j), every
+  other density rule holding at both levels but TopMetal2's global minimum
+  in the engine alone, which the top's straps meet over it. The fill guard
+  had kept the fill off every net at an engine pin; commit f3fd116 limits
+  it to the top's own ports, and with that fill on the same layout the
+  kit's density rules pass at the top, Metal2 at 35.20% (run 053, not a
+  clean run);
+* with its fill taken as a grounded net, the engine's setup is +0.170 ns,
+  5 ps under release 1.0's +0.175 ns, and flat timing misses setup by
+  0.016 ns on paths from an engine output register to the merge's clock
+  gates, whose weak drivers carry long wires (run 053);
+* `signoff run --release` fails at both levels on the engine's full mutant
+  draw, as on release 1.0 (below).
 
 The sign-off configurations leave out the kit's extra DRC rules, as a
 release of over 10,000 cells does, and the density rules. Both run on the
@@ -78,7 +88,10 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Top DRC, the kit's extra rules | clean | pass: 862 rules, 0 markers, 4,451 s with four jobs | extra-rules run of its own, run 050 |
 | Density, both levels, release 1.0 | no window over a maximum | none over a maximum; every minimum missed (no fill): engine, 12 minimum rules; top, 13 | density runs of their own on the layouts of run 050, runs 050 and 051 |
 | Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.38%, Metal1 41.71%, Metal2 35.10%, Metal3 35.85%, Metal4 41.77%, Metal5 52.51%, TopMetal1 39.96% | density run of its own, run 053 |
+| Density, top with decap and fill | every rule | M2.j missed, Metal2 34.81%; Activ 37.68%, Metal1 40.02%, Metal3 35.43%, Metal4 39.88%, Metal5 48.39%, TopMetal1 40.78%, TopMetal2 41.25%; every window within its limits. With the fill guard of commit f3fd116 on the same layout: pass, Metal2 35.20% | density runs of their own, run 053 |
+| Top antenna, strict deck, with fill | ratio at most 200, up to 220 tolerated | pass: 4 gate shapes over 200, none over 220 | `make antenna-strict-top`, run 053 |
 | Engine setup with its fill, grounded | no smaller than release 1.0's +0.175 ns | +0.170 ns (+0.294 ns without fill) | `make fill-timing`, run 053 |
+| Flat setup and hold with both levels' fill, grounded | met | setup -0.016 ns (engine 3 output to the merge's clock gates), top alone +0.165 ns; hold +0.029 ns | `make fill-timing`, run 053 |
 | Decap capacitance | - | VDD_AZ 5.18 nF (1.294 nF per engine), VDD_AO 1.83 nF | `make decap-capacitance`, run 053 |
 | Top routing, antenna, placement, macros, grid | clean | pass | whole sign-off run, run 050 |
 | Top LVS | clean | pass, 11 of 11 (291,165 instances, 10,386 nets, 171 ports) | whole sign-off run, run 050 |
@@ -120,13 +133,14 @@ check it catches 24 of 30 as well, so the configuration stands.
   merge read path (`u_merge.read_ptr[0]` to `u_merge.out_data[44]`). The
   ECO margin of 0.3 ns of release 1.1 took it to +0.304 ns in the top's ECO
   rounds (runs 052 and 053).
-* Release 1.0 carries no fill. Release 1.1 carries it, but its timing
-  with the fill, taken as a grounded net, is 5 ps under release 1.0's
-  figure at the engine (+0.170 against +0.175 ns, run 053), and its
-  top's Metal2 density was 34.8% against 35% on the candidate run, fixed
-  in the fill guard of commit f3fd116 and measured by the fill script
-  only. A guard of every net under 1.0 ns of slack kept the engine at
-  +0.176 ns but took its Metal2 and Metal3 under their minimum (run 052).
+* Release 1.0 carries no fill, and the candidate of release 1.1 misses
+  the top's Metal2 minimum and its timing bars with the fill (Status
+  above, run 053). A guard of every net under 1.0 ns of slack kept the
+  engine at +0.176 ns with its fill but took its Metal2 and Metal3 under
+  their minimum (run 052). The remaining flat miss lies on nets whose
+  drivers (`sg13g2_sdfrbpq_1` inside the engine, the clamp's
+  `sg13g2_and2_1` in the top) carry 0.25 pF or more; they were not
+  resized.
 * The strict antenna deck passes with four gate shapes at 200.2 and 200.5,
   between the limit of 200 and the 220 that its use here tolerates (run
   050); the sign-off command's own antenna check passes on every net.
