@@ -94,7 +94,9 @@ inside them, and the fill script then gives Metal2 35.2% on the same
 layout.
 
 The strict antenna deck on the top's GDS with its fill passed, with four
-gate shapes over 200 and none over the 220 tolerated (3,555 s).
+gate shapes over 200 and none over the 220 tolerated (3,555 s). The kit's
+extra DRC rules on the same GDS passed, 862 rules with 0 markers, in a run
+of its own with three jobs (``make drc-extra-top``, 1,640 s).
 
 Top fill with the guard of commit f3fd116
 -----------------------------------------
@@ -106,7 +108,14 @@ passed: the main rules with 0 markers, every global minimum and every
 window, with no window over a maximum. Metal2 stands at 35.20%, Metal3 at
 35.89%, Activ at 37.68%, Metal1 at 40.08%, Metal4 at 40.73%, Metal5 at
 48.94%, TopMetal1 at 41.18% and TopMetal2 at 41.25%. This is no clean run:
-the sign-off runs and the other checks were not repeated on that GDS.
+the sign-off runs and the other checks were not repeated on that GDS,
+apart from ``make fill-timing`` in functional and engines-off modes. There
+the fill now beside the nets at the engines' pins takes the flat miss from
+0.016 ns to 0.046 ns (setup -0.046 ns at the slow corner, on the same
+paths from engine 3's ``cell_valid``), while the top's own paths keep
++0.165 ns and hold stays at +0.028 ns. The guard of f3fd116 therefore
+trades that timing for Metal2's minimum, and the cause, weak drivers on
+the boundary nets, remains.
 
 Timing with the fill
 --------------------

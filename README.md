@@ -45,8 +45,10 @@ release 1.0 stays the release. The candidate misses three of its bars:
   in the engine alone, which the top's straps meet over it. The fill guard
   had kept the fill off every net at an engine pin; commit f3fd116 limits
   it to the top's own ports, and with that fill on the same layout the
-  kit's density rules pass at the top, Metal2 at 35.20% (run 053, not a
-  clean run);
+  kit's density rules pass at the top, Metal2 at 35.20%, but the flat miss
+  with the fill grows to 0.046 ns (run 053, not a clean run). The flow
+  keeps that guard, since the density minimum is a rule of the layout and
+  the timing figure an upper bound of the fill's load;
 * with its fill taken as a grounded net, the engine's setup is +0.170 ns,
   5 ps under release 1.0's +0.175 ns, and flat timing misses setup by
   0.016 ns on paths from an engine output register to the merge's clock
@@ -89,6 +91,7 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Density, both levels, release 1.0 | no window over a maximum | none over a maximum; every minimum missed (no fill): engine, 12 minimum rules; top, 13 | density runs of their own on the layouts of run 050, runs 050 and 051 |
 | Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.38%, Metal1 41.71%, Metal2 35.10%, Metal3 35.85%, Metal4 41.77%, Metal5 52.51%, TopMetal1 39.96% | density run of its own, run 053 |
 | Density, top with decap and fill | every rule | M2.j missed, Metal2 34.81%; Activ 37.68%, Metal1 40.02%, Metal3 35.43%, Metal4 39.88%, Metal5 48.39%, TopMetal1 40.78%, TopMetal2 41.25%; every window within its limits. With the fill guard of commit f3fd116 on the same layout: pass, Metal2 35.20% | density runs of their own, run 053 |
+| Top DRC, the kit's extra rules, with fill | clean | pass: 862 rules, 0 markers, 1,640 s with three jobs | extra-rules run of its own, run 053 |
 | Top antenna, strict deck, with fill | ratio at most 200, up to 220 tolerated | pass: 4 gate shapes over 200, none over 220 | `make antenna-strict-top`, run 053 |
 | Engine setup with its fill, grounded | no smaller than release 1.0's +0.175 ns | +0.170 ns (+0.294 ns without fill) | `make fill-timing`, run 053 |
 | Flat setup and hold with both levels' fill, grounded | met | setup -0.016 ns (engine 3 output to the merge's clock gates), top alone +0.165 ns; hold +0.029 ns | `make fill-timing`, run 053 |
