@@ -44,6 +44,10 @@ it. The deck's global densities are Activ 39.38%, GatPoly 22.72%, Metal1
 41.71%, Metal2 35.10%, Metal3 35.85%, Metal4 41.77%, Metal5 52.51% and
 TopMetal1 39.96%, and no 800 um window fails.
 
+The kit's extra DRC rules on the engine's GDS with its fill passed, 862
+rules with 0 markers, in a run of its own with three jobs (``make
+drc-extra-engine``, 1,606 s).
+
 ``signoff run signoff/azp_engine.toml --release -j 4`` failed only on
 mutants, 24 of 30 of the full draw (80%), as on release 1.0, and
 ``signoff run signoff/azp_top.toml --release -j 3`` passed 30 checks and

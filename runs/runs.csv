@@ -62,5 +62,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 051,2026-12-23,cd599a6,azp_top,drc,,,,,0,,density rules on the run-050 top in a run of its own (2219 s): no window over a maximum; 13 minimum rules missed (no fill); Activ 27.88% global
 052,2026-12-23,cd2bb5f,azp_engine,6_final,0.294,0.000,0.034,0,,813657,decap cells before detailed route (39043 after thinning) and ECO setup margin 0.3 built in steps from the run-050 global route; fill trials timed with the fill grounded: no guard -0.096 ns on the run-050 engine; driver-slack guard at 0.85 ns +0.170 ns with Metal2 35.1%
 052,2026-12-23,cd2bb5f,azp_top,6_final,0.304,0.000,0.028,0,,,top rebuilt on the new engine views: decap overlap of the fillers (DPL-0033) mended by a legalization; ECO to +0.304 ns; fill meets every density by the script's measure; flat timing with grounded fill -0.055 ns out of engine 3 before the boundary guard and -0.016 ns after
-053,2026-12-23,15e80a9,azp_engine,signoff,0.294,0.000,0.034,0,0,813657,release 1.1 candidate make signoff from a clean clone: SIGNOFF PASS (29) with decap and fill; density misses only TM2.c; engine setup with its fill grounded +0.170 ns; --release fails on mutants (24 of 30)
+053,2026-12-23,15e80a9,azp_engine,signoff,0.294,0.000,0.034,0,0,813657,release 1.1 candidate make signoff from a clean clone: SIGNOFF PASS (29) with decap and fill; density misses only TM2.c; engine setup with its fill grounded +0.170 ns; --release fails on mutants (24 of 30); extra DRC rules pass (862, 0 markers)
 053,2026-12-23,15e80a9,azp_top,signoff,0.304,0.000,0.028,0,0,,release 1.1 candidate: SIGNOFF PASS (30); own checks pass but fill-timing (flat -0.016 ns with grounded fill); density misses M2.j (34.81%); with the f3fd116 fill guard on the same layout density passes (Metal2 35.20%); with it flat fill timing -0.046 ns; extra DRC rules pass (862, 0 markers)

@@ -91,6 +91,7 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Density, both levels, release 1.0 | no window over a maximum | none over a maximum; every minimum missed (no fill): engine, 12 minimum rules; top, 13 | density runs of their own on the layouts of run 050, runs 050 and 051 |
 | Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.38%, Metal1 41.71%, Metal2 35.10%, Metal3 35.85%, Metal4 41.77%, Metal5 52.51%, TopMetal1 39.96% | density run of its own, run 053 |
 | Density, top with decap and fill | every rule | M2.j missed, Metal2 34.81%; Activ 37.68%, Metal1 40.02%, Metal3 35.43%, Metal4 39.88%, Metal5 48.39%, TopMetal1 40.78%, TopMetal2 41.25%; every window within its limits. With the fill guard of commit f3fd116 on the same layout: pass, Metal2 35.20% | density runs of their own, run 053 |
+| Engine DRC, the kit's extra rules, with decap and fill | clean | pass: 862 rules, 0 markers, 1,606 s with three jobs | extra-rules run of its own, run 053 |
 | Top DRC, the kit's extra rules, with fill | clean | pass: 862 rules, 0 markers, 1,640 s with three jobs | extra-rules run of its own, run 053 |
 | Top antenna, strict deck, with fill | ratio at most 200, up to 220 tolerated | pass: 4 gate shapes over 200, none over 220 | `make antenna-strict-top`, run 053 |
 | Engine setup with its fill, grounded | no smaller than release 1.0's +0.175 ns | +0.170 ns (+0.294 ns without fill) | `make fill-timing`, run 053 |
