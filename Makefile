@@ -340,12 +340,17 @@ ir-top: $(TOP_DIR)/3_3_place.odb $(call src,flow/scripts/top_ir.tcl)
 
 # The ECO repairs on parasitics that OpenRCX extracts from the routed wires,
 # and routes only the nets of new, resized or moved cells. Its setup margin
-# holds the load of the GDS fill, which the database and its extraction do
-# not see. Taken as grounded, a trial fill cost the engine's worst path
-# 0.10 ns and the top's 0.04 ns (run 052).
-ECO_SETUP_MARGIN ?= 0.3
-ECO_HOLD_MARGIN  ?= 0.03
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+# and its sizing hold the load of the GDS fill, which the database and its
+# extraction do not see. Taken as grounded, the fill of run 053 cost paths
+# of the engine up to 0.17 ns, and a path from an engine across the spine
+# 0.66 ns, behind drive-1 cells on nets of 0.18 to 0.26 pF.
+ECO_SETUP_MARGIN        ?= 0.4
+ECO_HOLD_MARGIN         ?= 0.03
+ECO_UPSIZE_MARGIN       ?= 0.5
+ECO_WEAK_DRIVER_LOAD_FF ?= 80
+ECO_FILL_CAP_PERCENT    ?= 15
+ECO_FILL_SIZING         ?= 1
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_UPSIZE_MARGIN ECO_WEAK_DRIVER_LOAD_FF ECO_FILL_CAP_PERCENT ECO_FILL_SIZING
 
 PYTHON      ?= python3
 GDS_TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -403,8 +408,15 @@ $(ENGINE_DIR)/5_3_eco.odb: $(ENGINE_DIR)/5_2_route.odb $(ENGINE_DIR)/5_2_route.s
 $(ENGINE_DIR)/5_4_eco.odb: $(ENGINE_DIR)/5_3_eco.odb $(call src,flow/scripts/eco.tcl) $(call src,flow/scripts/bus_names.tcl)
 	$(call run_stage,$(ENGINE_PNR_ENV) ECO_IN=5_3_eco ECO_OUT=5_4_eco,flow/scripts/eco.tcl,$(ENGINE_DIR)/logs/5_4_eco.log)
 
-$(ENGINE_DIR)/6_final.odb: $(ENGINE_DIR)/5_4_eco.odb $(call src,flow/scripts/final.tcl) $(call src,flow/scripts/bus_names.tcl)
-	$(call run_stage,$(ENGINE_ENV) FINAL_IN=5_4_eco,flow/scripts/final.tcl,$(ENGINE_DIR)/logs/6_final.log)
+# A third round acts only on violations, without the sizing for the fill,
+# and does nothing after a clean second one. A buffer that a round puts
+# beside a driver can break hold at an SRAM pin once the net is extracted
+# (run 054, at the top).
+$(ENGINE_DIR)/5_5_eco.odb: $(ENGINE_DIR)/5_4_eco.odb $(call src,flow/scripts/eco.tcl) $(call src,flow/scripts/bus_names.tcl)
+	$(call run_stage,$(ENGINE_PNR_ENV) ECO_FILL_SIZING=0 ECO_IN=5_4_eco ECO_OUT=5_5_eco,flow/scripts/eco.tcl,$(ENGINE_DIR)/logs/5_5_eco.log)
+
+$(ENGINE_DIR)/6_final.odb: $(ENGINE_DIR)/5_5_eco.odb $(call src,flow/scripts/final.tcl) $(call src,flow/scripts/bus_names.tcl)
+	$(call run_stage,$(ENGINE_ENV) FINAL_IN=5_5_eco,flow/scripts/final.tcl,$(ENGINE_DIR)/logs/6_final.log)
 
 $(ENGINE_DIR)/6_nofill.gds: $(ENGINE_DIR)/6_final.odb
 	$(call write_gds,$(ENGINE_DIR),azp_engine,$(GDS_TECH_LEF) $(SRAM_DIR)/lef/$(ENGINE_SRAM).lef,$(GDS_CELLS) $(SRAM_DIR)/gds/$(ENGINE_SRAM).gds)
@@ -435,12 +447,12 @@ $(TOP_DIR)/5_4_eco.odb: $(TOP_DIR)/5_3_eco.odb $(call src,flow/scripts/eco.tcl) 
 $(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_4_eco.odb $(call src,flow/scripts/eco.tcl) $(call src,flow/scripts/bus_names.tcl)
 	$(call run_stage,$(TOP_PNR_ENV) ECO_IN=5_4_eco ECO_OUT=5_5_eco,flow/scripts/eco.tcl,$(TOP_DIR)/logs/5_5_eco.log)
 
-# A fourth round puts a diode beside every gate of a net still over the
-# antenna ratio. In run 047 the third round left the scan_mode net to engine 1
+# A fourth round, without the sizing for the fill, puts a diode beside every
+# gate of a net still over the antenna ratio. In run 047 the third round left the scan_mode net to engine 1
 # at 292 on Metal4, and in run 048 a fourth round of single diodes moved that
 # miss to another of its gates (205.6 on Metal3).
 $(TOP_DIR)/5_6_eco.odb: $(TOP_DIR)/5_5_eco.odb $(call src,flow/scripts/eco.tcl) $(call src,flow/scripts/bus_names.tcl)
-	$(call run_stage,$(TOP_PNR_ENV) ECO_ANTENNA_REPAIR=gates ECO_IN=5_5_eco ECO_OUT=5_6_eco,flow/scripts/eco.tcl,$(TOP_DIR)/logs/5_6_eco.log)
+	$(call run_stage,$(TOP_PNR_ENV) ECO_ANTENNA_REPAIR=gates ECO_FILL_SIZING=0 ECO_IN=5_5_eco ECO_OUT=5_6_eco,flow/scripts/eco.tcl,$(TOP_DIR)/logs/5_6_eco.log)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_6_eco.odb $(call src,flow/scripts/final.tcl) $(call src,flow/scripts/bus_names.tcl)
 	$(call run_stage,$(TOP_ENV) FINAL_IN=5_6_eco,flow/scripts/final.tcl,$(TOP_DIR)/logs/6_final.log)
@@ -459,7 +471,7 @@ $(ENGINE_DIR)/6_final.v $(ENGINE_DIR)/6_final.def: $(ENGINE_DIR)/6_final.odb ;
 $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.def: $(TOP_DIR)/6_final.odb ;
 
 .PHONY: eco-engine final-engine eco-top route-top final-top
-eco-engine:   $(ENGINE_DIR)/5_4_eco.odb
+eco-engine:   $(ENGINE_DIR)/5_5_eco.odb
 final-engine: $(ENGINE_DIR)/6_final.gds
 route-top:    $(TOP_DIR)/5_2_route.odb
 eco-top:      $(TOP_DIR)/5_6_eco.odb

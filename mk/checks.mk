@@ -30,7 +30,7 @@ BYPASSED_CLAMP = u_clamp2.g_bit[5].u_gate
 DELAYED_CLAMP  = u_clamp1.g_bit[3].u_gate
 check-upf-bad: $(TOP_NETLIST)
 	mkdir -p $(CHECK_DIR)
-	perl -0pe 's/(?:\(\*[^*]*\*\)\s*)?sg13g2_and2_1\s+\\\Q$(BYPASSED_CLAMP)\E\s*\(\s*\.A\(([^()]+)\),\s*\.B\([^()]+\),\s*\.X\(([^()]+)\)\s*\);/assign $$2 = $$1;/' \
+	perl -0pe 's/(?:\(\*[^*]*\*\)\s*)?sg13g2_and2_[12]\s+\\\Q$(BYPASSED_CLAMP)\E\s*\(\s*\.A\(([^()]+)\),\s*\.B\([^()]+\),\s*\.X\(([^()]+)\)\s*\);/assign $$2 = $$1;/' \
 	  $(TOP_NETLIST) > $(CHECK_DIR)/bypassed_clamp.v
 	if grep -qF '$(BYPASSED_CLAMP) ' $(CHECK_DIR)/bypassed_clamp.v; then \
 	  echo "check-upf-bad: clamp $(BYPASSED_CLAMP) not found or not removed"; exit 1; fi
@@ -39,7 +39,7 @@ check-upf-bad: $(TOP_NETLIST)
 	  if [ $$status -eq 0 ]; then echo "check-upf-bad: the check passed a bypassed clamp"; exit 1; fi; \
 	  grep -q '^UPF CHECK FAIL' $(CHECK_DIR)/bypassed_clamp.log || { echo "check-upf-bad: the check did not run"; exit 1; }
 	@echo "check-upf-bad: the check failed on the bypassed clamp, as it must"
-	perl -0pe 's/(sg13g2_and2_1\s+\\\Q$(DELAYED_CLAMP)\E\s*\(\s*\.A\()([^()]+)\)/wire delayed_engine_output;\n  sg13g2_dlygate4sd3_1 delayed_clamp_input (.A($$2), .X(delayed_engine_output));\n  $$1delayed_engine_output)/' \
+	perl -0pe 's/(sg13g2_and2_[12]\s+\\\Q$(DELAYED_CLAMP)\E\s*\(\s*\.A\()([^()]+)\)/wire delayed_engine_output;\n  sg13g2_dlygate4sd3_1 delayed_clamp_input (.A($$2), .X(delayed_engine_output));\n  $$1delayed_engine_output)/' \
 	  $(TOP_NETLIST) > $(CHECK_DIR)/delayed_clamp.v
 	grep -q 'delayed_clamp_input' $(CHECK_DIR)/delayed_clamp.v || { echo "check-upf-bad: clamp $(DELAYED_CLAMP) not found"; exit 1; }
 	$(UPF_CHECK) --netlist $(CHECK_DIR)/delayed_clamp.v > $(CHECK_DIR)/delayed_clamp.log 2>&1; \

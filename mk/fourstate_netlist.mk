@@ -47,7 +47,7 @@ fourstate_netlist_bad = \
 
 fourstate-netlist-bad: $(ENGINE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
 	mkdir -p $(FOURSTATE_NETLIST_DIR)
-	INSTANCE='$(BAD_CLAMP)' perl -0pe 's/(?:\(\*[^*]*\*\)\s*)?sg13g2_and2_1\s+\\\Q$$ENV{INSTANCE}\E\s*\(\s*\.A\(([^()]+)\),\s*\.B\([^()]+\),\s*\.X\(([^()]+)\)\s*\);/assign $$2 = $$1;/' \
+	INSTANCE='$(BAD_CLAMP)' perl -0pe 's/(?:\(\*[^*]*\*\)\s*)?sg13g2_and2_[12]\s+\\\Q$$ENV{INSTANCE}\E\s*\(\s*\.A\(([^()]+)\),\s*\.B\([^()]+\),\s*\.X\(([^()]+)\)\s*\);/assign $$2 = $$1;/' \
 	  $(TOP_FINAL_NETLIST) > $(FOURSTATE_NETLIST_DIR)/bypassed_clamp.v
 	if grep -qF '$(BAD_CLAMP) ' $(FOURSTATE_NETLIST_DIR)/bypassed_clamp.v; then \
 	  echo "fourstate-netlist-bad: clamp $(BAD_CLAMP) not found or not removed"; exit 1; fi

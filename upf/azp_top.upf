@@ -37,7 +37,8 @@ set_domain_supply_net PD_AZ -primary_power_net VDD_AZ -primary_ground_net VSS
 # Isolation
 # ------------------------------------------------------------------------------
 
-# The clamps are written in the RTL: one sg13g2_and2_1 per engine output bit
+# The clamps are written in the RTL: one sg13g2_and2_1 per engine output bit,
+# which the ECO may size to sg13g2_and2_2,
 # in u_clamp0 to u_clamp3, on VDD_AO, clamping to 0 while isolation_n is low.
 # isolation_n is low while the sequencer's isolation register or the power
 # good loss flag is set, except in scan mode.

@@ -48,8 +48,86 @@ proc electrical_line {antenna_nets} {
 set before "[slack_line {before ECO:}][electrical_line $antenna_nets]"
 puts $before
 
+# ==============================================================================
+# Drivers sized for the fill's load
+# ==============================================================================
+
+# The density fill stands in the GDS alone, so the parasitics here miss its
+# load. Taken as grounded, it raised the nets over 100 fF by a median of 19%
+# and up to 56% (run 053), and the delay that it adds grows with the
+# driver's resistance. Between them, the engine's drive-1 cell_valid
+# register and its drive-1 clamp at the top lost 0.45 ns on a 0.26 and a
+# 0.25 pF net. So each drive-1 cell on a net over ECO_WEAK_DRIVER_LOAD_FF at
+# the slow corner goes to the kit's drive-2 cell of the same function, and a
+# sg13g2_buf_1 to sg13g2_buf_4. Small buffers on paths under
+# ECO_UPSIZE_MARGIN go to sg13g2_buf_4 as well: the engine's reset tree
+# into a clock gate's enable, ten buffers deep, lost 0.12 ns with the fill.
+# repair_timing would not find them, since it judges the nets that it
+# changes by a placement estimate, which showed the engine's phase lookup
+# met while it stayed 0.23 ns short at RC max.
+# The last round of each level leaves this out and acts only on
+# violations, so that it ends clean when the round before did.
+set fill_sizing $::env(ECO_FILL_SIZING)
+set slow_scene [sta::find_scene slow]
+set weak_drivers {}
+foreach net [expr {$fill_sizing ? [get_nets *] : {}}] {
+  set load [sta::Net_capacitance $net $slow_scene max]
+  if {$load <= $::env(ECO_WEAK_DRIVER_LOAD_FF) * 1e-15} continue
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net isDoNotTouch] || [$db_net isSpecial] || [$db_net getSigType] ne "SIGNAL"} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell   [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {$master eq "sg13g2_buf_1"} {
+      set twin sg13g2_buf_4
+    } elseif {[regsub {_1$} $master _2 twin] && [[ord::get_db] findMaster $twin] ne "NULL"} {
+    } else {
+      continue
+    }
+    dict set weak_drivers [get_full_name $cell] $twin
+  }
+}
+
+set path_buffers {}
+set path_ends {}
+if {$fill_sizing} {
+  set path_ends [find_timing_paths -path_delay max -slack_max $::env(ECO_UPSIZE_MARGIN) -group_path_count 2000 -endpoint_path_count 1]
+}
+foreach path_end $path_ends {
+  foreach point [get_property $path_end points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell ne "" && [get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      dict set path_buffers [get_full_name $cell] sg13g2_buf_4
+    }
+  }
+}
+puts "ECO: [dict size $weak_drivers] drive-1 cells on nets over $::env(ECO_WEAK_DRIVER_LOAD_FF) fF,\
+  [dict size $path_buffers] small buffers on paths under $::env(ECO_UPSIZE_MARGIN) ns"
+
+# Capacitance and slew limits are judged with the slow corner's
+# capacitance raised by ECO_FILL_CAP_PERCENT. With the fill of run 053 the
+# nets over 200 fF gained up to 15%, which took a BIST address register of
+# the top from under its 0.6 pF limit to 0.64 pF, and the top's engine
+# reset net from a slew of 2.60 ns to 3.28 ns.
+set scale [file join [file dirname [info script]] scale_spef.py]
+set allowance [expr {$fill_sizing ? $::env(ECO_FILL_CAP_PERCENT) : 0}]
+set fill_spef $::env(LEVEL_DIR)/$::env(ECO_OUT)_fill_allowance_slow.spef
+if {$allowance > 0} {
+  exec python3 $scale $::env(LEVEL_DIR)/$::env(ECO_IN)_slow.spef $fill_spef [expr {1.0 + $allowance / 100.0}]
+  read_spef -corner slow $fill_spef
+}
+with_output_to_variable violators { report_check_types -max_capacitance -violators }
+with_output_to_variable slew_violators { report_check_types -max_slew -violators }
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$allowance > 0} {
+  read_spef -corner slow $::env(LEVEL_DIR)/$::env(ECO_IN)_slow.spef
+  file delete $fill_spef
+}
+puts "ECO: $electrical slew and capacitance violations with $allowance% more capacitance at the slow corner"
+
 # A round after a clean one changes nothing and routes nothing.
-set needed [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $antenna_nets > 0}]
+set needed [expr {$electrical + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $antenna_nets > 0}]
+if {[dict size $weak_drivers] + [dict size $path_buffers] > 0} { set needed 1 }
 foreach corner $::env(CORNERS) {
   foreach side {max min} {
     if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} { set needed 1 }
@@ -147,7 +225,6 @@ if {$needed} {
       dict set macros [string map {\\ {}} [$inst getName]] $inst
     }
   }
-  with_output_to_variable violators { report_check_types -max_capacitance -violators }
   set macro_pins {}
   foreach line [split $violators "\n"] {
     if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line match inst_name pin_name]} continue
@@ -194,6 +271,7 @@ if {$needed} {
   # repair_design then judges the rest of the net from that buffer. Nets that
   # repair must leave alone (isolation inputs) and clock nets (signal type
   # CLOCK since the tree) are skipped.
+  set buffered_drivers {}
   if {[info exists ::env(ECO_DRIVER_BUFFERS)] && $::env(ECO_DRIVER_BUFFERS)} {
     set cells {}
     foreach inst [$block getInsts] {
@@ -210,6 +288,7 @@ if {$needed} {
       if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
       if {[[$inst getMaster] isBlock]} continue
       lassign [$iterm getAvgXY] found x y
+      dict set buffered_drivers "$inst_name/$pin_name" 1
       puts "ECO: buffer at $inst_name/$pin_name"
       insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name driver_output[incr count] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -221,9 +300,11 @@ if {$needed} {
   # sg13g2_buf_1 that drove 200 um of a BIST data net to a table SRAM gave
   # 0.613 ns at the SRAM's pin against its 0.595 ns limit through three
   # rounds (run 043). Each such driver that is a small buffer is sized to
-  # sg13g2_buf_4.
-  with_output_to_variable slew_violators { report_check_types -max_slew -violators }
+  # sg13g2_buf_4. Any other cell gets a sg13g2_buf_8 beside it: the top's
+  # engine_rst_n kept 0.51 pF and a 2.60 ns slew behind a sg13g2_nand2b_2
+  # through three rounds (run 054).
   set slew_drivers {}
+  set slew_nets {}
   foreach line [split $slew_violators "\n"] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line match pin_name]} continue
     set pin [get_pins -quiet $pin_name]
@@ -232,34 +313,27 @@ if {$needed} {
     if {$net eq ""} continue
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       set cell [get_cells -of_objects $driver]
+      set db_net [sta::sta_to_db_net $net]
       if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
         dict set slew_drivers [get_full_name $cell] 1
+      } elseif {![[[sta::sta_to_db_inst $cell] getMaster] isBlock] && ![$db_net isDoNotTouch]
+                && [$db_net getSigType] eq "SIGNAL" && ![dict exists $buffered_drivers [get_full_name $driver]]} {
+        dict set slew_nets [$db_net getName] $driver
       }
     }
   }
   foreach name [dict keys $slew_drivers] {
     replace_cell [get_cells $name] sg13g2_buf_4
   }
-  puts "ECO: [dict size $slew_drivers] drivers of pins over their slew limit sized to sg13g2_buf_4"
-
-  # Buffers on failing paths
-  # repair_timing judges the nets it changes by a placement estimate, which
-  # showed the engine's phase lookup met while it stayed 0.23 ns short at RC
-  # max. Ahead of it, while every net still has its extracted parasitics, each
-  # small buffer on a path under the margin is sized to sg13g2_buf_4.
-  set upsized {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 500 -endpoint_path_count 1] {
-    foreach point [get_property $path_end points] {
-      set cell [get_cells -of_objects [get_property $point pin]]
-      if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
-        dict set upsized [get_full_name $cell] 1
-      }
-    }
+  set count 0
+  dict for {name driver} $slew_nets {
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    puts "ECO: buffer at [get_full_name $driver]"
+    insert_buffer -net $name -buffer_cell sg13g2_buf_8 -buffer_name slew_driver_$::env(ECO_OUT)_[incr count] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
-  foreach name [dict keys $upsized] {
-    replace_cell [get_cells $name] sg13g2_buf_4
-  }
-  puts "ECO: [dict size $upsized] buffers on failing paths sized to sg13g2_buf_4"
+  puts "ECO: [dict size $slew_drivers] drivers of pins over their slew limit sized to sg13g2_buf_4,\
+    [dict size $slew_nets] given a sg13g2_buf_8"
 
   # On the top, rebuffering stopped with RSZ-0074 where a net's global route
   # no longer reached all its pins. A repair that stops so is reported and the
@@ -282,6 +356,19 @@ if {$needed} {
   set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set_dont_use $weak_buffers
   eco_repair "slew and capacitance repair" repair_design -slew_margin 10 -cap_margin 10
+  # Sizing for the fill
+  # The cells listed above are sized once repair_design has buffered the
+  # nets over their limits, and ahead of repair_timing, which then sees the
+  # new sizes.
+  set sized 0
+  dict for {name twin} [dict merge $weak_drivers $path_buffers] {
+    set cell [get_cells -quiet $name]
+    if {$cell ne "" && [get_property $cell ref_name] ne $twin} {
+      replace_cell $cell $twin
+      incr sized
+    }
+  }
+  puts "ECO: $sized cells sized for the fill's load"
   if {![eco_repair "setup repair" repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
           -max_utilization $::env(MAX_UTILIZATION) -skip_pin_swap -max_iterations 200]} {
     eco_repair "setup sizing" repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
@@ -301,18 +388,36 @@ if {$needed} {
     if {[dict exists $places $name] && [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName]} continue
     lappend moving [$inst getLocation]
   }
-  set reach_x [expr {15 * $dbu}]
-  set reach_y [expr {8 * $dbu}]
+  set ::reach_x [expr {15 * $dbu}]
+  set ::reach_y [expr {8 * $dbu}]
+  set ::moving_bins {}
+  foreach place $moving {
+    lassign $place x y
+    dict lappend ::moving_bins "[expr {$x / $::reach_x}],[expr {$y / $::reach_y}]" $place
+  }
+  proc near_moving {inst} {
+    lassign [$inst getLocation] x y
+    set column [expr {$x / $::reach_x}]
+    set row    [expr {$y / $::reach_y}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr {$column + $dx}],[expr {$row + $dy}]"
+        if {![dict exists $::moving_bins $key]} continue
+        foreach place [dict get $::moving_bins $key] {
+          if {abs($x - [lindex $place 0]) <= $::reach_x && abs($y - [lindex $place 1]) <= $::reach_y} {
+            return 1
+          }
+        }
+      }
+    }
+    return 0
+  }
   set cleared 0
   foreach inst [$block getInsts] {
     if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    foreach place $moving {
-      if {abs($x - [lindex $place 0]) <= $reach_x && abs($y - [lindex $place 1]) <= $reach_y} {
-        odb::dbInst_destroy $inst
-        incr cleared
-        break
-      }
+    if {[near_moving $inst]} {
+      odb::dbInst_destroy $inst
+      incr cleared
     }
   }
   puts "ECO: [llength $moving] new or resized cells, $cleared decap cells taken out beside them"
@@ -320,12 +425,15 @@ if {$needed} {
   # Cells that repair left as they were keep their places, so that only new
   # and resized cells move and fewer nets are routed again. A round on the
   # top without it routed 326 nets again and left six new antenna nets; with
-  # it, 14 nets and none (run 037).
+  # it, 14 nets and none (run 037). Cells within reach of a new or resized
+  # one may move too, since a flop sized up among held cells found no gap
+  # wide enough (DPL-0036).
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
     if {[lindex [dict get $places $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[near_moving $inst]} continue
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -372,7 +480,6 @@ if {$needed} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $::env(LEVEL_DIR)/$::env(ECO_OUT).spef
-set scale [file join [file dirname [info script]] scale_spef.py]
 exec python3 $scale $::env(LEVEL_DIR)/$::env(ECO_OUT).spef $::env(LEVEL_DIR)/$::env(ECO_OUT)_slow.spef 1.12
 exec python3 $scale $::env(LEVEL_DIR)/$::env(ECO_OUT).spef $::env(LEVEL_DIR)/$::env(ECO_OUT)_fast.spef 0.88
 exec python3 $scale $::env(LEVEL_DIR)/$::env(ECO_OUT).spef $::env(LEVEL_DIR)/$::env(ECO_OUT)_typ.spef 1.0

@@ -63,7 +63,9 @@ def metal(name, number, clearance, coarse, piece, width, gap, tile):
 
 # Coarse boxes (width, height, x pitch, y pitch) set the density of open
 # areas, below the global maximum. What is left beside them and between the
-# wires is cut into pieces no larger than the rules' maximum width.
+# wires is cut into pieces no larger than the rules' maximum width. Metal2
+# and Metal3 take larger boxes, since with 3.6 um ones the top's Metal2 came
+# to 34.8% to 35.2% against its 35% minimum (runs 053 and 054).
 fill_layers = [
     {
         "name":      "Activ",
@@ -98,8 +100,8 @@ fill_layers = [
         "devices":   True,
     },
     metal("Metal1", 8, (0.42, 1.0), (3.6, 3.6, 5.0, 5.0), 4.0, 1.0, 0.5, 100.0),
-    metal("Metal2", 10, (0.42, 1.0), (3.6, 3.6, 5.0, 5.0), 4.0, 1.0, 0.5, 100.0),
-    metal("Metal3", 30, (0.42, 1.0), (3.6, 3.6, 5.0, 5.0), 4.0, 1.0, 0.5, 100.0),
+    metal("Metal2", 10, (0.42, 1.0), (4.0, 4.0, 5.0, 5.0), 4.0, 1.0, 0.5, 100.0),
+    metal("Metal3", 30, (0.42, 1.0), (4.0, 4.0, 5.0, 5.0), 4.0, 1.0, 0.5, 100.0),
     metal("Metal4", 50, (0.42, 1.0), (3.6, 3.6, 5.0, 5.0), 4.0, 1.0, 0.5, 100.0),
     metal("Metal5", 67, (0.42, 1.0), (3.6, 3.6, 5.0, 5.0), 4.0, 1.0, 0.5, 100.0),
     metal("TopMetal1", 126, (3.0, 4.9), (5.0, 10.0, 8.5, 13.5), 10.0, 5.0, 3.2, 229.5),
