@@ -64,3 +64,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 052,2026-12-23,cd2bb5f,azp_top,6_final,0.304,0.000,0.028,0,,,top rebuilt on the new engine views: decap overlap of the fillers (DPL-0033) mended by a legalization; ECO to +0.304 ns; fill meets every density by the script's measure; flat timing with grounded fill -0.055 ns out of engine 3 before the boundary guard and -0.016 ns after
 053,2026-12-23,15e80a9,azp_engine,signoff,0.294,0.000,0.034,0,0,813657,release 1.1 candidate make signoff from a clean clone: SIGNOFF PASS (29) with decap and fill; density misses only TM2.c; engine setup with its fill grounded +0.170 ns; --release fails on mutants (24 of 30); extra DRC rules pass (862, 0 markers)
 053,2026-12-23,15e80a9,azp_top,signoff,0.304,0.000,0.028,0,0,,release 1.1 candidate: SIGNOFF PASS (30); own checks pass but fill-timing (flat -0.016 ns with grounded fill); density misses M2.j (34.81%); with the f3fd116 fill guard on the same layout density passes (Metal2 35.20%); with it flat fill timing -0.046 ns; extra DRC rules pass (862, 0 markers)
+054,2026-12-23,615dc1b,azp_engine,6_final,0.326,0.000,0.034,0,,,ECO rounds of the run-053 engine redone with drivers sized for the fill (drive-1 cells on nets over 80 fF to drive 2; small buffers on paths under 0.5 ns to buf_4; setup margin 0.4 ns); first round stopped with DPL-0036 until neighbours of resized cells could move; engine with its fill grounded +0.255 ns (floor 0.175)
+054,2026-12-23,615dc1b,azp_top,6_final,0.508,0.000,0.018,0,,,top ECO rounds redone the same way: four slew misses on engine_rst_n left (nand2b_2 driver) and one antenna net; flat timing with both fills grounded +0.267 ns (floor 0.080) and hold +0.028 ns; a fifth round with a buf_8 beside non-buffer slew drivers cleared them; ECO in an earlier state than the commit
