@@ -59,9 +59,9 @@ puts $before
 # register and its drive-1 clamp at the top lost 0.45 ns on a 0.26 and a
 # 0.25 pF net. So each drive-1 cell on a net over ECO_WEAK_DRIVER_LOAD_FF at
 # the slow corner goes to the kit's drive-2 cell of the same function, and a
-# sg13g2_buf_1 to sg13g2_buf_4. Small buffers on paths under
+# sg13g2_buf_1 to ECO_WEAK_BUFFER. Small buffers on paths under
 # ECO_UPSIZE_MARGIN go to sg13g2_buf_4 as well: the engine's reset tree
-# into a clock gate's enable, ten buffers deep, lost 0.12 ns with the fill.
+# into a clock gate's enable, nine buffers deep, lost 0.12 ns with the fill.
 # repair_timing would not find them, since it judges the nets that it
 # changes by a placement estimate, which showed the engine's phase lookup
 # met while it stayed 0.23 ns short at RC max.
@@ -79,7 +79,7 @@ foreach net [expr {$fill_sizing ? [get_nets *] : {}}] {
     set cell   [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
     if {$master eq "sg13g2_buf_1"} {
-      set twin sg13g2_buf_4
+      set twin $::env(ECO_WEAK_BUFFER)
     } elseif {[regsub {_1$} $master _2 twin] && [[ord::get_db] findMaster $twin] ne "NULL"} {
     } else {
       continue
