@@ -65,7 +65,10 @@ def metal(name, number, clearance, coarse, piece, width, gap, tile):
 # areas, below the global maximum. What is left beside them and between the
 # wires is cut into pieces no larger than the rules' maximum width. Metal2
 # and Metal3 take larger boxes, since with 3.6 um ones the top's Metal2 came
-# to 34.8% to 35.2% against its 35% minimum (runs 053 and 054).
+# to 34.8% to 35.2% against its 35% minimum (runs 053 and 054). A box and
+# its spacing must stay under the pitch: with 4.0 um boxes the keep-outs
+# around them tiled the pitch exactly, and pieces in two diagonal cells
+# touched at a corner (M2Fil.a1 and M2Fil.b, run 055).
 fill_layers = [
     {
         "name":      "Activ",
@@ -100,8 +103,8 @@ fill_layers = [
         "devices":   True,
     },
     metal("Metal1", 8, (0.42, 1.0), (3.6, 3.6, 5.0, 5.0), 4.0, 1.0, 0.5, 100.0),
-    metal("Metal2", 10, (0.42, 1.0), (4.0, 4.0, 5.0, 5.0), 4.0, 1.0, 0.5, 100.0),
-    metal("Metal3", 30, (0.42, 1.0), (4.0, 4.0, 5.0, 5.0), 4.0, 1.0, 0.5, 100.0),
+    metal("Metal2", 10, (0.42, 1.0), (3.9, 3.9, 5.0, 5.0), 4.0, 1.0, 0.5, 100.0),
+    metal("Metal3", 30, (0.42, 1.0), (3.9, 3.9, 5.0, 5.0), 4.0, 1.0, 0.5, 100.0),
     metal("Metal4", 50, (0.42, 1.0), (3.6, 3.6, 5.0, 5.0), 4.0, 1.0, 0.5, 100.0),
     metal("Metal5", 67, (0.42, 1.0), (3.6, 3.6, 5.0, 5.0), 4.0, 1.0, 0.5, 100.0),
     metal("TopMetal1", 126, (3.0, 4.9), (5.0, 10.0, 8.5, 13.5), 10.0, 5.0, 3.2, 229.5),
