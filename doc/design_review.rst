@@ -479,3 +479,56 @@ findings are given in the following table.
      - The outlines come from each SRAM instance's own box.
      - DRC of the engine of run 050 with the corrected fill, 0 markers (run
        052), and of both levels in run 053
+   * - P11
+     - Drive-1 cells on long nets lose far more to the fill than a slack
+       margin holds. With the fill grounded, engine 3's ``cell_valid``
+       register (``sg13g2_sdfrbpq_1``, 0.18 pF) and its clamp
+       (``sg13g2_and2_1``, 0.23 pF) lost 0.45 ns between them, and flat
+       setup missed by 0.016 ns (run 053).
+     - high
+     - Each ECO round sizes every drive-1 cell on a net over 80 fF to drive
+       2 and every small buffer on a path under 0.5 ns to ``sg13g2_buf_4``,
+       and repairs to a setup margin of 0.4 ns.
+     - ``make fill-timing``, runs 054 and 055
+   * - P12
+     - With every unchanged cell held in place, a flop sized up in the ECO
+       found no gap wide enough, and the engine's first round stopped with
+       DPL-0036 (run 054).
+     - medium
+     - Cells within 15 um and 8 um of a new or resized cell may move.
+     - ECO rounds of runs 054 and 055
+   * - P13
+     - The ECO's slew rule sized only small buffers, so the top's
+       ``engine_rst_n`` kept 0.51 pF and a 2.60 ns slew behind a
+       ``sg13g2_nand2b_2`` through three rounds (run 054).
+     - medium
+     - Any other driver over its slew limit gets a ``sg13g2_buf_8`` beside
+       it.
+     - a fifth top round on the layout of run 054; the sign-off command's
+       slew check, run 055
+   * - P14
+     - A buffer that an ECO round put beside a driver broke fast hold at a
+       table SRAM's ``A_BIST_ADDR[6]`` by 0.038 ns once the net was
+       extracted, and the same round buffered one net twice, once for each
+       electrical rule (run 054).
+     - medium
+     - The last round at each level acts only on violations, without the
+       sizing, the engine gets a third round, and the slew rule skips a
+       driver that the capacitance rule has buffered.
+     - the sign-off command's hold check, run 055
+   * - P15
+     - Metal2 and Metal3 fill boxes of 4.0 um at a 5 um pitch, each kept
+       0.5 um from the next piece, tiled the pitch exactly, so pieces in two
+       diagonal cells touched at a corner. The engine failed M2Fil.a1 and
+       M2Fil.b at 8 points in the kit's extra rules (run 055).
+     - high
+     - Boxes of 3.9 um, so that a box and its spacing stay under the pitch.
+     - extra DRC rules on the engine of run 056
+   * - P16
+     - The ECO's sizing for the fill added 2,348 um2 to the engine, which
+       stands at its outline goal, and took its utilization from 53.96% to
+       54.10%, over the floorplan check's 54% (run 055).
+     - high
+     - Not fixed. A trial with ``sg13g2_buf_2`` for drive-1 buffers and a
+       load threshold of 100 fF added 887 um2 and reached 54.01%.
+     - floorplan check, runs 055 and 056

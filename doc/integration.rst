@@ -190,7 +190,7 @@ own layer, and 0.5 um on the layers above and below. At the top the
 guard takes only the top's own ports among the boundary nets. With this
 fill the kit's density rules hold on both levels, apart from TopMetal2's
 global minimum in the engine alone, which the top's straps meet over it
-(run 053). The chip's fill may add fill beside the block, outside its
+(run 055). The chip's fill may add fill beside the block, outside its
 outline. It must not add fill over the block or in the keep-out, since the
 block's density already meets the kit's rules and the block was timed with
 its own fill only.
@@ -200,10 +200,12 @@ database, without fill, and their files say so. ``make fill-timing`` adds
 the fill to a copy of each level's database as a grounded net, extracts it
 and times both levels flat and the engine alone. Grounded fill holds more
 charge than floating fill, so these figures bound the fill's load from
-above. On run 053 the engine alone keeps +0.170 ns of setup with its
-fill, and flat timing misses setup by 0.016 ns on paths from an engine
-output register through its clamp to the merge's clock gates, whose
-drivers carry over 0.25 pF. The fast corner keeps +0.029 ns of hold.
+above. The ECO sizes the drivers for that load: drive-1 cells on nets over
+80 fF go to drive 2, small buffers on paths under 0.5 ns of setup slack to
+``sg13g2_buf_4``, and slew and capacitance are judged with 15% more
+capacitance. On run 055 the engine alone keeps +0.255 ns of setup with its
+fill (+0.330 ns without), flat timing +0.269 ns (+0.417 ns without), and
+the fast corner +0.035 ns of hold, with no slew or capacitance miss.
 
 7. Test
 =======
@@ -225,10 +227,10 @@ same list with the runs that found them.
   as an extra bench, brings it to 26 of 30 in the whole runs.
 * The top's setup margin is +0.080 ns at the slow corner, on a read path
   of the merge, and the engine's +0.175 ns.
-* The sign-off runs time the block without its fill. Bounded with the
-  fill as a grounded net, the engine's setup is 5 ps under release 1.0's
-  figure and flat setup misses by 0.016 ns at the engine outputs into the
-  merge (section 6).
+* The sign-off runs time the block without its fill. Release 1.0 carries
+  no fill. The fill and the ECO that holds its load (section 6) belong to
+  the candidate of release 1.1, whose engine stands at 54.1% utilization,
+  over the 54% that its floorplan check allows (run 055).
 * The LEF closes TopMetal2 over the whole outline, and no chip-level timing
   run has read the block's views.
 * The hand-off SDC files name one reference register a clock for all three

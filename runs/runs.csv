@@ -66,3 +66,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 053,2026-12-23,15e80a9,azp_top,signoff,0.304,0.000,0.028,0,0,,release 1.1 candidate: SIGNOFF PASS (30); own checks pass but fill-timing (flat -0.016 ns with grounded fill); density misses M2.j (34.81%); with the f3fd116 fill guard on the same layout density passes (Metal2 35.20%); with it flat fill timing -0.046 ns; extra DRC rules pass (862, 0 markers)
 054,2026-12-23,615dc1b,azp_engine,6_final,0.326,0.000,0.034,0,,,ECO rounds of the run-053 engine redone with drivers sized for the fill (drive-1 cells on nets over 80 fF to drive 2; small buffers on paths under 0.5 ns to buf_4; setup margin 0.4 ns); first round stopped with DPL-0036 until neighbours of resized cells could move; engine with its fill grounded +0.255 ns (floor 0.175)
 054,2026-12-23,615dc1b,azp_top,6_final,0.508,0.000,0.018,0,,,top ECO rounds redone the same way: four slew misses on engine_rst_n left (nand2b_2 driver) and one antenna net; flat timing with both fills grounded +0.267 ns (floor 0.080) and hold +0.028 ns; a fifth round with a buf_8 beside non-buffer slew drivers cleared them; ECO in an earlier state than the commit
+055,2026-12-23,615dc1b,azp_engine,signoff,0.330,0.000,0.038,0,0,816005,release 1.1 candidate make signoff from a clean clone: SIGNOFF PASS (29); floorplan check fails on utilization 54.1% (sizing for the fill added 2348 um2); with its fill grounded +0.255 ns; density misses only TM2.c; extra DRC rules fail M2Fil.a1 and M2Fil.b at 8 points (4.0 um fill boxes); --release fails on mutants (24 of 30)
+055,2026-12-23,615dc1b,azp_top,signoff,0.476,0.000,0.035,0,0,240593,release 1.1 candidate: SIGNOFF PASS (30); every own check but the floorplan check passes; flat with both fills grounded +0.269 ns and hold +0.035 ns; density passes every rule (Metal2 37.60%); --release fails only on levels
+056,2026-12-23,5ac9468,azp_engine,6_final,0.325,0.000,0.036,0,0,814544,engine ECO rounds of run 055 redone with ECO_WEAK_BUFFER=sg13g2_buf_2 and ECO_WEAK_DRIVER_LOAD_FF=100 and 3.9 um Metal2/Metal3 fill boxes: utilization 54.01% (887 um2 over run 053); one antenna net left after the third round; extra DRC rules pass with 3.9 um fill boxes (862, 0 markers); with its fill grounded +0.249 ns

@@ -31,28 +31,27 @@ decap cells or fill. The figures in the table below come from that run
 unless a row names another.
 
 Release 1.1 adds decap cells in the rows, a density fill in each level's
-GDS, an ECO setup margin of 0.3 ns for the fill's load and a timing check
-with the fill (runs 052 and 053). Its candidate is one `make signoff
-SIGNOFF_RECORD=--record` from a clean clone of commit 15e80a9 (run 053).
+GDS, an ECO that sizes drivers for the fill's load, and a timing check with
+the fill (runs 052 to 055). Its latest candidate is one `make signoff
+SIGNOFF_RECORD=--record` from a clean clone of commit 615dc1b (run 055).
 It gives `SIGNOFF PASS` at both levels, the engine with 29 checks passed
-and the top with 30, on the GDS with fill: setup +0.294 ns and +0.304 ns,
-hold +0.034 ns and +0.028 ns, without the fill's load. Every own check of
-that run passes except `make fill-timing`, so release 1.1 is not made, and
-release 1.0 stays the release. The candidate misses three of its bars:
+and the top with 30, on the GDS with fill: setup +0.330 ns and +0.476 ns,
+hold +0.038 ns and +0.035 ns. With the fill taken as a grounded net the
+engine keeps +0.255 ns and flat timing +0.269 ns, above release 1.0's
++0.175 ns and +0.080 ns, and hold +0.035 ns. The kit's density rules pass
+at the top and, apart from TopMetal2's global minimum, which the top's
+straps meet over it, in the engine alone. 27 of the run's 28 steps pass,
+so release 1.1 is not made, and release 1.0 stays the release. The
+candidate misses these bars:
 
-* the top's Metal2 density is 34.81% against the 35% minimum (M2.j), every
-  other density rule holding at both levels but TopMetal2's global minimum
-  in the engine alone, which the top's straps meet over it. The fill guard
-  had kept the fill off every net at an engine pin; commit f3fd116 limits
-  it to the top's own ports, and with that fill on the same layout the
-  kit's density rules pass at the top, Metal2 at 35.20%, but the flat miss
-  with the fill grows to 0.046 ns (run 053, not a clean run). The flow
-  keeps that guard, since the density minimum is a rule of the layout and
-  the timing figure an upper bound of the fill's load;
-* with its fill taken as a grounded net, the engine's setup is +0.170 ns,
-  5 ps under release 1.0's +0.175 ns, and flat timing misses setup by
-  0.016 ns on paths from an engine output register to the merge's clock
-  gates, whose weak drivers carry long wires (run 053);
+* the engine's utilization is 54.1% against 52% with 2 points of
+  tolerance. The ECO's sizing added 2,348 um2 of cells, 1,770 um2 of it
+  from `sg13g2_buf_1` cells turned into `sg13g2_buf_4`, and the engine's
+  die is at its outline goal (run 055);
+* the kit's extra DRC rules fail at 8 points in the engine and 2 in the
+  top's own fill (M2Fil.a1 and M2Fil.b), where Metal2 fill pieces in
+  diagonal cells touch at a corner. Commit 5ac9468 narrows the fill boxes
+  that caused it (run 056);
 * `signoff run --release` fails at both levels on the engine's full mutant
   draw, as on release 1.0 (below).
 
@@ -89,14 +88,14 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Top DRC | clean | pass: 590 rules, 0 markers; engines and SRAMs as black boxes | whole sign-off run, run 050 |
 | Top DRC, the kit's extra rules | clean | pass: 862 rules, 0 markers, 4,451 s with four jobs | extra-rules run of its own, run 050 |
 | Density, both levels, release 1.0 | no window over a maximum | none over a maximum; every minimum missed (no fill): engine, 12 minimum rules; top, 13 | density runs of their own on the layouts of run 050, runs 050 and 051 |
-| Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.38%, Metal1 41.71%, Metal2 35.10%, Metal3 35.85%, Metal4 41.77%, Metal5 52.51%, TopMetal1 39.96% | density run of its own, run 053 |
-| Density, top with decap and fill | every rule | M2.j missed, Metal2 34.81%; Activ 37.68%, Metal1 40.02%, Metal3 35.43%, Metal4 39.88%, Metal5 48.39%, TopMetal1 40.78%, TopMetal2 41.25%; every window within its limits. With the fill guard of commit f3fd116 on the same layout: pass, Metal2 35.20% | density runs of their own, run 053 |
-| Engine DRC, the kit's extra rules, with decap and fill | clean | pass: 862 rules, 0 markers, 1,606 s with three jobs | extra-rules run of its own, run 053 |
-| Top DRC, the kit's extra rules, with fill | clean | pass: 862 rules, 0 markers, 1,640 s with three jobs | extra-rules run of its own, run 053 |
-| Top antenna, strict deck, with fill | ratio at most 200, up to 220 tolerated | pass: 4 gate shapes over 200, none over 220 | `make antenna-strict-top`, run 053 |
-| Engine setup with its fill, grounded | no smaller than release 1.0's +0.175 ns | +0.170 ns (+0.294 ns without fill) | `make fill-timing`, run 053 |
-| Flat setup and hold with both levels' fill, grounded | met | setup -0.016 ns (engine 3 output to the merge's clock gates), top alone +0.165 ns; hold +0.029 ns | `make fill-timing`, run 053 |
-| Decap capacitance | - | VDD_AZ 5.18 nF (1.294 nF per engine), VDD_AO 1.83 nF | `make decap-capacitance`, run 053 |
+| Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.18%, Metal1 41.90%, Metal2 36.97%, Metal3 37.72%, Metal4 42.67%, Metal5 53.46%, TopMetal1 40.39% | density run of its own, run 055 |
+| Density, top with decap and fill | every rule | pass: Activ 37.51%, Metal1 40.25%, Metal2 37.60%, Metal3 38.08%, Metal4 41.51%, Metal5 49.71%, TopMetal1 41.52%, TopMetal2 41.25%; every window within its limits | density run of its own, run 055 |
+| Engine DRC, the kit's extra rules, with decap and fill | clean | fail: 8 markers each of M2Fil.a1 and M2Fil.b, Metal2 fill pieces touching at a corner, 1,593 s with three jobs (run 055); pass, 862 rules, 0 markers, with the fill of run 053 | extra-rules runs of their own, runs 053 and 055 |
+| Top DRC, the kit's extra rules, with fill | clean | fail: 4 markers each of M2Fil.a1 and M2Fil.b at two points of the top's own Metal2 fill, 1,502 s with three jobs (run 055); pass, 862 rules, 0 markers, with the fill of run 053 | extra-rules runs of their own, runs 053 and 055 |
+| Top antenna, strict deck, with fill | ratio at most 200, up to 220 tolerated | pass: 2 gate shapes at 200.2, none over 220 | `make antenna-strict-top`, run 055 |
+| Engine setup with its fill, grounded | no smaller than release 1.0's +0.175 ns | +0.255 ns (+0.330 ns without fill); hold +0.039 ns | `make fill-timing`, run 055 |
+| Flat setup and hold with both levels' fill, grounded | no smaller than release 1.0's +0.080 ns, hold met | setup +0.269 ns (+0.417 ns without fill), hold +0.035 ns; no slew or capacitance miss | `make fill-timing`, run 055 |
+| Decap capacitance | - | VDD_AZ 4.95 nF (1.236 nF per engine), VDD_AO 1.78 nF | `make decap-capacitance`, run 055 |
 | Top routing, antenna, placement, macros, grid | clean | pass | whole sign-off run, run 050 |
 | Top LVS | clean | pass, 11 of 11 (291,165 instances, 10,386 nets, 171 ports) | whole sign-off run, run 050 |
 | Top gate-level runs, equivalence | every run passes, proved | 24 of 24, pass | whole sign-off run, run 050 |
@@ -135,22 +134,23 @@ check it catches 24 of 30 as well, so the configuration stands.
   catches 24 of 30 without it (run 051).
 * Release 1.0's top setup margin is +0.080 ns at the slow corner, on a
   merge read path (`u_merge.read_ptr[0]` to `u_merge.out_data[44]`). The
-  ECO margin of 0.3 ns of release 1.1 took it to +0.304 ns in the top's ECO
-  rounds (runs 052 and 053).
-* Release 1.0 carries no fill, and the candidate of release 1.1 misses
-  the top's Metal2 minimum and its timing bars with the fill (Status
-  above, run 053). A guard of every net under 1.0 ns of slack kept the
-  engine at +0.176 ns with its fill but took its Metal2 and Metal3 under
-  their minimum (run 052). The remaining flat miss lies on nets whose
-  drivers (`sg13g2_sdfrbpq_1` inside the engine, the clamp's
-  `sg13g2_and2_1` in the top) carry 0.25 pF or more; they were not
-  resized.
+  ECO of the release 1.1 candidate takes it to +0.476 ns (run 055).
+* Release 1.0 carries no fill. The candidate of release 1.1 meets its
+  density and its timing with the fill, but its engine misses the
+  floorplan check's utilization by 0.1 point, because of the ECO's sizing
+  for the fill, and its engine fill breaks two of the kit's extra Metal2
+  fill rules at 8 points (Status above, run 055). The sizing was tried on
+  the engine alone with `sg13g2_buf_2` in place of `sg13g2_buf_4` for
+  drive-1 buffers and a load threshold of 100 fF, with the narrower fill
+  boxes of commit 5ac9468 (run 056). It kept the fill timing (engine
+  +0.249 ns) and its fill passed the kit's extra rules, but it reached
+  54.01% and left one net over the antenna ratio after its last ECO round.
 * The strict antenna deck passes with four gate shapes at 200.2 and 200.5,
   between the limit of 200 and the 220 that its use here tolerates (run
   050); the sign-off command's own antenna check passes on every net.
-* The engine stands at 54.0% utilization, inside the floorplan check's 2
-  points but at their edge (specification 11.1), and its 53,377 cells are
-  above the 40,000 that the limits name.
+* In release 1.0 the engine stands at 54.0% utilization, inside the
+  floorplan check's 2 points but at their edge (specification 11.1), and
+  its 53,377 cells are above the 40,000 that the limits name.
 * The top's LEF closes TopMetal2 over the whole outline (crossing between
   straps needs the DEF or GDS), and no chip-level timing run has read the
   top's views. The hand-off SDC files name one reference register a clock
