@@ -180,8 +180,9 @@ run on a bad input each, on which they must fail. On this 15-core machine
 `make ci` took 18 to 19 minutes in CI on commits 083f0c2 and 7e950e7, most
 of it in the mutant runs, 27 to 28 minutes on commits 18cacb0 and cd599a6
 at a lower priority beside `make signoff`, 13 minutes on commit ba4b00c
-beside two DRC runs, and 12 minutes on commit cf84e59 beside density, DRC
-and release runs (15 of 15 steps passed each time).
+beside two DRC runs, 12 minutes on commit cf84e59 beside density, DRC
+and release runs, and 11 minutes on commit 7906e14 (15 of 15 steps passed
+each time).
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each, checks every final netlist and layout with the
