@@ -60,7 +60,7 @@ puts $before
 # 0.25 pF net. So each drive-1 cell on a net over ECO_WEAK_DRIVER_LOAD_FF at
 # the slow corner goes to the kit's drive-2 cell of the same function, and a
 # sg13g2_buf_1 to ECO_WEAK_BUFFER. Small buffers on paths under
-# ECO_UPSIZE_MARGIN go to sg13g2_buf_4 as well: the engine's reset tree
+# ECO_UPSIZE_MARGIN go to ECO_PATH_BUFFER: the engine's reset tree
 # into a clock gate's enable, nine buffers deep, lost 0.12 ns with the fill.
 # repair_timing would not find them, since it judges the nets that it
 # changes by a placement estimate, which showed the engine's phase lookup
@@ -96,8 +96,10 @@ if {$fill_sizing} {
 foreach path_end $path_ends {
   foreach point [get_property $path_end points] {
     set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {$cell ne "" && [get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
-      dict set path_buffers [get_full_name $cell] sg13g2_buf_4
+    if {$cell eq ""} continue
+    set master [get_property $cell ref_name]
+    if {$master in {sg13g2_buf_1 sg13g2_buf_2} && $master ne $::env(ECO_PATH_BUFFER)} {
+      dict set path_buffers [get_full_name $cell] $::env(ECO_PATH_BUFFER)
     }
   }
 }
