@@ -530,5 +530,7 @@ findings are given in the following table.
        54.10%, over the floorplan check's 54% (run 055).
      - high
      - Not fixed. A trial with ``sg13g2_buf_2`` for drive-1 buffers and a
-       load threshold of 100 fF added 887 um2 and reached 54.01%.
-     - floorplan check, runs 055 and 056
+       load threshold of 100 fF added 887 um2 and reached 54.01%. With
+       ``sg13g2_buf_2`` on slow paths too the engine came to 53.99%, but
+       its setup with the fill fell to +0.168 ns, under the +0.175 ns floor.
+     - floorplan check and ``make fill-timing``, runs 055 to 057

@@ -69,3 +69,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 055,2026-12-23,615dc1b,azp_engine,signoff,0.330,0.000,0.038,0,0,816005,release 1.1 candidate make signoff from a clean clone: SIGNOFF PASS (29); floorplan check fails on utilization 54.1% (sizing for the fill added 2348 um2); with its fill grounded +0.255 ns; density misses only TM2.c; extra DRC rules fail M2Fil.a1 and M2Fil.b at 8 points (4.0 um fill boxes); --release fails on mutants (24 of 30)
 055,2026-12-23,615dc1b,azp_top,signoff,0.476,0.000,0.035,0,0,240593,release 1.1 candidate: SIGNOFF PASS (30); every own check but the floorplan check passes; flat with both fills grounded +0.269 ns and hold +0.035 ns; density passes every rule (Metal2 37.60%); --release fails only on levels
 056,2026-12-23,5ac9468,azp_engine,6_final,0.325,0.000,0.036,0,0,814544,engine ECO rounds of run 055 redone with ECO_WEAK_BUFFER=sg13g2_buf_2 and ECO_WEAK_DRIVER_LOAD_FF=100 and 3.9 um Metal2/Metal3 fill boxes: utilization 54.01% (887 um2 over run 053); one antenna net left after the third round; extra DRC rules pass with 3.9 um fill boxes (862, 0 markers); with its fill grounded +0.249 ns
+057,2026-12-23,a459ee6,azp_engine,6_final,0.330,0.000,0.035,0,,814197,engine ECO rounds of run 055 redone with ECO_WEAK_BUFFER and ECO_PATH_BUFFER sg13g2_buf_2 and ECO_WEAK_DRIVER_LOAD_FF=100: utilization 53.99% (floorplan check passes); no antenna net left; with its fill grounded the engine falls to +0.168 ns (floor 0.175) and flat to +0.163 ns

@@ -145,6 +145,11 @@ check it catches 24 of 30 as well, so the configuration stands.
   boxes of commit 5ac9468 (run 056). It kept the fill timing (engine
   +0.249 ns) and its fill passed the kit's extra rules, but it reached
   54.01% and left one net over the antenna ratio after its last ECO round.
+  With `sg13g2_buf_2` on slow paths as well, the engine came to 53.99%
+  with no antenna net left, but its setup with the fill fell to +0.168 ns
+  against the +0.175 ns floor (run 057, commit a459ee6). The sizing that
+  holds the fill's load needs more area than the engine can spare, and
+  the choice is open.
 * The strict antenna deck passes with four gate shapes at 200.2 and 200.5,
   between the limit of 200 and the 220 that its use here tolerates (run
   050); the sign-off command's own antenna check passes on every net.
