@@ -1,5 +1,5 @@
 057 Engine under its utilization limit with the sizing for the fill
-==================================================================
+===================================================================
 
 Run 056 left the engine 0.01 point over the floorplan check's 54%, mostly
 through small buffers on slow paths turned into ``sg13g2_buf_4``. This run
