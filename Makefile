@@ -354,6 +354,16 @@ ECO_FILL_CAP_PERCENT    ?= 15
 ECO_FILL_SIZING         ?= 1
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_UPSIZE_MARGIN ECO_WEAK_DRIVER_LOAD_FF ECO_WEAK_BUFFER ECO_PATH_BUFFER ECO_FILL_CAP_PERCENT ECO_FILL_SIZING
 
+# The engine stands at its utilization goal, and the sizing above took it
+# from 53.96% to 54.10% (run 055), over the floorplan check's 54%. Its own
+# settings size less: a drive-1 cell only on a net over 100 fF,
+# sg13g2_buf_2 in place of sg13g2_buf_1, and sg13g2_buf_4 only for a small
+# buffer on a slow path that drives more than 100 fF. They gave 53.99%
+# and +0.247 ns with the fill (run 058). The top keeps the settings above.
+ENGINE_ECO_WEAK_DRIVER_LOAD_FF ?= 100
+ENGINE_ECO_WEAK_BUFFER         ?= sg13g2_buf_2
+ENGINE_ECO_SETTINGS = ECO_WEAK_DRIVER_LOAD_FF=$(ENGINE_ECO_WEAK_DRIVER_LOAD_FF) ECO_WEAK_BUFFER=$(ENGINE_ECO_WEAK_BUFFER)
+
 PYTHON      ?= python3
 GDS_TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 GDS_CELLS    = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
@@ -402,20 +412,20 @@ $(ENGINE_DIR)/5_2_route.spef: $(ENGINE_DIR)/5_2_route.odb $(call src,flow/script
 	$(call run_stage,$(ENGINE_PNR_ENV) STAGE_IN=5_2_route,flow/scripts/extract.tcl,$(ENGINE_DIR)/logs/5_2_extract.log)
 
 $(ENGINE_DIR)/5_3_eco.odb: $(ENGINE_DIR)/5_2_route.odb $(ENGINE_DIR)/5_2_route.spef $(call src,flow/scripts/eco.tcl) $(call src,flow/scripts/bus_names.tcl)
-	$(call run_stage,$(ENGINE_PNR_ENV) ECO_IN=5_2_route ECO_OUT=5_3_eco,flow/scripts/eco.tcl,$(ENGINE_DIR)/logs/5_3_eco.log)
+	$(call run_stage,$(ENGINE_PNR_ENV) $(ENGINE_ECO_SETTINGS) ECO_IN=5_2_route ECO_OUT=5_3_eco,flow/scripts/eco.tcl,$(ENGINE_DIR)/logs/5_3_eco.log)
 
 # The engine's first round routes its repaired nets again, and one of them
 # came out over the antenna ratio (run 040); the second round puts diodes on
 # what the first left, as at the top.
 $(ENGINE_DIR)/5_4_eco.odb: $(ENGINE_DIR)/5_3_eco.odb $(call src,flow/scripts/eco.tcl) $(call src,flow/scripts/bus_names.tcl)
-	$(call run_stage,$(ENGINE_PNR_ENV) ECO_IN=5_3_eco ECO_OUT=5_4_eco,flow/scripts/eco.tcl,$(ENGINE_DIR)/logs/5_4_eco.log)
+	$(call run_stage,$(ENGINE_PNR_ENV) $(ENGINE_ECO_SETTINGS) ECO_IN=5_3_eco ECO_OUT=5_4_eco,flow/scripts/eco.tcl,$(ENGINE_DIR)/logs/5_4_eco.log)
 
 # A third round acts only on violations, without the sizing for the fill,
 # and does nothing after a clean second one. A buffer that a round puts
 # beside a driver can break hold at an SRAM pin once the net is extracted
 # (run 054, at the top).
 $(ENGINE_DIR)/5_5_eco.odb: $(ENGINE_DIR)/5_4_eco.odb $(call src,flow/scripts/eco.tcl) $(call src,flow/scripts/bus_names.tcl)
-	$(call run_stage,$(ENGINE_PNR_ENV) ECO_FILL_SIZING=0 ECO_IN=5_4_eco ECO_OUT=5_5_eco,flow/scripts/eco.tcl,$(ENGINE_DIR)/logs/5_5_eco.log)
+	$(call run_stage,$(ENGINE_PNR_ENV) $(ENGINE_ECO_SETTINGS) ECO_FILL_SIZING=0 ECO_IN=5_4_eco ECO_OUT=5_5_eco,flow/scripts/eco.tcl,$(ENGINE_DIR)/logs/5_5_eco.log)
 
 $(ENGINE_DIR)/6_final.odb: $(ENGINE_DIR)/5_5_eco.odb $(call src,flow/scripts/final.tcl) $(call src,flow/scripts/bus_names.tcl)
 	$(call run_stage,$(ENGINE_ENV) FINAL_IN=5_5_eco,flow/scripts/final.tcl,$(ENGINE_DIR)/logs/6_final.log)

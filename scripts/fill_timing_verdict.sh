@@ -71,4 +71,20 @@ for figure in flat_setup flat_hold engine_setup engine_hold; do
   [ "$verdict" = PASS ] || failed=1
   say "$(printf '%-34s %10s %10s %10s  %s' "$figure" "${!with}" "${!without}" "$floor" "$verdict")"
 done
+# Slew and capacitance limits with the fill, over every flat session. The
+# flat check counts them without judging them, and a drive-1 port buffer
+# of the engine ended 0.02 pF over its limit with the fill (run 058).
+for variant in fill bare; do
+  misses=$(awk '{ for (i = 1; i < NF; i++) if ($i == "slew" || $i == "cap") { n += $(i + 1); seen++ } }
+                END { print (seen > 0) ? n + 0 : "" }' "$dir/$variant/flat/summary.txt")
+  if [ -z "$misses" ]; then
+    say "flat slew and capacitance, $variant: FAIL, not parsed"
+    failed=1
+  elif [ "$misses" -gt 0 ]; then
+    say "$(printf '%-34s %10s' "slew_cap_misses_$variant" "$misses")  FAIL"
+    failed=1
+  else
+    say "$(printf '%-34s %10s' "slew_cap_misses_$variant" 0)  PASS"
+  fi
+done
 if [ $failed = 0 ]; then say "FILL TIMING PASS"; else say "FILL TIMING FAIL"; exit 1; fi

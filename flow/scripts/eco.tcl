@@ -59,9 +59,14 @@ puts $before
 # register and its drive-1 clamp at the top lost 0.45 ns on a 0.26 and a
 # 0.25 pF net. So each drive-1 cell on a net over ECO_WEAK_DRIVER_LOAD_FF at
 # the slow corner goes to the kit's drive-2 cell of the same function, and a
-# sg13g2_buf_1 to ECO_WEAK_BUFFER. Small buffers on paths under
-# ECO_UPSIZE_MARGIN go to ECO_PATH_BUFFER: the engine's reset tree
-# into a clock gate's enable, nine buffers deep, lost 0.12 ns with the fill.
+# sg13g2_buf_1 to ECO_WEAK_BUFFER, whatever its slack: a drive-1 cell left
+# on a slack-rich path ended over its capacitance limit with the fill
+# (run 058). Small buffers on paths under ECO_UPSIZE_MARGIN go to
+# ECO_PATH_BUFFER where their net holds more than ECO_WEAK_DRIVER_LOAD_FF,
+# and to ECO_WEAK_BUFFER elsewhere, each only where that is the larger
+# buffer: the engine's reset tree into a clock gate's enable, nine buffers
+# deep, lost 0.12 ns with the fill, most of it behind its root buffer, a
+# sg13g2_buf_2 on 0.27 pF (run 057).
 # repair_timing would not find them, since it judges the nets that it
 # changes by a placement estimate, which showed the engine's phase lookup
 # met while it stayed 0.23 ns short at RC max.
@@ -93,14 +98,26 @@ set path_ends {}
 if {$fill_sizing} {
   set path_ends [find_timing_paths -path_delay max -slack_max $::env(ECO_UPSIZE_MARGIN) -group_path_count 2000 -endpoint_path_count 1]
 }
+# The cells are gathered first: a slack query between the points of the
+# path ends stopped a session here on an assertion in Path::prevArc.
+set small_buffers {}
 foreach path_end $path_ends {
   foreach point [get_property $path_end points] {
     set cell [get_cells -quiet -of_objects [get_property $point pin]]
     if {$cell eq ""} continue
     set master [get_property $cell ref_name]
-    if {$master in {sg13g2_buf_1 sg13g2_buf_2} && $master ne $::env(ECO_PATH_BUFFER)} {
-      dict set path_buffers [get_full_name $cell] $::env(ECO_PATH_BUFFER)
+    if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+      dict set small_buffers [get_full_name $cell] $master
     }
+  }
+}
+set buffer_order {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+dict for {name master} $small_buffers {
+  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set load [sta::Net_capacitance [get_nets -of_objects $output] $slow_scene max]
+  set twin [expr {$load > $::env(ECO_WEAK_DRIVER_LOAD_FF) * 1e-15 ? $::env(ECO_PATH_BUFFER) : $::env(ECO_WEAK_BUFFER)}]
+  if {[lsearch $buffer_order $twin] > [lsearch $buffer_order $master]} {
+    dict set path_buffers $name $twin
   }
 }
 puts "ECO: [dict size $weak_drivers] drive-1 cells on nets over $::env(ECO_WEAK_DRIVER_LOAD_FF) fF,\
