@@ -534,3 +534,22 @@ findings are given in the following table.
        ``sg13g2_buf_2`` on slow paths too the engine came to 53.99%, but
        its setup with the fill fell to +0.168 ns, under the +0.175 ns floor.
      - floorplan check and ``make fill-timing``, runs 055 to 057
+   * - P17
+     - The fill-timing check read the flat sessions' slack but not their
+       slew and capacitance counts, and passed a trial engine whose port
+       buffer on ``bist_enable`` and one store SRAM data pin ended over
+       their limits with the fill (run 058, trial A).
+     - medium
+     - ``make fill-timing`` fails on any slew or capacitance miss in a flat
+       session, with or without the fill.
+     - the check on the results of trial A (fails, 32 misses) and of trial
+       B (passes), run 058
+   * - P18
+     - The last ECO round at each level judges slew and capacitance without
+       the fill's 15% allowance, so a net that an earlier round's route
+       takes near its limit is not seen. In trial A an SRAM data pin driven
+       by a hold delay cell reached a slew of 0.63 ns against 0.60 ns with
+       the fill (run 058).
+     - low
+     - Not changed. ``make fill-timing`` now fails on such a miss (P17).
+     - ``make fill-timing``, run 058

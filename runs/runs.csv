@@ -70,3 +70,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 055,2026-12-23,615dc1b,azp_top,signoff,0.476,0.000,0.035,0,0,240593,release 1.1 candidate: SIGNOFF PASS (30); every own check but the floorplan check passes; flat with both fills grounded +0.269 ns and hold +0.035 ns; density passes every rule (Metal2 37.60%); --release fails only on levels
 056,2026-12-23,5ac9468,azp_engine,6_final,0.325,0.000,0.036,0,0,814544,engine ECO rounds of run 055 redone with ECO_WEAK_BUFFER=sg13g2_buf_2 and ECO_WEAK_DRIVER_LOAD_FF=100 and 3.9 um Metal2/Metal3 fill boxes: utilization 54.01% (887 um2 over run 053); one antenna net left after the third round; extra DRC rules pass with 3.9 um fill boxes (862, 0 markers); with its fill grounded +0.249 ns
 057,2026-12-23,a459ee6,azp_engine,6_final,0.330,0.000,0.035,0,,814197,engine ECO rounds of run 055 redone with ECO_WEAK_BUFFER and ECO_PATH_BUFFER sg13g2_buf_2 and ECO_WEAK_DRIVER_LOAD_FF=100: utilization 53.99% (floorplan check passes); no antenna net left; with its fill grounded the engine falls to +0.168 ns (floor 0.175) and flat to +0.163 ns
+058,2026-12-23,b52763d,azp_engine,6_final,0.316,0.000,0.033,0,,813963,trial A: engine ECO rounds of run 055 redone with the engine's own settings and a slack rule (drive-1 cells with over 1.0 ns left) in a working copy since taken out: utilization 53.98%; with its fill +0.240 ns but the bist_enable port buffer 0.32 pF over 0.30 and a store SRAM A_DIN pin 0.63 ns over 0.60 in every engine
+058,2026-12-23,cc21fb1,azp_engine,6_final,0.325,0.000,0.037,0,,814241,trial B: engine ECO rounds of run 055 redone with the flow of cc21fb1: utilization 53.99% (floorplan check limit 54%); no antenna net left; with its fill grounded +0.247 ns (floor 0.175) and flat +0.264 ns; no slew or capacitance miss
