@@ -482,7 +482,11 @@ if {$needed} {
   }
   puts "ECO: [dict size $touched] nets routed again"
 
-  global_route -end_incremental
+  # The top's second round stopped here with GRT-0232 on 666 nets of a
+  # routed database (run 059). Gcells left over capacity go to the
+  # detailed router, and the sign-off command's DRC and routing checks
+  # judge the result.
+  global_route -end_incremental -allow_congestion
   detailed_route -output_drc $reports/$::env(ECO_OUT)_drc.rpt -verbose 1
     filler_placement {sg13g2_fill_1 sg13g2_fill_2}
   global_connect
