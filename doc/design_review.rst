@@ -553,3 +553,13 @@ findings are given in the following table.
      - low
      - Not changed. ``make fill-timing`` now fails on such a miss (P17).
      - ``make fill-timing``, run 058
+   * - P19
+     - The top's second ECO round stopped in the incremental global route
+       with GRT-0232 (routing congestion too high) after it had unrouted
+       666 nets, and the whole build stopped with it (run 059).
+     - high
+     - The incremental route ends with congestion allowed, and the
+       detailed router resolves the gcells over capacity; the sign-off
+       command's DRC and routing checks judge the result.
+     - the top's rounds rerun by hand on the build of run 059, 0 detailed
+       route violations; the clean run 060

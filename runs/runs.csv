@@ -72,3 +72,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 057,2026-12-23,a459ee6,azp_engine,6_final,0.330,0.000,0.035,0,,814197,engine ECO rounds of run 055 redone with ECO_WEAK_BUFFER and ECO_PATH_BUFFER sg13g2_buf_2 and ECO_WEAK_DRIVER_LOAD_FF=100: utilization 53.99% (floorplan check passes); no antenna net left; with its fill grounded the engine falls to +0.168 ns (floor 0.175) and flat to +0.163 ns
 058,2026-12-23,b52763d,azp_engine,6_final,0.316,0.000,0.033,0,,813963,trial A: engine ECO rounds of run 055 redone with the engine's own settings and a slack rule (drive-1 cells with over 1.0 ns left) in a working copy since taken out: utilization 53.98%; with its fill +0.240 ns but the bist_enable port buffer 0.32 pF over 0.30 and a store SRAM A_DIN pin 0.63 ns over 0.60 in every engine
 058,2026-12-23,cc21fb1,azp_engine,6_final,0.325,0.000,0.037,0,,814241,trial B: engine ECO rounds of run 055 redone with the flow of cc21fb1: utilization 53.99% (floorplan check limit 54%); no antenna net left; with its fill grounded +0.247 ns (floor 0.175) and flat +0.264 ns; no slew or capacitance miss
+059,2026-12-23,cc21fb1,azp_engine,signoff,0.326,0.000,0.037,0,0,814241,release 1.1 candidate make signoff from a clean clone: engine SIGNOFF PASS (29) at 53.99% utilization; netlist and DEF equal to run 058 trial B
+059,2026-12-23,cc21fb1,azp_top,5_4_eco,,,,,,,release 1.1 candidate stopped: the top's second ECO round stopped in the incremental global route with GRT-0232; rerun by hand with the route allowed to end congested (commit 4cf9700) it routed clean and the fourth round ended at +0.430 ns setup and +0.033 ns hold with no antenna net
