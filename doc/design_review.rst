@@ -529,11 +529,17 @@ findings are given in the following table.
        stands at its outline goal, and took its utilization from 53.96% to
        54.10%, over the floorplan check's 54% (run 055).
      - high
-     - Not fixed. A trial with ``sg13g2_buf_2`` for drive-1 buffers and a
-       load threshold of 100 fF added 887 um2 and reached 54.01%. With
-       ``sg13g2_buf_2`` on slow paths too the engine came to 53.99%, but
-       its setup with the fill fell to +0.168 ns, under the +0.175 ns floor.
-     - floorplan check and ``make fill-timing``, runs 055 to 057
+     - The engine sizes with its own settings: drive-1 cells on nets over
+       100 fF go to drive 2 (``sg13g2_buf_1`` to ``sg13g2_buf_2``), and a
+       small buffer on a path under 0.5 ns goes to ``sg13g2_buf_4`` only
+       where its net holds over 100 fF. The engine comes to 53.99% and
+       keeps +0.247 ns with its fill (run 058, trial B); the clean run 060
+       repeats it and signs the engine off. Trials with ``sg13g2_buf_2``
+       alone (54.01%, run 056; +0.168 ns with the fill, run 057) and with a
+       slack rule (two nets over their limits with the fill, run 058, trial
+       A) came before.
+     - floorplan check and ``make fill-timing``, runs 055 to 058; engine
+       sign-off, run 060
    * - P17
      - The fill-timing check read the flat sessions' slack but not their
        slew and capacitance counts, and passed a trial engine whose port
@@ -562,4 +568,23 @@ findings are given in the following table.
        detailed router resolves the gcells over capacity; the sign-off
        command's DRC and routing checks judge the result.
      - the top's rounds rerun by hand on the build of run 059, 0 detailed
-       route violations; the clean run 060
+       route violations; the clean run 060 routed every round, but its
+       rounds did not converge (P20)
+   * - P20
+     - The top's ECO rounds send some nets that they route again on long
+       detours in the incremental global route. In run 060 the first round
+       left 37 signal nets with guides over 200 um beyond their pins,
+       against 4 before it; a net whose pins span 127 x 64 um ran to
+       1,000 um west along the channel, and went from 50 fF to 535 fF.
+       Setup fell from -0.323 ns to -2.368 ns at RC max and the slew misses
+       rose from 0 to 42; the second round left -0.755 ns and 92 misses,
+       the third -4.093 ns and 118, with 133 such nets.
+       The route reports two gcells over capacity (Metal3 and Metal4,
+       vertical) and 2.8% usage. The platform's layer adjustments, set in
+       the session before the incremental route, left the result the same,
+       detour for detour.
+     - high
+     - Not fixed. The round's session was rerun up to its global route on
+       the routed database of run 060, and reproduced the 37 detours.
+     - a script of its own over each net's route guides, on the databases
+       of run 060 and on the rerun

@@ -200,12 +200,23 @@ database, without fill, and their files say so. ``make fill-timing`` adds
 the fill to a copy of each level's database as a grounded net, extracts it
 and times both levels flat and the engine alone. Grounded fill holds more
 charge than floating fill, so these figures bound the fill's load from
-above. The ECO sizes the drivers for that load: drive-1 cells on nets over
-80 fF go to drive 2, small buffers on paths under 0.5 ns of setup slack to
-``sg13g2_buf_4``, and slew and capacitance are judged with 15% more
-capacitance. On run 055 the engine alone keeps +0.255 ns of setup with its
-fill (+0.330 ns without), flat timing +0.269 ns (+0.417 ns without), and
-the fast corner +0.035 ns of hold, with no slew or capacitance miss.
+above. The ECO sizes the drivers for that load. At the top, drive-1 cells
+on nets over 80 fF go to drive 2 (``sg13g2_buf_1`` to ``sg13g2_buf_4``),
+and small buffers on paths under 0.5 ns of setup slack to
+``sg13g2_buf_4``. The engine, whose die has no area to spare, takes
+drive-1 cells on nets over 100 fF to drive 2 (``sg13g2_buf_1`` to
+``sg13g2_buf_2``), and a small buffer on a path under 0.5 ns to
+``sg13g2_buf_4`` only where its net holds over 100 fF, to
+``sg13g2_buf_2`` elsewhere. Every round but the last judges slew and
+capacitance with 15% more capacitance; the last acts only on violations
+without that allowance, and ``make fill-timing`` fails on any slew or
+capacitance miss with the fill. With its fill the engine alone keeps
++0.247 ns of setup (+0.326 ns without) and +0.038 ns of hold at the fast
+corner, with no slew or capacitance miss (run 058, trial B; the engine of
+run 060 repeats its ECO rounds figure for figure). Flat timing with both
+levels' fill was +0.269 ns (+0.417 ns without) and +0.035 ns of hold on
+the candidate of run 055, with that run's engine; the top has not yet
+closed with the engine of run 060 (section 8).
 
 7. Test
 =======
@@ -229,8 +240,9 @@ same list with the runs that found them.
   of the merge, and the engine's +0.175 ns.
 * The sign-off runs time the block without its fill. Release 1.0 carries
   no fill. The fill and the ECO that holds its load (section 6) belong to
-  the candidate of release 1.1, whose engine stands at 54.1% utilization,
-  over the 54% that its floorplan check allows (run 055).
+  release 1.1, which is not made: its engine is signed off with them at
+  53.99% utilization (run 060), but the top's ECO rounds route some nets
+  again on detours of up to 1 mm and had not closed (run 060).
 * The LEF closes TopMetal2 over the whole outline, and no chip-level timing
   run has read the block's views.
 * The hand-off SDC files name one reference register a clock for all three

@@ -45,3 +45,13 @@ round  route and repair                      setup      hold slow  hold fast  an
 The global route of round 2 ended with warning GRT-0115 (congestion
 left). These are the ECO's own figures. The next clean run (run 060) takes the
 same path.
+
+Extra rules and density on trial B's engine
+-------------------------------------------
+
+The engine of run 058's trial B, whose netlist and DEF this run rebuilt
+byte for byte, was also run through the kit's extra DRC rules (the
+command line of ``make drc-extra-engine`` with three jobs, 2,053 s): 862
+rules, 0 markers. Its density run (the command line of ``make
+density-engine`` with three jobs, 587 s) missed TM2.c alone, TopMetal2's
+global minimum, which the top's straps meet over the engine.

@@ -32,28 +32,34 @@ unless a row names another.
 
 Release 1.1 adds decap cells in the rows, a density fill in each level's
 GDS, an ECO that sizes drivers for the fill's load, and a timing check with
-the fill (runs 052 to 055). Its latest candidate is one `make signoff
-SIGNOFF_RECORD=--record` from a clean clone of commit 615dc1b (run 055).
-It gives `SIGNOFF PASS` at both levels, the engine with 29 checks passed
-and the top with 30, on the GDS with fill: setup +0.330 ns and +0.476 ns,
-hold +0.038 ns and +0.035 ns. With the fill taken as a grounded net the
-engine keeps +0.255 ns and flat timing +0.269 ns, above release 1.0's
-+0.175 ns and +0.080 ns, and hold +0.035 ns. The kit's density rules pass
-at the top and, apart from TopMetal2's global minimum, which the top's
-straps meet over it, in the engine alone. 27 of the run's 28 steps pass,
-so release 1.1 is not made, and release 1.0 stays the release. The
-candidate misses these bars:
+the fill (runs 052 to 060). It is not made yet, and release 1.0 stays the
+release. Its latest candidate is one `make signoff SIGNOFF_RECORD=--record`
+from a clean clone of commit cc4ac19 (run 060), which was stopped in the
+top's ECO rounds. What stands of release 1.1:
 
-* the engine's utilization is 54.1% against 52% with 2 points of
-  tolerance. The ECO's sizing added 2,348 um2 of cells, 1,770 um2 of it
-  from `sg13g2_buf_1` cells turned into `sg13g2_buf_4`, and the engine's
-  die is at its outline goal (run 055);
-* the kit's extra DRC rules fail at 8 points in the engine and 2 in the
-  top's own fill (M2Fil.a1 and M2Fil.b), where Metal2 fill pieces in
-  diagonal cells touch at a corner. Commit 5ac9468 narrows the fill boxes
-  that caused it (run 056);
-* `signoff run --release` fails at both levels on the engine's full mutant
-  draw, as on release 1.0 (below).
+* The engine passes on that run. It gives `SIGNOFF PASS` (28 checks
+  passed, `lock` not applicable in a clone): setup +0.326 ns at the slow
+  corner, hold +0.037 ns at the fast corner, 6.88 mW, utilization 53.99%
+  against the floorplan check's 54%, DRC (590 rules) and LVS clean on the
+  GDS with its fill. On the same layout the kit's extra DRC rules pass
+  (862 rules, 0 markers) and its density rules miss only TopMetal2's
+  global minimum, which the top's straps meet over the engine. With its
+  fill taken as a grounded net the engine alone keeps +0.247 ns of setup,
+  above release 1.0's +0.175 ns, with no slew or capacitance miss (run
+  058, trial B, whose ECO rounds run 060 repeats figure for figure). The
+  own checks that read the final top, the engine's scan run and
+  `make fill-timing` among them, did not run in run 060.
+* The top is open. In run 060 its first three ECO rounds took setup from
+  -0.323 ns to -2.368 ns, -0.755 ns and -4.093 ns at RC max, with 42, 92
+  and 118 slew misses, and the run was stopped as not converging. The
+  worst misses lie on nets that the rounds' incremental global route sent
+  on detours of up to 1 mm along the channels: 37 nets reach over 200 um beyond their pins after the first
+  round, against 4 in the routed database before it, and one whose pins
+  span 127 x 64 um went from 50 fF to 535 fF (review row P20). Run 055's top, built with the
+  engine of that run, passed with +0.476 ns and its fill; the top has not
+  been built and signed off with the engine of run 058.
+* `signoff run --release` fails at the engine on its full mutant draw
+  only, as on release 1.0 (below).
 
 The sign-off configurations leave out the kit's extra DRC rules, as a
 release of over 10,000 cells does, and the density rules. Both run on the
@@ -80,7 +86,7 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Engine gate-level runs from random starts | every run passes | 24 of 24 | whole sign-off run, run 050 |
 | Engine power at the workload | - | 6.85 mW (typical) | whole sign-off run, run 050 |
 | Engine static drop, its own share | 0.4% | 0.013% (VDD), 0.008% (VSS) | whole sign-off run, run 050 |
-| Engine utilization | 52% with 2 points of tolerance (specification 11.1) | 54.0% on the final layout | floorplan check, run 050 |
+| Engine utilization | 52% with 2 points of tolerance (specification 11.1) | 54.0% on the final layout (run 050); 53.99% with decap, fill and the fill sizing (floorplan check, run 058; sign-off figure, run 060) | floorplan check, runs 050 and 058 |
 | Engine size | about 20,000 cells (estimate) | 53,377 cells routed, corrected in the specification | run 043 |
 | Top setup, every mode, slow corner, RC max | met | +0.080 ns (func, engines_off, mbist; `u_merge.read_ptr[0]` to `u_merge.out_data[44]`); scan_shift +5.441 ns | whole sign-off run, run 050 |
 | Top hold, fast corner, RC min | met | +0.032 ns | whole sign-off run, run 050 |
@@ -88,13 +94,13 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Top DRC | clean | pass: 590 rules, 0 markers; engines and SRAMs as black boxes | whole sign-off run, run 050 |
 | Top DRC, the kit's extra rules | clean | pass: 862 rules, 0 markers, 4,451 s with four jobs | extra-rules run of its own, run 050 |
 | Density, both levels, release 1.0 | no window over a maximum | none over a maximum; every minimum missed (no fill): engine, 12 minimum rules; top, 13 | density runs of their own on the layouts of run 050, runs 050 and 051 |
-| Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.18%, Metal1 41.90%, Metal2 36.97%, Metal3 37.72%, Metal4 42.67%, Metal5 53.46%, TopMetal1 40.39% | density run of its own, run 055 |
+| Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.25%, GatPoly 22.61%, Metal1 41.83%, Metal2 36.61%, Metal3 37.47%, Metal4 42.46%, Metal5 53.24%, TopMetal1 40.26%; 1,244 s with three jobs | density run of its own, run 060 |
 | Density, top with decap and fill | every rule | pass: Activ 37.51%, Metal1 40.25%, Metal2 37.60%, Metal3 38.08%, Metal4 41.51%, Metal5 49.71%, TopMetal1 41.52%, TopMetal2 41.25%; every window within its limits | density run of its own, run 055 |
-| Engine DRC, the kit's extra rules, with decap and fill | clean | fail: 8 markers each of M2Fil.a1 and M2Fil.b, Metal2 fill pieces touching at a corner, 1,593 s with three jobs (run 055); pass, 862 rules, 0 markers, with the fill of run 053 | extra-rules runs of their own, runs 053 and 055 |
-| Top DRC, the kit's extra rules, with fill | clean | fail: 4 markers each of M2Fil.a1 and M2Fil.b at two points of the top's own Metal2 fill, 1,502 s with three jobs (run 055); pass, 862 rules, 0 markers, with the fill of run 053 | extra-rules runs of their own, runs 053 and 055 |
+| Engine DRC, the kit's extra rules, with decap and fill | clean | pass: 862 rules, 0 markers, 3,154 s with three jobs (run 060); run 055's fill failed M2Fil.a1 and M2Fil.b at 8 points, mended by narrower fill boxes | extra-rules runs of their own, runs 055 and 060 |
+| Top DRC, the kit's extra rules, with fill | clean | fail: 4 markers each of M2Fil.a1 and M2Fil.b at two points of the top's own Metal2 fill, 1,502 s with three jobs (run 055); pass, 862 rules, 0 markers, with the fill of run 053; not yet run with the narrower fill boxes | extra-rules runs of their own, runs 053 and 055 |
 | Top antenna, strict deck, with fill | ratio at most 200, up to 220 tolerated | pass: 2 gate shapes at 200.2, none over 220 | `make antenna-strict-top`, run 055 |
-| Engine setup with its fill, grounded | no smaller than release 1.0's +0.175 ns | +0.255 ns (+0.330 ns without fill); hold +0.039 ns | `make fill-timing`, run 055 |
-| Flat setup and hold with both levels' fill, grounded | no smaller than release 1.0's +0.080 ns, hold met | setup +0.269 ns (+0.417 ns without fill), hold +0.035 ns; no slew or capacitance miss | `make fill-timing`, run 055 |
+| Engine setup with its fill, grounded | no smaller than release 1.0's +0.175 ns | +0.247 ns (+0.326 ns without fill); hold +0.038 ns; no slew or capacitance miss | `make fill-timing`, run 058 (trial B, the engine of run 060) |
+| Flat setup and hold with both levels' fill, grounded | no smaller than release 1.0's +0.080 ns, hold met | setup +0.269 ns (+0.417 ns without fill), hold +0.035 ns, no slew or capacitance miss, on run 055's candidate; open for the engine of run 060, whose top has not closed (Status) | `make fill-timing`, run 055 |
 | Decap capacitance | - | VDD_AZ 4.95 nF (1.236 nF per engine), VDD_AO 1.78 nF | `make decap-capacitance`, run 055 |
 | Top routing, antenna, placement, macros, grid | clean | pass | whole sign-off run, run 050 |
 | Top LVS | clean | pass, 11 of 11 (291,165 instances, 10,386 nets, 171 ports) | whole sign-off run, run 050 |
@@ -115,7 +121,7 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Outline | 1:1 to 1.3:1, the die area of specification 14.3 | 1.026 (3010.08 x 3088.68 um), die-area goal met at both levels | specification 14.3, run 050 |
 | Southwest keep-out, 200 x 200 um | empty | empty | floorplan check, final layouts, run 050 |
 | Channels between partitions | at most 40 um | 40 um | floorplan check, final layouts, run 050 |
-| `make signoff` from a clean clone | about five hours | 1 hour 48 minutes (6,474 s), 25 of 25 steps passed | run 050 |
+| `make signoff` from a clean clone | about five hours | 1 hour 48 minutes (6,474 s), 25 of 25 steps passed (run 050); run 060 was stopped after about 4 hours 45 minutes in the top's third ECO round, its engine build taking 7,524 s against 3,622 s in run 059 | runs 050 and 060 |
 
 ## Open items
 
@@ -135,27 +141,26 @@ check it catches 24 of 30 as well, so the configuration stands.
 * Release 1.0's top setup margin is +0.080 ns at the slow corner, on a
   merge read path (`u_merge.read_ptr[0]` to `u_merge.out_data[44]`). The
   ECO of the release 1.1 candidate takes it to +0.476 ns (run 055).
-* Release 1.0 carries no fill. The candidate of release 1.1 meets its
-  density and its timing with the fill, but its engine misses the
-  floorplan check's utilization by 0.1 point, because of the ECO's sizing
-  for the fill, and its engine fill breaks two of the kit's extra Metal2
-  fill rules at 8 points (Status above, run 055). The sizing was tried on
-  the engine alone with `sg13g2_buf_2` in place of `sg13g2_buf_4` for
-  drive-1 buffers and a load threshold of 100 fF, with the narrower fill
-  boxes of commit 5ac9468 (run 056). It kept the fill timing (engine
-  +0.249 ns) and its fill passed the kit's extra rules, but it reached
-  54.01% and left one net over the antenna ratio after its last ECO round.
-  With `sg13g2_buf_2` on slow paths as well, the engine came to 53.99%
-  with no antenna net left, but its setup with the fill fell to +0.168 ns
-  against the +0.175 ns floor (run 057, commit a459ee6). The sizing that
-  holds the fill's load needs more area than the engine can spare, and
-  the choice is open.
+* Release 1.0 carries no fill. Release 1.1, which adds it, is not made.
+  Its engine passes sign-off (Status above, run 060): the sizing for the fill's
+  load that keeps the engine under the floorplan check's 54% took four
+  trials (runs 055 to 058). Its top is open: in run 060 the top's ECO
+  rounds route some nets again on detours of up to 1 mm through the
+  channels, and setup stood at -4.093 ns with 118 slew misses after the
+  third of four rounds, when the run was stopped. The incremental global route reports two gcells
+  over capacity, and its cause is not found (review row P20). The top's
+  fill has not been run through the kit's extra rules with the narrower
+  fill boxes of commit 5ac9468.
+* The last ECO round at each level judges slew and capacitance without
+  the fill's 15% allowance (review row P18); `make fill-timing` fails on
+  any such miss with the fill.
 * The strict antenna deck passes with four gate shapes at 200.2 and 200.5,
   between the limit of 200 and the 220 that its use here tolerates (run
   050); the sign-off command's own antenna check passes on every net.
 * In release 1.0 the engine stands at 54.0% utilization, inside the
   floorplan check's 2 points but at their edge (specification 11.1), and
-  its 53,377 cells are above the 40,000 that the limits name.
+  its 53,377 cells are above the 40,000 that the limits name; the engine
+  of run 060 stands at 53.99%.
 * The top's LEF closes TopMetal2 over the whole outline (crossing between
   straps needs the DEF or GDS), and no chip-level timing run has read the
   top's views. The hand-off SDC files name one reference register a clock
@@ -235,6 +240,7 @@ the kit's density rules. Other targets are listed in the following table.
 | `make fourstate-rtl`, `fourstate-bad` | the four-state simulation of the elaborated RTL |
 | `make snapshot-reset`, `snapshot-reset-bad` | status captures corrupted as a core reset at the capture edge would leave them, with `NEXT_GROUP` read over the ring |
 | `make pictures` | the layout pictures in `runs/` |
+| `DETOUR_DB=DB openroad -exit scripts/route_detours.tcl` | a report of the signal nets whose route guides reach over 200 um (`DETOUR_UM`) beyond their pins |
 | `make model-check`, `model-report`, `cases` | the model's checks, its SFDR report and the bench cases |
 | `make bench-engine` | the engine bench at `FFT_LENGTH` 8, 16 and 32 |
 
