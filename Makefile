@@ -257,7 +257,7 @@ TOP_ENV = SCAN_CHAINS=4 SCAN_DOMAINS="clk {16 17 18} ring_clk {19}" CORNERS="slo
   PLACE_DENSITY=0.55 MAX_UTILIZATION=95 LEVEL=azp_top LEVEL_DIR=$(TOP_DIR) SYNTH_ODB=$(TOP_SYNTH) SDC_FILES="$(TOP_SDC)" \
   STRAP_PITCH=$(STRAP_PITCH) COLUMN_CHANNEL=$(COLUMN_CHANNEL) GRT_ADJUST="$(TOP_GRT_ADJUST)" GRT_INCREMENTAL=0 \
   GRT_ANTENNA_REPAIR=1 DRT_ANTENNA_ROUNDS=0 ECO_ANTENNA_REPAIR=1 ECO_DRIVER_BUFFERS=1 ECO_MACRO_OUTPUT_LOAD_FF=$(TOP_MACRO_OUTPUT_LOAD_FF) SWITCHED_BLOCKS=azp_engine REPAIR_TIMING_FLAGS=-skip_pin_swap \
-  ENGINE_INPUT_SPAN=$(ENGINE_INPUT_SPAN) ENGINE_OUTPUT_SPAN=$(ENGINE_OUTPUT_SPAN)
+  ENGINE_INPUT_SPAN=$(ENGINE_INPUT_SPAN) ENGINE_OUTPUT_SPAN=$(ENGINE_OUTPUT_SPAN) ECO_GLOBAL_ROUTE=full
 
 # The top's cells are sparse, so pin access crowds its Metal2 and Metal3
 # less than the engine's. Lower adjustments there gave the vertical nets
@@ -352,7 +352,10 @@ ECO_WEAK_BUFFER         ?= sg13g2_buf_4
 ECO_PATH_BUFFER         ?= sg13g2_buf_4
 ECO_FILL_CAP_PERCENT    ?= 15
 ECO_FILL_SIZING         ?= 1
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_UPSIZE_MARGIN ECO_WEAK_DRIVER_LOAD_FF ECO_WEAK_BUFFER ECO_PATH_BUFFER ECO_FILL_CAP_PERCENT ECO_FILL_SIZING
+# The route that a round gives the nets it routes again: incremental, or
+# full, a full global route after the incremental one (the top, below).
+ECO_GLOBAL_ROUTE        ?= incremental
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_UPSIZE_MARGIN ECO_WEAK_DRIVER_LOAD_FF ECO_WEAK_BUFFER ECO_PATH_BUFFER ECO_FILL_CAP_PERCENT ECO_FILL_SIZING ECO_GLOBAL_ROUTE
 
 # The engine stands at its utilization goal, and the sizing above took it
 # from 53.96% to 54.10% (run 055), over the floorplan check's 54%. Its own

@@ -486,7 +486,19 @@ if {$needed} {
   # routed database (run 059). Gcells left over capacity go to the
   # detailed router, and the sign-off command's DRC and routing checks
   # judge the result.
+  # At the top, the incremental route sent some of the nets that it routed
+  # again on detours of up to 1 mm along the channels: 37 nets with guides
+  # over 200 um beyond their pins after the first round, against 4 before
+  # it, and setup fell from -0.323 ns to -2.368 ns (run 060). A full global
+  # route after it, with ECO_GLOBAL_ROUTE=full, gave guides to every net,
+  # no gcell over capacity and 4 such nets, and the same round ended at
+  # +0.120 ns with 2 slew misses (run 061).
   global_route -end_incremental -allow_congestion
+  if {$::env(ECO_GLOBAL_ROUTE) eq "full"} {
+    global_route -allow_congestion
+  } elseif {$::env(ECO_GLOBAL_ROUTE) ne "incremental"} {
+    error "ECO: ECO_GLOBAL_ROUTE is '$::env(ECO_GLOBAL_ROUTE)', not incremental or full"
+  }
   detailed_route -output_drc $reports/$::env(ECO_OUT)_drc.rpt -verbose 1
     filler_placement {sg13g2_fill_1 sg13g2_fill_2}
   global_connect
