@@ -584,7 +584,10 @@ findings are given in the following table.
        the session before the incremental route, left the result the same,
        detour for detour.
      - high
-     - Not fixed. The round's session was rerun up to its global route on
-       the routed database of run 060, and reproduced the 37 detours.
-     - a script of its own over each net's route guides, on the databases
-       of run 060 and on the rerun
+     - The top's rounds end with a full global route after the incremental
+       one (``ECO_GLOBAL_ROUTE=full``). On run 060's first round it left 4
+       such nets and no gcell over capacity, and setup +0.120 ns with 2
+       slew misses (run 061). The later rounds and a clean run are still
+       to run with it.
+     - ``scripts/route_detours.tcl`` on the databases of runs 060 and 061;
+       the first round rerun, run 061

@@ -241,8 +241,10 @@ same list with the runs that found them.
 * The sign-off runs time the block without its fill. Release 1.0 carries
   no fill. The fill and the ECO that holds its load (section 6) belong to
   release 1.1, which is not made: its engine is signed off with them at
-  53.99% utilization (run 060), but the top's ECO rounds route some nets
-  again on detours of up to 1 mm and had not closed (run 060).
+  53.99% utilization (run 060), but the top's ECO rounds routed some nets
+  again on detours of up to 1 mm and did not close (run 060). A full
+  global route at the end of each top round mends the first round (run
+  061); the top has not been rebuilt with it.
 * The LEF closes TopMetal2 over the whole outline, and no chip-level timing
   run has read the block's views.
 * The hand-off SDC files name one reference register a clock for all three

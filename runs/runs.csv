@@ -76,3 +76,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 059,2026-12-23,cc21fb1,azp_top,5_4_eco,,,,,,,release 1.1 candidate stopped: the top's second ECO round stopped in the incremental global route with GRT-0232; rerun by hand with the route allowed to end congested (commit 4cf9700) it routed clean and the fourth round ended at +0.430 ns setup and +0.033 ns hold with no antenna net
 060,2026-12-24,cc4ac19,azp_engine,signoff,0.326,0.000,0.037,0,0,814241,release 1.1 candidate make signoff from a clean clone: engine SIGNOFF PASS (28; lock not applicable in a clone) at 53.99% utilization; extra DRC 862 rules 0 markers; density only TM2.c; --release fails on mutants alone (24 of 30)
 060,2026-12-24,cc4ac19,azp_top,5_5_eco,-4.093,,-0.990,,0,,release 1.1 candidate: the top's three ECO rounds left -2.368, -0.755 and -4.093 ns with 42, 92 and 118 slew misses; nets routed again on detours up to 1 mm (37, 59 and 133 nets over 200 um beyond their pins); stopped as not converging
+061,2026-12-24,69722b6,azp_top,5_3_eco,0.120,,0.010,0,0,,first ECO round of run 060's top redone with a full global route after the incremental one: 4 nets with guides over 200 um beyond their pins (37 with the incremental route alone), 2 slew and 1 capacitance misses, 38 antenna nets; later rounds not run

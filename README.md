@@ -32,7 +32,7 @@ unless a row names another.
 
 Release 1.1 adds decap cells in the rows, a density fill in each level's
 GDS, an ECO that sizes drivers for the fill's load, and a timing check with
-the fill (runs 052 to 060). It is not made yet, and release 1.0 stays the
+the fill (runs 052 to 061). It is not made yet, and release 1.0 stays the
 release. Its latest candidate is one `make signoff SIGNOFF_RECORD=--record`
 from a clean clone of commit cc4ac19 (run 060), which was stopped in the
 top's ECO rounds. What stands of release 1.1:
@@ -55,9 +55,13 @@ top's ECO rounds. What stands of release 1.1:
   worst misses lie on nets that the rounds' incremental global route sent
   on detours of up to 1 mm along the channels: 37 nets reach over 200 um beyond their pins after the first
   round, against 4 in the routed database before it, and one whose pins
-  span 127 x 64 um went from 50 fF to 535 fF (review row P20). Run 055's top, built with the
-  engine of that run, passed with +0.476 ns and its fill; the top has not
-  been built and signed off with the engine of run 058.
+  span 127 x 64 um went from 50 fF to 535 fF (review row P20). Commit
+  69722b6 ends the top's rounds with a full global route after the
+  incremental one. Rerun so, the first round left 4 such nets and ended at
+  +0.120 ns with 2 slew misses (run 061); its later rounds and a clean
+  run with it have not run. Run 055's top, built with the engine of that
+  run, passed with +0.476 ns and its fill; the top has not been built and
+  signed off with the engine of run 058.
 * `signoff run --release` fails at the engine on its full mutant draw
   only, as on release 1.0 (below).
 
@@ -147,8 +151,11 @@ check it catches 24 of 30 as well, so the configuration stands.
   trials (runs 055 to 058). Its top is open: in run 060 the top's ECO
   rounds route some nets again on detours of up to 1 mm through the
   channels, and setup stood at -4.093 ns with 118 slew misses after the
-  third of four rounds, when the run was stopped. The incremental global route reports two gcells
-  over capacity, and its cause is not found (review row P20). The top's
+  third of four rounds, when the run was stopped. The incremental global
+  route reported two gcells over capacity, and why it detours so far is
+  not found; a full global route after it took the first round to
+  +0.120 ns (run 061, commit 69722b6, review row P20), and the remaining
+  rounds and the clean run are still to run. The top's
   fill has not been run through the kit's extra rules with the narrower
   fill boxes of commit 5ac9468.
 * The last ECO round at each level judges slew and capacitance without
