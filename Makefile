@@ -469,8 +469,16 @@ $(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_4_eco.odb $(call src,flow/scripts/eco.tcl) 
 $(TOP_DIR)/5_6_eco.odb: $(TOP_DIR)/5_5_eco.odb $(call src,flow/scripts/eco.tcl) $(call src,flow/scripts/bus_names.tcl)
 	$(call run_stage,$(TOP_PNR_ENV) ECO_ANTENNA_REPAIR=gates ECO_FILL_SIZING=0 ECO_IN=5_5_eco ECO_OUT=5_6_eco,flow/scripts/eco.tcl,$(TOP_DIR)/logs/5_6_eco.log)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_6_eco.odb $(call src,flow/scripts/final.tcl) $(call src,flow/scripts/bus_names.tcl)
-	$(call run_stage,$(TOP_ENV) FINAL_IN=5_6_eco,flow/scripts/final.tcl,$(TOP_DIR)/logs/6_final.log)
+# A fifth round of the same kind, which does nothing after a clean fourth
+# one. With the full global route of each round, the detailed router also
+# routes again nets that no round touched, where they pass its repair
+# windows: in run 062's fourth round an isolation enable net that kept its
+# cells came out at 221.8 on Metal4 against 200.
+$(TOP_DIR)/5_7_eco.odb: $(TOP_DIR)/5_6_eco.odb $(call src,flow/scripts/eco.tcl) $(call src,flow/scripts/bus_names.tcl)
+	$(call run_stage,$(TOP_PNR_ENV) ECO_ANTENNA_REPAIR=gates ECO_FILL_SIZING=0 ECO_IN=5_6_eco ECO_OUT=5_7_eco,flow/scripts/eco.tcl,$(TOP_DIR)/logs/5_7_eco.log)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_7_eco.odb $(call src,flow/scripts/final.tcl) $(call src,flow/scripts/bus_names.tcl)
+	$(call run_stage,$(TOP_ENV) FINAL_IN=5_7_eco,flow/scripts/final.tcl,$(TOP_DIR)/logs/6_final.log)
 
 $(TOP_DIR)/6_nofill.gds: $(TOP_DIR)/6_final.odb $(ENGINE_DIR)/6_final.gds
 	$(call write_gds,$(TOP_DIR),azp_top,$(GDS_TECH_LEF) $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(ENGINE_LEF),$(GDS_CELLS) $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(ENGINE_DIR)/6_final.gds)
@@ -489,7 +497,7 @@ $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.def: $(TOP_DIR)/6_final.odb ;
 eco-engine:   $(ENGINE_DIR)/5_5_eco.odb
 final-engine: $(ENGINE_DIR)/6_final.gds
 route-top:    $(TOP_DIR)/5_2_route.odb
-eco-top:      $(TOP_DIR)/5_6_eco.odb
+eco-top:      $(TOP_DIR)/5_7_eco.odb
 final-top:    $(TOP_DIR)/6_final.gds
 
 # Hand-off views of the top for the chip: its LEF abstract and a Liberty view

@@ -590,4 +590,19 @@ findings are given in the following table.
        slew misses (run 061). The later rounds and a clean run are still
        to run with it.
      - ``scripts/route_detours.tcl`` on the databases of runs 060 and 061;
-       the first round rerun, run 061
+       the first round rerun, run 061; the clean run 062, whose four top
+       rounds converged (+0.466 ns, 4 such nets)
+   * - P21
+     - With a full global route in every top round, the detailed router
+       also routes again nets that no round touched where they pass its
+       repair windows. In run 062 the fourth round, the last, put diodes on
+       the one net over the antenna ratio and left another, an isolation
+       enable net whose cells had not moved, at 221.8 on Metal4 against
+       200, so the top's antenna check fails.
+     - high
+     - A fifth top round of the same kind, which does nothing after a
+       clean fourth one. On run 060's database, whose rounds run 062
+       repeats figure for figure, it left no antenna net and setup
+       +0.466 ns (run 062).
+     - the fifth round on run 060's database, run 062; the build of run
+       063
