@@ -587,8 +587,9 @@ findings are given in the following table.
      - The top's rounds end with a full global route after the incremental
        one (``ECO_GLOBAL_ROUTE=full``). On run 060's first round it left 4
        such nets and no gcell over capacity, and setup +0.120 ns with 2
-       slew misses (run 061). The later rounds and a clean run are still
-       to run with it.
+       slew misses (run 061). In the clean run 062 the four rounds went
+       to +0.120, +0.345, +0.283 and +0.466 ns with no slew miss after the
+       first.
      - ``scripts/route_detours.tcl`` on the databases of runs 060 and 061;
        the first round rerun, run 061; the clean run 062, whose four top
        rounds converged (+0.466 ns, 4 such nets)

@@ -212,11 +212,9 @@ capacitance with 15% more capacitance; the last acts only on violations
 without that allowance, and ``make fill-timing`` fails on any slew or
 capacitance miss with the fill. With its fill the engine alone keeps
 +0.247 ns of setup (+0.326 ns without) and +0.038 ns of hold at the fast
-corner, with no slew or capacitance miss (run 058, trial B; the engine of
-run 060 repeats its ECO rounds figure for figure). Flat timing with both
-levels' fill was +0.269 ns (+0.417 ns without) and +0.035 ns of hold on
-the candidate of run 055, with that run's engine; the top has not yet
-closed with the engine of run 060 (section 8).
+corner, with no slew or capacitance miss. Flat timing with both levels'
+fill gives +0.264 ns of setup (+0.413 ns without) and +0.036 ns of hold
+(run 062, whose top fails on one antenna net, section 8).
 
 7. Test
 =======
@@ -241,10 +239,9 @@ same list with the runs that found them.
 * The sign-off runs time the block without its fill. Release 1.0 carries
   no fill. The fill and the ECO that holds its load (section 6) belong to
   release 1.1, which is not made: its engine is signed off with them at
-  53.99% utilization (run 060), but the top's ECO rounds routed some nets
-  again on detours of up to 1 mm and did not close (run 060). A full
-  global route at the end of each top round mends the first round (run
-  061); the top has not been rebuilt with it.
+  53.99% utilization, and its top fails only on one net over the antenna
+  ratio (run 062). A fifth top ECO round mends that net on an equal
+  database; the top has not been through a whole run with it.
 * The LEF closes TopMetal2 over the whole outline, and no chip-level timing
   run has read the block's views.
 * The hand-off SDC files name one reference register a clock for all three

@@ -5,8 +5,11 @@
 ENGINE_FINAL_NETLIST ?= $(ENGINE_DIR)/6_final.v
 TOP_FINAL_NETLIST    ?= $(TOP_DIR)/6_final.v
 
+# The time-out only catches a hung simulation. The run took 681 s alone in
+# run 044 and timed out at 1,200 s beside the last group of make signoff in
+# run 062, on a machine then about half as fast.
 FOURSTATE_NETLIST_DIR = $(abspath $(BUILD))/fourstate_netlist
-FOURSTATE_NETLIST_RUN = ENGINE_NETLIST=$(ENGINE_FINAL_NETLIST) PDK_ROOT=$(PDK_ROOT) TIME_LIMIT=1200 \
+FOURSTATE_NETLIST_RUN = ENGINE_NETLIST=$(ENGINE_FINAL_NETLIST) PDK_ROOT=$(PDK_ROOT) TIME_LIMIT=3000 \
                         tests/fourstate_netlist/run_fourstate_netlist.sh
 
 .PHONY: fourstate-netlist fourstate-netlist-bad

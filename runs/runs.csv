@@ -77,3 +77,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 060,2026-12-24,cc4ac19,azp_engine,signoff,0.326,0.000,0.037,0,0,814241,release 1.1 candidate make signoff from a clean clone: engine SIGNOFF PASS (28; lock not applicable in a clone) at 53.99% utilization; extra DRC 862 rules 0 markers; density only TM2.c; --release fails on mutants alone (24 of 30)
 060,2026-12-24,cc4ac19,azp_top,5_5_eco,-4.093,,-0.990,,0,,release 1.1 candidate: the top's three ECO rounds left -2.368, -0.755 and -4.093 ns with 42, 92 and 118 slew misses; nets routed again on detours up to 1 mm (37, 59 and 133 nets over 200 um beyond their pins); stopped as not converging
 061,2026-12-24,69722b6,azp_top,5_3_eco,0.120,,0.010,0,0,,first ECO round of run 060's top redone with a full global route after the incremental one: 4 nets with guides over 200 um beyond their pins (37 with the incremental route alone), 2 slew and 1 capacitance misses, 38 antenna nets; later rounds not run
+062,2026-12-24,d730d55,azp_engine,signoff,0.326,0.000,0.037,0,0,814241,release 1.1 candidate make signoff from a clean clone: engine SIGNOFF PASS (28; lock not applicable in a clone); netlist and DEF equal to run 060 and GDS equal in content; density only TM2.c; --release fails on mutants alone (24 of 30)
+062,2026-12-24,d730d55,azp_top,signoff,0.466,0.000,0.031,0,0,238570,release 1.1 candidate: four ECO rounds with a full global route converged (+0.120 +0.345 +0.283 +0.466 ns); SIGNOFF FAIL on antenna alone (net1510 at 222.71 on Metal4); flat with both fills grounded +0.264 ns and hold +0.036 ns; fourstate-netlist timed out at 1200 s beside the last group and passed alone in 978 s
+062,2026-12-24,6c45ef8,azp_top,5_7_eco,0.466,,0.031,0,0,,fifth ECO round of the antenna kind by hand on run 060's database (rounds 1 to 4 equal to run 062's): 6 diodes and 18 nets routed again; no antenna net; no slew or capacitance miss

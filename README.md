@@ -32,36 +32,38 @@ unless a row names another.
 
 Release 1.1 adds decap cells in the rows, a density fill in each level's
 GDS, an ECO that sizes drivers for the fill's load, and a timing check with
-the fill (runs 052 to 061). It is not made yet, and release 1.0 stays the
+the fill (runs 052 to 062). It is not made yet, and release 1.0 stays the
 release. Its latest candidate is one `make signoff SIGNOFF_RECORD=--record`
-from a clean clone of commit cc4ac19 (run 060), which was stopped in the
-top's ECO rounds. What stands of release 1.1:
+from a clean clone of commit d730d55 (run 062), which ran to its end. What
+stands of release 1.1:
 
 * The engine passes on that run. It gives `SIGNOFF PASS` (28 checks
   passed, `lock` not applicable in a clone): setup +0.326 ns at the slow
   corner, hold +0.037 ns at the fast corner, 6.88 mW, utilization 53.99%
   against the floorplan check's 54%, DRC (590 rules) and LVS clean on the
-  GDS with its fill. On the same layout the kit's extra DRC rules pass
-  (862 rules, 0 markers) and its density rules miss only TopMetal2's
-  global minimum, which the top's straps meet over the engine. With its
-  fill taken as a grounded net the engine alone keeps +0.247 ns of setup,
-  above release 1.0's +0.175 ns, with no slew or capacitance miss (run
-  058, trial B, whose ECO rounds run 060 repeats figure for figure). The
-  own checks that read the final top, the engine's scan run and
-  `make fill-timing` among them, did not run in run 060.
-* The top is open. In run 060 its first three ECO rounds took setup from
-  -0.323 ns to -2.368 ns, -0.755 ns and -4.093 ns at RC max, with 42, 92
-  and 118 slew misses, and the run was stopped as not converging. The
-  worst misses lie on nets that the rounds' incremental global route sent
-  on detours of up to 1 mm along the channels: 37 nets reach over 200 um beyond their pins after the first
-  round, against 4 in the routed database before it, and one whose pins
-  span 127 x 64 um went from 50 fF to 535 fF (review row P20). Commit
-  69722b6 ends the top's rounds with a full global route after the
-  incremental one. Rerun so, the first round left 4 such nets and ended at
-  +0.120 ns with 2 slew misses (run 061); its later rounds and a clean
-  run with it have not run. Run 055's top, built with the engine of that
-  run, passed with +0.476 ns and its fill; the top has not been built and
-  signed off with the engine of run 058.
+  GDS with its fill. On the same layout its density rules miss only
+  TopMetal2's global minimum, which the top's straps meet over the engine,
+  and the kit's extra rules pass on a GDS equal in content (862 rules, 0
+  markers, run 060). With its fill taken as a grounded net the engine
+  alone keeps +0.247 ns of setup, above release 1.0's +0.175 ns, with no
+  slew or capacitance miss (`make fill-timing`, run 062).
+* The top fails on one check in that run, `antenna`: one net over the
+  ratio (222.7 on Metal4 against 200), an isolation enable branch that the
+  detailed router routed again in the last ECO round though the round had
+  not changed it (review row P21). Its 28 other checks pass, with setup
+  +0.466 ns at RC max (release 1.0: +0.080 ns) and hold +0.031 ns. The
+  ECO rounds, which end with a full global route since commit 69722b6,
+  converged (review row P20). Flat timing with both levels' fill gives
+  +0.264 ns of setup and +0.036 ns of hold. Commit 6c45ef8 adds a fifth
+  round of the same kind; on a database equal to run 062's fourth round
+  it left no antenna net at +0.466 ns (run 062). The top with that round
+  has not been through a whole run yet. The top's density run and the
+  kit's extra rules last ran on the top of run 055, whose fill boxes were
+  wider.
+* Every own check of run 062 passed, `make fourstate-netlist` after a
+  second attempt: the first hit its 1,200 s time-out beside the other
+  checks of the last group, and the same netlists then passed in 978 s.
+  The time-out is now 3,000 s.
 * `signoff run --release` fails at the engine on its full mutant draw
   only, as on release 1.0 (below).
 
@@ -98,14 +100,14 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Top DRC | clean | pass: 590 rules, 0 markers; engines and SRAMs as black boxes | whole sign-off run, run 050 |
 | Top DRC, the kit's extra rules | clean | pass: 862 rules, 0 markers, 4,451 s with four jobs | extra-rules run of its own, run 050 |
 | Density, both levels, release 1.0 | no window over a maximum | none over a maximum; every minimum missed (no fill): engine, 12 minimum rules; top, 13 | density runs of their own on the layouts of run 050, runs 050 and 051 |
-| Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.25%, GatPoly 22.61%, Metal1 41.83%, Metal2 36.61%, Metal3 37.47%, Metal4 42.46%, Metal5 53.24%, TopMetal1 40.26%; 1,244 s with three jobs | density run of its own, run 060 |
+| Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.25%, GatPoly 22.61%, Metal1 41.83%, Metal2 36.61%, Metal3 37.47%, Metal4 42.46%, Metal5 53.24%, TopMetal1 40.26%; 1,504 s with three jobs (run 062), the same in run 060 | density runs of their own, runs 060 and 062 |
 | Density, top with decap and fill | every rule | pass: Activ 37.51%, Metal1 40.25%, Metal2 37.60%, Metal3 38.08%, Metal4 41.51%, Metal5 49.71%, TopMetal1 41.52%, TopMetal2 41.25%; every window within its limits | density run of its own, run 055 |
 | Engine DRC, the kit's extra rules, with decap and fill | clean | pass: 862 rules, 0 markers, 3,154 s with three jobs (run 060); run 055's fill failed M2Fil.a1 and M2Fil.b at 8 points, mended by narrower fill boxes | extra-rules runs of their own, runs 055 and 060 |
 | Top DRC, the kit's extra rules, with fill | clean | fail: 4 markers each of M2Fil.a1 and M2Fil.b at two points of the top's own Metal2 fill, 1,502 s with three jobs (run 055); pass, 862 rules, 0 markers, with the fill of run 053; not yet run with the narrower fill boxes | extra-rules runs of their own, runs 053 and 055 |
 | Top antenna, strict deck, with fill | ratio at most 200, up to 220 tolerated | pass: 2 gate shapes at 200.2, none over 220 | `make antenna-strict-top`, run 055 |
-| Engine setup with its fill, grounded | no smaller than release 1.0's +0.175 ns | +0.247 ns (+0.326 ns without fill); hold +0.038 ns; no slew or capacitance miss | `make fill-timing`, run 058 (trial B, the engine of run 060) |
-| Flat setup and hold with both levels' fill, grounded | no smaller than release 1.0's +0.080 ns, hold met | setup +0.269 ns (+0.417 ns without fill), hold +0.035 ns, no slew or capacitance miss, on run 055's candidate; open for the engine of run 060, whose top has not closed (Status) | `make fill-timing`, run 055 |
-| Decap capacitance | - | VDD_AZ 4.95 nF (1.236 nF per engine), VDD_AO 1.78 nF | `make decap-capacitance`, run 055 |
+| Engine setup with its fill, grounded | no smaller than release 1.0's +0.175 ns | +0.247 ns (+0.326 ns without fill); hold +0.038 ns; no slew or capacitance miss | `make fill-timing`, run 062 |
+| Flat setup and hold with both levels' fill, grounded | no smaller than release 1.0's +0.080 ns, hold met | setup +0.264 ns (+0.413 ns without fill), hold +0.036 ns, no slew or capacitance miss, on the top of run 062, which fails its antenna check (Status) | `make fill-timing`, run 062 |
+| Decap capacitance | - | VDD_AZ 5.04 nF (1.260 nF per engine), VDD_AO 1.78 nF | `make decap-capacitance`, run 062 |
 | Top routing, antenna, placement, macros, grid | clean | pass | whole sign-off run, run 050 |
 | Top LVS | clean | pass, 11 of 11 (291,165 instances, 10,386 nets, 171 ports) | whole sign-off run, run 050 |
 | Top gate-level runs, equivalence | every run passes, proved | 24 of 24, pass | whole sign-off run, run 050 |
@@ -146,18 +148,17 @@ check it catches 24 of 30 as well, so the configuration stands.
   merge read path (`u_merge.read_ptr[0]` to `u_merge.out_data[44]`). The
   ECO of the release 1.1 candidate takes it to +0.476 ns (run 055).
 * Release 1.0 carries no fill. Release 1.1, which adds it, is not made.
-  Its engine passes sign-off (Status above, run 060): the sizing for the fill's
-  load that keeps the engine under the floorplan check's 54% took four
-  trials (runs 055 to 058). Its top is open: in run 060 the top's ECO
-  rounds route some nets again on detours of up to 1 mm through the
-  channels, and setup stood at -4.093 ns with 118 slew misses after the
-  third of four rounds, when the run was stopped. The incremental global
-  route reported two gcells over capacity, and why it detours so far is
-  not found; a full global route after it took the first round to
-  +0.120 ns (run 061, commit 69722b6, review row P20), and the remaining
-  rounds and the clean run are still to run. The top's
-  fill has not been run through the kit's extra rules with the narrower
-  fill boxes of commit 5ac9468.
+  Its engine passes sign-off (Status above, run 062): the sizing for the
+  fill's load that keeps the engine under the floorplan check's 54% took
+  four trials (runs 055 to 058). Its top fails only on one antenna net in
+  run 062 (review row P21), which a fifth ECO round mends (commit 6c45ef8);
+  a clean run with that round has not run. The top's ECO rounds
+  detoured some nets by up to 1 mm in the incremental global route (run
+  060); a full global route at the end of each round mends it (runs 061
+  and 062, review row P20), but the cause of the two gcells over capacity
+  that draw the detours is not found. The top's fill has not been run
+  through the kit's extra rules with the narrower fill boxes of commit
+  5ac9468, nor its density run on a top of this flow.
 * The last ECO round at each level judges slew and capacitance without
   the fill's 15% allowance (review row P18); `make fill-timing` fails on
   any such miss with the fill.
@@ -167,7 +168,7 @@ check it catches 24 of 30 as well, so the configuration stands.
 * In release 1.0 the engine stands at 54.0% utilization, inside the
   floorplan check's 2 points but at their edge (specification 11.1), and
   its 53,377 cells are above the 40,000 that the limits name; the engine
-  of run 060 stands at 53.99%.
+  of run 062 stands at 53.99%.
 * The top's LEF closes TopMetal2 over the whole outline (crossing between
   straps needs the DEF or GDS), and no chip-level timing run has read the
   top's views. The hand-off SDC files name one reference register a clock
