@@ -30,12 +30,12 @@ density, three jobs          TM2.c alone, as run 060: Activ 39.25%,        1,504
                              53.24%, TopMetal1 40.26%, TopMetal2 0%
 ``--release``, three jobs    fails on ``mutants`` alone: 24 of 30          4,163 s
                              caught with the top's bench, 26 asked
+extra rules, three jobs      pass: 862 rules, 0 markers                    5,945 s
 ===========================  ============================================  ========
 
 TopMetal2's global minimum is met over the engine by the top's straps.
-The kit's extra rules were started on the same GDS at 05:16 and had not
-ended when this record was written; run 060 passed them (862 rules, 0
-markers) on a GDS equal in content.
+The three runs shared the machine with the top's build and checks, and the
+extra rules took almost twice as long as in run 060.
 
 Top
 ---
@@ -96,8 +96,13 @@ Own checks
 ----------
 
 Every own check but one passed in its first attempt, and every bad input
-failed as it must. ``make fill-timing`` passed with the following figures
-(flat across both levels, fill taken as a grounded net).
+failed as it must. ``make flat-timing`` passed in every mode with setup
++0.413 ns at the slow corner and hold +0.032 ns at the fast one; into the
+engines +0.685 ns and +0.310 ns, out of them +1.575 ns and +0.105 ns.
+``make combined-ir`` gave 0.119% on VDD_AO, 0.083% on VDD_AZ and 0.155% on
+VSS at 1.25 times the workload's power. ``make fill-timing`` passed with
+the following figures (flat across both levels, fill taken as a grounded
+net).
 
 ===============  =========  =========  ==========
 figure           with fill  no fill    floor

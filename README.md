@@ -43,8 +43,7 @@ stands of release 1.1:
   against the floorplan check's 54%, DRC (590 rules) and LVS clean on the
   GDS with its fill. On the same layout its density rules miss only
   TopMetal2's global minimum, which the top's straps meet over the engine,
-  and the kit's extra rules pass on a GDS equal in content (862 rules, 0
-  markers, run 060). With its fill taken as a grounded net the engine
+  and the kit's extra rules pass (862 rules, 0 markers). With its fill taken as a grounded net the engine
   alone keeps +0.247 ns of setup, above release 1.0's +0.175 ns, with no
   slew or capacitance miss (`make fill-timing`, run 062).
 * The top fails on one check in that run, `antenna`: one net over the
@@ -102,7 +101,7 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Density, both levels, release 1.0 | no window over a maximum | none over a maximum; every minimum missed (no fill): engine, 12 minimum rules; top, 13 | density runs of their own on the layouts of run 050, runs 050 and 051 |
 | Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.25%, GatPoly 22.61%, Metal1 41.83%, Metal2 36.61%, Metal3 37.47%, Metal4 42.46%, Metal5 53.24%, TopMetal1 40.26%; 1,504 s with three jobs (run 062), the same in run 060 | density runs of their own, runs 060 and 062 |
 | Density, top with decap and fill | every rule | pass: Activ 37.51%, Metal1 40.25%, Metal2 37.60%, Metal3 38.08%, Metal4 41.51%, Metal5 49.71%, TopMetal1 41.52%, TopMetal2 41.25%; every window within its limits | density run of its own, run 055 |
-| Engine DRC, the kit's extra rules, with decap and fill | clean | pass: 862 rules, 0 markers, 3,154 s with three jobs (run 060); run 055's fill failed M2Fil.a1 and M2Fil.b at 8 points, mended by narrower fill boxes | extra-rules runs of their own, runs 055 and 060 |
+| Engine DRC, the kit's extra rules, with decap and fill | clean | pass: 862 rules, 0 markers, 5,945 s with three jobs beside other work (run 062; 3,154 s in run 060); run 055's fill failed M2Fil.a1 and M2Fil.b at 8 points, mended by narrower fill boxes | extra-rules runs of their own, runs 055, 060 and 062 |
 | Top DRC, the kit's extra rules, with fill | clean | fail: 4 markers each of M2Fil.a1 and M2Fil.b at two points of the top's own Metal2 fill, 1,502 s with three jobs (run 055); pass, 862 rules, 0 markers, with the fill of run 053; not yet run with the narrower fill boxes | extra-rules runs of their own, runs 053 and 055 |
 | Top antenna, strict deck, with fill | ratio at most 200, up to 220 tolerated | pass: 2 gate shapes at 200.2, none over 220 | `make antenna-strict-top`, run 055 |
 | Engine setup with its fill, grounded | no smaller than release 1.0's +0.175 ns | +0.247 ns (+0.326 ns without fill); hold +0.038 ns; no slew or capacitance miss | `make fill-timing`, run 062 |
@@ -127,7 +126,7 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Outline | 1:1 to 1.3:1, the die area of specification 14.3 | 1.026 (3010.08 x 3088.68 um), die-area goal met at both levels | specification 14.3, run 050 |
 | Southwest keep-out, 200 x 200 um | empty | empty | floorplan check, final layouts, run 050 |
 | Channels between partitions | at most 40 um | 40 um | floorplan check, final layouts, run 050 |
-| `make signoff` from a clean clone | about five hours | 1 hour 48 minutes (6,474 s), 25 of 25 steps passed (run 050); run 060 was stopped after about 4 hours 45 minutes in the top's third ECO round, its engine build taking 7,524 s against 3,622 s in run 059 | runs 050 and 060 |
+| `make signoff` from a clean clone | about five hours | 1 hour 48 minutes (6,474 s), 25 of 25 steps passed (run 050); in run 062 the engine's build took 7,398 s and the top's 7,122 s, about twice run 059's, and the last group over 90 minutes | runs 050 and 062 |
 
 ## Open items
 
