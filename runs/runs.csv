@@ -80,3 +80,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 062,2026-12-24,d730d55,azp_engine,signoff,0.326,0.000,0.037,0,0,814241,release 1.1 candidate make signoff from a clean clone: engine SIGNOFF PASS (28; lock not applicable in a clone); netlist and DEF equal to run 060 and GDS equal in content; density only TM2.c; --release fails on mutants alone (24 of 30)
 062,2026-12-24,d730d55,azp_top,signoff,0.466,0.000,0.031,0,0,238570,release 1.1 candidate: four ECO rounds with a full global route converged (+0.120 +0.345 +0.283 +0.466 ns); SIGNOFF FAIL on antenna alone (net1510 at 222.71 on Metal4); flat with both fills grounded +0.264 ns and hold +0.036 ns; fourstate-netlist timed out at 1200 s beside the last group and passed alone in 978 s
 062,2026-12-24,6c45ef8,azp_top,5_7_eco,0.466,,0.031,0,0,,fifth ECO round of the antenna kind by hand on run 060's database (rounds 1 to 4 equal to run 062's): 6 diodes and 18 nets routed again; no antenna net; no slew or capacitance miss
+063,2026-12-24,6c45ef8,azp_top,signoff,0.466,0.000,0.031,0,0,238630,make signoff of 6c45ef8 on a build copied from run 062 after its fourth top round (not clean): fifth round 6 diodes and 18 nets; top SIGNOFF PASS (29); engine SIGNOFF PASS (28); every own check that ended passes; top density passes every rule (Activ 37.55%)

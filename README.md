@@ -55,10 +55,13 @@ stands of release 1.1:
   converged (review row P20). Flat timing with both levels' fill gives
   +0.264 ns of setup and +0.036 ns of hold. Commit 6c45ef8 adds a fifth
   round of the same kind; on a database equal to run 062's fourth round
-  it left no antenna net at +0.466 ns (run 062). The top with that round
-  has not been through a whole run yet. The top's density run and the
-  kit's extra rules last ran on the top of run 055, whose fill boxes were
-  wider.
+  it left no antenna net at +0.466 ns (run 062). Built with that round
+  on a copy of run 062's stages (run 063, not a clean run), the top gives
+  `SIGNOFF PASS` (29 checks passed) with setup +0.466 ns and hold
+  +0.031 ns, every own check that ended passes, and its density run,
+  which reads the engines' filled shapes, passes every rule (Activ
+  37.55%). A clean run of commit 6c45ef8 or later has not run, and the
+  kit's extra rules have not ended on a top of this flow.
 * Every own check of run 062 passed, `make fourstate-netlist` after a
   second attempt: the first hit its 1,200 s time-out beside the other
   checks of the last group, and the same netlists then passed in 978 s.
@@ -100,7 +103,7 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Top DRC, the kit's extra rules | clean | pass: 862 rules, 0 markers, 4,451 s with four jobs | extra-rules run of its own, run 050 |
 | Density, both levels, release 1.0 | no window over a maximum | none over a maximum; every minimum missed (no fill): engine, 12 minimum rules; top, 13 | density runs of their own on the layouts of run 050, runs 050 and 051 |
 | Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.25%, GatPoly 22.61%, Metal1 41.83%, Metal2 36.61%, Metal3 37.47%, Metal4 42.46%, Metal5 53.24%, TopMetal1 40.26%; 1,504 s with three jobs (run 062), the same in run 060 | density runs of their own, runs 060 and 062 |
-| Density, top with decap and fill | every rule | pass: Activ 37.51%, Metal1 40.25%, Metal2 37.60%, Metal3 38.08%, Metal4 41.51%, Metal5 49.71%, TopMetal1 41.52%, TopMetal2 41.25%; every window within its limits | density run of its own, run 055 |
+| Density, top with decap and fill | every rule | pass: Activ 37.55%, GatPoly 21.46%, Metal1 40.20%, Metal2 37.17%, Metal3 37.77%, Metal4 41.27%, Metal5 49.54%, TopMetal1 41.42%, TopMetal2 41.25%; every window within its limits; 3,271 s with three jobs | density run of its own on the top of run 063 (run 055 passed too) |
 | Engine DRC, the kit's extra rules, with decap and fill | clean | pass: 862 rules, 0 markers, 5,945 s with three jobs beside other work (run 062; 3,154 s in run 060); run 055's fill failed M2Fil.a1 and M2Fil.b at 8 points, mended by narrower fill boxes | extra-rules runs of their own, runs 055, 060 and 062 |
 | Top DRC, the kit's extra rules, with fill | clean | fail: 4 markers each of M2Fil.a1 and M2Fil.b at two points of the top's own Metal2 fill, 1,502 s with three jobs (run 055); pass, 862 rules, 0 markers, with the fill of run 053; not yet run with the narrower fill boxes | extra-rules runs of their own, runs 053 and 055 |
 | Top antenna, strict deck, with fill | ratio at most 200, up to 220 tolerated | pass: 2 gate shapes at 200.2, none over 220 | `make antenna-strict-top`, run 055 |
@@ -145,19 +148,19 @@ check it catches 24 of 30 as well, so the configuration stands.
   catches 24 of 30 without it (run 051).
 * Release 1.0's top setup margin is +0.080 ns at the slow corner, on a
   merge read path (`u_merge.read_ptr[0]` to `u_merge.out_data[44]`). The
-  ECO of the release 1.1 candidate takes it to +0.476 ns (run 055).
+  ECO of the release 1.1 candidates takes it to +0.466 ns (run 063).
 * Release 1.0 carries no fill. Release 1.1, which adds it, is not made.
   Its engine passes sign-off (Status above, run 062): the sizing for the
   fill's load that keeps the engine under the floorplan check's 54% took
   four trials (runs 055 to 058). Its top fails only on one antenna net in
-  run 062 (review row P21), which a fifth ECO round mends (commit 6c45ef8);
-  a clean run with that round has not run. The top's ECO rounds
-  detoured some nets by up to 1 mm in the incremental global route (run
-  060); a full global route at the end of each round mends it (runs 061
-  and 062, review row P20), but the cause of the two gcells over capacity
-  that draw the detours is not found. The top's fill has not been run
-  through the kit's extra rules with the narrower fill boxes of commit
-  5ac9468, nor its density run on a top of this flow.
+  run 062 (review row P21), which a fifth ECO round mends (commit 6c45ef8,
+  run 063, built on run 062's stages); a clean run with that round has
+  not run. The top's ECO rounds detoured some nets by up to 1 mm in the
+  incremental global route (run 060); a full global route at the end of
+  each round mends it (runs 061 and 062, review row P20), but the cause of
+  the two gcells over capacity that draw the detours is not found. The
+  top's fill has not been through the kit's extra rules to the end with
+  the narrower fill boxes of commit 5ac9468.
 * The last ECO round at each level judges slew and capacitance without
   the fill's 15% allowance (review row P18); `make fill-timing` fails on
   any such miss with the fill.
