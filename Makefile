@@ -52,12 +52,18 @@ export PLATFORM_DIR
 PLATFORM_STAMP = $(PLATFORM_DIR)/.made
 
 # The kit's ORFS platform is copied at run time, and only its tracks and
-# global-route adjustments are replaced.
+# global-route adjustments are replaced. Its standard-cell Liberty files are
+# an older revision (0.1.3) than the kit's own (0.1.4), which time the same
+# paths slower, so the copy takes the kit's files, as sign-off does.
+KIT_STDCELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
 $(PLATFORM_STAMP): $(call src,flow/platform/make_tracks.tcl) $(call src,flow/platform/fastroute.tcl)
 	rm -rf $(PLATFORM_DIR)
 	mkdir -p $(dir $(PLATFORM_DIR))
 	cp -r $(FLOW_HOME)/platforms/ihp-sg13g2 $(PLATFORM_DIR)
 	cp flow/platform/make_tracks.tcl flow/platform/fastroute.tcl $(PLATFORM_DIR)/
+	cp $(KIT_STDCELL_LIB)/sg13g2_stdcell_*.lib $(PLATFORM_DIR)/lib/
+	grep -q 'Revision: 0.1.4 ' $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 	touch $@
 
 .PHONY: platform

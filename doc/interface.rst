@@ -72,7 +72,9 @@ clamp to 0.
 Port                    Dir   Width  Description
 ======================= ===== ====== ==========================================================
 ``clk``                 in    1      engine clock, from the engine's clock gate in the top
-``rst_n``               in    1      engine reset from the sequencer, active low
+``rst_n``               in    1      engine reset from the sequencer, active low, asserted
+                                     asynchronously. The engine leaves reset at the second
+                                     ``clk`` edge after it rises.
 ``scan_mode``           in    1      test mode
 ``scan_en``             in    1      scan shift enable
 ``scan_in``             in    4      chain inputs
@@ -86,7 +88,10 @@ Port                    Dir   Width  Description
 ``cell_data``           out   16     intensity of one azimuth cell, in output order
 ``cell_valid``          out   1      cell offered
 ``cell_ready``          in    1      cell taken when ``cell_valid`` and ``cell_ready`` are high
-``idle``                out   1      no sample, line or cell in flight in the engine
+``idle``                out   1      no sample, line or cell in flight in the engine. It falls
+                                     at the ``clk`` edge after the one that takes a beat, and
+                                     rises at the edge after the one that takes the last cell
+                                     in flight.
 ``bist_enable``         in    1      ``A_BIST_EN`` of both store SRAMs
 ``bist_men``            in    1      BIST memory enable of both SRAMs
 ``bist_write``          in    1      write when ``bist_men`` is high, else read
@@ -100,11 +105,15 @@ Port                    Dir   Width  Description
 
 ``beat_ready`` stays low for three cycles after each accepted beat, so an
 engine takes at most one beat every four cycles, which is the link's full
-rate for one engine.
+rate for one engine. ``beat_data``, ``beat_first`` and ``param_word`` are
+read only with a transfer. ``cell_valid`` stays high and ``cell_data``
+unchanged until the cell is taken.
 
 The checkerboard background is 0x5555_5555 at even addresses and
 0xAAAA_AAAA at odd ones. The pattern of a compared read is the one given
-with the read itself, one cycle earlier.
+with the read itself, one cycle earlier. ``bist_fail`` is set at the second
+``clk`` edge after the one that samples ``bist_compare``, and cleared at the
+edge after the one that samples ``bist_clear``.
 
 3. Ring Registers
 =================
@@ -114,8 +123,12 @@ because the ring reset is released through a two-stage synchronizer. A frame
 that is already running at that point is ignored until ``ring_sel`` falls.
 
 The registers are 32 bits wide and addressed by 7 bits. Addresses not listed
-read as 0 and ignore writes. All fields reset to 0 on ``ring_rst_n`` unless
-stated.
+read as 0 and ignore writes. Bits not listed read as 0 and ignore writes,
+except in ``COMMAND`` (section 3.1). ``PASS``, ``TABLE_LOW`` and
+``TABLE_HIGH`` are cleared only while ``rst_n`` and ``ring_rst_n`` are
+asserted together. ``ring_rst_n`` clears the other fields, and the copies of
+the core state in ``STATUS``, ``BIST`` and ``PROGRESS`` then follow the core
+again (section 3.2).
 
 ============ ============== ===== ==================================================================
 Address      Name           Acc   Description
@@ -127,7 +140,7 @@ Address      Name           Acc   Description
 0x04         ``TABLE_HIGH`` RW    bits 63:32; a write sends ``{TABLE_HIGH, TABLE_LOW}`` to the table being loaded
 0x05         ``STATUS``     R     core status, section 3.2
 0x06         ``BIST``       R     ``[9:0]`` pass per SRAM, ``[19:10]`` tested per SRAM, ``[20]`` done
-0x07         ``PROGRESS``   R     ``[8:0]`` words loaded, ``[23:16]`` next_group
+0x07         ``PROGRESS``   R     ``[8:0]`` words loaded, ``[24:16]`` ``NEXT_GROUP``, the next group to be output
 ============ ============== ===== ==================================================================
 
 3.1 Commands
@@ -136,7 +149,9 @@ Address      Name           Acc   Description
 A write to ``COMMAND`` with exactly one of the bits below set, and bits 31:7
 clear, sends that command to the core. Any other value is ignored and sets
 ``REFUSED``. While a ``POWER_DOWN`` waits for the group boundary, ``START``,
-``POWER_DOWN`` and ``BIST_START`` are refused.
+``POWER_DOWN`` and ``BIST_START`` are refused. ``BIST_START`` is accepted
+with a swap pending and drops the swap, because the march destroys the
+table that the swap names.
 
 ===== ================ ==========================================================================
 Bit   Command          Accepted when (otherwise ignored, ``REFUSED`` set)
@@ -154,8 +169,9 @@ Bit   Command          Accepted when (otherwise ignored, ``REFUSED`` set)
 3.2 Status
 ----------
 
-``STATUS`` holds the fields in the following table. It is a copy of the core
-state taken at most about 2 us before the read.
+``STATUS`` holds the fields in the following table. Apart from its ring-side
+flags, it is a copy of the core state taken at most about 2 us before the
+read.
 
 ======== ================ ===================================================================
 Bits     Field            Meaning
@@ -169,7 +185,8 @@ Bits     Field            Meaning
 8        ``SWAP_PENDING`` a swap waits for the next start
 9        ``LOADING``      a load is in progress
 10       ``POWER_LOSS``   power good was lost while the engines were on (sticky)
-11       ``REFUSED``      a command was refused (sticky)
+11       ``REFUSED``      a command was refused (sticky). An invalid ``COMMAND`` value sets it
+                          on the ring side, which ``ring_rst_n`` clears.
 12       ``OVERRUN``      a ring write came while a transfer was pending (sticky, ring side)
 13       ``BIST_BUSY``    BIST running
 14       ``BIST_DONE``    BIST finished since the last ``BIST_START``
@@ -181,29 +198,35 @@ Bits     Field            Meaning
 The outcome of every pair of requests that can meet on one resource is given
 in the following table.
 
-============================================ ===============================================================
-Case                                         Outcome
-============================================ ===============================================================
-``TABLE_HIGH`` write without a load          ignored; no flag set
-``TABLE_HIGH`` write after word 255          ignored; the table stays valid
-``LOAD_START`` during a load                 restarts the load at word 0
-``SWAP`` during a load                       refused
-``LOAD_START`` with a swap pending           refused
-load against the read-ahead                  no conflict: a load writes only the table not in use
-``SWAP`` during a pass                       accepted; applied at the next ``START``
-``START`` during a pass                      refused
-``START`` before ``RUN``                     refused
-``POWER_UP`` in any state but ``OFF``        refused
-``POWER_DOWN`` outside ``RUN``               refused
-``POWER_DOWN`` during a pass                 accepted; the state stays ``RUN`` until the group
-                                             boundary, then ``DRAIN``
-``BIST_START`` during a pass or a load       refused
-any command during BIST                      refused, except ``CLEAR``
-ring write during a pending transfer         a write to ``COMMAND``, ``PASS``, ``TABLE_LOW``
-                                             or ``TABLE_HIGH`` is dropped; ``OVERRUN`` set
-ring command or table word during ``rst_n``  discarded; ``REFUSED`` set
-command taken just before ``rst_n``          carried out; it may also set ``REFUSED`` after
-                                             the reset, because the ring side still offers it
-loss of power good during a load             the load goes on; the tables are on VDD_AO
-loss of power good during BIST               BIST goes on; the engines' SRAMs report not tested
-============================================ ===============================================================
+======================================================= ===============================================================
+Case                                                    Outcome
+======================================================= ===============================================================
+``TABLE_HIGH`` write without a load                     ignored; no flag set
+``TABLE_HIGH`` write after word 255                     ignored; the table stays valid
+``LOAD_START`` during a load                            restarts the load at word 0
+``SWAP`` during a load                                  refused
+``LOAD_START`` with a swap pending                      refused
+``BIST_START`` with a swap pending                      accepted; the swap is dropped
+load against the read-ahead                             no conflict: a load writes only the table not in use
+``SWAP`` during a pass                                  accepted; applied at the next ``START``
+``START`` during a pass                                 refused
+``START`` before ``RUN``                                refused
+``POWER_UP`` in any state but ``OFF``                   refused
+``POWER_DOWN`` outside ``RUN``                          refused
+``POWER_DOWN`` during a pass                            accepted; the state stays ``RUN`` until the group
+                                                        boundary, then ``DRAIN``
+``BIST_START`` during a pass or a load                  refused
+any command during BIST                                 refused, except ``CLEAR``
+ring write during a pending transfer                    a write to ``COMMAND``, ``PASS``, ``TABLE_LOW``
+                                                        or ``TABLE_HIGH`` is dropped; ``OVERRUN`` set
+ring write while a transfer sent during ``rst_n`` waits dropped; ``OVERRUN`` set
+ring command or table word near ``rst_n``               discarded; ``REFUSED`` set, if it reaches the core during
+                                                        ``rst_n`` or within four ``clk`` cycles after it
+command taken just before ``rst_n``                     carried out; it may also set ``REFUSED`` after
+                                                        the reset, because the ring side still offers it
+``ring_rst_n`` while a write is being sent to the core  carried out with the written values; a table word that
+                                                        reaches the core after the reset has aborted the load
+                                                        is ignored
+loss of power good during a load                        the load goes on; the tables are on VDD_AO
+loss of power good during BIST                          BIST goes on; the engines' SRAMs report not tested
+======================================================= ===============================================================

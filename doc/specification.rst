@@ -321,9 +321,10 @@ table has a valid flag.
   overwrites a table that a load later marks valid.
 * ``SWAP`` sets a pending swap. It is applied at the next start command, before
   the read that fetches the pass's first group, so no group of a pass uses the
-  other table's word.
-* ``rst_n`` and memory BIST clear both valid flags. Table contents survive both
-  resets.
+  other table's word. A pending swap does not block a BIST start, because
+  the march destroys the table that the swap names.
+* ``rst_n`` and memory BIST clear both valid flags and a pending swap. Table
+  contents survive both resets.
 
 The read-ahead fetches the word of the next group while the current one is
 being distributed, so the broadcast register is loaded without a stall at
@@ -338,21 +339,29 @@ running, no load into the table that would be in use, and a valid table after
 any pending swap, and only if ``first_group + group_count <= 256``. The pass
 processes groups ``first_group`` to ``first_group + group_count - 1``.
 
-``NEXT_GROUP`` in the status counts up each time the last output beat of a
-group is accepted at ``out_ready``, starting from ``first_group``. The ring
-side copies it from the core only while a pass has been started since the
-last core reset, and only when two successive status snapshots agree on it,
-so a core reset does not clear it or leave it half cleared. It can therefore
-be one snapshot older than the rest of the status. ``ring_rst_n`` clears it. After a
-power-down, a loss of power good or a core reset, the upstream resends from
-``NEXT_GROUP`` by a start command with that first group, so every group is
-output once, with its own word.
+``NEXT_GROUP`` in ``PROGRESS`` is the number of the next group to be output.
+An accepted start command loads it with ``first_group``, and it counts up each
+time the last output beat of a group is taken at ``out_ready``, so after a
+pass that ended with group 255 it reads 256. It is 0 after power-on until the
+first accepted start command. The core keeps the count through ``rst_n`` alone
+and through ``ring_rst_n`` alone, and clears it only while both resets are
+asserted together.
+
+The ring side copies the count from the status snapshots only when two
+successive snapshots agree, because a core reset at a capture edge can clear
+some snapshot bits as they are sampled. The copy therefore lags the count by
+up to about 2 us, and after ``rst_n`` it reaches the kept count within about 2
+us of the reset's release. ``ring_rst_n`` clears the copy, which then follows
+the count again. After a power-down, a loss of power good or a core reset, the
+upstream resends from ``NEXT_GROUP`` by a start command with that first group,
+so every group is output once, with its own word.
 
 The pass ends when its last group has been output, or at once after a loss of
 power good. A power-down in mid-pass closes the pass at the next group
 boundary: the state stays ``RUN`` until the group in progress has been
 accepted, no beat of the next group is accepted, and the sequencer enters
-``DRAIN``, where the groups already accepted are output.
+``DRAIN``. ``PASS`` stays set in ``DRAIN`` until the groups already accepted
+have been output.
 
 3.4 Merge
 ---------
@@ -418,18 +427,26 @@ is blocked.
 5. Resets
 =========
 
-Each reset acts alone.
+Each reset acts alone. ``rst_n`` and ``ring_rst_n`` asserted together, as at
+power-on, also clear the ``NEXT_GROUP`` count and the registers that a ring
+transfer carries (the command register, ``PASS``, ``TABLE_LOW`` and
+``TABLE_HIGH``), with the request that sends them to the core.
 
 * ``rst_n`` clears the core domain: the sequencer enters ``OFF`` (switch
   dropped, engines clamped and in reset), both table valid flags and any load
-  are cleared, the pass ends and the merge is emptied. Beats accepted before
-  the reset are lost. ``in_ready`` stays low until a start command after a new
-  power-up. A ring command or table word that reaches the core while
-  ``rst_n`` is asserted, or within four ``clk`` cycles after its release, is
-  discarded and sets ``REFUSED``. ``NEXT_GROUP`` is kept on the ring side and keeps its value
-  until the next accepted start command.
-* ``ring_rst_n`` clears the ring registers and the ring side of the crossing.
-  The core keeps its state, except that a table load in progress is aborted.
+  are cleared, the pass ends and the merge is emptied. Every other core field
+  of ``STATUS`` and ``BIST``, and the words count, return to 0. ``OVERRUN``, a
+  ring-side ``REFUSED``, the ring registers and the ``NEXT_GROUP`` count stay
+  (section 3.3). Beats accepted before the reset are lost. ``in_ready`` stays
+  low until a start command after a new power-up. A ring command or table
+  word that reaches the core while ``rst_n`` is asserted, or within four
+  ``clk`` cycles after its release, is discarded and sets ``REFUSED``.
+* ``ring_rst_n`` clears the frame receiver, ``ring_out``, ``OVERRUN``, the
+  ring-side ``REFUSED``, the ring side of the status crossing and the
+  ``NEXT_GROUP`` copy. It leaves the registers that a ring transfer carries
+  and the request, so a write whose bit 39 was sampled before ``ring_rst_n``
+  fell is still sent to the core and carried out with the written values. The
+  core keeps its state, except that a table load in progress is aborted.
 * The engine reset comes from the sequencer only.
 
 Table contents survive both resets. No port accepts a transfer while the
@@ -452,14 +469,19 @@ bit 39 are ignored until ``ring_sel`` falls.
 
 In a read frame the register is captured at the edge that samples bit 7, and
 data bit ``31 - (e - 8)`` is on ``ring_out`` at the rising edge that samples
-bit ``e`` (8 to 39). ``ring_out`` is low outside read data.
+bit ``e`` (8 to 39). ``ring_out`` is low outside read data, except at the
+first rising edge that samples ``ring_sel`` low after a read frame cut in its
+data bits, where the next data bit may still be on it.
 
 6.2 Crossing
 ------------
 
 Commands and table words cross to ``clk`` by a four-phase request and
 acknowledge handshake with synchronizers on both sides. A request carries
-the command, the ``PASS`` fields and the 64-bit table word. The status
+the command, the ``PASS`` fields and the 64-bit table word. A write reaches
+the core one ``ring_clk`` cycle and two to three ``clk`` cycles after the
+``ring_clk`` edge that samples its bit 39, and a command acts two ``clk``
+cycles later (about 69 to 76 ns in all at the rated clocks). The status
 crosses the other way by a second handshake that repeats continuously, so a
 status read is at most about 2 us old. A command written while the previous
 transfer is still pending is dropped and sets ``OVERRUN``.
@@ -477,14 +499,15 @@ low for one cycle on each side of every ``A_BIST_EN`` change, as the SRAM
 datasheet requires.
 
 A BIST start is accepted only with no pass running, no load in progress and
-the power state ``OFF`` or ``RUN``. The parameter tables are always tested. An engine is reported tested only if
-the power state was ``RUN`` when BIST started and stayed ``RUN`` to its end, and
-a pass bit means tested with no mismatch. Engines that are off report not
-tested. The
-march destroys both tables, so BIST clears their valid flags. After BIST
-with the engines on, the sequencer holds the engine reset for 16 cycles
-before traffic can resume. SRAM numbering: engine ``k`` banks 0 and 1 are
-SRAMs ``2k`` and ``2k+1``, parameter tables 0 and 1 are SRAMs 8 and 9.
+the power state ``OFF`` or ``RUN``. A pending swap does not block it. The
+parameter tables are always tested. An engine is reported tested only if the
+power state was ``RUN`` when BIST started and stayed ``RUN`` to its end, and a
+pass bit means tested with no mismatch. Engines that are off report not
+tested. The march destroys both tables, so BIST clears their valid flags and a
+pending swap. After BIST with the engines on, the sequencer holds the engine
+reset for 16 cycles before traffic can resume. SRAM numbering: engine ``k``
+banks 0 and 1 are SRAMs ``2k`` and ``2k+1``, parameter tables 0 and 1 are
+SRAMs 8 and 9.
 
 8. Clocks and Timing Budgets
 ============================
@@ -735,8 +758,7 @@ through every chain, flat timing across the hierarchy, the combined IR drop at
 1.25 times the workload's power, utilization, pin sides and layers.
 
 14. Derived Figures
-
-==================
+===================
 
 14.1 Oscillator SFDR
 --------------------

@@ -85,23 +85,22 @@ SNAPSHOT_ENV = PDK_ROOT=$(PDK_ROOT) TIME_LIMIT=120 BUILD_JOBS=1
 snapshot-reset:
 	$(SNAPSHOT_ENV) OUT=$(CHECK_DIR)/snapshot_reset tests/snapshot/run_snapshot_reset.sh
 
-# Bad input: a copy of the crossing whose NEXT_GROUP takes every snapshot of a
-# started pass without waiting for two to agree. The bench must read the
-# corrupted value at exactly the injections that keep pass started and are
-# read before the next capture (12 also after rst_n), and the update one
-# snapshot early at the two injections read after one capture, and fail for
-# nothing else.
+# Bad input: a copy of the crossing whose NEXT_GROUP takes every snapshot
+# without waiting for two to agree. The bench must read the corrupted value
+# at exactly the injections read before the next capture (12 while rst_n is
+# held), and the update one snapshot early at the two injections on a new
+# group read after one capture, and fail for nothing else.
 SNAPSHOT_BAD       = $(CHECK_DIR)/snapshot_reset_bad
-SNAPSHOT_CORRUPTED = 4 5 7 10 12
+SNAPSHOT_CORRUPTED = 4 5 6 7 10 12
 SNAPSHOT_EARLY     = 1 2
 SNAPSHOT_FAIL_LINE = ^SNAPSHOT RESET FAIL at [0-9.]+ ns: injection ([0-9]+): NEXT_GROUP 0x[0-9a-f]{2}
 
 snapshot-reset-bad:
 	rm -rf $(SNAPSHOT_BAD)
 	mkdir -p $(SNAPSHOT_BAD)
-	sed 's/^\(  assign progress_agrees = pass_started_snapshot\) && progress_previous == {1.b1, next_group_snapshot};$$/\1;/' \
+	sed "s/^\(  assign progress_agrees = \)progress_previous == next_group_snapshot;$$/\11'b1;/" \
 	  rtl/top/azp_ring_crossing.sv > $(SNAPSHOT_BAD)/azp_ring_crossing.sv
-	grep -qx '  assign progress_agrees = pass_started_snapshot;' $(SNAPSHOT_BAD)/azp_ring_crossing.sv \
+	grep -qx "  assign progress_agrees = 1'b1;" $(SNAPSHOT_BAD)/azp_ring_crossing.sv \
 	  || { echo "snapshot-reset-bad: the agreement term was not found"; exit 1; }
 	$(SNAPSHOT_ENV) OUT=$(SNAPSHOT_BAD)/run CROSSING=$(SNAPSHOT_BAD)/azp_ring_crossing.sv tests/snapshot/run_snapshot_reset.sh \
 	  > $(SNAPSHOT_BAD)/run.log 2>&1; \

@@ -17,12 +17,9 @@ FLAT_JOBS       ?= 2
 FLAT_THREADS    ?= 2
 FLAT_TIME_LIMIT ?= 3600
 
-# Liberty by corner
-# The flow and the sign-off command read the platform's copy of the
-# standard-cell views, so this check does too. The kit's own views are a
-# later revision that times the same paths about 3% slower
-# (FLAT_STDCELL_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib).
-FLAT_STDCELL_DIR ?= $(PLATFORM_DIR)/lib
+# Liberty by corner: the kit's standard-cell views (revision 0.1.4), which
+# the flow and the sign-off command read as well
+FLAT_STDCELL_DIR ?= $(KIT_STDCELL_LIB)
 
 # The kit characterises its SRAMs fast at -55 C only, so the fast corner
 # takes that view beside the standard cells at -40 C.

@@ -38,7 +38,7 @@ ENGINE_BENCH_FILES = rtl/engine/azp_engine_pkg.sv \
                      $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                      tb/engine/azp_engine_tb.sv
 ENGINE_LENGTHS     = 8 16 32
-ENGINE_TESTS       = fullrate stalls bist burst spaced handover
+ENGINE_TESTS       = fullrate stalls bist burst spaced handover slowoutput heldoutput
 
 .PHONY: bench-engine
 bench-engine: $(foreach n,$(ENGINE_LENGTHS),bench-engine-$(n))

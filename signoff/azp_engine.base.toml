@@ -22,6 +22,33 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
 
+# ==============================================================================
+# Corners
+# ==============================================================================
+
+# The kit's standard-cell Liberty (revision 0.1.4), which the flow also reads,
+# in place of the older copy in the flow's platform
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# Power at the full-rate window of the workload run, where every engine
+# streams, and not averaged over its table load with the engines off
+[power]
+from_ns = "steady_start_ns"
+to_ns   = "steady_end_ns"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/azp_engine.func.sdc", "constraints/azp_engine.environment.sdc", "constraints/azp_engine.ports.sdc"]
@@ -75,4 +102,4 @@ files    = [
   "rtl/engine/azp_store.sv",
   "tb/engine/azp_engine_tb.sv",
 ]
-plusargs = ["+test=fullrate", "+test=stalls", "+test=bist", "+test=burst", "+test=spaced", "+test=handover"]
+plusargs = ["+test=fullrate", "+test=stalls", "+test=bist", "+test=burst", "+test=spaced", "+test=handover", "+test=slowoutput", "+test=heldoutput"]

@@ -22,6 +22,33 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
 
+# ==============================================================================
+# Corners
+# ==============================================================================
+
+# The kit's standard-cell Liberty (revision 0.1.4), which the flow also reads,
+# in place of the older copy in the flow's platform
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# Power at the full-rate window of the workload run, where every engine
+# streams, and not averaged over its table load with the engines off
+[power]
+from_ns = "steady_start_ns"
+to_ns   = "steady_end_ns"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/azp_top.func.sdc", "constraints/azp_top.environment.sdc", "constraints/azp_top.ports.sdc"]
@@ -117,7 +144,7 @@ reason = "ring registers held while the command request is pending; the core cap
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_crossing.status_snapshot", "u_ring_crossing.pass_started_snapshot", "u_ring_crossing.next_group_snapshot"]
+from = ["u_ring_crossing.status_snapshot", "u_ring_crossing.next_group_snapshot"]
 to = ["u_ring_crossing.ring_status", "u_ring_crossing.progress_previous", "u_ring_crossing.ring_next_group", "u_ring_crossing.u_gate_next_group.u_cell.GATE"]
 reason = "status snapshot held while the status request is pending; the ring side captures it, and gates the next-group copy on it, when the synchronized request rises"
 
@@ -132,3 +159,9 @@ scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_reset_sync_ring.stage1", "u_reset_sync_ring.stage2"]
 reason = "ring reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_reset_sync_full_core.stage1", "u_reset_sync_full_core.stage2", "u_reset_sync_full_ring.stage1", "u_reset_sync_full_ring.stage2"]
+reason = "full reset, both resets asserted together as at power-on, asserted asynchronously and released through a synchronizer in each clock domain"

@@ -45,7 +45,9 @@ module azp_bin_reader
   // Remaining reads of a line below which FFT 1 may start the next line into
   // this bank: its first result reaches the bank after them. The promise
   // holds only while the reorder has a free region for every frame left, so
-  // that no frame of the line can wait.
+  // that no frame of the line can wait. A frame issued in this cycle takes a
+  // region that regions_free still counts as free, so it is added to the
+  // frames that need one.
   localparam int RELEASE_LEAD = fft_latency(N);
 
   // --------------------------------------------------------------------------
@@ -109,7 +111,7 @@ module azp_bin_reader
 
   assign frames_left  = BIN_BITS'(N - 1) - frame_count;
   assign reads_left   = 32'(frames_left) * 32'(S) + 32'(S - 1) - 32'(position);
-  assign release_soon = reading & (reads_left < 32'(RELEASE_LEAD)) & (32'(regions_free) >= 32'(frames_left));
+  assign release_soon = reading & (reads_left < 32'(RELEASE_LEAD)) & (32'(regions_free) >= 32'(frames_left) + 32'(start));
   assign busy         = line_active;
 
   // --------------------------------------------------------------------------

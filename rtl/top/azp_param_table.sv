@@ -72,6 +72,8 @@ module azp_param_table (
     end else if (start) begin
       in_use       <= in_use_next;
       swap_pending <= 1'b0;
+    end else if (bist_start) begin
+      swap_pending <= 1'b0;
     end else if (swap) begin
       swap_pending <= 1'b1;
     end

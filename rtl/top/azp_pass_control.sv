@@ -5,6 +5,7 @@
 module azp_pass_control (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       full_rst_n,
   input  logic       scan_en,
 
   input  logic       command_valid,
@@ -37,9 +38,8 @@ module azp_pass_control (
   output logic       table_write,
 
   output logic       pass_running,
-  output logic       pass_started,
   output logic       refused,
-  output logic [7:0] next_group,
+  output logic [8:0] next_group,
   output logic [3:0] detect_shift
 );
 
@@ -140,34 +140,26 @@ module azp_pass_control (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pass_started <= 1'b0;
-    end else if (start) begin
-      pass_started <= 1'b1;
-    end
-  end
-
   logic next_group_clk;
 
-  // The gate also opens while the reset is held, so that a gated register
-  // sees clock edges during reset as the ungated ones do. Silicon resets it
-  // asynchronously anyway; an edge-driven simulation from a random start
-  // resets it only on those edges.
+  // The upstream resends from the next group after a core reset, so the
+  // count is cleared only by both resets together, as at power-on. It is
+  // nine bits wide to tell a pass that ended with group 255 from one that
+  // has output nothing.
   azp_clock_gate u_gate_next_group (
     .clk        (clk),
-    .enable     ((start || group_done) | ~rst_n),
+    .enable     ((start || group_done) | ~full_rst_n),
     .test_enable(scan_en),
     .gated_clk  (next_group_clk)
   );
 
-  always_ff @(posedge next_group_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge next_group_clk or negedge full_rst_n) begin
+    if (!full_rst_n) begin
       next_group <= '0;
     end else if (start) begin
-      next_group <= first_group;
+      next_group <= {1'b0, first_group};
     end else begin
-      next_group <= next_group + 8'd1;
+      next_group <= next_group + 9'd1;
     end
   end
 

@@ -5,6 +5,7 @@
 module azp_ring (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        full_rst_n,
   input  logic        scan_en,
   input  logic        ring_sel,
   input  logic        ring_in,
@@ -20,7 +21,7 @@ module azp_ring (
 
   input  logic [13:0] core_status,
   input  logic [11:0] bist_result,
-  input  logic [16:0] progress
+  input  logic [17:0] progress
 );
 
   // ==========================================================================
@@ -139,7 +140,7 @@ module azp_ring (
       ADDR_TABLE_HIGH: read_value = table_word[63:32];
       ADDR_STATUS:     read_value = {17'd0, core_status[13:12], overrun, core_status[11] | refused, core_status[10:0]};
       ADDR_BIST:       read_value = {11'd0, core_status[13], {2{bist_result[10]}}, {8{bist_result[11]}}, bist_result[9:0]};
-      ADDR_PROGRESS:   read_value = {8'd0, progress[16:9], 7'd0, progress[8:0]};
+      ADDR_PROGRESS:   read_value = {7'd0, progress[17:9], 7'd0, progress[8:0]};
       default:         read_value = '0;
     endcase
   end
@@ -167,7 +168,9 @@ module azp_ring (
   logic        command_clk;
 
   // Every write waits for the transfer in flight, because the core may still
-  // be sampling these registers
+  // be sampling these registers. The registers that a transfer carries, and
+  // its send, are cleared only by both resets together, so a ring reset
+  // during a transfer cannot hand the core half-cleared fields.
   assign pass_write       = write_now && !pending && addr == ADDR_PASS;
   assign table_low_write  = write_now && !pending && addr == ADDR_TABLE_LOW;
   assign table_high_write = write_now && !pending && addr == ADDR_TABLE_HIGH;
@@ -175,13 +178,13 @@ module azp_ring (
 
   azp_clock_gate u_gate_pass (
     .clk        (ring_clk),
-    .enable     ((pass_write) | ~ring_rst_n),
+    .enable     ((pass_write) | ~full_rst_n),
     .test_enable(scan_en),
     .gated_clk  (pass_clk)
   );
 
-  always_ff @(posedge pass_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge pass_clk or negedge full_rst_n) begin
+    if (!full_rst_n) begin
       first_group  <= '0;
       count_m1     <= '0;
       detect_shift <= '0;
@@ -194,13 +197,13 @@ module azp_ring (
 
   azp_clock_gate u_gate_table_low (
     .clk        (ring_clk),
-    .enable     ((table_low_write) | ~ring_rst_n),
+    .enable     ((table_low_write) | ~full_rst_n),
     .test_enable(scan_en),
     .gated_clk  (table_low_clk)
   );
 
-  always_ff @(posedge table_low_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge table_low_clk or negedge full_rst_n) begin
+    if (!full_rst_n) begin
       table_low <= '0;
     end else begin
       table_low <= write_data;
@@ -209,13 +212,13 @@ module azp_ring (
 
   azp_clock_gate u_gate_table_high (
     .clk        (ring_clk),
-    .enable     ((table_high_write) | ~ring_rst_n),
+    .enable     ((table_high_write) | ~full_rst_n),
     .test_enable(scan_en),
     .gated_clk  (table_high_clk)
   );
 
-  always_ff @(posedge table_high_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge table_high_clk or negedge full_rst_n) begin
+    if (!full_rst_n) begin
       table_high <= '0;
     end else begin
       table_high <= write_data;
@@ -227,13 +230,13 @@ module azp_ring (
   // Command bit 7 marks a table word
   azp_clock_gate u_gate_command (
     .clk        (ring_clk),
-    .enable     ((command_write) | ~ring_rst_n),
+    .enable     ((command_write) | ~full_rst_n),
     .test_enable(scan_en),
     .gated_clk  (command_clk)
   );
 
-  always_ff @(posedge command_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge command_clk or negedge full_rst_n) begin
+    if (!full_rst_n) begin
       command <= '0;
     end else if (table_high_write) begin
       command <= 8'h80;
@@ -242,8 +245,8 @@ module azp_ring (
     end
   end
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge ring_clk or negedge full_rst_n) begin
+    if (!full_rst_n) begin
       send <= 1'b0;
     end else begin
       send <= command_write;

@@ -10,6 +10,7 @@ module azp_ring_crossing #(
   // ring side
   input  logic                    ring_clk,
   input  logic                    ring_rst_n,
+  input  logic                    ring_full_rst_n,
   input  logic                    send,
   output logic                    pending,
   input  logic [7:0]              ring_command,
@@ -18,7 +19,7 @@ module azp_ring_crossing #(
   input  logic [3:0]              ring_detect_shift,
   input  logic [63:0]             ring_table_word,
   output logic [STATUS_WIDTH-1:0] ring_status,
-  output logic [7:0]              ring_next_group,
+  output logic [8:0]              ring_next_group,
 
   // core side
   input  logic                    clk,
@@ -31,8 +32,7 @@ module azp_ring_crossing #(
   output logic [3:0]              detect_shift,
   output logic [63:0]             table_word,
   input  logic [STATUS_WIDTH-1:0] core_status,
-  input  logic [7:0]              core_next_group,
-  input  logic                    core_pass_started,
+  input  logic [8:0]              core_next_group,
   output logic                    ring_in_reset
 );
 
@@ -50,8 +50,7 @@ module azp_ring_crossing #(
   logic                    status_acknowledge;
   logic                    status_acknowledge_core;
   logic [STATUS_WIDTH-1:0] status_snapshot;
-  logic [7:0]              next_group_snapshot;
-  logic                    pass_started_snapshot;
+  logic [8:0]              next_group_snapshot;
 
   logic                    ring_alive;
   logic                    ring_alive_core;
@@ -60,8 +59,10 @@ module azp_ring_crossing #(
   // Command request, ring side
   // ==========================================================================
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  // A request already raised is kept through ring_rst_n, with the registers
+  // that it carries, so the core takes either the written values or nothing
+  always_ff @(posedge ring_clk or negedge ring_full_rst_n) begin
+    if (!ring_full_rst_n) begin
       request <= 1'b0;
     end else if (send) begin
       request <= 1'b1;
@@ -185,13 +186,11 @@ module azp_ring_crossing #(
 
   always_ff @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_snapshot       <= '0;
-      next_group_snapshot   <= '0;
-      pass_started_snapshot <= 1'b0;
+      status_snapshot     <= '0;
+      next_group_snapshot <= '0;
     end else begin
-      status_snapshot       <= core_status;
-      next_group_snapshot   <= core_next_group;
-      pass_started_snapshot <= core_pass_started;
+      status_snapshot     <= core_status;
+      next_group_snapshot <= core_next_group;
     end
   end
 
@@ -235,15 +234,14 @@ module azp_ring_crossing #(
       progress_previous <= '0;
     end else begin
       ring_status       <= status_snapshot;
-      progress_previous <= {pass_started_snapshot, next_group_snapshot};
+      progress_previous <= next_group_snapshot;
     end
   end
 
-  // The next group is kept through a core reset, so the copy follows the
-  // core only once a pass has been started since that reset. A core reset
-  // at the capture edge can clear some snapshot bits as they are sampled,
-  // so the copy takes a value only when two successive snapshots agree.
-  assign progress_agrees = pass_started_snapshot && progress_previous == {1'b1, next_group_snapshot};
+  // A core reset at the capture edge can clear some snapshot bits as they
+  // are sampled, so the copy takes a value only when two successive
+  // snapshots agree
+  assign progress_agrees = progress_previous == next_group_snapshot;
 
   azp_clock_gate u_gate_next_group (
     .clk        (ring_clk),

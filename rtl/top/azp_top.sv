@@ -41,6 +41,9 @@ module azp_top (
 
   logic                    core_rst_n;
   logic                    ring_rst_sync_n;
+  logic                    full_rst_n;
+  logic                    full_core_rst_n;
+  logic                    full_ring_rst_n;
 
   // ring and crossing
   logic                    ring_send;
@@ -51,7 +54,7 @@ module azp_top (
   logic [3:0]              ring_detect_shift;
   logic [63:0]             ring_table_word;
   logic [STATUS_WIDTH-1:0] ring_status;
-  logic [7:0]              ring_next_group;
+  logic [8:0]              ring_next_group;
   logic [STATUS_WIDTH-1:0] core_status;
   logic                    command_valid;
   logic                    command_discarded;
@@ -74,9 +77,8 @@ module azp_top (
 
   // pass
   logic                    pass_running;
-  logic                    pass_started;
   logic                    refused;
-  logic [7:0]              next_group;
+  logic [8:0]              next_group;
   logic [3:0]              detect_shift;
 
   // power
@@ -163,6 +165,25 @@ module azp_top (
     .rst_n_sync(ring_rst_sync_n)
   );
 
+  // Full reset: both resets asserted together, as at power-on. It alone
+  // clears the group count and the registers of a ring transfer, which
+  // either reset alone leaves.
+  assign full_rst_n = rst_n | ring_rst_n;
+
+  azp_reset_sync u_reset_sync_full_core (
+    .clk       (clk),
+    .rst_n     (full_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_sync(full_core_rst_n)
+  );
+
+  azp_reset_sync u_reset_sync_full_ring (
+    .clk       (ring_clk),
+    .rst_n     (full_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_sync(full_ring_rst_n)
+  );
+
   // ==========================================================================
   // Configuration ring
   // ==========================================================================
@@ -170,6 +191,7 @@ module azp_top (
   azp_ring u_ring (
     .ring_clk    (ring_clk),
     .ring_rst_n  (ring_rst_sync_n),
+    .full_rst_n  (full_ring_rst_n),
     .scan_en     (scan_en),
     .ring_sel    (ring_sel),
     .ring_in     (ring_in),
@@ -191,6 +213,7 @@ module azp_top (
   ) u_ring_crossing (
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_rst_sync_n),
+    .ring_full_rst_n  (full_ring_rst_n),
     .scan_en          (scan_en),
     .send             (ring_send),
     .pending          (ring_pending),
@@ -212,7 +235,6 @@ module azp_top (
     .table_word       (table_word),
     .core_status      (core_status),
     .core_next_group  (next_group),
-    .core_pass_started(pass_started),
     .ring_in_reset    (ring_in_reset)
   );
 
@@ -239,6 +261,7 @@ module azp_top (
   azp_pass_control u_pass_control (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .full_rst_n       (full_core_rst_n),
     .scan_en          (scan_en),
     .command_valid    (command_valid),
     .command_discarded(command_discarded),
@@ -267,7 +290,6 @@ module azp_top (
     .clear            (clear),
     .table_write      (table_write),
     .pass_running     (pass_running),
-    .pass_started     (pass_started),
     .refused          (refused),
     .next_group       (next_group),
     .detect_shift     (detect_shift)

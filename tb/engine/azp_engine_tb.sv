@@ -12,6 +12,7 @@ module azp_engine_tb #(
   localparam int LINE_CELLS = 128;
   localparam int MAX_LINES  = 16;
   localparam int REPEATS    = 6;
+  localparam int MAX_SENT   = 320;
 
   // Sign-off builds the engine at its default length, with no parameter
   // given. Any other length is given to the engine as ENGINE_LENGTH and to
@@ -26,6 +27,19 @@ module azp_engine_tb #(
   // line, so stage 2 falls behind and stage 1 waits for a bank every line.
   localparam int HANDOVER_HOLD   = 200;
   localparam int HANDOVER_SETTLE = 5;
+
+  // The slow output runs keep the reorder full at every bank handover. The
+  // held run also stops the output every few lines, starting the stop one
+  // cell later in the line each time, so that the restart meets the handover
+  // at every point of the line.
+  localparam int SLOW_LINES    = 96;
+  localparam int SLOW_PERIOD   = 9;
+  localparam int HELD_PERIOD   = 3;
+  localparam int HELD_CYCLES   = 400;
+  localparam int HELD_SPACING  = 2;
+  localparam int HELD_LINES    = HELD_SPACING * (LINE_CELLS + 1) + 1;
+  localparam int SILENT_CYCLES = 5000;
+  localparam int WATCHDOG      = 500000;
 
   // --------------------------------------------------------------------------
   // Case files
@@ -146,14 +160,24 @@ module azp_engine_tb #(
   int  errors;
   int  cells_seen;
   int  stalls;
-  int  line_done [MAX_LINES*REPEATS];
-  int  line_first_cell [MAX_LINES*REPEATS];
-  int  line_first_beat [MAX_LINES*REPEATS];
-  int  line_stalls [MAX_LINES*REPEATS];
+  int  line_done [MAX_SENT];
+  int  line_first_cell [MAX_SENT];
+  int  line_first_beat [MAX_SENT];
+  int  line_stalls [MAX_SENT];
+  int  line_case [MAX_SENT];
+  int  line_errors [MAX_SENT];
+  int  lines_taken;
+  int  lines_counted;
   int  input_line;
   int  held_line;
   int  held;
+  int  hold_cell;
+  int  hold_until;
+  int  holds;
+  int  last_cell;
+  int  idle_errors;
   bit  random_ready;
+  bit  random_lines;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -165,19 +189,39 @@ module azp_engine_tb #(
     end
     if (rst_n && beat_valid && beat_ready && beat_first) begin
       line_first_beat[input_line] <= cycle;
+      lines_taken <= lines_taken + 1;
+    end
+
+    // idle with cells owed
+    // The count of taken lines is compared a cycle late, because idle is a
+    // register and still shows the cycle before a first beat is taken.
+    lines_counted <= lines_taken;
+    if (rst_n && idle && cells_seen < lines_counted * LINE_CELLS) begin
+      if (idle_errors < 10) begin
+        $display("idle high at cycle %0d while line %0d owes %0d cells", cycle, cells_seen / LINE_CELLS,
+                 LINE_CELLS - cells_seen % LINE_CELLS);
+      end
+      idle_errors <= idle_errors + 1;
     end
     if (rst_n && cell_valid && cells_seen % LINE_CELLS == 0 && line_first_cell[cells_seen / LINE_CELLS] == 0) begin
       line_first_cell[cells_seen / LINE_CELLS] <= cycle;
     end
+    if (rst_n && cell_valid && cell_ready && cells_seen >= lines_taken * LINE_CELLS) begin
+      $display("BENCH FAIL cell %0d of line %0d before the line was taken", cells_seen % LINE_CELLS,
+               cells_seen / LINE_CELLS);
+      $finish;
+    end
     if (rst_n && cell_valid && cell_ready) begin
-      if (cell_data !== line_expect[(cells_seen / LINE_CELLS) % lines * LINE_CELLS + cells_seen % LINE_CELLS]) begin
+      if (cell_data !== line_expect[line_case[cells_seen / LINE_CELLS] * LINE_CELLS + cells_seen % LINE_CELLS]) begin
         if (errors < 10) begin
           $display("mismatch line %0d cell %0d: got %04h expected %04h", cells_seen / LINE_CELLS,
                    cells_seen % LINE_CELLS,
-                   cell_data, line_expect[(cells_seen / LINE_CELLS) % lines * LINE_CELLS + cells_seen % LINE_CELLS]);
+                   cell_data, line_expect[line_case[cells_seen / LINE_CELLS] * LINE_CELLS + cells_seen % LINE_CELLS]);
         end
         errors <= errors + 1;
+        line_errors[cells_seen / LINE_CELLS] <= line_errors[cells_seen / LINE_CELLS] + 1;
       end
+      last_cell <= cycle;
       if (cells_seen % LINE_CELLS == LINE_CELLS - 1) begin
         line_done[cells_seen / LINE_CELLS] <= cycle;
       end
@@ -185,12 +229,24 @@ module azp_engine_tb #(
     end
   end
 
-  // output hold at the first cell of every line in the handover run
+  // output ready patterns
   always @(negedge clk) begin
     if (!rst_n) begin
       cell_ready <= 1'b0;
       held_line  <= -1;
       held       <= 0;
+      hold_cell  <= HELD_SPACING * LINE_CELLS;
+      hold_until <= 0;
+      holds      <= 0;
+    end else if (test == "slowoutput") begin
+      cell_ready <= (cycle % SLOW_PERIOD == 0);
+    end else if (test == "heldoutput") begin
+      if (cells_seen == hold_cell) begin
+        hold_until <= cycle + HELD_CYCLES;
+        hold_cell  <= (holds + 2) * HELD_SPACING * LINE_CELLS + (holds + 1) % LINE_CELLS;
+        holds      <= holds + 1;
+      end
+      cell_ready <= (cycle % HELD_PERIOD == 0) && cycle >= hold_until && cells_seen != hold_cell;
     end else if (test == "handover" && cell_valid && cells_seen % LINE_CELLS == 0
                  && held_line != cells_seen / LINE_CELLS) begin
       cell_ready <= 1'b0;
@@ -214,11 +270,24 @@ module azp_engine_tb #(
   // once, so the engine's own ready paces the link. Inputs change on the
   // falling edge.
   task automatic send_line(input int n, input bit gaps, input bit burst);
-    input_line = n;
+    int source;
+
+    // A random line differs from the one two before it, which used the same
+    // bank, so that a write landing on unread words changes the cells.
+    if (!random_lines) begin
+      source = n % lines;
+    end else if (n < 2 || lines < 2) begin
+      source = $urandom_range(0, lines - 1);
+    end else begin
+      source = $urandom_range(0, lines - 2);
+      source = source + int'(source >= line_case[n-2]);
+    end
+    input_line   = n;
+    line_case[n] = source;
     for (int m = 0; m < LINE_BEATS; m++) begin
-      beat_data  = line_input[(n % lines) * LINE_BEATS + m];
+      beat_data  = line_input[source * LINE_BEATS + m];
       beat_first = (m == 0);
-      param_word = (m == 0) ? line_params[n % lines] : {$urandom(), $urandom()};
+      param_word = (m == 0) ? line_params[source] : {$urandom(), $urandom()};
       beat_valid = 1'b1;
       while (!beat_ready) begin
         @(negedge clk);
@@ -348,13 +417,19 @@ module azp_engine_tb #(
   initial begin
     int count;
     int start_cycle;
+    int wrong_lines;
     random_ready = (test == "stalls") || (test == "burst");
+    random_lines = (test == "slowoutput") || (test == "heldoutput");
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     repeat (5) @(negedge clk);
     if (test == "bist") begin
       bist_run();
       count = lines;
+    end else if (test == "slowoutput") begin
+      count = SLOW_LINES;
+    end else if (test == "heldoutput") begin
+      count = HELD_LINES;
     end else begin
       count = (test == "fullrate" || test == "handover") ? lines * REPEATS : lines * 2;
     end
@@ -364,12 +439,36 @@ module azp_engine_tb #(
     end else begin
       send_lines(count, test == "stalls", test == "burst");
     end
-    while (cells_seen < count * LINE_CELLS) begin
+    // Every line's cells must come out, with none missing and none extra.
+    while (cells_seen < count * LINE_CELLS && cycle - last_cell < SILENT_CYCLES) begin
       @(negedge clk);
     end
-    repeat (4) @(negedge clk);
+    repeat (SILENT_CYCLES / 10) @(negedge clk);
+    if (cells_seen < count * LINE_CELLS) begin
+      $display("line %0d gave %0d of its %0d cells and the %0d lines after it none", cells_seen / LINE_CELLS,
+               cells_seen % LINE_CELLS, LINE_CELLS, count - 1 - cells_seen / LINE_CELLS);
+      errors = errors + 1;
+    end
+    wrong_lines = 0;
+    for (int n = 0; n < count; n++) begin
+      if (line_errors[n] != 0 && wrong_lines < 10) begin
+        $display("line %0d has %0d wrong cells", n, line_errors[n]);
+      end
+      wrong_lines += int'(line_errors[n] != 0);
+    end
+    if (wrong_lines != 0) begin
+      $display("%0d lines with wrong cells", wrong_lines);
+    end
+    if (cells_seen > count * LINE_CELLS) begin
+      $display("%0d cells beyond the last line", cells_seen - count * LINE_CELLS);
+      errors = errors + 1;
+    end
     if (!idle) begin
       $display("idle low after the last cell");
+      errors = errors + 1;
+    end
+    if (idle_errors != 0) begin
+      $display("idle high in %0d cycles with cells owed", idle_errors);
       errors = errors + 1;
     end
     if (test == "fullrate") begin
@@ -424,7 +523,7 @@ module azp_engine_tb #(
 
   /* verilator lint_off ZERODLY */
   initial begin
-    #(period_ns * 200000);
+    #(period_ns * WATCHDOG);
     $display("BENCH FAIL watchdog, %0d cells", cells_seen);
     $finish;
   end

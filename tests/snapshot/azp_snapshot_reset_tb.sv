@@ -133,21 +133,20 @@ module azp_snapshot_reset_tb;
     end
 
     if (forced) begin
-      release dut.u_ring_crossing.pass_started_snapshot;
       release dut.u_ring_crossing.next_group_snapshot;
       forced = 1'b0;
       -> injected;
     end
 
     if (dut.u_ring_crossing.status_capture === 1'b1) begin
-      coming = {dut.u_ring_crossing.pass_started_snapshot, dut.u_ring_crossing.next_group_snapshot};
+      coming = dut.u_ring_crossing.next_group_snapshot;
       if (reload_pending && coming == injected_value) begin
         fatal($sformatf("injection %0d was still in the snapshot at the next capture", injections));
       end
       reload_pending = 1'b0;
       capture_edges.push_back(ring_edge + 1);
 
-      if (armed && (!on_change || coming[7:0] != captured_progress[7:0])) begin
+      if (armed && (!on_change || coming != captured_progress)) begin
         injections = injections + 1;
         injected_edge = ring_edge + 1;
         injected_ns = $realtime + RING_PERIOD_NS / 2.0;
@@ -156,8 +155,7 @@ module azp_snapshot_reset_tb;
         if (injected_value == coming) begin
           fatal($sformatf("injection %0d clears no bit of progress 0x%03h", injections, coming));
         end
-        force dut.u_ring_crossing.pass_started_snapshot = injected_value[8];
-        force dut.u_ring_crossing.next_group_snapshot = injected_value[7:0];
+        force dut.u_ring_crossing.next_group_snapshot = injected_value;
         forced = 1'b1;
         reload_pending = 1'b1;
         armed = 1'b0;
@@ -167,7 +165,6 @@ module azp_snapshot_reset_tb;
         if (race_reset) begin
           @(posedge ring_clk);
           #1.0;
-          release dut.u_ring_crossing.pass_started_snapshot;
           release dut.u_ring_crossing.next_group_snapshot;
           forced = 1'b0;
           reload_pending = 1'b0;
@@ -273,7 +270,7 @@ module azp_snapshot_reset_tb;
     if (sample_edge != planned) begin
       fatal($sformatf("PROGRESS taken at ring edge %0d, planned at %0d", sample_edge, planned));
     end
-    next_group = int'(value[23:16]);
+    next_group = int'(value[24:16]);
   endtask
 
   task automatic expect_progress(input string what);
@@ -296,12 +293,7 @@ module azp_snapshot_reset_tb;
   // ==========================================================================
 
   function automatic string progress_text(input logic [8:0] value);
-    string text;
-    text = $sformatf("0x%02h", value[7:0]);
-    if (value[8]) begin
-      return {text, " started"};
-    end
-    return {text, " not started"};
+    return $sformatf("0x%03h", value);
   endfunction
 
   // Compares one read with what the two-snapshot rule allows. A window is the
@@ -309,16 +301,16 @@ module azp_snapshot_reset_tb;
   task automatic check_read(input int number, input int value, input int expected, input longint sample_edge,
                             input int window);
     int corrupted;
-    corrupted = int'(injected_value[7:0]);
+    corrupted = int'(injected_value);
     note($sformatf("injection %0d at ring edge %0d: progress %s captured as %s, NEXT_GROUP 0x%02h at edge %0d, window %0d",
                    number, injected_edge, progress_text(injected_true), progress_text(injected_value),
                    value, sample_edge, window));
     if (value == expected) begin
       return;
     end
-    if (value == corrupted && corrupted != int'(injected_true[7:0])) begin
+    if (value == corrupted && corrupted != int'(injected_true)) begin
       fail($sformatf("injection %0d: NEXT_GROUP 0x%02h is the corrupted value, expected 0x%02h", number, value, expected));
-    end else if (window == 1 && value == int'(injected_true[7:0])) begin
+    end else if (window == 1 && value == int'(injected_true)) begin
       fail($sformatf("injection %0d: NEXT_GROUP 0x%02h one snapshot early, expected 0x%02h until two snapshots agree",
                      number, value, expected));
     end else begin
@@ -358,7 +350,7 @@ module azp_snapshot_reset_tb;
 
     check_injection(number, sample_edge, window);
     expected = read_progress;
-    if (read_progress_ns > injected_ns - SETTLED_NS || int'(injected_true[7:0]) != expected) begin
+    if (read_progress_ns > injected_ns - SETTLED_NS || int'(injected_true) != expected) begin
       fatal($sformatf("injection %0d: progress 0x%02h not settled, last delivery at %0.1f ns", number, expected,
                       read_progress_ns));
     end
@@ -383,16 +375,16 @@ module azp_snapshot_reset_tb;
     read_next_group(value, sample_edge);
 
     check_injection(number, sample_edge, window);
-    if (int'(injected_true[7:0]) != read_progress || read_progress_ns > injected_ns) begin
-      fatal($sformatf("injection %0d: captured 0x%02h, group 0x%02h was the first not delivered at the read", number,
-                      injected_true[7:0], read_progress));
+    if (int'(injected_true) != read_progress || read_progress_ns > injected_ns) begin
+      fatal($sformatf("injection %0d: captured 0x%03h, group 0x%02h was the first not delivered at the read", number,
+                      injected_true, read_progress));
     end
     expected = (window < 2) ? read_progress - 1 : read_progress;
     check_read(number, value, expected, sample_edge, window);
   endtask
 
   // A core reset 1 ns after the corrupted capture. NEXT_GROUP must keep the
-  // progress from before the reset for as long as no start command comes.
+  // progress from before the reset, while the reset is held and after it.
   task automatic inject_with_reset(input int number, input logic [8:0] mask, input int reads);
     longint      sample_edge;
     longint      released_edge;
@@ -409,22 +401,25 @@ module azp_snapshot_reset_tb;
     feeding = 1'b0;
     cut_allowed = 1'b1;
     expected = progress();
-    if (injections != number || progress_changed_ns > injected_ns - SETTLED_NS || int'(injected_true[7:0]) != expected) begin
+    if (injections != number || progress_changed_ns > injected_ns - SETTLED_NS || int'(injected_true) != expected) begin
       fatal($sformatf("injection %0d not placed on settled progress 0x%02h", number, expected));
     end
     note($sformatf("rst_n asserted 1 ns after ring edge %0d, at output beat %0d of group 0x%02h, %0d of %0d input beats taken",
                    injected_edge, out_beat, expected, feed_beat, feed_total));
-    repeat (10) @(negedge clk);
+    // first read while rst_n is still asserted, when no snapshot is taken
+    repeat (4) @(negedge ring_clk);
+    read_next_group(value, sample_edge);
+    check_read(number, value, expected, sample_edge, captures_between(injected_edge, sample_edge));
     rst_n = 1'b1;
     @(negedge ring_clk);
     released_edge = ring_edge;
 
-    for (int r = 0; r < reads; r++) begin
+    for (int r = 1; r < reads; r++) begin
       repeat (4) @(negedge ring_clk);
       read_next_group(value, sample_edge);
       check_read(number, value, expected, sample_edge, captures_between(injected_edge, sample_edge));
     end
-    if (captures_between(released_edge, sample_edge) < 2 * reads) begin
+    if (captures_between(released_edge, sample_edge) < 2 * (reads - 1)) begin
       fail($sformatf("only %0d captures after the reset", captures_between(released_edge, sample_edge)));
     end
 
@@ -454,7 +449,7 @@ module azp_snapshot_reset_tb;
     // full rate, the first capture of a new group corrupted
     start_pass(5);
     inject_on_change(1, 1, 9'h1FF, 1);
-    inject_on_change(2, 3, 9'h100, 1);
+    inject_on_change(2, 3, 9'h0F0, 1);
     inject_on_change(3, 5, 9'h020, 2);
 
     // stable at group 0x25
@@ -464,7 +459,7 @@ module azp_snapshot_reset_tb;
     inject_stable(5, 9'h004, 0);
     inject_stable(6, 9'h1FF, 0);
     inject_stable(7, 9'h0FF, 0);
-    inject_stable(8, 9'h100, 1);
+    inject_stable(8, 9'h0F0, 1);
 
     // three more groups, then stable at group 0x28
     feed_until(8);
