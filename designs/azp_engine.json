@@ -84,10 +84,10 @@
       "+test=backpressure",
       "+test=swap",
       "+test=powercycle",
-      "+test=powerloss",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=bist",
+      "+test=powerloss,last_group",
+      "+test=core_reset,resend",
+      "+test=ring_reset,ring_pending",
+      "+test=bist,bist_swap",
       "+test=extremes",
       "+test=registers"
     ]

@@ -723,7 +723,8 @@ workload's power are not analysed yet.
 The bit-exact reference model (``model/``) gives the expected output of
 every test. The self-checking top-level testbench ``azp_top_tb`` drives the
 link, the output ready and the ring. Its runs are listed in the following
-table.
+table. A run may chain several tests, with both resets asserted between
+them, because the sign-off command takes at most 12 runs.
 
 ====================== =====================================================================
 Run                    Purpose
@@ -737,10 +738,18 @@ Run                    Purpose
                        stall in every group once the pipeline is full (both banks alike)
 ``swap``               table load during a pass, swap at a pass boundary, refused commands
 ``powercycle``         power-down and power-up mid-pass, power-up while power good is high
-``powerloss``          power-good loss at full rate, power-good glitch while ramping
-``core_reset``         ``rst_n`` alone in mid-traffic, access in the first cycle after it
-``ring_reset``         ``ring_rst_n`` alone in mid-traffic, interrupted load
-``bist``               BIST with engines off and on, requests during traffic
+``powerloss``          power-good loss at full rate, power-good glitch while ramping; then
+                       ``last_group``, a loss after a pass that ended with group 255
+                       (``NEXT_GROUP`` reads 256)
+``core_reset``         ``rst_n`` alone in mid-traffic, access in the first cycle after it;
+                       then ``resend``, ``rst_n`` 1 to 100 cycles after a group's last
+                       output beat and the resend from ``NEXT_GROUP``, every group once
+``ring_reset``         ``ring_rst_n`` alone in mid-traffic, interrupted load; then
+                       ``ring_pending``, ``ring_rst_n`` swept from 0 to 120 ns after bit 39
+                       of a ``START`` write, the pass run with the written ``PASS``
+``bist``               BIST with engines off and on, requests during traffic; then
+                       ``bist_swap``, BIST with a swap pending, and a load, swap and pass
+                       after it
 ``extremes``           extreme walk and chirp rates, saturation
 ``registers``          ring register map, requests that meet, ``scan_mode`` holding the
                        switch on and the loss flag off
@@ -749,7 +758,9 @@ Run                    Purpose
 The engine's own bench (``tb/engine``) runs at ``FFT_LENGTH`` 8, 16 and 32 on
 the model's engine cases: full rate, output stalls, link bursts at the
 engine's own pace, lines spaced apart on an idle engine, the bank handover
-under a held output, and the BIST collar's patterns.
+under a held output, the BIST collar's patterns, and the early bank claim
+with the output taken one cycle in nine, and one in three with 400-cycle
+holds at every cell of the line (``slowoutput``, ``heldoutput``).
 
 The project's own scripts check what the sign-off command does not measure:
 the clamp and domain check against the UPF, a four-state simulation of the

@@ -56,6 +56,10 @@ module azp_top_tb;
 
   localparam logic [31:0] MASK_STATE = 32'h0000_000F;
 
+  // PROGRESS fields
+  localparam int NEXT_GROUP_LSB   = 16;
+  localparam int NEXT_GROUP_WIDTH = 9;
+
   // Output held at each group's first beat in the backpressure run, and the
   // groups that fill the pipeline before the link stalls settle
   localparam int HOLD_CYCLES = 200;
@@ -295,6 +299,37 @@ module azp_top_tb;
     note($sformatf("case %s: groups %0d to %0d, detect_shift %0d", name, first, first + count - 1, case_shift(slot)));
   endtask
 
+  // Repeats the groups of a case over groups first to first + count - 1. A
+  // group's output depends only on its input and its word, so a placed group
+  // keeps the expected output of the group whose input and word it takes.
+  task automatic place_case(input int slot, input int first, input int count);
+    int          source_first;
+    int          source_count;
+    int          source;
+    int          index [0:TABLE_WORDS-1];
+    logic [63:0] words [0:TABLE_WORDS-1];
+    source_first = case_first(slot);
+    source_count = case_count(slot);
+    for (int g = 0; g < TABLE_WORDS; g++) begin
+      index[g] = group_index[slot*TABLE_WORDS+g];
+      words[g] = case_params[slot*TABLE_WORDS+g];
+    end
+    for (int g = 0; g < TABLE_WORDS; g++) begin
+      if (g >= first && g < first + count) begin
+        source = source_first + (g - first) % source_count;
+        group_index[slot*TABLE_WORDS+g] = index[source];
+        case_params[slot*TABLE_WORDS+g] = words[source];
+      end else begin
+        group_index[slot*TABLE_WORDS+g] = -1;
+        case_params[slot*TABLE_WORDS+g] = 64'h0;
+      end
+      delivered[slot*TABLE_WORDS+g] = 0;
+    end
+    case_config[slot*8] = 32'(first);
+    case_config[slot*8+1] = 32'(count);
+    note($sformatf("case %s placed at groups %0d to %0d", case_names[slot], first, first + count - 1));
+  endtask
+
   function automatic logic [47:0] input_beat(input int slot, input int group, input int beat);
     int index;
     index = group_index[slot*TABLE_WORDS+group];
@@ -467,6 +502,8 @@ module azp_top_tb;
   endtask
 
   logic        status_request;
+  logic        status_fatal;
+  logic        status_found;
   logic [31:0] status_mask;
   logic [31:0] status_value;
   logic [31:0] status_result;
@@ -490,10 +527,15 @@ module azp_top_tb;
     forever begin
       ring_read(REG_STATUS, status_result);
       if ((status_result & status_mask) == status_value) begin
+        status_found = 1'b1;
         return;
       end
       if ($realtime > deadline) begin
-        fatal($sformatf("time-out after %0.1f us waiting for %s, STATUS 0x%08h", status_timeout_us, status_what, status_result));
+        status_found = 1'b0;
+        if (status_fatal) begin
+          fatal($sformatf("time-out after %0.1f us waiting for %s, STATUS 0x%08h", status_timeout_us, status_what, status_result));
+        end
+        return;
       end
     end
   endtask
@@ -503,9 +545,26 @@ module azp_top_tb;
     status_value = value;
     status_timeout_us = timeout_us;
     status_what = what;
+    status_fatal = 1'b1;
     status_request = 1'b1;
     wait (status_request === 1'b0);
     status = status_result;
+  endtask
+
+  // As wait_status, but a time-out is reported and the test goes on
+  task automatic poll_status(input logic [31:0] mask, input logic [31:0] value, input real timeout_us, input string what, output logic [31:0] status, output logic found);
+    status_mask = mask;
+    status_value = value;
+    status_timeout_us = timeout_us;
+    status_what = what;
+    status_fatal = 1'b0;
+    status_request = 1'b1;
+    wait (status_request === 1'b0);
+    status = status_result;
+    found = status_found;
+    if (!found) begin
+      fail($sformatf("time-out after %0.1f us waiting for %s, STATUS 0x%08h", timeout_us, what, status));
+    end
   endtask
 
   task automatic wait_state(input logic [31:0] state, input real timeout_us, input string what);
@@ -564,11 +623,15 @@ module azp_top_tb;
     wait (refusal_request === 1'b0);
   endtask
 
+  function automatic int next_group_of(input logic [31:0] progress);
+    return int'(progress[NEXT_GROUP_LSB +: NEXT_GROUP_WIDTH]);
+  endfunction
+
   task automatic expect_progress_next(input int expected, input string what);
     logic [31:0] progress;
     read_progress(progress);
-    if (int'(progress[23:16]) != expected % 256) begin
-      fail($sformatf("%s: PROGRESS.next_group %0d, but group %0d is the first not delivered", what, progress[23:16], expected));
+    if (next_group_of(progress) != expected) begin
+      fail($sformatf("%s: PROGRESS.next_group %0d, but group %0d is the first not delivered", what, next_group_of(progress), expected));
     end
   endtask
 
@@ -758,6 +821,7 @@ module azp_top_tb;
   longint      output_first_cycle [0:MAX_OUTPUTS-1];
   real         output_first_ns    [0:MAX_OUTPUTS-1];
   longint      open_first_cycle;
+  longint      group_done_cycle;
   real         open_first_ns;
   int          groups_bad;
 
@@ -912,6 +976,7 @@ module azp_top_tb;
       output_first_ns[outputs_done] = open_first_ns;
     end
     outputs_done = outputs_done + 1;
+    group_done_cycle = cycle;
     mon_open = 1'b0;
     mon_beat = 0;
     mon_pass_next = mon_pass_next + 1;
@@ -936,10 +1001,14 @@ module azp_top_tb;
     end
   end
 
+  function automatic logic [31:0] pass_word_of(input int first, input int count, input int shift);
+    return {12'h0, 4'(shift), 8'(count - 1), 8'(first)};
+  endfunction
+
   task automatic serve_start_pass();
     logic [31:0] pass_word;
     logic [31:0] status;
-    pass_word = {12'h0, start_shift[3:0], 8'(start_count - 1), start_first[7:0]};
+    pass_word = pass_word_of(start_first, start_count, start_shift);
     ring_write(REG_PASS, pass_word);
     ring_read_expect(REG_PASS, pass_word, "PASS read back");
     monitor_new_pass(start_slot, start_first, start_count);
@@ -1315,7 +1384,7 @@ module azp_top_tb;
     note($sformatf("az_switch_en dropped %0d cycles after the loss", cycle - loss_cycle));
     wait_status(MASK_STATE | (32'h1 << BIT_POWER_LOSS) | (32'h1 << BIT_PASS), STATE_OFF | (32'h1 << BIT_POWER_LOSS), 20.0, "OFF with POWER_LOSS after a loss", status);
     read_progress(progress);
-    resume = int'(progress[23:16]);
+    resume = next_group_of(progress);
     if (resume != mon_pass_next) begin
       fail($sformatf("PROGRESS.next_group %0d after a loss, but group %0d is the first not delivered", resume, mon_pass_next));
       resume = mon_pass_next;
@@ -1407,8 +1476,8 @@ module azp_top_tb;
     end
     clear_flags();
     read_progress(progress);
-    if (int'(progress[23:16]) != resume) begin
-      fail($sformatf("PROGRESS.next_group %0d after rst_n, but group %0d is the first not delivered", progress[23:16], resume));
+    if (next_group_of(progress) != resume) begin
+      fail($sformatf("PROGRESS.next_group %0d after rst_n, but group %0d is the first not delivered", next_group_of(progress), resume));
     end
     bench_in_use = status[BIT_IN_USE];
     bench_swap_pending = 1'b0;
@@ -1486,7 +1555,7 @@ module azp_top_tb;
     release_ring_reset_at_frame = 1'b1;
     ring_read_expect(REG_ID, 32'h0, "ID read in a frame that starts in the first cycle after ring_rst_n");
     ring_read_expect(REG_ID, ID_VALUE, "ID read in the next frame after ring_rst_n");
-    ring_read_expect(REG_PASS, 32'h0, "PASS after ring_rst_n");
+    ring_read_expect(REG_PASS, pass_word_of(first, count, case_shift(0)), "PASS after ring_rst_n keeps its last write");
     ring_write(REG_PASS, 32'h0002_0304);
     ring_read_expect(REG_PASS, 32'h0002_0304, "PASS written after ring_rst_n");
     settle_status(status);
@@ -1725,31 +1794,292 @@ module azp_top_tb;
     power_down();
   endtask
 
+  // Sends a command that must be taken, and checks its effect on STATUS
+  task automatic expect_taken(input int command, input logic [31:0] mask, input logic [31:0] value, input string what, output logic taken);
+    logic [31:0] status;
+    refusal_expected = 1'b1;
+    send_command(command);
+    settle_status(status);
+    taken = !status[BIT_REFUSED] && (status & mask) == value;
+    if (!taken) begin
+      fail($sformatf("%s not taken: STATUS 0x%08h", what, status));
+    end
+    if (status[BIT_REFUSED]) begin
+      clear_flags();
+    end else begin
+      refusal_expected = 1'b0;
+    end
+  endtask
+
+  task automatic await_outputs(input int groups, input real timeout_us, output logic reached);
+    real deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    while (mon_pass_next < groups && $realtime < deadline) begin
+      @(negedge clk);
+    end
+    reached = mon_pass_next >= groups;
+  endtask
+
+  // BIST with a swap pending, then a load, a swap and a pass as after power-on
+  task automatic test_bist_swap();
+    logic [31:0] status;
+    logic        found;
+    logic        taken;
+    int          first;
+    int          count;
+    int          valid_bit;
+    first = case_first(0);
+    count = case_count(0);
+    power_up();
+    install_table(0);
+
+    // BIST drops the swap and clears both valid flags
+    send_command(CMD_BIST_START);
+    wait_status(32'h1 << BIT_BIST_BUSY, 32'h1 << BIT_BIST_BUSY, 20.0, "BIST_BUSY with a swap pending", status);
+    settle_status(status);
+    if (status[BIT_BIST_BUSY] && status[BIT_SWAP_PENDING]) begin
+      fail($sformatf("STATUS 0x%08h during BIST: the swap must be dropped once BIST has started", status));
+    end
+    wait_status(32'h1 << BIT_BIST_DONE | 32'h1 << BIT_BIST_BUSY, 32'h1 << BIT_BIST_DONE, 300.0, "BIST done with a swap pending", status);
+    settle_status(status);
+    if (status[BIT_SWAP_PENDING] || status[BIT_VALID0] || status[BIT_VALID1] || status[BIT_IN_USE] != bench_in_use) begin
+      fail($sformatf("STATUS 0x%08h after BIST with a swap pending: no swap pending, no valid table and IN_USE %0d expected", status, bench_in_use));
+    end
+    bench_swap_pending = 1'b0;
+
+    // load, swap and start
+    valid_bit = bench_in_use ? BIT_VALID0 : BIT_VALID1;
+    expect_taken(CMD_LOAD_START, 32'h1 << BIT_LOADING, 32'h1 << BIT_LOADING, "LOAD_START after BIST", taken);
+    write_table_words(0, 0, TABLE_WORDS);
+    poll_status((32'h1 << valid_bit) | (32'h1 << BIT_LOADING), 32'h1 << valid_bit, 20.0, "the table loaded after BIST", status, found);
+    expect_taken(CMD_SWAP, 32'h1 << BIT_SWAP_PENDING, 32'h1 << BIT_SWAP_PENDING, "SWAP after BIST and a load", taken);
+    ring_write(REG_PASS, pass_word_of(first, count, case_shift(0)));
+    monitor_new_pass(0, first, count);
+    driver_new_pass(0, first, count);
+    link_open = 1'b1;
+    expect_taken(CMD_START, (32'h1 << BIT_SWAP_PENDING) | (32'h1 << BIT_IN_USE), 32'(!bench_in_use) << BIT_IN_USE, "START after BIST, a load and a swap", taken);
+    if (taken) begin
+      bench_in_use = !bench_in_use;
+      finish_pass(400.0 + count * 20.0);
+    end else begin
+      close_link();
+      mon_pass_open = 1'b0;
+      slot_used[0] = 1'b0;
+    end
+  endtask
+
+  // The reloads take most of the resend run, so they clock the ring at 3 ns,
+  // where a frame still outlasts the transfer of the one before.
+  task automatic reload_table();
+    ring_period_ns = 3.0;
+    install_table(0);
+    ring_period_ns = 6.1;
+  endtask
+
+  // rst_n a swept number of cycles after the last output beat of a group,
+  // then a resend from NEXT_GROUP. Each reset ends the pass, so the table is
+  // loaded again and every resend outputs one group before the next reset.
+  task automatic test_resend();
+    logic [31:0] progress;
+    logic [31:0] status;
+    int          delays [$];
+    int          point;
+    int          first;
+    int          last;
+    int          group;
+    int          next;
+    int          pulse;
+    real         reset_ns;
+    first = 114;
+    last = first + 12;
+    place_case(0, first, last - first);
+    // every delay up to 10 cycles, then every seventh, or all of them
+    for (int d = 1; d <= 100; d++) begin
+      if (d <= 10 || d % 7 == 3 || d == 100 || $test$plusargs("every_delay")) begin
+        delays.push_back(d);
+      end
+    end
+
+    point = 0;
+    while (point < delays.size()) begin
+      for (int g = first; g < last; g++) begin
+        delivered[g] = 0;
+      end
+      next = first;
+      reload_table();
+      power_up();
+      start_pass(0, first, last - first, case_shift(0));
+      while (next < last && point < delays.size()) begin
+        // The ring runs at its rated clock from here to the PROGRESS read,
+        // because the ring clock sets how fast the status copies follow the core.
+        ring_period_ns = 40.0;
+        group = next;
+        if (mon_pass_next != group) begin
+          fatal($sformatf("group %0d was output before its reset could be timed", group));
+        end
+        wait_outputs(group + 1, 100.0, "the group before a reset");
+
+        // reset after d clock edges past the one that takes the last beat
+        repeat (delays[point]) @(negedge clk);
+        if (cycle - group_done_cycle != delays[point] + 1) begin
+          fatal("the reset lost its place after the group's last beat");
+        end
+        rst_n = 1'b0;
+        reset_ns = $realtime;
+        cut_expected = 1'b1;
+        close_link();
+        pulse = $urandom_range(10, 2);
+        repeat (pulse) @(negedge clk);
+        rst_n = 1'b1;
+        #(reset_ns + 6000.0 - $realtime);
+        ring_read(REG_PROGRESS, progress);
+        next = next_group_of(progress);
+        note($sformatf("rst_n for %0d cycles, %0d cycles after the last beat of group %0d: NEXT_GROUP %0d", pulse, delays[point], group, next));
+        if (next != group + 1) begin
+          fail($sformatf("NEXT_GROUP %0d 6 us after rst_n fell %0d cycles after the last beat of group %0d, expected %0d", next, delays[point], group, group + 1));
+        end
+        if (next < first || next > last) begin
+          next = group + 1;
+        end
+        point = point + 1;
+
+        // resend from NEXT_GROUP
+        ring_period_ns = 6.1;
+        ring_read(REG_STATUS, status);
+        bench_in_use = status[BIT_IN_USE];
+        bench_swap_pending = 1'b0;
+        if (next < last) begin
+          reload_table();
+          power_up();
+          start_pass(0, next, last - next, case_shift(0));
+        end
+      end
+      if (next < last) begin
+        finish_pass(400.0 + (last - next) * 20.0);
+      end
+      for (int g = first; g < last; g++) begin
+        if (delivered[g] != 1) begin
+          fail($sformatf("group %0d delivered %0d times in a sweep round, expected once", g, delivered[g]));
+        end
+      end
+    end
+  endtask
+
+  // A pass that ends with group 255, and a loss of power good after its last
+  // beat: NEXT_GROUP reads 256, so nothing is left to resend
+  task automatic test_last_group();
+    logic [31:0] status;
+    logic [31:0] progress;
+    int          first;
+    int          count;
+    int          delay;
+    first = 240;
+    void'($value$plusargs("first_group=%d", first));
+    count = 256 - first;
+    place_case(0, first, count);
+    install_table(0);
+    power_up();
+    start_pass(0, first, count, case_shift(0));
+    wait_outputs(first + count, 100.0 + count * 5.0, "the output of group 255");
+
+    delay = $urandom_range(250, 100);
+    repeat (delay) @(negedge clk);
+    force_low = 1'b1;
+    loss_expected = 1'b1;
+    close_link();
+    note($sformatf("power good lost for 1 us, %0d cycles after the last beat of group 255", delay));
+    #1000.0;
+    force_low = 1'b0;
+    wait_status(MASK_STATE | (32'h1 << BIT_POWER_LOSS) | (32'h1 << BIT_PASS), STATE_OFF | (32'h1 << BIT_POWER_LOSS), 20.0, "OFF with POWER_LOSS after a loss past the end of a pass", status);
+    read_progress(progress);
+    if (next_group_of(progress) != 256) begin
+      fail($sformatf("NEXT_GROUP %0d after a loss past the end of a pass that ended with group 255, expected 256; a resend from it would output groups again", next_group_of(progress)));
+    end
+    wait (rail_good === 1'b0);
+    clear_flags();
+  endtask
+
+  // ring_rst_n at a swept time after the ring_clk edge that samples bit 39 of
+  // a START, before and after the core takes it. The pass must run once with
+  // the written fields, and PASS must keep them.
+  task automatic test_ring_pending();
+    logic [31:0] status;
+    logic [31:0] pass_word;
+    logic        reached;
+    real         offset_ns;
+    int          first;
+    int          count;
+    install_table(0);
+    power_up();
+    for (int step = 0; step <= 60; step++) begin
+      offset_ns = SETTLE_NS + 2.0 * step;
+      first = case_first(0) + 1 + step % (case_count(0) - 1);
+      count = (step % 4 == 3 && first + 2 <= case_first(0) + case_count(0)) ? 2 : 1;
+      pass_word = pass_word_of(first, count, case_shift(0));
+      ring_write(REG_PASS, pass_word);
+      monitor_new_pass(0, first, count);
+      driver_new_pass(0, first, count);
+      link_open = 1'b1;
+
+      // The command and the reset run at the rated ring clock, which sets
+      // the time from bit 39 to the core.
+      ring_period_ns = 40.0;
+      ring_bit = -1;
+      fork
+        send_command(CMD_START);
+      join_none
+      wait (ring_bit == 39);
+      @(posedge ring_clk);
+      #(offset_ns);
+      ring_rst_n = 1'b0;
+      repeat (3) @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      wait (ring_active == 1'b0);
+      repeat (3) @(negedge ring_clk);
+      ring_period_ns = 6.1;
+      if (bench_swap_pending) begin
+        bench_in_use = !bench_in_use;
+        bench_swap_pending = 1'b0;
+      end
+
+      // A START carried twice would meet the running pass and be refused.
+      // The pass ends with its last output beat, before the next START.
+      refusal_expected = 1'b1;
+      await_outputs(first + count, 30.0, reached);
+      if (!reached) begin
+        fail($sformatf("ring_rst_n %0.1f ns after the edge that sampled bit 39 of START: %0d of %0d groups from group %0d output", offset_ns, mon_pass_next - first, count, first));
+      end
+      close_link();
+      ring_read(REG_STATUS, status);
+      if (status[BIT_REFUSED]) begin
+        fail($sformatf("STATUS 0x%08h after a START met by ring_rst_n %0.1f ns after bit 39: REFUSED set, so the START reached the core twice", status, offset_ns));
+        clear_flags();
+      end
+      refusal_expected = 1'b0;
+      ring_read_expect(REG_PASS, pass_word, $sformatf("PASS after ring_rst_n %0.1f ns after bit 39 of START", offset_ns));
+      if (reached) begin
+        note($sformatf("ring_rst_n %0.1f ns after bit 39 of START: groups %0d to %0d output", offset_ns, first, first + count - 1));
+      end
+      for (int g = first; g < first + count; g++) begin
+        delivered[g] = 0;
+      end
+    end
+
+    // every group of the case in one pass after the sweep
+    run_case(0, 400.0 + case_count(0) * 20.0);
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
 
-  initial begin
-    // port defaults, reset asserted from time 0
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    in_data = '0;
-    in_valid = 1'b0;
-    out_ready = 1'b0;
-    ring_sel = 1'b0;
-    ring_in = 1'b0;
-    scan_en = 1'b0;
-    scan_mode = 1'b0;
-    scan_in = '0;
-
-    // bench state
-    error_count = 0;
-    cycle = 0;
-    checks_armed = 1'b0;
+  task automatic clear_bench_state();
     force_low = 1'b0;
     force_high = 1'b0;
     rail_rise_ns = 700.0;
     rail_hold_ns = 400.0;
+    void'($value$plusargs("rise_ns=%f", rail_rise_ns));
+    void'($value$plusargs("hold_ns=%f", rail_hold_ns));
     ring_bit = -1;
     frame_bits = 40;
     ring_active = 1'b0;
@@ -1795,26 +2125,46 @@ module azp_top_tb;
     outputs_done = 0;
     open_first_cycle = 0;
     open_first_ns = 0.0;
+    group_done_cycle = 0;
     groups_bad = 0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_used[slot] = 1'b0;
       case_names[slot] = "";
     end
+  endtask
 
-    // run selection
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    void'($urandom(seed));
-    // A table load is 512 ring frames, so every run but the workload clocks the
-    // ring faster than its 40 ns. The crossing is asynchronous to either speed.
+  function automatic real test_limit_us(input string name);
+    case (name)
+      "workload":   return 1500.0;
+      "resend":     return $test$plusargs("every_delay") ? 7000.0 : 2500.0;
+      "last_group": return 2500.0;
+      default:      return 1200.0;
+    endcase
+  endfunction
+
+  // Both resets together between the tests of one run, as at power-on
+  task automatic restart();
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    in_valid = 1'b0;
+    ring_sel = 1'b0;
+    ring_in = 1'b0;
+    force_low = 1'b0;
+    force_high = 1'b0;
+    wait (rail_good === 1'b0);
+    repeat (4) @(negedge ring_clk);
+  endtask
+
+  task automatic run_test(input string name);
+    test_name = name;
+    clear_bench_state();
+
+    // A table load is 512 ring frames, so every test but the workload clocks
+    // the ring faster than its 40 ns. The crossing is asynchronous to either speed.
     ring_period_ns = (test_name == "workload") ? 40.0 : 6.1;
-    watchdog_us = (test_name == "workload") ? 1500.0 : 1200.0;
     case (test_name)
-      "workload": begin
+      "workload", "last_group", "resend": begin
         case_names[0] = "workload";
       end
       "swap": begin
@@ -1832,10 +2182,10 @@ module azp_top_tb;
         case_names[0] = "params";
         case_names[1] = "resume";
       end
-      "ring_reset", "registers": begin
+      "ring_reset", "registers", "ring_pending": begin
         case_names[0] = "params";
       end
-      "bist": begin
+      "bist", "bist_swap": begin
         case_names[0] = "tones";
       end
       "params", "tones", "extremes": begin
@@ -1847,8 +2197,6 @@ module azp_top_tb;
     endcase
     void'($value$plusargs("case=%s", case_names[0]));
     void'($value$plusargs("case2=%s", case_names[1]));
-    void'($value$plusargs("rise_ns=%f", rail_rise_ns));
-    void'($value$plusargs("hold_ns=%f", rail_hold_ns));
     note($sformatf("test %s, clk %0.3f ns, ring_clk %0.1f ns, seed %0d", test_name, clk_period_ns, ring_period_ns, seed));
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (case_names[slot] != "") begin
@@ -1870,14 +2218,67 @@ module azp_top_tb;
       "ring_reset":   test_ring_reset();
       "bist":         test_bist();
       "registers":    test_registers();
+      "bist_swap":    test_bist_swap();
+      "resend":       test_resend();
+      "last_group":   test_last_group();
+      "ring_pending": test_ring_pending();
       default:        fatal({"unknown test ", test_name});
     endcase
-
     final_checks();
+  endtask
+
+  // A run names one test or several separated by commas
+  initial begin
+    string run_name;
+    string tests [$];
+    int    start;
+
+    // port defaults, reset asserted from time 0
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    in_data = '0;
+    in_valid = 1'b0;
+    out_ready = 1'b0;
+    ring_sel = 1'b0;
+    ring_in = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    error_count = 0;
+    cycle = 0;
+    checks_armed = 1'b0;
+
+    // run selection
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    start = 0;
+    for (int i = 0; i <= run_name.len(); i++) begin
+      if (i == run_name.len() || run_name[i] == ",") begin
+        tests.push_back(run_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    watchdog_us = 0.0;
+    foreach (tests[i]) begin
+      watchdog_us = watchdog_us + test_limit_us(tests[i]);
+    end
+
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        restart();
+      end
+      run_test(tests[i]);
+    end
+
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+      $display("BENCH FAIL %s: %0d errors", run_name, error_count);
     end
     $finish;
   end

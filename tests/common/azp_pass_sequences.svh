@@ -25,7 +25,7 @@ task automatic read_next_group(output int next_group);
   logic [31:0] progress;
   #(STATUS_AGE_NS);
   ring_read(REG_PROGRESS, progress);
-  next_group = int'(progress[23:16]);
+  next_group = int'(progress[24:16]);
 endtask
 
 task automatic expect_next_group(input int expected, input string what);
