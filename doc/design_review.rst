@@ -9,8 +9,9 @@ AZP Azimuth Processor: Design Review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan added rows R12
-to R17, rows R18 to R23 were found while the specification was written, and
-rows from R24 on by the checks of the final layouts.
+to R17, rows R18 to R23 were found while the specification was written,
+rows R24 to R33 by the checks of the final layouts, and rows from R34 on in
+the released design.
 Each row gives the failing case, its severity, the fix in the specification
 and the tests, make targets or runs that cover it. What no test covers is
 marked as not covered.
@@ -235,8 +236,10 @@ marked as not covered.
        progress bits cleared, the last with ``rst_n`` asserted 1 ns after
        the capture edge. ``NEXT_GROUP``, read over the ring, never shows the
        corrupted value. With the agreement term taken out of a copy of the
-       crossing it shows it at five of the injections
-       (``make snapshot-reset-bad``), run 047. The race itself is modelled
+       crossing it shows it at six of the injections
+       (``make snapshot-reset-bad``). Since the group count is kept
+       through a core reset, the last injection is read while ``rst_n`` is
+       still held. The race itself is modelled
        by forcing the snapshot, since a zero-delay simulation cannot place
        it.
    * - R22
@@ -369,6 +372,93 @@ marked as not covered.
      - ECO cells are named with a leading word (``eco_diode_5_6_eco_1``).
      - scan, BIST, four-state and power-intent runs and the hand-off
        netlist read-back on the netlist of run 050
+   * - R34
+     - Engine at ``FFT_LENGTH`` 32, output taken one cycle in nine. Stage 2
+       issues frame 30 of line n while the reorder reports one free region,
+       and FFT 1 claims the bank for line n+2. That region is the one frame
+       30 takes in the same cycle, so frame 31 waits 36 cycles, and line
+       n+2's first write reaches the bank before frame 31's last read.
+       Cells 122 to 125 of line n come out wrong. With the output held low
+       for 400 cycles, line n+2 is written whole, up to 99 cells of line n
+       are wrong, line n+2 is never read and ``idle`` rises with its cells
+       owed.
+     - high
+     - The early claim counts a frame issued in the same cycle among the
+       frames that need a region (specification 2.5).
+     - engine bench runs ``slowoutput`` and ``heldoutput`` at
+       ``FFT_LENGTH`` 8, 16 and 32, every cell and line checked and
+       ``idle`` checked against the cells owed. With the old comparison
+       they fail at 32 (244 and 5,956 wrong cells, a line lost) and pass at
+       8 and 16.
+   * - R35
+     - ``SWAP`` after a table load, then ``BIST_START``. BIST clears both
+       valid flags but the swap stays pending, so ``LOAD_START``, ``SWAP``
+       and ``START`` are each refused until ``rst_n`` (``STATUS`` 0x4905).
+     - medium
+     - ``BIST_START`` drops a pending swap, since the march destroys the
+       table that it names (interface 3.1, specification 3.2 and 7).
+     - bench run ``bist_swap``: BIST with a swap pending, then a load, a
+       swap and a pass, all taken. It fails on the earlier RTL.
+   * - R36
+     - A core reset up to about 80 cycles after a group's last output
+       beat. The core's group count is cleared by ``rst_n`` before the ring
+       side has copied it through two agreeing snapshots, so ``NEXT_GROUP``
+       names the group already output and the resend outputs it twice.
+       After a pass of all 256 groups the eight-bit count wraps to 0, as if
+       nothing had been output.
+     - high
+     - The count is nine bits wide (``PROGRESS[24:16]``) and is cleared
+       only while both resets are asserted, through a reset synchronizer
+       in each domain; either reset alone leaves it (specification 3.3
+       and 5). A core reset asserted within the setup time of the count's
+       own increment edge can still leave it between two values, a window
+       of the flops' setup and hold time that no simulation here places.
+     - bench runs ``resend`` (``rst_n`` 1 to 100 cycles after a group's
+       last beat, then the resend, every group once) and ``last_group``
+       (a loss after group 255, 256 read), both failing on the earlier RTL;
+       ``make snapshot-reset``
+   * - R37
+     - ``ring_rst_n`` between a command request's rise and the core's
+       capture edge, about 20 ns. It clears the command, ``PASS`` and table
+       word registers while the core samples them, so the core can take
+       some bits of the host's values and some cleared, and a ``START``
+       can run with a first group and count that the host never wrote.
+     - medium
+     - The registers that a transfer carries, its send and its request are
+       cleared only while both resets are asserted, so a transfer under way
+       completes with the written values (interface 4, specification 5).
+       A ring reset within the setup time of the edge that samples bit 39
+       itself remains a race of the flops' setup and hold time.
+     - bench run ``ring_pending``: ``ring_rst_n`` 0 to 120 ns after bit 39
+       of a ``START`` write in 2 ns steps, the pass run with the written
+       ``PASS`` every time. It fails on the earlier RTL up to 58 ns.
+   * - R38
+     - Power and every drop figure were averaged from 0 to the end of the
+       workload run, which is mostly a table load over the ring with the
+       engines off. The engines stream at full rate only from about 489 us
+       to 522 us, so 6.85 mW per engine stood below the 7.8 mW that the
+       two store SRAMs alone draw at full rate.
+     - medium
+     - Both sign-off configurations take power over the full-rate window
+       (``steady_start_ns`` to ``steady_end_ns``), and the drops, the
+       combined drop and the integration notes' currents follow.
+     - power and drop of both levels and ``make combined-ir``, run 064:
+       83.96 mW per engine and 351.9 mW in all, combined drop at most
+       0.983% (VDD_AZ)
+   * - R39
+     - The flow and the sign-off command read the flow platform's copy of
+       the standard-cell Liberty, revision 0.1.3, while the kit carries
+       0.1.4, which times the same paths about 3% slower, about 0.2 ns on a
+       full period, more than release 1.0's top margin of +0.080 ns.
+     - medium
+     - The platform copy takes the kit's Liberty files, both sign-off
+       configurations name them for each corner, and flat and fill timing
+       read them.
+     - setup and hold of both levels, ``make flat-timing`` and
+       ``make fill-timing``, run 064: engine +0.191 ns, top +0.244 ns,
+       flat +0.239 ns; the engine with its fill misses release 1.0's
+       +0.175 ns at +0.137 ns, and its utilization rises to 54.4%
+       (``signoff/pending``)
 
 Plans after release 1.0
 =======================

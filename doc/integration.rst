@@ -51,6 +51,12 @@ names the database and the arrivals. The SPEF files are the flow's own
 extraction of the final database with the kit's nominal rules, with
 capacitance scaled by 1.12 and 0.88 as sign-off does.
 
+The flow, the sign-off runs and the Liberty views read the kit's
+standard-cell Liberty, revision 0.1.4, from run 064 on. The figures of run
+063 and earlier, and the views of run 050 named above, rest on the flow
+platform's copy, revision 0.1.3, which times the same paths about 3%
+faster.
+
 The top's LEF covers each of Metal1 to TopMetal2 with an obstruction over
 the whole outline, cut only around the 200 x 200 um keep-out, which it
 leaves open on every layer. Each signal pin carries the gate area of the
@@ -65,26 +71,27 @@ holds the parameter tables and the ring state. VDD_AZ feeds the four engines
 through the board's load switch, whose enable is ``az_switch_en``. Both rails
 are 1.2 V nominal and VSS is common. Each supply enters at TopMetal2 taps on
 the north and south edges, all taps of a rail being shapes of one port named
-after it. The taps and the currents at the full-rate workload (typical
-corner, run 050) are given in the following table.
+after it. The taps and the currents over the full-rate window of the
+workload, where all four engines stream (typical corner, run 064), are
+given in the following table.
 
 ======== ===================== ================= ==================
 Rail     Taps (south, north)   Power (mW)        Current (mA)
 ======== ===================== ================= ==================
-VDD_AO   3, 2                  12.0              10.0
-VDD_AZ   2, 3                  27.4              22.8
-VSS      5, 5                                    32.8
+VDD_AO   3, 2                  16.1              13.4
+VDD_AZ   2, 3                  335.8             279.9
+VSS      5, 5                                    293.3
 ======== ===================== ================= ==================
 
 The specification gives the block 2% of static drop per rail at 1.25 times
 the workload's power, from its taps to its cells, shared as 1.2% in the top
-and 0.4% in the engines. At 1.25 times the power the block drops 0.113% on
-VDD_AO, 0.085% on VDD_AZ and 0.159% on VSS (``make combined-ir``, run
-049). The chip's grid adds its own drop up to the taps, which the block's
+and 0.4% in the engines. At 1.25 times the power the block drops 0.147% on
+VDD_AO, 0.983% on VDD_AZ and 0.574% on VSS (``make combined-ir``, run
+064). The chip's grid adds its own drop up to the taps, which the block's
 budget does not cover, so the chip must hold the taps within its own
 supply budget with every tap of a rail connected. The engines' power is
-that of the engine's own sign-off run, 6.85 mW each, and the top's 12.0 mW
-includes the parameter tables.
+that of the engine's own sign-off run, 83.96 mW each, and the top's
+16.1 mW includes the parameter tables.
 
 3. Power Sequence
 =================
@@ -120,7 +127,7 @@ ring frame must start at least two ``ring_clk`` cycles after ``ring_rst_n``
 rises.
 
 The block's clock insertion from its ports to its registers, as its Liberty
-views give it (run 050), is listed in the following table. The engines'
+views give it (run 050, Liberty 0.1.3), is listed in the following table. The engines'
 registers are the latest ``clk`` sinks.
 
 ========  ======================  ======================
@@ -234,14 +241,16 @@ same list with the runs that found them.
   design's own bench, the top's, with which the engine's full mutant draw
   reaches 24 of 30 against 26. The engine's own bench, which sign-off runs
   as an extra bench, brings it to 26 of 30 in the whole runs.
-* The top's setup margin is +0.080 ns at the slow corner, on a read path
-  of the merge, and the engine's +0.175 ns.
+* Release 1.0's setup margin is +0.080 ns at the top and +0.175 ns at
+  the engine, on Liberty 0.1.3. On 0.1.4 the latest layouts keep
+  +0.244 ns and +0.191 ns (run 064).
 * The sign-off runs time the block without its fill. Release 1.0 carries
-  no fill. The fill and the ECO that holds its load (section 6) belong to
-  release 1.1, which is not made: its engine is signed off with them at
-  53.99% utilization, and its top fails only on one net over the antenna
-  ratio (run 062). A fifth top ECO round mends that net on an equal
-  database; the top has not been through a whole run with it.
+  no fill. On the layouts of run 064, with decap, fill and the ECO that
+  holds its load (section 6), the engine with its fill grounded keeps
+  +0.137 ns, under release 1.0's +0.175 ns, and stands at 54.4%
+  utilization against the floorplan check's 54%. The strict antenna deck
+  finds two gate shapes at 250.4 inside a parameter table SRAM. Release
+  1.1 is not made.
 * The LEF closes TopMetal2 over the whole outline, and no chip-level timing
   run has read the block's views.
 * The hand-off SDC files name one reference register a clock for all three

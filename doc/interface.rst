@@ -188,7 +188,7 @@ Bits     Field            Meaning
 11       ``REFUSED``      a command was refused (sticky). An invalid ``COMMAND`` value sets it
                           on the ring side, which ``ring_rst_n`` clears.
 12       ``OVERRUN``      a ring write came while a transfer was pending (sticky, ring side)
-13       ``BIST_BUSY``    BIST running
+13       ``BIST_BUSY``    BIST running, or the engine reset held for 16 cycles after it
 14       ``BIST_DONE``    BIST finished since the last ``BIST_START``
 ======== ================ ===================================================================
 

@@ -483,8 +483,9 @@ the core one ``ring_clk`` cycle and two to three ``clk`` cycles after the
 ``ring_clk`` edge that samples its bit 39, and a command acts two ``clk``
 cycles later (about 69 to 76 ns in all at the rated clocks). The status
 crosses the other way by a second handshake that repeats continuously, so a
-status read is at most about 2 us old. A command written while the previous
-transfer is still pending is dropped and sets ``OVERRUN``.
+status read is at most about 2 us old. A write to ``COMMAND``, ``PASS``,
+``TABLE_LOW`` or ``TABLE_HIGH`` while the previous transfer is still pending
+is dropped and sets ``OVERRUN``.
 
 7. Memory BIST
 ==============

@@ -81,3 +81,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 062,2026-12-24,d730d55,azp_top,signoff,0.466,0.000,0.031,0,0,238570,release 1.1 candidate: four ECO rounds with a full global route converged (+0.120 +0.345 +0.283 +0.466 ns); SIGNOFF FAIL on antenna alone (net1510 at 222.71 on Metal4); flat with both fills grounded +0.264 ns and hold +0.036 ns; fourstate-netlist timed out at 1200 s beside the last group and passed alone in 978 s
 062,2026-12-24,6c45ef8,azp_top,5_7_eco,0.466,,0.031,0,0,,fifth ECO round of the antenna kind by hand on run 060's database (rounds 1 to 4 equal to run 062's): 6 diodes and 18 nets routed again; no antenna net; no slew or capacitance miss
 063,2026-12-24,6c45ef8,azp_top,signoff,0.466,0.000,0.031,0,0,238630,make signoff of 6c45ef8 on a build copied from run 062 after its fourth top round (not clean): fifth round 6 diodes and 18 nets; top SIGNOFF PASS (29); engine SIGNOFF PASS (28); every own check that ended passes; top density passes every rule (Activ 37.55%)
+064,2026-12-24,b8dbd92,azp_engine,signoff,0.191,0.000,0.030,0,0,820566,repaired design on the kit's Liberty 0.1.4 with power over the full-rate window: make signoff from a clean clone of ce900d0 fast-forwarded to b8dbd92 (bench only) before sign-off; all checks pass but record (83.96 mW against 6.85) and the repeat with --record gives SIGNOFF PASS (28); utilization 54.4% fails the floorplan check; with its fill grounded +0.137 ns (floor 0.175)
+064,2026-12-24,b8dbd92,azp_top,signoff,0.244,0.000,0.031,0,0,244837,same run: five ECO rounds +0.134 +0.243 +0.246 +0.238 +0.238 ns; all checks pass but record (351.9 mW against 39.4); flat +0.239 ns and +0.030 ns; combined drop 0.983% VDD_AZ at 1.25 times; strict antenna deck fails at 2 gate shapes of 250.4 inside parameter table 1's SRAM

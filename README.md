@@ -27,47 +27,42 @@ The specification, interface, integration notes and review table are in
 
 Release 1.0 is commit cd599a6, signed off at both levels by one
 `make signoff SIGNOFF_RECORD=--record` from a clean clone (run 050), without
-decap cells or fill. The figures in the table below come from that run
-unless a row names another.
+decap cells or fill. It stays the release. Rows of the table below that name
+run 050 or earlier are release 1.0's figures.
 
-Release 1.1 adds decap cells in the rows, a density fill in each level's
-GDS, an ECO that sizes drivers for the fill's load, and a timing check with
-the fill (runs 052 to 062). It is not made yet, and release 1.0 stays the
-release. Its latest candidate is one `make signoff SIGNOFF_RECORD=--record`
-from a clean clone of commit d730d55 (run 062), which ran to its end. What
-stands of release 1.1:
+Since then the design has decap cells and a density fill (runs 052 to 063)
+and four repairs: the engine's early bank claim at `FFT_LENGTH` 32, a swap
+pending across BIST, `NEXT_GROUP` after a core reset and after group 255,
+and a ring reset during a transfer (review rows R34 to R37). The flow and
+sign-off now read the kit's standard-cell Liberty, revision 0.1.4, where
+everything up to run 063 read the flow platform's copy, revision 0.1.3,
+which times the same paths about 3% faster (review row R39). Power and
+every drop figure are now taken over the workload's full-rate window
+(review row R38). The latest run is run 064, one `make signoff` from a
+clean clone of commit ce900d0, fast-forwarded before its first sign-off
+step to commit b8dbd92, which adds the bench tests of the repairs. What
+stands on it:
 
-* The engine passes on that run. It gives `SIGNOFF PASS` (28 checks
-  passed, `lock` not applicable in a clone): setup +0.326 ns at the slow
-  corner, hold +0.037 ns at the fast corner, 6.88 mW, utilization 53.99%
-  against the floorplan check's 54%, DRC (590 rules) and LVS clean on the
-  GDS with its fill. On the same layout its density rules miss only
-  TopMetal2's global minimum, which the top's straps meet over the engine,
-  and the kit's extra rules pass (862 rules, 0 markers). With its fill taken as a grounded net the engine
-  alone keeps +0.247 ns of setup, above release 1.0's +0.175 ns, with no
-  slew or capacitance miss (`make fill-timing`, run 062).
-* The top fails on one check in that run, `antenna`: one net over the
-  ratio (222.7 on Metal4 against 200), an isolation enable branch that the
-  detailed router routed again in the last ECO round though the round had
-  not changed it (review row P21). Its 28 other checks pass, with setup
-  +0.466 ns at RC max (release 1.0: +0.080 ns) and hold +0.031 ns. The
-  ECO rounds, which end with a full global route since commit 69722b6,
-  converged (review row P20). Flat timing with both levels' fill gives
-  +0.264 ns of setup and +0.036 ns of hold. Commit 6c45ef8 adds a fifth
-  round of the same kind; on a database equal to run 062's fourth round
-  it left no antenna net at +0.466 ns (run 062). Built with that round
-  on a copy of run 062's stages (run 063, not a clean run), the top gives
-  `SIGNOFF PASS` (29 checks passed) with setup +0.466 ns and hold
-  +0.031 ns, every own check that ended passes, and its density run,
-  which reads the engines' filled shapes, passes every rule (Activ
-  37.55%). A clean run of commit 6c45ef8 or later has not run, and the
-  kit's extra rules have not ended on a top of this flow.
-* Every own check of run 062 passed, `make fourstate-netlist` after a
-  second attempt: the first hit its 1,200 s time-out beside the other
-  checks of the last group, and the same netlists then passed in 978 s.
-  The time-out is now 3,000 s.
-* `signoff run --release` fails at the engine on its full mutant draw
-  only, as on release 1.0 (below).
+* Both levels pass every check of the sign-off command. The run itself
+  left out `--record`, so each level's `record` check failed on the new
+  power figures; each level's whole run repeated with `--record` on the
+  same layouts gives `SIGNOFF PASS`. The engine has +0.191 ns of setup
+  and +0.030 ns of hold, 83.96 mW at full rate and 0.115% of static drop
+  against its 0.4%. The top has +0.244 ns of setup and +0.031 ns of hold,
+  351.9 mW and at most 0.672% of drop (VDD_AZ) against its 1.2%.
+* Three of the project's own checks fail on run 064, each with a row in
+  `signoff/pending`. The engine stands at 54.4% utilization against the
+  floorplan check's 52 +- 2 points, because the repairs on the slower
+  0.1.4 views added 6,325 um2 of cells. With its fill grounded the engine
+  keeps +0.137 ns of setup, under the floor of release 1.0's +0.175 ns,
+  which was timed on 0.1.3. The strict antenna deck finds two gate shapes
+  at 250.4 inside a parameter table SRAM, on a net into an address pin,
+  which the sign-off command's antenna check passes. Every other own
+  check passes, flat timing at +0.239 ns and +0.030 ns on 0.1.4, and
+  the combined drop at 0.983% (VDD_AZ) against 2%.
+* The design is therefore not signed off. The kit's extra DRC rules, the
+  density runs and `signoff run --release` have not run on run 064's
+  layouts.
 
 The sign-off configurations leave out the kit's extra DRC rules, as a
 release of over 10,000 cells does, and the density rules. Both run on the
@@ -85,6 +80,15 @@ check it catches 24 of 30 as well, so the configuration stands.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
+| Engine setup and hold on Liberty 0.1.4, slow and fast corners | met | setup +0.191 ns (`beat_valid` to the input stage's parameter clock gate), hold +0.030 ns | whole sign-off run, run 064 |
+| Top setup and hold on Liberty 0.1.4 | met | setup +0.244 ns (`out_ready` to `u_merge.out_data[1]`), hold +0.031 ns, every mode | whole sign-off run, run 064 |
+| Flat timing on Liberty 0.1.4 | met | setup +0.239 ns, hold +0.030 ns; with both fills grounded +0.224 ns and +0.029 ns | `make flat-timing`, `make fill-timing`, run 064 |
+| Engine setup with its fill, grounded, on Liberty 0.1.4 | no smaller than release 1.0's +0.175 ns (timed on 0.1.3) | fail: +0.137 ns (+0.191 ns without fill) | `make fill-timing`, run 064 |
+| Engine utilization on Liberty 0.1.4 | 52% with 2 points of tolerance | fail: 54.4% | floorplan check, run 064 |
+| Power at the full-rate window | - | engine 83.96 mW, top with four engines 351.9 mW (typical) | whole sign-off runs, run 064 |
+| Static drop at the full-rate window | engine 0.4%, top 1.2%; 2% for both at 1.25 times the power | engine 0.115% (VDD); top 0.672% (VDD_AZ); both at 1.25 times: 0.147% VDD_AO, 0.983% VDD_AZ, 0.574% VSS | whole sign-off runs and `make combined-ir`, run 064 |
+| Top antenna, strict deck, run 064 | ratio at most 200, up to 220 tolerated | fail: 2 gate shapes at 250.4 inside parameter table 1's SRAM, on a net into an address pin | `make antenna-strict-top`, run 064 |
+| Resets and handover repairs | each new test fails on the earlier RTL and passes | pass: `slowoutput`, `heldoutput` (engine bench, 8, 16 and 32), `bist_swap`, `resend`, `last_group`, `ring_pending` (top bench) | CI on b8dbd92; whole sign-off runs, run 064 |
 | Throughput | at most 68 cycles per range bin | 68 | bench `workload`, run 050 |
 | Engine setup at 140 MHz, slow corner, RC max, 5% OCV | met | +0.175 ns | whole sign-off run, run 050 |
 | Engine hold, fast corner, RC min | met | +0.032 ns | whole sign-off run, run 050 |
@@ -92,7 +96,7 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Engine DRC, the kit's extra rules | clean | pass: 862 rules, 0 markers, 2,121 s with four jobs, on the layout of run 048, equal in content to run 050's | extra-rules run of its own, run 048 |
 | Engine equivalence to the RTL and the synthesized netlist | proved | pass, scan held as inserted | whole sign-off run, run 050 |
 | Engine gate-level runs from random starts | every run passes | 24 of 24 | whole sign-off run, run 050 |
-| Engine power at the workload | - | 6.85 mW (typical) | whole sign-off run, run 050 |
+| Engine power at the workload | - | 6.85 mW (typical), averaged over the whole workload run, mostly a table load with the engines off | whole sign-off run, run 050 |
 | Engine static drop, its own share | 0.4% | 0.013% (VDD), 0.008% (VSS) | whole sign-off run, run 050 |
 | Engine utilization | 52% with 2 points of tolerance (specification 11.1) | 54.0% on the final layout (run 050); 53.99% with decap, fill and the fill sizing (floorplan check, run 058; sign-off figure, run 060) | floorplan check, runs 050 and 058 |
 | Engine size | about 20,000 cells (estimate) | 53,377 cells routed, corrected in the specification | run 043 |
@@ -113,7 +117,7 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Top routing, antenna, placement, macros, grid | clean | pass | whole sign-off run, run 050 |
 | Top LVS | clean | pass, 11 of 11 (291,165 instances, 10,386 nets, 171 ports) | whole sign-off run, run 050 |
 | Top gate-level runs, equivalence | every run passes, proved | 24 of 24, pass | whole sign-off run, run 050 |
-| Top power at the workload | - | 39.4 mW: the top's cells and SRAMs 12.0 mW and each engine at the 6.85 mW of its own run | whole sign-off run, run 050 |
+| Top power at the workload | - | 39.4 mW, averaged as the engine's: the top's cells and SRAMs 12.0 mW and each engine at the 6.85 mW of its own run | whole sign-off run, run 050 |
 | Mutants, full and control draw | 85% and 70% | top 93% (28 of 30) and 75%; engine 87% (26 of 30) and 95% with its own bench counted as an extra bench, and 80% (24 of 30) at a release, below | whole sign-off runs, run 050 |
 | Line and branch coverage | 90% | top 98.5% and 98.3%; engine 100% and 100% | whole sign-off runs, run 050 |
 | Antenna at the engines' edges, strict deck | ratio at most 200, up to 220 tolerated | pass: 4 gate shapes at 200.2 and 200.5 (Metal4), within the 220 tolerated | `make antenna-strict-top`, run 050 |
@@ -129,10 +133,29 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Outline | 1:1 to 1.3:1, the die area of specification 14.3 | 1.026 (3010.08 x 3088.68 um), die-area goal met at both levels | specification 14.3, run 050 |
 | Southwest keep-out, 200 x 200 um | empty | empty | floorplan check, final layouts, run 050 |
 | Channels between partitions | at most 40 um | 40 um | floorplan check, final layouts, run 050 |
-| `make signoff` from a clean clone | about five hours | 1 hour 48 minutes (6,474 s), 25 of 25 steps passed (run 050); in run 062 the engine's build took 7,398 s and the top's 7,122 s, about twice run 059's, and the last group over 90 minutes | runs 050 and 062 |
+| `make signoff` from a clean clone | about five hours | 1 hour 48 minutes (6,474 s), 25 of 25 steps passed (run 050); in run 064 the engine's build took 3,667 s, the top's 3,894 s and the last group, the strict antenna deck, 2,966 s | runs 050 and 064 |
 
 ## Open items
 
+* On the kit's Liberty 0.1.4 the engine stands at 54.4% utilization,
+  over the floorplan check's 54%, and with its fill grounded keeps
+  +0.137 ns of setup against the floor of +0.175 ns (run 064, both in
+  `signoff/pending`). Its outline is at the die-area goal's maximum, so the
+  repairs must add less area. No attempt has been made yet.
+* The strict antenna deck finds two gate shapes at 250.4 inside parameter
+  table 1's SRAM on the top of run 064, on a net into an address pin, which
+  the sign-off command's antenna check and so the ECO's antenna round pass
+  (`signoff/pending`).
+* A core reset asserted within the setup time of the group count's own
+  increment edge, or a ring reset within the setup time of the edge that
+  samples a write's bit 39, can still leave a register between two values
+  (review rows R36 and R37). The window is the flops' setup and hold time,
+  and no simulation here places it.
+* Run 064 is not a `make signoff SIGNOFF_RECORD=--record` of one commit:
+  its clone was fast-forwarded from ce900d0 to b8dbd92 before the first
+  sign-off step, and each level's whole run was repeated with `--record`.
+  The kit's extra DRC rules, density and `--release` have not run on its
+  layouts.
 * `signoff run --release` fails at the engine on its full mutant draw,
   24 of 30 against 26, and so at the top's `levels` check (run 050). The
   engine's own bench, which sign-off counts as an extra bench outside a
@@ -154,8 +177,8 @@ check it catches 24 of 30 as well, so the configuration stands.
   fill's load that keeps the engine under the floorplan check's 54% took
   four trials (runs 055 to 058). Its top fails only on one antenna net in
   run 062 (review row P21), which a fifth ECO round mends (commit 6c45ef8,
-  run 063, built on run 062's stages); a clean run with that round has
-  not run. The top's ECO rounds detoured some nets by up to 1 mm in the
+  run 063, built on run 062's stages); the top of run 064, built with
+  that round from a clean clone, passes the sign-off antenna check. The top's ECO rounds detoured some nets by up to 1 mm in the
   incremental global route (run 060); a full global route at the end of
   each round mends it (runs 061 and 062, review row P20), but the cause of
   the two gcells over capacity that draw the detours is not found. The
@@ -201,8 +224,8 @@ run on a bad input each, on which they must fail. On this 15-core machine
 of it in the mutant runs, 27 to 28 minutes on commits 18cacb0 and cd599a6
 at a lower priority beside `make signoff`, 13 minutes on commit ba4b00c
 beside two DRC runs, 12 minutes on commit cf84e59 beside density, DRC
-and release runs, and 11 minutes on commit 7906e14 (15 of 15 steps passed
-each time).
+and release runs, 11 minutes on commit 7906e14, and 26 minutes on commit b8dbd92 beside an
+engine build (15 of 15 steps passed each time).
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each, checks every final netlist and layout with the
