@@ -126,8 +126,39 @@ shapes lie inside the SRAM, on a net into one of its address pins; the
 sign-off command's own antenna check passes on every net, and the fourth
 ECO round, which repairs what that check finds, does not see them.
 
+Where the engine's area went
+----------------------------
+
+To find the growth, the engine of b8dbd92 was built once more with the
+platform's 0.1.3 Liberty in the platform copy (a working copy, not
+committed). Both builds are equal after placement. The difference comes
+in the repair after the clock tree and at global route, in the flow's
+own logs (RSZ-0040 setup buffers, RSZ-0032 hold buffers):
+
+=========================  ====================  ====================
+repair                     0.1.4 (run 064)       0.1.3
+=========================  ====================  ====================
+placement, setup           12 buffers            5 buffers
+clock tree, setup          58 buffers, 134       31 buffers, 95
+                           resized               resized
+clock tree, hold           314 buffers           177 buffers
+global route, setup        129 buffers           95 buffers
+global route, hold         30 buffers            6 buffers
+=========================  ====================  ====================
+
+Buffers, inverters and delay cells cover 121,710 um2 after detailed
+routing on 0.1.4 and 114,931 um2 on 0.1.3, while flops and logic stay
+within 100 um2. Most of the 6,325 um2 is hold buffers: the 0.1.4 fast
+corner gives more hold misses at the same placement and tree, and each
+costs a delay cell. Any fix has to cut those, since the outline cannot
+grow.
+
 Not run
 -------
 
-The kit's extra DRC rules, the density runs and ``signoff run --release``
-were not run on these layouts.
+The engine's density run on its GDS (``make density-engine``, three jobs,
+718 s) misses only TopMetal2's global minimum (TM2.c), which the top's
+straps meet over the engine, as in runs 060 and 062. The top's density
+run, which reads the engines' filled shapes, passes every rule (three
+jobs, 1,350 s). The kit's extra DRC rules at both levels and ``signoff
+run --release`` were not run on these layouts.

@@ -60,9 +60,10 @@ stands on it:
   which the sign-off command's antenna check passes. Every other own
   check passes, flat timing at +0.239 ns and +0.030 ns on 0.1.4, and
   the combined drop at 0.983% (VDD_AZ) against 2%.
-* The design is therefore not signed off. The kit's extra DRC rules, the
-  density runs and `signoff run --release` have not run on run 064's
-  layouts.
+* The design is therefore not signed off. On run 064's layouts the
+  engine's density run misses only TopMetal2's global minimum, as before,
+  and the top's passes every rule. The kit's extra DRC rules and
+  `signoff run --release` have not run on them.
 
 The sign-off configurations leave out the kit's extra DRC rules, as a
 release of over 10,000 cells does, and the density rules. Both run on the
@@ -106,8 +107,8 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Top DRC | clean | pass: 590 rules, 0 markers; engines and SRAMs as black boxes | whole sign-off run, run 050 |
 | Top DRC, the kit's extra rules | clean | pass: 862 rules, 0 markers, 4,451 s with four jobs | extra-rules run of its own, run 050 |
 | Density, both levels, release 1.0 | no window over a maximum | none over a maximum; every minimum missed (no fill): engine, 12 minimum rules; top, 13 | density runs of their own on the layouts of run 050, runs 050 and 051 |
-| Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.25%, GatPoly 22.61%, Metal1 41.83%, Metal2 36.61%, Metal3 37.47%, Metal4 42.46%, Metal5 53.24%, TopMetal1 40.26%; 1,504 s with three jobs (run 062), the same in run 060 | density runs of their own, runs 060 and 062 |
-| Density, top with decap and fill | every rule | pass: Activ 37.55%, GatPoly 21.46%, Metal1 40.20%, Metal2 37.17%, Metal3 37.77%, Metal4 41.27%, Metal5 49.54%, TopMetal1 41.42%, TopMetal2 41.25%; every window within its limits; 3,271 s with three jobs | density run of its own on the top of run 063 (run 055 passed too) |
+| Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.25%, GatPoly 22.61%, Metal1 41.83%, Metal2 36.61%, Metal3 37.47%, Metal4 42.46%, Metal5 53.24%, TopMetal1 40.26%; 1,504 s with three jobs (run 062), the same in run 060 | density runs of their own, runs 060 and 062; only TM2.c missed again in run 064 (718 s) |
+| Density, top with decap and fill | every rule | pass: Activ 37.55%, GatPoly 21.46%, Metal1 40.20%, Metal2 37.17%, Metal3 37.77%, Metal4 41.27%, Metal5 49.54%, TopMetal1 41.42%, TopMetal2 41.25%; every window within its limits; 3,271 s with three jobs | density run of its own on the top of run 063 (runs 055 and 064 passed too, 1,350 s in run 064) |
 | Engine DRC, the kit's extra rules, with decap and fill | clean | pass: 862 rules, 0 markers, 5,945 s with three jobs beside other work (run 062; 3,154 s in run 060); run 055's fill failed M2Fil.a1 and M2Fil.b at 8 points, mended by narrower fill boxes | extra-rules runs of their own, runs 055, 060 and 062 |
 | Top DRC, the kit's extra rules, with fill | clean | fail: 4 markers each of M2Fil.a1 and M2Fil.b at two points of the top's own Metal2 fill, 1,502 s with three jobs (run 055); pass, 862 rules, 0 markers, with the fill of run 053; not yet run with the narrower fill boxes | extra-rules runs of their own, runs 053 and 055 |
 | Top antenna, strict deck, with fill | ratio at most 200, up to 220 tolerated | pass: 2 gate shapes at 200.2, none over 220 | `make antenna-strict-top`, run 055 |
@@ -141,7 +142,9 @@ check it catches 24 of 30 as well, so the configuration stands.
   over the floorplan check's 54%, and with its fill grounded keeps
   +0.137 ns of setup against the floor of +0.175 ns (run 064, both in
   `signoff/pending`). Its outline is at the die-area goal's maximum, so the
-  repairs must add less area. No attempt has been made yet.
+  repairs must add less area. Most of the growth is hold buffers: after
+  the clock tree 314 on 0.1.4 against 177 on 0.1.3 (run 064). No attempt
+  has been made yet.
 * The strict antenna deck finds two gate shapes at 250.4 inside parameter
   table 1's SRAM on the top of run 064, on a net into an address pin, which
   the sign-off command's antenna check and so the ECO's antenna round pass
@@ -154,8 +157,7 @@ check it catches 24 of 30 as well, so the configuration stands.
 * Run 064 is not a `make signoff SIGNOFF_RECORD=--record` of one commit:
   its clone was fast-forwarded from ce900d0 to b8dbd92 before the first
   sign-off step, and each level's whole run was repeated with `--record`.
-  The kit's extra DRC rules, density and `--release` have not run on its
-  layouts.
+  The kit's extra DRC rules and `--release` have not run on its layouts.
 * `signoff run --release` fails at the engine on its full mutant draw,
   24 of 30 against 26, and so at the top's `levels` check (run 050). The
   engine's own bench, which sign-off counts as an extra bench outside a
