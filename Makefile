@@ -133,20 +133,25 @@ MODEL_SDC    = constraints/azp_engine.func.sdc constraints/azp_engine.ports.sdc
 export ENGINE_VIEWS ENGINE_LEF
 
 # floorplan settings
-# Scan is counted flop by flop. Repair to placement added 4% in the first
-# placed run, and the tree and hold repair are expected to add as much again.
-ENGINE_UTILIZATION  ?= 52
-ENGINE_UTIL_TOL     ?= 2
-REPAIR_GROWTH       ?= 1.08
-ENGINE_CORE_MARGIN  ?= 10
-SRAM_HALO           ?= 10
-STRAP_PITCH         ?= 100
-COLUMN_CHANNEL      ?= 40
+# The outline was sized at RTL freeze from the synthesized cells, scan counted
+# flop by flop, and 8% for repair and the tree. On Liberty 0.1.4 they added
+# 13.6% (run 064), so the core takes more of the frozen outline: the south
+# and north margins are one row. The floorplan check at global placement
+# still allows the 8% of the plan.
+ENGINE_UTILIZATION   ?= 52
+ENGINE_UTIL_TOL      ?= 2
+REPAIR_GROWTH        ?= 1.08
+ENGINE_DIE           ?= 1360.00 1285.20
+ENGINE_CORE_MARGIN_X ?= 10
+ENGINE_CORE_MARGIN_Y ?= 3.78
+SRAM_HALO            ?= 10
+STRAP_PITCH          ?= 100
+COLUMN_CHANNEL       ?= 40
 # Engine pins stand in two groups on the south edge (inputs west, outputs
 # east), 20 um in from each corner. 143 inputs fit 240 um at a 2 um pitch on
 # Metal2 and Metal4, and 25 outputs fit 100 um.
-ENGINE_INPUT_SPAN   ?= 240
-ENGINE_OUTPUT_SPAN  ?= 100
+ENGINE_INPUT_SPAN    ?= 240
+ENGINE_OUTPUT_SPAN   ?= 100
 
 ENGINE_ENV = SCAN_CHAINS=4 SCAN_DOMAINS="clk {0 1 2 3}" CORNERS="slow fast" \
   SLOW_LIB_FILES="$(STDCELL_SLOW) $(call sram_libs,$(ENGINE_SRAM),slow_1p08V_125C)" \
@@ -154,7 +159,7 @@ ENGINE_ENV = SCAN_CHAINS=4 SCAN_DOMAINS="clk {0 1 2 3}" CORNERS="slow fast" \
   TYP_LIB_FILES="$(STDCELL_TYP) $(call sram_libs,$(ENGINE_SRAM),typ_1p20V_25C)" \
   PLACE_DENSITY=0.62 MAX_UTILIZATION=80 GRT_ADJUST= GRT_INCREMENTAL=1 GRT_ANTENNA_REPAIR=0 DRT_ANTENNA_ROUNDS=3 ECO_ANTENNA_REPAIR=1 ECO_DRIVER_BUFFERS=0 ECO_MACRO_OUTPUT_LOAD_FF= REPAIR_TIMING_FLAGS= SWITCHED_BLOCKS= LEVEL=azp_engine LEVEL_DIR=$(ENGINE_DIR) SYNTH_ODB=$(ENGINE_SYNTH) SDC_FILES="$(ENGINE_SDC)" \
   UTILIZATION=$(ENGINE_UTILIZATION) UTIL_TOLERANCE=$(ENGINE_UTIL_TOL) REPAIR_GROWTH=$(REPAIR_GROWTH) \
-  ENGINE_INPUT_SPAN=$(ENGINE_INPUT_SPAN) ENGINE_OUTPUT_SPAN=$(ENGINE_OUTPUT_SPAN) CORE_MARGIN=$(ENGINE_CORE_MARGIN) SRAM_HALO=$(SRAM_HALO) STRAP_PITCH=$(STRAP_PITCH) COLUMN_CHANNEL=$(COLUMN_CHANNEL)
+  ENGINE_INPUT_SPAN=$(ENGINE_INPUT_SPAN) ENGINE_OUTPUT_SPAN=$(ENGINE_OUTPUT_SPAN) ENGINE_DIE="$(ENGINE_DIE)" CORE_MARGIN_X=$(ENGINE_CORE_MARGIN_X) CORE_MARGIN_Y=$(ENGINE_CORE_MARGIN_Y) SRAM_HALO=$(SRAM_HALO) STRAP_PITCH=$(STRAP_PITCH) COLUMN_CHANNEL=$(COLUMN_CHANNEL)
 
 # From the stitched chains on, the flow times scan_en as data.
 ENGINE_PNR_SDC = $(ENGINE_SDC) constraints/azp_engine.flow.sdc

@@ -622,10 +622,10 @@ pitch on Metal2 and Metal4 holds them. The 980 um between the groups have no
 pins, so a parameter table can lie below them in the top. Signals use
 Metal1 to Metal5. The plan's engine of about 1090 x 1090 um, for an
 estimated 520,000 um2 of cells and SRAMs, is too small for the measured
-engine (section 14.2). The flow sizes the core from the synthesized area,
-the scan flops' growth and 8% for repair and the clock tree, and rounds the
-width so that an engine and the 40 um channel are a whole number of 100 um
-strap pitches.
+engine (section 14.2). The outline was sized at RTL freeze (section 14.3)
+and is now fixed at 1360.00 x 1285.20 um. Inside it the core has margins of
+10.08 um on the west and east edges and one row (3.78 um) on the south and
+north edges, so the core is 1339.68 x 1277.64 um (1,711,608 um2).
 
 The floorplan check accepts the final layout within 2 points of the 52%.
 Two points are 33,800 um2, 4.3% of the planned cell area and about half of
@@ -634,7 +634,18 @@ with how far timing is missed before it, so the tolerance takes a growth of
 up to 12.7% before the core must be sized again. In the final engine of run
 043, repair, the tree and the antenna diodes added 12.6% (813,597 um2 of
 cells against 722,303 um2 after scan), and the engine stands at 53.95%, at
-the edge of the tolerance. A new engine outline would be sized with 13%.
+the edge of the tolerance. On the slower Liberty revision 0.1.4 they added
+13.6% (820,566 um2 of cells, run 064), 54.4% of the core of 1,691,373 um2
+that 10 um margins on every edge left. The south and north margins were then
+cut to one row, which adds 20,235 um2 of core, so that the same cells stand
+at 53.7%.
+
+Clock gates whose enable is computed from an engine input in the same cycle
+(the input stage's beat and parameter gates from ``beat_valid`` and
+``beat_first``, the reorder's cell and skid gates from ``cell_ready``) are
+placed beside the driver of their enable before timing repair. The gate's
+enable is checked at the gate's own clock pin near the root of the tree,
+about 1.3 ns ahead of the registers that the port budget counts from.
 
 11.2 Die
 --------
@@ -829,7 +840,8 @@ swapped to their scan twins), and repair and the clock tree add 8%, so the
 engine is planned at 780,088 um2 of cells and 98,977 um2 of SRAMs. At 52%
 this needs a core of 1,690,509 um2. Rounded so that an engine and the 40 um
 channel are a whole number of 100 um strap pitches, and with 10 um margins
-for the core, the engine is 1360.00 x 1285.20 um. The die then follows from
+for the core, the engine is 1360.00 x 1285.20 um. This outline is kept, and
+the core's margins are those of section 11.1. The die then follows from
 the plan's arrangement (section 11.2), as given in the following table.
 
 =============================== ============ ============

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# edge_diodes.tcl: diodes at the engines' pins
+# edge_diodes.tcl: diodes at the engines' and tables' pins
 # ------------------------------------------------------------------------------
 
 # The engine's abstract carries no antenna areas, so the top's check cannot
@@ -39,16 +39,28 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-# The parameter tables' SRAM clock pins join the tree after it is built,
-# through a buffer below the SRAM (cts.tcl). On that short net the strict
-# antenna deck found the SRAM's clock gates at a ratio of 232.6 against 200
-# on Metal3 (run 044), since nothing on it is a diode. A diode goes beside
-# each of those pins; the legaliser moves it out of the SRAM's halo.
+# Parameter table SRAM inputs
+# The strict antenna deck found the SRAMs' own input gates over the ratio on
+# short clock nets (232.6 against 200 on Metal3, run 044) and on two address
+# nets (250.4 on Metal3, run 064), where the top's route reaches the pin on
+# a layer that is joined to its driver only through a higher metal. The
+# command's check passes both, since it counts that driver. A diode goes
+# beside each of the SRAMs' signal inputs that a cell drives; the legaliser
+# moves it out of the SRAM's halo.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match RM_IHPSG13_1P_256x64_* [[$inst getMaster] getName]]} {
-    set iterm [$inst findITerm A_CLK]
+  if {![string match RM_IHPSG13_1P_256x64_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} continue
     lassign [$iterm getAvgXY] found x y
-    add_diode [$iterm getNet] $x $y
+    add_diode $net $x $y
   }
 }
 puts "edge diodes: $::edge_diodes"

@@ -71,22 +71,30 @@ set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 set sram_gap    [expr {2 * $halo}]
 set min_width   [expr {[llength $srams] * $sram_width + ([llength $srams] - 1) * $sram_gap + 2 * $halo}]
 
-# The margin keeps the core origin on the site and row grid.
+# The outline is the one frozen with the RTL. The margins keep the core
+# origin on the site and row grid. The south and north margins are one row,
+# since the pins on the south edge need no more than that to reach the rows,
+# and the west and east margins keep their 10 um.
 set site_width 0.48
 set row_height 3.78
-set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set margin_x [expr {ceil($::env(CORE_MARGIN_X) / $site_width) * $site_width}]
+set margin_y [expr {ceil($::env(CORE_MARGIN_Y) / $row_height - 1e-6) * $row_height}]
 
 # The die width plus the top's column channel is a whole number of TopMetal1
 # strap pitches, so the supply pins of both engine columns share one pitch at
 # the top and its straps over them follow one pattern.
 set strap_pitch $::env(STRAP_PITCH)
 set channel     $::env(COLUMN_CHANNEL)
-set core_width  [expr {max(sqrt($core_area), $min_width)}]
-set die_width   [expr {ceil(($core_width + 2 * $margin_x + $channel) / $strap_pitch) * $strap_pitch - $channel}]
-set core_width  [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
+lassign $::env(ENGINE_DIE) die_width die_height
+set pitches [expr {($die_width + $channel) / $strap_pitch}]
+if {abs($pitches - round($pitches)) > 1e-6} {
+  error "engine width $die_width plus the $channel um channel is not a whole number of $strap_pitch um pitches"
+}
+set core_width  [expr {floor(($die_width - 2 * $margin_x) / $site_width + 1e-6) * $site_width}]
+set core_height [expr {floor(($die_height - 2 * $margin_y) / $row_height + 1e-6) * $row_height}]
+if {$core_width < $min_width} {
+  error "engine core of $core_width um is narrower than the $min_width um that the SRAMs need"
+}
 
 puts "Engine core size"
 puts [format "  %-34s %12.0f um2" "standard cells, synthesized" $cell_area]
@@ -96,6 +104,7 @@ puts [format "  %-34s %12.0f um2" "standard cells, final estimate" $final_cells]
 puts [format "  %-34s %12.0f um2 (%d SRAMs)" "SRAMs" $sram_area [llength $srams]]
 puts [format "  %-34s %12.1f %%" "target utilization" $::env(UTILIZATION)]
 puts [format "  %-34s %12.0f um2" "core area needed" $core_area]
+puts [format "  %-34s %12.0f um2" "core area" [expr {$core_width * $core_height}]]
 puts [format "  %-34s %8.2f x %.2f um" "core" $core_width $core_height]
 puts [format "  %-34s %8.2f x %.2f um" "die" $die_width $die_height]
 puts [format "  %-34s %12.1f %%" "utilization at this netlist" \

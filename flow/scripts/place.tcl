@@ -29,6 +29,60 @@ foreach name {scan_en scan_mode} {
     -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
 }
 
+# ==============================================================================
+# Clock gates enabled from the ports
+# ==============================================================================
+
+# A clock gate's enable is checked at the gate's own clock pin, near the root
+# of the tree, so an enable computed from an input port in the same cycle has
+# about 1.3 ns less than the port's registers. Global placement put the
+# engine's parameter gate 313 um from its enable logic, and that wire took
+# 0.34 ns of a path left at +0.19 ns, which setup repair did not improve
+# (run 064). Each such gate goes beside the driver of its enable, and the
+# tree builds its gated clock from there. The test controls are held
+# constant in every functional mode, so they do not count.
+proc enable_ports {net depth} {
+  if {[dict exists $::enable_seen $net]} {
+    return {}
+  }
+  dict set ::enable_seen $net 1
+  set ports {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {scan_en scan_mode}} {
+      lappend ports [$bterm getName]
+    }
+  }
+  if {$depth == 0} {
+    return $ports
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(s?df|dl|s?lgcp)} [$master getName]]} continue
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend ports {*}[enable_ports [$input getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return [lsort -unique $ports]
+}
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+  set enable [[$inst findITerm GATE] getNet]
+  set ::enable_seen [dict create]
+  set ports [enable_ports $enable 20]
+  if {![llength $ports]} continue
+  foreach iterm [$enable getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    puts [format "clock gate %s moved beside its enable driver %s (from %s)" \
+      [$inst getName] [[$iterm getInst] getName] [join $ports " "]]
+  }
+}
+
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
