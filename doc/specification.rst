@@ -640,12 +640,14 @@ that 10 um margins on every edge left. The south and north margins were then
 cut to one row, which adds 20,235 um2 of core, so that the same cells stand
 at 53.7%.
 
-Clock gates whose enable is computed from an engine input in the same cycle
-(the input stage's beat and parameter gates from ``beat_valid`` and
-``beat_first``, the reorder's cell and skid gates from ``cell_ready``) are
-placed beside the driver of their enable before timing repair. The gate's
-enable is checked at the gate's own clock pin near the root of the tree,
-about 1.3 ns ahead of the registers that the port budget counts from.
+A clock gate's enable is checked at the gate's own clock pin near the root
+of the tree, about 1.3 ns ahead of the registers that the port budget counts
+from. The tree builder moves each clock gate to its registers, so a gate
+whose enable is computed from an input port in the same cycle (the input
+stage's beat and parameter gates from ``beat_valid`` and ``beat_first``, the
+reorder's cell and skid gates from ``cell_ready``) can end far from its
+enable logic. After the tree, such an enable gets an ``sg13g2_buf_4`` beside
+its driver when its gate lies over 100 um away.
 
 11.2 Die
 --------

@@ -108,6 +108,68 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Clock gates enabled from the ports
+# A clock gate's enable is checked at the gate's own clock pin, near the root
+# of the tree, so an enable computed from an input port in the same cycle has
+# about 1.3 ns less than the port's registers. The tree builder moves each
+# gate to its registers, which took the engine's parameter gate 313 um from
+# its enable logic. Driven by a nand2_2, that wire took 0.34 ns of a path
+# left at +0.19 ns, which setup repair did not improve (run 064). Such an
+# enable gets a buffer beside its driver when its gate lies over 100 um
+# away. The test controls are constant in every functional mode, so they do
+# not count as ports here.
+proc enable_ports {net depth} {
+  if {[dict exists $::enable_seen $net]} {
+    return {}
+  }
+  dict set ::enable_seen $net 1
+  set ports {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {scan_en scan_mode}} {
+      lappend ports [$bterm getName]
+    }
+  }
+  if {$depth == 0} {
+    return $ports
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(s?df|dl|s?lgcp)} [$master getName]]} continue
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend ports {*}[enable_ports [$input getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return [lsort -unique $ports]
+}
+
+set reach          100.0
+set enable_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+  set gate   [$inst findITerm GATE]
+  set enable [$gate getNet]
+  set ::enable_seen [dict create]
+  set ports [enable_ports $enable 20]
+  if {![llength $ports]} continue
+  lassign [$gate getAvgXY] found gate_x gate_y
+  foreach iterm [$enable getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+    if {$distance < $reach} continue
+    insert_buffer -net [$enable getName] -load_pins [get_pins "[$inst getName]/GATE"] -buffer_cell sg13g2_buf_4 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name gate_enable_$enable_buffers -net_name gate_enable_$enable_buffers
+    puts [format "Clock gate %s: %.0f um from its enable driver %s (from %s), buffered beside the driver" \
+      [$inst getName] $distance [[$iterm getInst] getName] [join $ports " "]]
+    incr enable_buffers
+  }
+}
+estimate_parasitics -placement
+
 repair_timing -setup {*}$::env(REPAIR_TIMING_FLAGS) -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) \
   -max_iterations $::env(REPAIR_ITERATIONS)
 if {[remove_buffer_chains]} {
