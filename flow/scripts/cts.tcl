@@ -180,12 +180,10 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX
 detailed_placement
 check_placement -verbose
 
-# The top places its diodes at the engine edges before the database is
-# written, since cells added after parasitics are estimated leave the
-# estimator inconsistent in the next repair.
-if {$::env(LEVEL) eq "azp_top"} {
-  source [file join [file dirname [info script]] edge_diodes.tcl]
-}
+# The diodes at the engine edges and the SRAM pins are placed before the
+# database is written, since cells added after parasitics are estimated
+# leave the estimator inconsistent in the next repair.
+source [file join [file dirname [info script]] edge_diodes.tcl]
 
 # Cells added by repair join the supply nets.
 global_connect

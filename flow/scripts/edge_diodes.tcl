@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# edge_diodes.tcl: diodes at the engines' and tables' pins
+# edge_diodes.tcl: diodes at the engines' and SRAMs' pins
 # ------------------------------------------------------------------------------
 
 # The engine's abstract carries no antenna areas, so the top's check cannot
@@ -39,16 +39,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-# Parameter table SRAM inputs
+# SRAM inputs
 # The strict antenna deck found the SRAMs' own input gates over the ratio on
-# short clock nets (232.6 against 200 on Metal3, run 044) and on two address
-# nets (250.4 on Metal3, run 064), where the top's route reaches the pin on
-# a layer that is joined to its driver only through a higher metal. The
-# command's check passes both, since it counts that driver. A diode goes
-# beside each of the SRAMs' signal inputs that a cell drives; the legaliser
-# moves it out of the SRAM's halo.
+# short clock nets (232.6 against 200 on Metal3, run 044), on two address
+# nets of a parameter table (250.4 on Metal3, run 064) and inside a store
+# SRAM of the engine (236.2 on Metal3, run 065), where the route reaches the
+# pin on a layer that is joined to its driver only through a higher metal.
+# The command's check passes them, since it counts that driver. At both
+# levels a diode goes beside each SRAM signal input that a cell drives; the
+# legaliser moves it out of the SRAM's halo.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match RM_IHPSG13_1P_256x64_* [[$inst getMaster] getName]]} continue
+  if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
