@@ -457,8 +457,43 @@ marked as not covered.
      - setup and hold of both levels, ``make flat-timing`` and
        ``make fill-timing``, run 064: engine +0.191 ns, top +0.244 ns,
        flat +0.239 ns; the engine with its fill misses release 1.0's
-       +0.175 ns at +0.137 ns, and its utilization rises to 54.4%
-       (``signoff/pending``)
+       +0.175 ns at +0.137 ns, and its utilization rises to 54.4%; run
+       065 (rows R40 and R41): engine +0.303 ns, +0.259 ns with its fill,
+       top +0.198 ns, flat +0.199 ns
+   * - R40
+     - On 0.1.4 repair and the tree add 13.6% to the engine's cells where
+       the outline was sized for 8%. With 10 um core margins on every edge
+       the engine stands at 54.4%, over the floorplan check's 54%, and the
+       outline is at the die-area goal's maximum.
+     - medium
+     - The core is built inside the frozen outline, with the south and
+       north margins cut to one row, 20,256 um2 more core (specification
+       11.1).
+     - floorplan check on the final engine, run 065: 53.6%
+   * - R41
+     - A clock gate's enable from an input port is checked at the gate's
+       own clock pin near the root, 1.3 ns ahead of the registers that the
+       port budget counts from. The tree builder moves the gate to its
+       registers, 313 um from its enable logic, whose nand2_2 then takes
+       0.34 ns, and setup repair does not touch the path: the engine keeps
+       +0.191 ns, and +0.137 ns with its fill.
+     - medium
+     - After the tree, such an enable gets an ``sg13g2_buf_4`` beside its
+       driver when its gate lies over 100 um away (specification 11.1).
+     - engine setup and ``make fill-timing``, run 065: +0.303 ns, and
+       +0.259 ns with its fill
+   * - R42
+     - The strict antenna deck counts a driver only once the metal reaches
+       it. A route that reaches an SRAM input on Metal3 and its driver only
+       through a higher metal charges the SRAM's own input gates alone:
+       250.4 at a table SRAM (run 064), 236.2 at an engine store SRAM (run
+       065). The sign-off command's check counts the driver and passes.
+     - medium
+     - A diode beside every SRAM input that a cell drives, at both levels
+       (the table SRAMs from run 065 on, the store SRAMs from commit
+       8d4e1cc).
+     - ``make antenna-strict-top``: table SRAMs clean in run 065; the
+       store SRAMs not yet through a whole run (``signoff/pending``)
 
 Plans after release 1.0
 =======================

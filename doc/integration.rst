@@ -72,26 +72,26 @@ through the board's load switch, whose enable is ``az_switch_en``. Both rails
 are 1.2 V nominal and VSS is common. Each supply enters at TopMetal2 taps on
 the north and south edges, all taps of a rail being shapes of one port named
 after it. The taps and the currents over the full-rate window of the
-workload, where all four engines stream (typical corner, run 064), are
+workload, where all four engines stream (typical corner, run 065), are
 given in the following table.
 
 ======== ===================== ================= ==================
 Rail     Taps (south, north)   Power (mW)        Current (mA)
 ======== ===================== ================= ==================
-VDD_AO   3, 2                  16.1              13.4
-VDD_AZ   2, 3                  335.8             279.9
-VSS      5, 5                                    293.3
+VDD_AO   3, 2                  16.0              13.3
+VDD_AZ   2, 3                  334.8             279.0
+VSS      5, 5                                    292.3
 ======== ===================== ================= ==================
 
 The specification gives the block 2% of static drop per rail at 1.25 times
 the workload's power, from its taps to its cells, shared as 1.2% in the top
-and 0.4% in the engines. At 1.25 times the power the block drops 0.147% on
-VDD_AO, 0.983% on VDD_AZ and 0.574% on VSS (``make combined-ir``, run
-064). The chip's grid adds its own drop up to the taps, which the block's
+and 0.4% in the engines. At 1.25 times the power the block drops 0.148% on
+VDD_AO, 0.997% on VDD_AZ and 0.553% on VSS (``make combined-ir``, run
+065). The chip's grid adds its own drop up to the taps, which the block's
 budget does not cover, so the chip must hold the taps within its own
 supply budget with every tap of a rail connected. The engines' power is
-that of the engine's own sign-off run, 83.96 mW each, and the top's
-16.1 mW includes the parameter tables.
+that of the engine's own sign-off run, 83.70 mW each, and the top's
+16.0 mW includes the parameter tables.
 
 3. Power Sequence
 =================
@@ -218,10 +218,11 @@ drive-1 cells on nets over 100 fF to drive 2 (``sg13g2_buf_1`` to
 capacitance with 15% more capacitance; the last acts only on violations
 without that allowance, and ``make fill-timing`` fails on any slew or
 capacitance miss with the fill. With its fill the engine alone keeps
-+0.247 ns of setup (+0.326 ns without) and +0.038 ns of hold at the fast
++0.259 ns of setup (+0.312 ns without) and +0.032 ns of hold at the fast
 corner, with no slew or capacitance miss. Flat timing with both levels'
-fill gives +0.264 ns of setup (+0.413 ns without) and +0.036 ns of hold
-(run 062, whose top fails on one antenna net, section 8).
+fill gives +0.180 ns of setup (+0.199 ns without) and +0.029 ns of hold
+(run 065, on Liberty 0.1.4, whose top fails the strict antenna deck,
+section 8).
 
 7. Test
 =======
@@ -243,14 +244,13 @@ same list with the runs that found them.
   as an extra bench, brings it to 26 of 30 in the whole runs.
 * Release 1.0's setup margin is +0.080 ns at the top and +0.175 ns at
   the engine, on Liberty 0.1.3. On 0.1.4 the latest layouts keep
-  +0.244 ns and +0.191 ns (run 064).
+  +0.198 ns and +0.303 ns (run 065).
 * The sign-off runs time the block without its fill. Release 1.0 carries
-  no fill. On the layouts of run 064, with decap, fill and the ECO that
+  no fill. On the layouts of run 065, with decap, fill and the ECO that
   holds its load (section 6), the engine with its fill grounded keeps
-  +0.137 ns, under release 1.0's +0.175 ns, and stands at 54.4%
-  utilization against the floorplan check's 54%. The strict antenna deck
-  finds two gate shapes at 250.4 inside a parameter table SRAM. Release
-  1.1 is not made.
+  +0.259 ns and the block flat +0.180 ns. The strict antenna deck finds
+  two gate shapes at 236.2 inside a store SRAM of the engine, on a net
+  into one of its inputs. Release 1.1 is not made.
 * The LEF closes TopMetal2 over the whole outline, and no chip-level timing
   run has read the block's views.
 * The hand-off SDC files name one reference register a clock for all three

@@ -625,7 +625,7 @@ estimated 520,000 um2 of cells and SRAMs, is too small for the measured
 engine (section 14.2). The outline was sized at RTL freeze (section 14.3)
 and is now fixed at 1360.00 x 1285.20 um. Inside it the core has margins of
 10.08 um on the west and east edges and one row (3.78 um) on the south and
-north edges, so the core is 1339.68 x 1277.64 um (1,711,608 um2).
+north edges, so the core is 1339.68 x 1277.64 um.
 
 The floorplan check accepts the final layout within 2 points of the 52%.
 Two points are 33,800 um2, 4.3% of the planned cell area and about half of
@@ -637,8 +637,8 @@ cells against 722,303 um2 after scan), and the engine stands at 53.95%, at
 the edge of the tolerance. On the slower Liberty revision 0.1.4 they added
 13.6% (820,566 um2 of cells, run 064), 54.4% of the core of 1,691,373 um2
 that 10 um margins on every edge left. The south and north margins were then
-cut to one row, which adds 20,235 um2 of core, so that the same cells stand
-at 53.7%.
+cut to one row, which adds 20,256 um2 of core (1,711,629 um2 in all). The
+engine of run 065 stands at 53.6%.
 
 A clock gate's enable is checked at the gate's own clock pin near the root
 of the tree, about 1.3 ns ahead of the registers that the port budget counts

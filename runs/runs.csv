@@ -83,3 +83,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 063,2026-12-24,6c45ef8,azp_top,signoff,0.466,0.000,0.031,0,0,238630,make signoff of 6c45ef8 on a build copied from run 062 after its fourth top round (not clean): fifth round 6 diodes and 18 nets; top SIGNOFF PASS (29); engine SIGNOFF PASS (28); every own check that ended passes; top density passes every rule (Activ 37.55%)
 064,2026-12-24,b8dbd92,azp_engine,signoff,0.191,0.000,0.030,0,0,820566,repaired design on the kit's Liberty 0.1.4 with power over the full-rate window: make signoff from a clean clone of ce900d0 fast-forwarded to b8dbd92 (bench only) before sign-off; all checks pass but record (83.96 mW against 6.85) and the repeat with --record gives SIGNOFF PASS (28); utilization 54.4% fails the floorplan check; with its fill grounded +0.137 ns (floor 0.175)
 064,2026-12-24,b8dbd92,azp_top,signoff,0.244,0.000,0.031,0,0,244837,same run: five ECO rounds +0.134 +0.243 +0.246 +0.238 +0.238 ns; all checks pass but record (351.9 mW against 39.4); flat +0.239 ns and +0.030 ns; combined drop 0.983% VDD_AZ at 1.25 times; strict antenna deck fails at 2 gate shapes of 250.4 inside parameter table 1's SRAM
+065,2026-12-24,1f1fe4d,azp_engine,5_1_grt,-0.043,,0.030,,,,trial stopped at global route: the frozen outline with one-row south and north margins and the parameter clock gate moved beside its enable driver at placement; the tree builder moved the gate back to its registers (374 um from its enable) and the path was the worst after the tree at -0.043 ns (flow estimate)
+065,2026-12-24,d09b941,azp_engine,signoff,0.303,0.000,0.031,0,0,818323,make signoff SIGNOFF_RECORD=--record from a clean clone: SIGNOFF PASS (28); utilization 53.6% (floorplan check passes); buffer beside the enable driver of 2 port-enabled clock gates; with its fill grounded +0.259 ns (floor 0.175); extra DRC 862 rules 0 markers (4297 s with two jobs); density misses only TM2.c (1009 s)
+065,2026-12-24,d09b941,azp_top,signoff,0.198,0.000,0.030,0,0,247107,same run: SIGNOFF PASS (29); five ECO rounds +0.076 +0.195 +0.190 +0.194 +0.194 ns; 970 diodes (300 at the table SRAM inputs); flat +0.199 ns and +0.028 ns; with both fills +0.180 ns; combined drop 0.997% VDD_AZ; every own check passes but the strict antenna deck (2 gate shapes at 236.2 inside an engine store SRAM on Metal3)

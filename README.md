@@ -38,31 +38,29 @@ sign-off now read the kit's standard-cell Liberty, revision 0.1.4, where
 everything up to run 063 read the flow platform's copy, revision 0.1.3,
 which times the same paths about 3% faster (review row R39). Power and
 every drop figure are now taken over the workload's full-rate window
-(review row R38). The latest run is run 064, one `make signoff` from a
-clean clone of commit ce900d0, fast-forwarded before its first sign-off
-step to commit b8dbd92, which adds the bench tests of the repairs. What
-stands on it:
+(review row R38). The engine's core fills more of its frozen outline, a
+clock gate whose enable comes from an input port gets a buffer beside its
+enable driver, and the SRAMs' inputs get antenna diodes (review rows R40
+to R42). The latest run is run 065, one
+`make signoff SIGNOFF_RECORD=--record` from a clean clone of commit
+d09b941. What stands on it:
 
-* Both levels pass every check of the sign-off command. The run itself
-  left out `--record`, so each level's `record` check failed on the new
-  power figures; each level's whole run repeated with `--record` on the
-  same layouts gives `SIGNOFF PASS`. The engine has +0.191 ns of setup
-  and +0.030 ns of hold, 83.96 mW at full rate and 0.115% of static drop
-  against its 0.4%. The top has +0.244 ns of setup and +0.031 ns of hold,
-  351.9 mW and at most 0.672% of drop (VDD_AZ) against its 1.2%.
-* Three of the project's own checks fail on run 064, each with a row in
-  `signoff/pending`. The engine stands at 54.4% utilization against the
-  floorplan check's 52 +- 2 points, because the repairs on the slower
-  0.1.4 views added 6,325 um2 of cells. With its fill grounded the engine
-  keeps +0.137 ns of setup, under the floor of release 1.0's +0.175 ns,
-  which was timed on 0.1.3. The strict antenna deck finds two gate shapes
-  at 250.4 inside a parameter table SRAM, on a net into an address pin,
-  which the sign-off command's antenna check passes. Every other own
-  check passes, flat timing at +0.239 ns and +0.030 ns on 0.1.4, and
-  the combined drop at 0.983% (VDD_AZ) against 2%.
-* The design is therefore not signed off. On run 064's layouts the
-  engine's density run misses only TopMetal2's global minimum, as before,
-  and the top's passes every rule. The kit's extra DRC rules and
+* Both levels give `SIGNOFF PASS`. The engine has +0.303 ns of setup and
+  +0.031 ns of hold, 83.70 mW at full rate and 0.127% of static drop
+  against its 0.4%. The top has +0.198 ns of setup and +0.030 ns of hold,
+  350.8 mW and at most 0.670% of drop (VDD_AZ) against its 1.2%.
+* Every own check passes but one: the strict antenna deck finds two gate
+  shapes at 236.2 inside a store SRAM of the engine, on a net into one of
+  its inputs, which the sign-off command's antenna check passes
+  (`signoff/pending`). The engine stands at 53.6% utilization, keeps
+  +0.259 ns of setup with its fill grounded against the floor of
+  +0.175 ns, flat timing gives +0.199 ns and +0.028 ns, and the combined
+  drop is 0.997% (VDD_AZ) against 2%.
+* The design is therefore not signed off. Commit 8d4e1cc puts the diodes
+  that cleared the table SRAMs beside the engine's store SRAM inputs as
+  well; it has not been through a whole run. On run 065's layouts the
+  engine's extra DRC rules pass and its density run misses only
+  TopMetal2's global minimum, as planned. The top's extra DRC rules and
   `signoff run --release` have not run on them.
 
 The sign-off configurations leave out the kit's extra DRC rules, as a
@@ -81,15 +79,15 @@ check it catches 24 of 30 as well, so the configuration stands.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Engine setup and hold on Liberty 0.1.4, slow and fast corners | met | setup +0.191 ns (`beat_valid` to the input stage's parameter clock gate), hold +0.030 ns | whole sign-off run, run 064 |
-| Top setup and hold on Liberty 0.1.4 | met | setup +0.244 ns (`out_ready` to `u_merge.out_data[1]`), hold +0.031 ns, every mode | whole sign-off run, run 064 |
-| Flat timing on Liberty 0.1.4 | met | setup +0.239 ns, hold +0.030 ns; with both fills grounded +0.224 ns and +0.029 ns | `make flat-timing`, `make fill-timing`, run 064 |
-| Engine setup with its fill, grounded, on Liberty 0.1.4 | no smaller than release 1.0's +0.175 ns (timed on 0.1.3) | fail: +0.137 ns (+0.191 ns without fill) | `make fill-timing`, run 064 |
-| Engine utilization on Liberty 0.1.4 | 52% with 2 points of tolerance | fail: 54.4% | floorplan check, run 064 |
-| Power at the full-rate window | - | engine 83.96 mW, top with four engines 351.9 mW (typical) | whole sign-off runs, run 064 |
-| Static drop at the full-rate window | engine 0.4%, top 1.2%; 2% for both at 1.25 times the power | engine 0.115% (VDD); top 0.672% (VDD_AZ); both at 1.25 times: 0.147% VDD_AO, 0.983% VDD_AZ, 0.574% VSS | whole sign-off runs and `make combined-ir`, run 064 |
-| Top antenna, strict deck, run 064 | ratio at most 200, up to 220 tolerated | fail: 2 gate shapes at 250.4 inside parameter table 1's SRAM, on a net into an address pin | `make antenna-strict-top`, run 064 |
-| Resets and handover repairs | each new test fails on the earlier RTL and passes | pass: `slowoutput`, `heldoutput` (engine bench, 8, 16 and 32), `bist_swap`, `resend`, `last_group`, `ring_pending` (top bench) | CI on b8dbd92; whole sign-off runs, run 064 |
+| Engine setup and hold on Liberty 0.1.4, slow and fast corners | met | setup +0.303 ns (`beat_valid` to the input stage's parameter clock gate), hold +0.031 ns | whole sign-off run, run 065 |
+| Top setup and hold on Liberty 0.1.4 | met | setup +0.198 ns (`out_ready` to `u_merge.out_data[8]`), hold +0.030 ns, every mode | whole sign-off run, run 065 |
+| Flat timing on Liberty 0.1.4 | met | setup +0.199 ns, hold +0.028 ns; with both fills grounded +0.180 ns and +0.029 ns | `make flat-timing`, `make fill-timing`, run 065 |
+| Engine setup with its fill, grounded, on Liberty 0.1.4 | no smaller than release 1.0's +0.175 ns (timed on 0.1.3) | pass: +0.259 ns (+0.312 ns without fill); +0.137 ns in run 064 | `make fill-timing`, runs 064 and 065 |
+| Engine utilization on Liberty 0.1.4 | 52% with 2 points of tolerance | pass: 53.6% in the frozen outline with one-row south and north margins; 54.4% with 10 um margins (run 064) | floorplan check, runs 064 and 065 |
+| Power at the full-rate window | - | engine 83.70 mW, top with four engines 350.8 mW (typical) | whole sign-off runs, run 065 |
+| Static drop at the full-rate window | engine 0.4%, top 1.2%; 2% for both at 1.25 times the power | engine 0.127% (VDD); top 0.670% (VDD_AZ); both at 1.25 times: 0.148% VDD_AO, 0.997% VDD_AZ, 0.553% VSS | whole sign-off runs and `make combined-ir`, run 065 |
+| Top antenna, strict deck, runs 064 and 065 | ratio at most 200, up to 220 tolerated | fail: 2 gate shapes at 236.2 (Metal3) inside a store SRAM of the engine, and 2 at 200.2 within the tolerance (run 065); the table SRAMs, at 250.4 in run 064, are clean with their diodes | `make antenna-strict-top`, runs 064 and 065 |
+| Resets and handover repairs | each new test fails on the earlier RTL and passes | pass: `slowoutput`, `heldoutput` (engine bench, 8, 16 and 32), `bist_swap`, `resend`, `last_group`, `ring_pending` (top bench) | CI on b8dbd92; whole sign-off runs, runs 064 and 065 |
 | Throughput | at most 68 cycles per range bin | 68 | bench `workload`, run 050 |
 | Engine setup at 140 MHz, slow corner, RC max, 5% OCV | met | +0.175 ns | whole sign-off run, run 050 |
 | Engine hold, fast corner, RC min | met | +0.032 ns | whole sign-off run, run 050 |
@@ -107,14 +105,14 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Top DRC | clean | pass: 590 rules, 0 markers; engines and SRAMs as black boxes | whole sign-off run, run 050 |
 | Top DRC, the kit's extra rules | clean | pass: 862 rules, 0 markers, 4,451 s with four jobs | extra-rules run of its own, run 050 |
 | Density, both levels, release 1.0 | no window over a maximum | none over a maximum; every minimum missed (no fill): engine, 12 minimum rules; top, 13 | density runs of their own on the layouts of run 050, runs 050 and 051 |
-| Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.25%, GatPoly 22.61%, Metal1 41.83%, Metal2 36.61%, Metal3 37.47%, Metal4 42.46%, Metal5 53.24%, TopMetal1 40.26%; 1,504 s with three jobs (run 062), the same in run 060 | density runs of their own, runs 060 and 062; only TM2.c missed again in run 064 (718 s) |
+| Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.25%, GatPoly 22.61%, Metal1 41.83%, Metal2 36.61%, Metal3 37.47%, Metal4 42.46%, Metal5 53.24%, TopMetal1 40.26%; 1,504 s with three jobs (run 062), the same in run 060 | density runs of their own, runs 060 and 062; only TM2.c missed again in runs 064 (718 s) and 065 (1,009 s) |
 | Density, top with decap and fill | every rule | pass: Activ 37.55%, GatPoly 21.46%, Metal1 40.20%, Metal2 37.17%, Metal3 37.77%, Metal4 41.27%, Metal5 49.54%, TopMetal1 41.42%, TopMetal2 41.25%; every window within its limits; 3,271 s with three jobs | density run of its own on the top of run 063 (runs 055 and 064 passed too, 1,350 s in run 064) |
-| Engine DRC, the kit's extra rules, with decap and fill | clean | pass: 862 rules, 0 markers, 5,945 s with three jobs beside other work (run 062; 3,154 s in run 060); run 055's fill failed M2Fil.a1 and M2Fil.b at 8 points, mended by narrower fill boxes | extra-rules runs of their own, runs 055, 060 and 062 |
+| Engine DRC, the kit's extra rules, with decap and fill | clean | pass: 862 rules, 0 markers, 4,297 s with two jobs beside `make signoff` (run 065; 5,945 s in run 062, 3,154 s in run 060); run 055's fill failed M2Fil.a1 and M2Fil.b at 8 points, mended by narrower fill boxes | extra-rules runs of their own, runs 055, 060, 062 and 065 |
 | Top DRC, the kit's extra rules, with fill | clean | fail: 4 markers each of M2Fil.a1 and M2Fil.b at two points of the top's own Metal2 fill, 1,502 s with three jobs (run 055); pass, 862 rules, 0 markers, with the fill of run 053; not yet run with the narrower fill boxes | extra-rules runs of their own, runs 053 and 055 |
 | Top antenna, strict deck, with fill | ratio at most 200, up to 220 tolerated | pass: 2 gate shapes at 200.2, none over 220 | `make antenna-strict-top`, run 055 |
 | Engine setup with its fill, grounded | no smaller than release 1.0's +0.175 ns | +0.247 ns (+0.326 ns without fill); hold +0.038 ns; no slew or capacitance miss | `make fill-timing`, run 062 |
 | Flat setup and hold with both levels' fill, grounded | no smaller than release 1.0's +0.080 ns, hold met | setup +0.264 ns (+0.413 ns without fill), hold +0.036 ns, no slew or capacitance miss, on the top of run 062, which fails its antenna check (Status) | `make fill-timing`, run 062 |
-| Decap capacitance | - | VDD_AZ 5.04 nF (1.260 nF per engine), VDD_AO 1.78 nF | `make decap-capacitance`, run 062 |
+| Decap capacitance | - | VDD_AZ 5.006 nF (1.252 nF per engine), VDD_AO 1.750 nF | `make decap-capacitance`, run 065 |
 | Top routing, antenna, placement, macros, grid | clean | pass | whole sign-off run, run 050 |
 | Top LVS | clean | pass, 11 of 11 (291,165 instances, 10,386 nets, 171 ports) | whole sign-off run, run 050 |
 | Top gate-level runs, equivalence | every run passes, proved | 24 of 24, pass | whole sign-off run, run 050 |
@@ -134,30 +132,24 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Outline | 1:1 to 1.3:1, the die area of specification 14.3 | 1.026 (3010.08 x 3088.68 um), die-area goal met at both levels | specification 14.3, run 050 |
 | Southwest keep-out, 200 x 200 um | empty | empty | floorplan check, final layouts, run 050 |
 | Channels between partitions | at most 40 um | 40 um | floorplan check, final layouts, run 050 |
-| `make signoff` from a clean clone | about five hours | 1 hour 48 minutes (6,474 s), 25 of 25 steps passed (run 050); in run 064 the engine's build took 3,667 s, the top's 3,894 s and the last group, the strict antenna deck, 2,966 s | runs 050 and 064 |
+| `make signoff` from a clean clone | about five hours | 1 hour 48 minutes (6,474 s), 25 of 25 steps passed (run 050); in run 065 the engine's build took 4,026 s, the top's 4,884 s and the last group, the strict antenna deck, 2,811 s (run 064: 3,667 s, 3,894 s and 2,966 s) | runs 050, 064 and 065 |
 
 ## Open items
 
-* On the kit's Liberty 0.1.4 the engine stands at 54.4% utilization,
-  over the floorplan check's 54%, and with its fill grounded keeps
-  +0.137 ns of setup against the floor of +0.175 ns (run 064, both in
-  `signoff/pending`). Its outline is at the die-area goal's maximum, so the
-  repairs must add less area. Most of the growth is hold buffers: after
-  the clock tree 314 on 0.1.4 against 177 on 0.1.3 (run 064). No attempt
-  has been made yet.
-* The strict antenna deck finds two gate shapes at 250.4 inside parameter
-  table 1's SRAM on the top of run 064, on a net into an address pin, which
-  the sign-off command's antenna check and so the ECO's antenna round pass
-  (`signoff/pending`).
+* The strict antenna deck finds two gate shapes at 236.2 (Metal3) inside
+  a store SRAM of the engine on the top of run 065, on a net into one of
+  its inputs, which the sign-off command's antenna check and so the ECO's
+  antenna round pass (`signoff/pending`). The table SRAMs' miss of run 064
+  is gone with a diode beside each of their driven inputs. Commit 8d4e1cc
+  gives the store SRAMs the same diodes; it has not been through a whole
+  run, so the figures above come from d09b941.
 * A core reset asserted within the setup time of the group count's own
   increment edge, or a ring reset within the setup time of the edge that
   samples a write's bit 39, can still leave a register between two values
   (review rows R36 and R37). The window is the flops' setup and hold time,
   and no simulation here places it.
-* Run 064 is not a `make signoff SIGNOFF_RECORD=--record` of one commit:
-  its clone was fast-forwarded from ce900d0 to b8dbd92 before the first
-  sign-off step, and each level's whole run was repeated with `--record`.
-  The kit's extra DRC rules and `--release` have not run on its layouts.
+* The top's extra DRC rules and `signoff run --release` have not run on
+  run 065's layouts.
 * `signoff run --release` fails at the engine on its full mutant draw,
   24 of 30 against 26, and so at the top's `levels` check (run 050). The
   engine's own bench, which sign-off counts as an extra bench outside a
@@ -226,8 +218,9 @@ run on a bad input each, on which they must fail. On this 15-core machine
 of it in the mutant runs, 27 to 28 minutes on commits 18cacb0 and cd599a6
 at a lower priority beside `make signoff`, 13 minutes on commit ba4b00c
 beside two DRC runs, 12 minutes on commit cf84e59 beside density, DRC
-and release runs, 11 minutes on commit 7906e14, and 26 minutes on commit b8dbd92 beside an
-engine build (15 of 15 steps passed each time).
+and release runs, 11 minutes on commit 7906e14, 26 minutes on commit b8dbd92 beside an
+engine build, and 15 minutes on commit d09b941 beside an engine build and
+density and DRC runs (15 of 15 steps passed each time).
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each, checks every final netlist and layout with the
