@@ -10,11 +10,11 @@ VDD_AZ. The always-on top `azp_top` on VDD_AO holds the link interfaces, two
 256x64 parameter tables, memory BIST, the configuration ring and the power
 sequencer. The design has ten SRAMs.
 
-![Routed engine partition, run 050](runs/azp_engine_routed.png)
+![Routed engine partition, run 065](runs/azp_engine_routed.png)
 
-The picture shows the routed engine of run 050: the two store SRAMs along
+The picture shows the routed engine of run 065: the two store SRAMs along
 the north edge with their supply straps, and the Metal3 and Metal4 signal
-wiring over the standard cells below them. The routed top is in
+wiring over the standard cells below them. The routed top of the same run is in
 `runs/azp_top_routed.png` (the four engines under their TopMetal2 straps),
 and its placement, coloured by unit with the engines, the parameter tables,
 the keep-out and the pin sides, in `runs/azp_top_placement.png`.
