@@ -115,6 +115,9 @@ fill timing, decap capacitance, and each bad input. The engine build took
 top's 1,924 s; the strict antenna deck took 2,811 s.
 
 Outside the run, on its layouts: the engine's extra DRC rules pass (862
-rules, 0 markers, 4,297 s with two jobs beside the run), and the engine's
+rules, 0 markers, 4,297 s with two jobs beside the run), the engine's
 density run misses only TopMetal2's global minimum (TM2.c), as planned
-(1,009 s).
+(1,009 s), and the top's density run passes every rule (1,305 s with three
+jobs). The strict antenna deck on the engine's GDS alone finds the same two
+gate shapes at 236.2 (about 690 s), so the miss lies in the engine's own layout.
+The top's extra DRC rules and ``signoff run --release`` were not run.

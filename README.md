@@ -59,9 +59,10 @@ d09b941. What stands on it:
 * The design is therefore not signed off. Commit 8d4e1cc puts the diodes
   that cleared the table SRAMs beside the engine's store SRAM inputs as
   well; it has not been through a whole run. On run 065's layouts the
-  engine's extra DRC rules pass and its density run misses only
-  TopMetal2's global minimum, as planned. The top's extra DRC rules and
-  `signoff run --release` have not run on them.
+  engine's extra DRC rules pass, the engine's density run misses only
+  TopMetal2's global minimum, as planned, and the top's passes every rule.
+  The top's extra DRC rules and `signoff run --release` have not run on
+  them.
 
 The sign-off configurations leave out the kit's extra DRC rules, as a
 release of over 10,000 cells does, and the density rules. Both run on the
@@ -106,7 +107,7 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Top DRC, the kit's extra rules | clean | pass: 862 rules, 0 markers, 4,451 s with four jobs | extra-rules run of its own, run 050 |
 | Density, both levels, release 1.0 | no window over a maximum | none over a maximum; every minimum missed (no fill): engine, 12 minimum rules; top, 13 | density runs of their own on the layouts of run 050, runs 050 and 051 |
 | Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.25%, GatPoly 22.61%, Metal1 41.83%, Metal2 36.61%, Metal3 37.47%, Metal4 42.46%, Metal5 53.24%, TopMetal1 40.26%; 1,504 s with three jobs (run 062), the same in run 060 | density runs of their own, runs 060 and 062; only TM2.c missed again in runs 064 (718 s) and 065 (1,009 s) |
-| Density, top with decap and fill | every rule | pass: Activ 37.55%, GatPoly 21.46%, Metal1 40.20%, Metal2 37.17%, Metal3 37.77%, Metal4 41.27%, Metal5 49.54%, TopMetal1 41.42%, TopMetal2 41.25%; every window within its limits; 3,271 s with three jobs | density run of its own on the top of run 063 (runs 055 and 064 passed too, 1,350 s in run 064) |
+| Density, top with decap and fill | every rule | pass: Activ 37.55%, GatPoly 21.46%, Metal1 40.20%, Metal2 37.17%, Metal3 37.77%, Metal4 41.27%, Metal5 49.54%, TopMetal1 41.42%, TopMetal2 41.25%; every window within its limits; 3,271 s with three jobs | density run of its own on the top of run 063 (runs 055, 064 and 065 passed too, 1,305 s in run 065) |
 | Engine DRC, the kit's extra rules, with decap and fill | clean | pass: 862 rules, 0 markers, 4,297 s with two jobs beside `make signoff` (run 065; 5,945 s in run 062, 3,154 s in run 060); run 055's fill failed M2Fil.a1 and M2Fil.b at 8 points, mended by narrower fill boxes | extra-rules runs of their own, runs 055, 060, 062 and 065 |
 | Top DRC, the kit's extra rules, with fill | clean | fail: 4 markers each of M2Fil.a1 and M2Fil.b at two points of the top's own Metal2 fill, 1,502 s with three jobs (run 055); pass, 862 rules, 0 markers, with the fill of run 053; not yet run with the narrower fill boxes | extra-rules runs of their own, runs 053 and 055 |
 | Top antenna, strict deck, with fill | ratio at most 200, up to 220 tolerated | pass: 2 gate shapes at 200.2, none over 220 | `make antenna-strict-top`, run 055 |
