@@ -493,7 +493,8 @@ marked as not covered.
        (the table SRAMs from run 065 on, the store SRAMs from commit
        8d4e1cc).
      - ``make antenna-strict-top``: table SRAMs clean in run 065; the
-       store SRAMs not yet through a whole run (``signoff/pending``)
+       deck on the engine of 8d4e1cc alone passes (run 066), not yet
+       through a whole run (``signoff/pending``)
 
 Plans after release 1.0
 =======================

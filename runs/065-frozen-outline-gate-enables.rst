@@ -67,7 +67,13 @@ The coordinates are in the engine's own cell, inside store bank 0, with
 175.2 of the ratio from Metal3 and 60.0 from Metal2. Commit 8d4e1cc applies the
 same diodes at both levels, so the engine's store SRAMs get them too (174
 diodes on this run's engine tree database, placement legal, maximum move
-50.1 um). It has not been through a whole run.
+50.1 um). It has not been through a whole run. Run 066 built the engine
+alone to its GDS from a clean clone of 8d4e1cc (``make final-engine``):
+274 diodes in all, 53.64% utilization and +0.334 ns of setup in the
+flow's own timing after the last ECO round, and the strict antenna deck
+on that GDS alone passes with no gate shape over 200, where run 065's
+engine GDS alone gives the two at 236.2. Neither level's sign-off nor the
+top has run on it.
 
 Results
 -------
@@ -120,4 +126,6 @@ density run misses only TopMetal2's global minimum (TM2.c), as planned
 (1,009 s), and the top's density run passes every rule (1,305 s with three
 jobs). The strict antenna deck on the engine's GDS alone finds the same two
 gate shapes at 236.2 (about 690 s), so the miss lies in the engine's own layout.
-The top's extra DRC rules and ``signoff run --release`` were not run.
+The top's extra DRC rules pass as well (862 rules, 0 markers, 1,772 s
+with three jobs), the first such run with the narrower fill boxes of
+commit 5ac9468. ``signoff run --release`` was not run.

@@ -86,3 +86,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 065,2026-12-24,1f1fe4d,azp_engine,5_1_grt,-0.043,,0.030,,,,trial stopped at global route: the frozen outline with one-row south and north margins and the parameter clock gate moved beside its enable driver at placement; the tree builder moved the gate back to its registers (374 um from its enable) and the path was the worst after the tree at -0.043 ns (flow estimate)
 065,2026-12-24,d09b941,azp_engine,signoff,0.303,0.000,0.031,0,0,818323,make signoff SIGNOFF_RECORD=--record from a clean clone: SIGNOFF PASS (28); utilization 53.6% (floorplan check passes); buffer beside the enable driver of 2 port-enabled clock gates; with its fill grounded +0.259 ns (floor 0.175); extra DRC 862 rules 0 markers (4297 s with two jobs); density misses only TM2.c (1009 s)
 065,2026-12-24,d09b941,azp_top,signoff,0.198,0.000,0.030,0,0,247107,same run: SIGNOFF PASS (29); five ECO rounds +0.076 +0.195 +0.190 +0.194 +0.194 ns; 970 diodes (300 at the table SRAM inputs); flat +0.199 ns and +0.028 ns; with both fills +0.180 ns; combined drop 0.997% VDD_AZ; every own check passes but the strict antenna deck (2 gate shapes at 236.2 inside an engine store SRAM on Metal3)
+066,2026-12-25,8d4e1cc,azp_engine,6_final,0.334,,0.031,0,,819098,engine alone to its GDS (make final-engine from a clean clone) with diodes beside the 174 driven store SRAM inputs: utilization 53.64%; the strict antenna deck on the engine's GDS alone passes (no gate shape over 200) where run 065's engine had 2 at 236.2; no sign-off or top run on it

@@ -58,11 +58,13 @@ d09b941. What stands on it:
   drop is 0.997% (VDD_AZ) against 2%.
 * The design is therefore not signed off. Commit 8d4e1cc puts the diodes
   that cleared the table SRAMs beside the engine's store SRAM inputs as
-  well; it has not been through a whole run. On run 065's layouts the
+  well. The engine of 8d4e1cc, built alone to its GDS (run 066), passes
+  the strict antenna deck with no gate shape over 200; neither sign-off
+  nor the top has run on it. On run 065's layouts the
   engine's extra DRC rules pass, the engine's density run misses only
-  TopMetal2's global minimum, as planned, and the top's passes every rule.
-  The top's extra DRC rules and `signoff run --release` have not run on
-  them.
+  TopMetal2's global minimum, as planned, the top's passes every rule,
+  and the kit's extra DRC rules pass at both levels. `signoff run
+  --release` has not run on them.
 
 The sign-off configurations leave out the kit's extra DRC rules, as a
 release of over 10,000 cells does, and the density rules. Both run on the
@@ -109,7 +111,7 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.25%, GatPoly 22.61%, Metal1 41.83%, Metal2 36.61%, Metal3 37.47%, Metal4 42.46%, Metal5 53.24%, TopMetal1 40.26%; 1,504 s with three jobs (run 062), the same in run 060 | density runs of their own, runs 060 and 062; only TM2.c missed again in runs 064 (718 s) and 065 (1,009 s) |
 | Density, top with decap and fill | every rule | pass: Activ 37.55%, GatPoly 21.46%, Metal1 40.20%, Metal2 37.17%, Metal3 37.77%, Metal4 41.27%, Metal5 49.54%, TopMetal1 41.42%, TopMetal2 41.25%; every window within its limits; 3,271 s with three jobs | density run of its own on the top of run 063 (runs 055, 064 and 065 passed too, 1,305 s in run 065) |
 | Engine DRC, the kit's extra rules, with decap and fill | clean | pass: 862 rules, 0 markers, 4,297 s with two jobs beside `make signoff` (run 065; 5,945 s in run 062, 3,154 s in run 060); run 055's fill failed M2Fil.a1 and M2Fil.b at 8 points, mended by narrower fill boxes | extra-rules runs of their own, runs 055, 060, 062 and 065 |
-| Top DRC, the kit's extra rules, with fill | clean | fail: 4 markers each of M2Fil.a1 and M2Fil.b at two points of the top's own Metal2 fill, 1,502 s with three jobs (run 055); pass, 862 rules, 0 markers, with the fill of run 053; not yet run with the narrower fill boxes | extra-rules runs of their own, runs 053 and 055 |
+| Top DRC, the kit's extra rules, with fill | clean | pass: 862 rules, 0 markers, 1,772 s with three jobs, with the narrower fill boxes (run 065); run 055's fill failed M2Fil.a1 and M2Fil.b at two points | extra-rules runs of their own, runs 053, 055 and 065 |
 | Top antenna, strict deck, with fill | ratio at most 200, up to 220 tolerated | pass: 2 gate shapes at 200.2, none over 220 | `make antenna-strict-top`, run 055 |
 | Engine setup with its fill, grounded | no smaller than release 1.0's +0.175 ns | +0.247 ns (+0.326 ns without fill); hold +0.038 ns; no slew or capacitance miss | `make fill-timing`, run 062 |
 | Flat setup and hold with both levels' fill, grounded | no smaller than release 1.0's +0.080 ns, hold met | setup +0.264 ns (+0.413 ns without fill), hold +0.036 ns, no slew or capacitance miss, on the top of run 062, which fails its antenna check (Status) | `make fill-timing`, run 062 |
@@ -142,15 +144,15 @@ check it catches 24 of 30 as well, so the configuration stands.
   its inputs, which the sign-off command's antenna check and so the ECO's
   antenna round pass (`signoff/pending`). The table SRAMs' miss of run 064
   is gone with a diode beside each of their driven inputs. Commit 8d4e1cc
-  gives the store SRAMs the same diodes; it has not been through a whole
-  run, so the figures above come from d09b941.
+  gives the store SRAMs the same diodes, and its engine alone passes the
+  deck (run 066), but no whole run has been made of it, so the figures
+  above come from d09b941.
 * A core reset asserted within the setup time of the group count's own
   increment edge, or a ring reset within the setup time of the edge that
   samples a write's bit 39, can still leave a register between two values
   (review rows R36 and R37). The window is the flops' setup and hold time,
   and no simulation here places it.
-* The top's extra DRC rules and `signoff run --release` have not run on
-  run 065's layouts.
+* `signoff run --release` has not run on run 065's layouts.
 * `signoff run --release` fails at the engine on its full mutant draw,
   24 of 30 against 26, and so at the top's `levels` check (run 050). The
   engine's own bench, which sign-off counts as an extra bench outside a
@@ -172,13 +174,14 @@ check it catches 24 of 30 as well, so the configuration stands.
   fill's load that keeps the engine under the floorplan check's 54% took
   four trials (runs 055 to 058). Its top fails only on one antenna net in
   run 062 (review row P21), which a fifth ECO round mends (commit 6c45ef8,
-  run 063, built on run 062's stages); the top of run 064, built with
-  that round from a clean clone, passes the sign-off antenna check. The top's ECO rounds detoured some nets by up to 1 mm in the
+  run 063, built on run 062's stages); the tops of runs 064 and 065, built
+  with that round from a clean clone, pass the sign-off antenna check. The
+  top's ECO rounds detoured some nets by up to 1 mm in the
   incremental global route (run 060); a full global route at the end of
   each round mends it (runs 061 and 062, review row P20), but the cause of
   the two gcells over capacity that draw the detours is not found. The
-  top's fill has not been through the kit's extra rules to the end with
-  the narrower fill boxes of commit 5ac9468.
+  top's fill with the narrower fill boxes of commit 5ac9468 passes the
+  kit's extra rules on run 065's layout.
 * The last ECO round at each level judges slew and capacitance without
   the fill's 15% allowance (review row P18); `make fill-timing` fails on
   any such miss with the fill.
