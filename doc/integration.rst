@@ -122,8 +122,10 @@ and the loss flag cannot be set, so the engines keep their supply.
 
 ``clk`` is 140 MHz and ``ring_clk`` 25 MHz, asynchronous to each other. The
 scan shift runs both at 25 MHz. ``rst_n`` and ``ring_rst_n`` are asynchronous
-and act alone, with the effects given in the specification, section 5. A
-ring frame must start at least two ``ring_clk`` cycles after ``ring_rst_n``
+and act alone, with the effects given in the specification, section 5. At
+power-on ``rst_n`` and ``ring_rst_n`` must be asserted together, because only
+both together clear the ``NEXT_GROUP`` count and the registers of a ring
+transfer. A ring frame must start at least two ``ring_clk`` cycles after ``ring_rst_n``
 rises.
 
 The block's clock insertion from its ports to its registers, as its Liberty

@@ -221,7 +221,7 @@ ring write during a pending transfer                    a write to ``COMMAND``, 
                                                         or ``TABLE_HIGH`` is dropped; ``OVERRUN`` set
 ring write while a transfer sent during ``rst_n`` waits dropped; ``OVERRUN`` set
 ring command or table word near ``rst_n``               discarded; ``REFUSED`` set, if it reaches the core during
-                                                        ``rst_n`` or within four ``clk`` cycles after it
+                                                        ``rst_n`` or within five ``clk`` cycles after it
 command taken just before ``rst_n``                     carried out; it may also set ``REFUSED`` after
                                                         the reset, because the ring side still offers it
 ``ring_rst_n`` while a write is being sent to the core  carried out with the written values; a table word that

@@ -439,7 +439,7 @@ transfer carries (the command register, ``PASS``, ``TABLE_LOW`` and
   ring-side ``REFUSED``, the ring registers and the ``NEXT_GROUP`` count stay
   (section 3.3). Beats accepted before the reset are lost. ``in_ready`` stays
   low until a start command after a new power-up. A ring command or table
-  word that reaches the core while ``rst_n`` is asserted, or within four
+  word that reaches the core while ``rst_n`` is asserted, or within five
   ``clk`` cycles after its release, is discarded and sets ``REFUSED``.
 * ``ring_rst_n`` clears the frame receiver, ``ring_out``, ``OVERRUN``, the
   ring-side ``REFUSED``, the ring side of the status crossing and the
