@@ -366,7 +366,10 @@ ECO_FILL_SIZING         ?= 1
 # The route that a round gives the nets it routes again: incremental, or
 # full, a full global route after the incremental one (the top, below).
 ECO_GLOBAL_ROUTE        ?= incremental
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_UPSIZE_MARGIN ECO_WEAK_DRIVER_LOAD_FF ECO_WEAK_BUFFER ECO_PATH_BUFFER ECO_FILL_CAP_PERCENT ECO_FILL_SIZING ECO_GLOBAL_ROUTE
+# Further repair_timing options of a round's setup repair (the top's
+# antenna rounds, below).
+ECO_SETUP_FLAGS         ?=
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_UPSIZE_MARGIN ECO_WEAK_DRIVER_LOAD_FF ECO_WEAK_BUFFER ECO_PATH_BUFFER ECO_FILL_CAP_PERCENT ECO_FILL_SIZING ECO_GLOBAL_ROUTE ECO_SETUP_FLAGS
 
 # The engine stands at its utilization goal, and the sizing above took it
 # from 53.96% to 54.10% (run 055), over the floorplan check's 54%. Its own
@@ -477,8 +480,13 @@ $(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_4_eco.odb $(call src,flow/scripts/eco.tcl) 
 # gate of a net still over the antenna ratio. In run 047 the third round left the scan_mode net to engine 1
 # at 292 on Metal4, and in run 048 a fourth round of single diodes moved that
 # miss to another of its gates (205.6 on Metal3).
+# This round and the next skip repair_timing's buffer removal: they come
+# after setup is met and only chase its margin, and in run 067 the removal
+# stopped this round with signal 11 (stitchTrees, after RSZ-0075 on one
+# driver), where the round began at +0.325 ns.
+TOP_ANTENNA_ROUND = ECO_ANTENNA_REPAIR=gates ECO_FILL_SIZING=0 ECO_SETUP_FLAGS=-skip_buffer_removal
 $(TOP_DIR)/5_6_eco.odb: $(TOP_DIR)/5_5_eco.odb $(call src,flow/scripts/eco.tcl) $(call src,flow/scripts/bus_names.tcl)
-	$(call run_stage,$(TOP_PNR_ENV) ECO_ANTENNA_REPAIR=gates ECO_FILL_SIZING=0 ECO_IN=5_5_eco ECO_OUT=5_6_eco,flow/scripts/eco.tcl,$(TOP_DIR)/logs/5_6_eco.log)
+	$(call run_stage,$(TOP_PNR_ENV) $(TOP_ANTENNA_ROUND) ECO_IN=5_5_eco ECO_OUT=5_6_eco,flow/scripts/eco.tcl,$(TOP_DIR)/logs/5_6_eco.log)
 
 # A fifth round of the same kind, which does nothing after a clean fourth
 # one. With the full global route of each round, the detailed router also
@@ -486,7 +494,7 @@ $(TOP_DIR)/5_6_eco.odb: $(TOP_DIR)/5_5_eco.odb $(call src,flow/scripts/eco.tcl) 
 # windows: in run 062's fourth round an isolation enable net that kept its
 # cells came out at 221.8 on Metal4 against 200.
 $(TOP_DIR)/5_7_eco.odb: $(TOP_DIR)/5_6_eco.odb $(call src,flow/scripts/eco.tcl) $(call src,flow/scripts/bus_names.tcl)
-	$(call run_stage,$(TOP_PNR_ENV) ECO_ANTENNA_REPAIR=gates ECO_FILL_SIZING=0 ECO_IN=5_6_eco ECO_OUT=5_7_eco,flow/scripts/eco.tcl,$(TOP_DIR)/logs/5_7_eco.log)
+	$(call run_stage,$(TOP_PNR_ENV) $(TOP_ANTENNA_ROUND) ECO_IN=5_6_eco ECO_OUT=5_7_eco,flow/scripts/eco.tcl,$(TOP_DIR)/logs/5_7_eco.log)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_7_eco.odb $(call src,flow/scripts/final.tcl) $(call src,flow/scripts/bus_names.tcl)
 	$(call run_stage,$(TOP_ENV) FINAL_IN=5_7_eco,flow/scripts/final.tcl,$(TOP_DIR)/logs/6_final.log)

@@ -388,10 +388,11 @@ if {$needed} {
     }
   }
   puts "ECO: $sized cells sized for the fill's load"
+  # ECO_SETUP_FLAGS adds repair_timing options for one round (Makefile).
   if {![eco_repair "setup repair" repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-          -max_utilization $::env(MAX_UTILIZATION) -skip_pin_swap -max_iterations 200]} {
+          -max_utilization $::env(MAX_UTILIZATION) -skip_pin_swap -max_iterations 200 {*}$::env(ECO_SETUP_FLAGS)]} {
     eco_repair "setup sizing" repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-      -max_utilization $::env(MAX_UTILIZATION) -skip_pin_swap -skip_buffering -max_iterations 200
+      -max_utilization $::env(MAX_UTILIZATION) -skip_pin_swap -skip_buffering -max_iterations 200 {*}$::env(ECO_SETUP_FLAGS)
   }
   unset_dont_use $weak_buffers
   eco_repair "hold repair" repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
