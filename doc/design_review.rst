@@ -459,7 +459,8 @@ marked as not covered.
        flat +0.239 ns; the engine with its fill misses release 1.0's
        +0.175 ns at +0.137 ns, and its utilization rises to 54.4%; run
        065 (rows R40 and R41): engine +0.303 ns, +0.259 ns with its fill,
-       top +0.198 ns, flat +0.199 ns
+       top +0.198 ns, flat +0.199 ns; run 068: engine +0.259 ns,
+       +0.207 ns with its fill, top +0.311 ns, flat +0.312 ns
    * - R40
      - On 0.1.4 repair and the tree add 13.6% to the engine's cells where
        the outline was sized for 8%. With 10 um core margins on every edge
@@ -493,8 +494,8 @@ marked as not covered.
        (the table SRAMs from run 065 on, the store SRAMs from commit
        8d4e1cc).
      - ``make antenna-strict-top``: table SRAMs clean in run 065; the
-       deck on the engine of 8d4e1cc alone passes (run 066), not yet
-       through a whole run (``signoff/pending``)
+       deck on the engine of 8d4e1cc alone passes (run 066), and on the
+       whole top of run 068 no gate shape is over 200
 
 Plans after release 1.0
 =======================

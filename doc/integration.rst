@@ -19,7 +19,7 @@ Interface). Figures name the run that measured them (``runs/``).
 into ``build/azp_top/handoff/`` and ``build/azp_engine/handoff/``, and
 ``make handoff-check`` reads each one back. Nothing under ``build/`` is
 committed. The views of the following table were built and read back in
-the release candidate run, run 050, from its own layouts.
+run 068 from its own layouts.
 
 ==================== ===================================== ===================================== ===================
 View                 Top (``azp_top``)                     Engine (``azp_engine``)               Corner or mode
@@ -52,10 +52,10 @@ extraction of the final database with the kit's nominal rules, with
 capacitance scaled by 1.12 and 0.88 as sign-off does.
 
 The flow, the sign-off runs and the Liberty views read the kit's
-standard-cell Liberty, revision 0.1.4, from run 064 on. The figures of run
-063 and earlier, and the views of run 050 named above, rest on the flow
-platform's copy, revision 0.1.3, which times the same paths about 3%
-faster.
+standard-cell Liberty, revision 0.1.4, from run 064 on, and every figure
+of these notes from run 064 on rests on it. The figures of run 063 and
+earlier rest on the flow platform's copy, revision 0.1.3, which times the
+same paths about 3% faster.
 
 The top's LEF covers each of Metal1 to TopMetal2 with an obstruction over
 the whole outline, cut only around the 200 x 200 um keep-out, which it
@@ -72,26 +72,26 @@ through the board's load switch, whose enable is ``az_switch_en``. Both rails
 are 1.2 V nominal and VSS is common. Each supply enters at TopMetal2 taps on
 the north and south edges, all taps of a rail being shapes of one port named
 after it. The taps and the currents over the full-rate window of the
-workload, where all four engines stream (typical corner, run 065), are
+workload, where all four engines stream (typical corner, run 068), are
 given in the following table.
 
 ======== ===================== ================= ==================
 Rail     Taps (south, north)   Power (mW)        Current (mA)
 ======== ===================== ================= ==================
-VDD_AO   3, 2                  16.0              13.3
-VDD_AZ   2, 3                  334.8             279.0
-VSS      5, 5                                    292.3
+VDD_AO   3, 2                  16.1              13.4
+VDD_AZ   2, 3                  334.9             279.1
+VSS      5, 5                                    292.5
 ======== ===================== ================= ==================
 
 The specification gives the block 2% of static drop per rail at 1.25 times
 the workload's power, from its taps to its cells, shared as 1.2% in the top
-and 0.4% in the engines. At 1.25 times the power the block drops 0.148% on
-VDD_AO, 0.997% on VDD_AZ and 0.553% on VSS (``make combined-ir``, run
-065). The chip's grid adds its own drop up to the taps, which the block's
+and 0.4% in the engines. At 1.25 times the power the block drops 0.147% on
+VDD_AO, 1.026% on VDD_AZ and 0.577% on VSS (``make combined-ir``, run
+068). The chip's grid adds its own drop up to the taps, which the block's
 budget does not cover, so the chip must hold the taps within its own
 supply budget with every tap of a rail connected. The engines' power is
-that of the engine's own sign-off run, 83.70 mW each, and the top's
-16.0 mW includes the parameter tables.
+that of the engine's own sign-off run, 83.72 mW each, and the top's
+16.1 mW includes the parameter tables.
 
 3. Power Sequence
 =================
@@ -129,16 +129,16 @@ transfer. A ring frame must start at least two ``ring_clk`` cycles after ``ring_
 rises.
 
 The block's clock insertion from its ports to its registers, as its Liberty
-views give it (run 050, Liberty 0.1.3), is listed in the following table. The engines'
-registers are the latest ``clk`` sinks.
+views give it (rising edge, run 068, Liberty 0.1.4), is listed in the
+following table. The engines' registers are the latest ``clk`` sinks.
 
 ========  ======================  ======================
 corner    ``clk`` earliest,       ``ring_clk`` earliest,
           latest (ns)             latest (ns)
 ========  ======================  ======================
-slow      1.96, 4.71              1.21, 1.31
-typical   1.22, 3.01              0.80, 0.88
-fast      0.79, 2.10              0.57, 0.62
+slow      1.87, 4.87              1.12, 1.26
+typical   1.17, 3.12              0.75, 0.87
+fast      0.76, 2.18              0.55, 0.63
 ========  ======================  ======================
 
 The chip must meet the port budgets of the specification (section 8.2),
@@ -220,11 +220,10 @@ drive-1 cells on nets over 100 fF to drive 2 (``sg13g2_buf_1`` to
 capacitance with 15% more capacitance; the last acts only on violations
 without that allowance, and ``make fill-timing`` fails on any slew or
 capacitance miss with the fill. With its fill the engine alone keeps
-+0.259 ns of setup (+0.312 ns without) and +0.032 ns of hold at the fast
++0.207 ns of setup (+0.259 ns without) and +0.035 ns of hold at the fast
 corner, with no slew or capacitance miss. Flat timing with both levels'
-fill gives +0.180 ns of setup (+0.199 ns without) and +0.029 ns of hold
-(run 065, on Liberty 0.1.4, whose top fails the strict antenna deck,
-section 8).
+fill gives +0.291 ns of setup (+0.312 ns without) and +0.031 ns of hold
+(run 068).
 
 7. Test
 =======
@@ -246,13 +245,12 @@ same list with the runs that found them.
   as an extra bench, brings it to 26 of 30 in the whole runs.
 * Release 1.0's setup margin is +0.080 ns at the top and +0.175 ns at
   the engine, on Liberty 0.1.3. On 0.1.4 the latest layouts keep
-  +0.198 ns and +0.303 ns (run 065).
+  +0.311 ns and +0.259 ns (run 068).
 * The sign-off runs time the block without its fill. Release 1.0 carries
-  no fill. On the layouts of run 065, with decap, fill and the ECO that
+  no fill. On the layouts of run 068, with decap, fill and the ECO that
   holds its load (section 6), the engine with its fill grounded keeps
-  +0.259 ns and the block flat +0.180 ns. The strict antenna deck finds
-  two gate shapes at 236.2 inside a store SRAM of the engine, on a net
-  into one of its inputs. Release 1.1 is not made.
+  +0.207 ns and the block flat +0.291 ns, and the strict antenna deck
+  finds no gate shape over 200. Release 1.1 is not made.
 * The LEF closes TopMetal2 over the whole outline, and no chip-level timing
   run has read the block's views.
 * The hand-off SDC files name one reference register a clock for all three

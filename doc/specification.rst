@@ -638,7 +638,7 @@ the edge of the tolerance. On the slower Liberty revision 0.1.4 they added
 13.6% (820,566 um2 of cells, run 064), 54.4% of the core of 1,691,373 um2
 that 10 um margins on every edge left. The south and north margins were then
 cut to one row, which adds 20,256 um2 of core (1,711,629 um2 in all). The
-engine of run 065 stands at 53.6%.
+engine of run 068, with the store SRAMs' diodes, stands at 53.6%.
 
 A clock gate's enable is checked at the gate's own clock pin near the root
 of the tree, about 1.3 ns ahead of the registers that the port budget counts

@@ -10,9 +10,9 @@ VDD_AZ. The always-on top `azp_top` on VDD_AO holds the link interfaces, two
 256x64 parameter tables, memory BIST, the configuration ring and the power
 sequencer. The design has ten SRAMs.
 
-![Routed engine partition, run 065](runs/azp_engine_routed.png)
+![Routed engine partition, run 068](runs/azp_engine_routed.png)
 
-The picture shows the routed engine of run 065: the two store SRAMs along
+The picture shows the routed engine of run 068: the two store SRAMs along
 the north edge with their supply straps, and the Metal3 and Metal4 signal
 wiring over the standard cells below them. The routed top of the same run is in
 `runs/azp_top_routed.png` (the four engines under their TopMetal2 straps),
@@ -40,31 +40,30 @@ which times the same paths about 3% faster (review row R39). Power and
 every drop figure are now taken over the workload's full-rate window
 (review row R38). The engine's core fills more of its frozen outline, a
 clock gate whose enable comes from an input port gets a buffer beside its
-enable driver, and the SRAMs' inputs get antenna diodes (review rows R40
-to R42). The latest run is run 065, one
+enable driver, and every SRAM input that a cell drives gets an antenna
+diode (review rows R40 to R42). The latest run is run 068, one
 `make signoff SIGNOFF_RECORD=--record` from a clean clone of commit
-d09b941. What stands on it:
+b4730b8. What stands on it:
 
-* Both levels give `SIGNOFF PASS`. The engine has +0.303 ns of setup and
-  +0.031 ns of hold, 83.70 mW at full rate and 0.127% of static drop
-  against its 0.4%. The top has +0.198 ns of setup and +0.030 ns of hold,
-  350.8 mW and at most 0.670% of drop (VDD_AZ) against its 1.2%.
-* Every own check passes but one: the strict antenna deck finds two gate
-  shapes at 236.2 inside a store SRAM of the engine, on a net into one of
-  its inputs, which the sign-off command's antenna check passes
-  (`signoff/pending`). The engine stands at 53.6% utilization, keeps
-  +0.259 ns of setup with its fill grounded against the floor of
-  +0.175 ns, flat timing gives +0.199 ns and +0.028 ns, and the combined
-  drop is 0.997% (VDD_AZ) against 2%.
-* The design is therefore not signed off. Commit 8d4e1cc puts the diodes
-  that cleared the table SRAMs beside the engine's store SRAM inputs as
-  well. The engine of 8d4e1cc, built alone to its GDS (run 066), passes
-  the strict antenna deck with no gate shape over 200; neither sign-off
-  nor the top has run on it. On run 065's layouts the
-  engine's extra DRC rules pass, the engine's density run misses only
-  TopMetal2's global minimum, as planned, the top's passes every rule,
-  and the kit's extra DRC rules pass at both levels. `signoff run
-  --release` has not run on them.
+* Both levels give `SIGNOFF PASS`, and all 28 steps of `make signoff`
+  pass. The engine has +0.259 ns of setup and +0.034 ns of hold,
+  83.72 mW at full rate and 0.151% of static drop against its 0.4%. The
+  top has +0.311 ns of setup and +0.033 ns of hold, 351.0 mW and at most
+  0.670% of drop (VDD_AZ) against its 1.2%.
+* Every own check passes: the strict antenna deck finds no gate shape
+  over 200, the engine stands at 53.6% utilization and keeps +0.207 ns of
+  setup with its fill grounded against the floor of +0.175 ns, flat timing
+  gives +0.312 ns and +0.030 ns (+0.291 ns with both fills), and the
+  combined drop is 1.026% (VDD_AZ) against 2%.
+* On the same layouts, in runs of their own, the engine's extra DRC rules
+  pass, the engine's density run misses only TopMetal2's global minimum,
+  as planned, and the top's density run passes every rule; the top's extra
+  DRC run had not ended at this commit. `signoff run --release` has not run on them, and fails at the engine's
+  mutant draw at a release (below).
+* The run before it, run 067 of commit 5183337, stopped in the top's
+  fourth ECO round, where OpenROAD's buffer-removal move ended with
+  signal 11; the top's two antenna rounds now skip that move (commit
+  b4730b8, `runs/068-store-sram-diodes.rst`).
 
 The sign-off configurations leave out the kit's extra DRC rules, as a
 release of over 10,000 cells does, and the density rules. Both run on the
@@ -82,15 +81,15 @@ check it catches 24 of 30 as well, so the configuration stands.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Engine setup and hold on Liberty 0.1.4, slow and fast corners | met | setup +0.303 ns (`beat_valid` to the input stage's parameter clock gate), hold +0.031 ns | whole sign-off run, run 065 |
-| Top setup and hold on Liberty 0.1.4 | met | setup +0.198 ns (`out_ready` to `u_merge.out_data[8]`), hold +0.030 ns, every mode | whole sign-off run, run 065 |
-| Flat timing on Liberty 0.1.4 | met | setup +0.199 ns, hold +0.028 ns; with both fills grounded +0.180 ns and +0.029 ns | `make flat-timing`, `make fill-timing`, run 065 |
-| Engine setup with its fill, grounded, on Liberty 0.1.4 | no smaller than release 1.0's +0.175 ns (timed on 0.1.3) | pass: +0.259 ns (+0.312 ns without fill); +0.137 ns in run 064 | `make fill-timing`, runs 064 and 065 |
-| Engine utilization on Liberty 0.1.4 | 52% with 2 points of tolerance | pass: 53.6% in the frozen outline with one-row south and north margins; 54.4% with 10 um margins (run 064) | floorplan check, runs 064 and 065 |
-| Power at the full-rate window | - | engine 83.70 mW, top with four engines 350.8 mW (typical) | whole sign-off runs, run 065 |
-| Static drop at the full-rate window | engine 0.4%, top 1.2%; 2% for both at 1.25 times the power | engine 0.127% (VDD); top 0.670% (VDD_AZ); both at 1.25 times: 0.148% VDD_AO, 0.997% VDD_AZ, 0.553% VSS | whole sign-off runs and `make combined-ir`, run 065 |
-| Top antenna, strict deck, runs 064 and 065 | ratio at most 200, up to 220 tolerated | fail: 2 gate shapes at 236.2 (Metal3) inside a store SRAM of the engine, and 2 at 200.2 within the tolerance (run 065); the table SRAMs, at 250.4 in run 064, are clean with their diodes | `make antenna-strict-top`, runs 064 and 065 |
-| Resets and handover repairs | each new test fails on the earlier RTL and passes | pass: `slowoutput`, `heldoutput` (engine bench, 8, 16 and 32), `bist_swap`, `resend`, `last_group`, `ring_pending` (top bench) | CI on b8dbd92; whole sign-off runs, runs 064 and 065 |
+| Engine setup and hold on Liberty 0.1.4, slow and fast corners | met | setup +0.259 ns (`beat_valid` to the input stage's parameter clock gate), hold +0.034 ns; +0.303 ns and +0.031 ns in run 065 | whole sign-off run, run 068 |
+| Top setup and hold on Liberty 0.1.4 | met | setup +0.311 ns (`out_ready` to `u_merge.out_last`), hold +0.033 ns, every mode | whole sign-off run, run 068 |
+| Flat timing on Liberty 0.1.4 | met | setup +0.312 ns, hold +0.030 ns; with both fills grounded +0.291 ns and +0.031 ns | `make flat-timing`, `make fill-timing`, run 068 |
+| Engine setup with its fill, grounded, on Liberty 0.1.4 | no smaller than release 1.0's +0.175 ns (timed on 0.1.3) | pass: +0.207 ns (+0.259 ns without fill), hold +0.035 ns; +0.259 ns in run 065, +0.137 ns in run 064 | `make fill-timing`, runs 064, 065 and 068 |
+| Engine utilization on Liberty 0.1.4 | 52% with 2 points of tolerance | pass: 53.6% in the frozen outline with one-row south and north margins (runs 065 and 068); 54.4% with 10 um margins (run 064) | floorplan check, runs 064, 065 and 068 |
+| Power at the full-rate window | - | engine 83.72 mW, top with four engines 351.0 mW (typical) | whole sign-off runs, run 068 |
+| Static drop at the full-rate window | engine 0.4%, top 1.2%; 2% for both at 1.25 times the power | engine 0.151% (VDD), 0.077% (VSS); top 0.670% (VDD_AZ), 0.384% (VSS), 0.117% (VDD_AO); both at 1.25 times: 0.147% VDD_AO, 1.026% VDD_AZ, 0.577% VSS | whole sign-off runs and `make combined-ir`, run 068 |
+| Top antenna, strict deck | ratio at most 200, up to 220 tolerated | pass: no gate shape over 200 (run 068), with a diode beside every driven SRAM input; run 064 had 2 gate shapes at 250.4 inside a table SRAM, run 065 2 at 236.2 inside an engine store SRAM | `make antenna-strict-top`, runs 064, 065 and 068 |
+| Resets and handover repairs | each new test fails on the earlier RTL and passes | pass: `slowoutput`, `heldoutput` (engine bench, 8, 16 and 32), `bist_swap`, `resend`, `last_group`, `ring_pending` (top bench) | CI on b8dbd92; whole sign-off runs, runs 064, 065 and 068 |
 | Throughput | at most 68 cycles per range bin | 68 | bench `workload`, run 050 |
 | Engine setup at 140 MHz, slow corner, RC max, 5% OCV | met | +0.175 ns | whole sign-off run, run 050 |
 | Engine hold, fast corner, RC min | met | +0.032 ns | whole sign-off run, run 050 |
@@ -108,14 +107,14 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Top DRC | clean | pass: 590 rules, 0 markers; engines and SRAMs as black boxes | whole sign-off run, run 050 |
 | Top DRC, the kit's extra rules | clean | pass: 862 rules, 0 markers, 4,451 s with four jobs | extra-rules run of its own, run 050 |
 | Density, both levels, release 1.0 | no window over a maximum | none over a maximum; every minimum missed (no fill): engine, 12 minimum rules; top, 13 | density runs of their own on the layouts of run 050, runs 050 and 051 |
-| Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.25%, GatPoly 22.61%, Metal1 41.83%, Metal2 36.61%, Metal3 37.47%, Metal4 42.46%, Metal5 53.24%, TopMetal1 40.26%; 1,504 s with three jobs (run 062), the same in run 060 | density runs of their own, runs 060 and 062; only TM2.c missed again in runs 064 (718 s) and 065 (1,009 s) |
-| Density, top with decap and fill | every rule | pass: Activ 37.55%, GatPoly 21.46%, Metal1 40.20%, Metal2 37.17%, Metal3 37.77%, Metal4 41.27%, Metal5 49.54%, TopMetal1 41.42%, TopMetal2 41.25%; every window within its limits; 3,271 s with three jobs | density run of its own on the top of run 063 (runs 055, 064 and 065 passed too, 1,305 s in run 065) |
-| Engine DRC, the kit's extra rules, with decap and fill | clean | pass: 862 rules, 0 markers, 4,297 s with two jobs beside `make signoff` (run 065; 5,945 s in run 062, 3,154 s in run 060); run 055's fill failed M2Fil.a1 and M2Fil.b at 8 points, mended by narrower fill boxes | extra-rules runs of their own, runs 055, 060, 062 and 065 |
+| Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.25%, GatPoly 22.61%, Metal1 41.83%, Metal2 36.61%, Metal3 37.47%, Metal4 42.46%, Metal5 53.24%, TopMetal1 40.26%; 1,504 s with three jobs (run 062), the same in run 060 | density runs of their own, runs 060 and 062; only TM2.c missed again in runs 064 (718 s), 065 (1,009 s) and 068 (817 s, on run 067's engine, equal to run 068's) |
+| Density, top with decap and fill | every rule | pass: Activ 37.55%, GatPoly 21.46%, Metal1 40.20%, Metal2 37.17%, Metal3 37.77%, Metal4 41.27%, Metal5 49.54%, TopMetal1 41.42%, TopMetal2 41.25%; every window within its limits; 3,271 s with three jobs | density run of its own on the top of run 063 (runs 055, 064, 065 and 068 passed too, 1,190 s with two jobs in run 068) |
+| Engine DRC, the kit's extra rules, with decap and fill | clean | pass: 862 rules, 0 markers, 3,848 s with two jobs beside `make signoff` on run 067's engine, equal to run 068's (4,297 s in run 065, 5,945 s in run 062, 3,154 s in run 060); run 055's fill failed M2Fil.a1 and M2Fil.b at 8 points, mended by narrower fill boxes | extra-rules runs of their own, runs 055, 060, 062, 065 and 067 |
 | Top DRC, the kit's extra rules, with fill | clean | pass: 862 rules, 0 markers, 1,772 s with three jobs, with the narrower fill boxes (run 065); run 055's fill failed M2Fil.a1 and M2Fil.b at two points | extra-rules runs of their own, runs 053, 055 and 065 |
 | Top antenna, strict deck, with fill | ratio at most 200, up to 220 tolerated | pass: 2 gate shapes at 200.2, none over 220 | `make antenna-strict-top`, run 055 |
 | Engine setup with its fill, grounded | no smaller than release 1.0's +0.175 ns | +0.247 ns (+0.326 ns without fill); hold +0.038 ns; no slew or capacitance miss | `make fill-timing`, run 062 |
 | Flat setup and hold with both levels' fill, grounded | no smaller than release 1.0's +0.080 ns, hold met | setup +0.264 ns (+0.413 ns without fill), hold +0.036 ns, no slew or capacitance miss, on the top of run 062, which fails its antenna check (Status) | `make fill-timing`, run 062 |
-| Decap capacitance | - | VDD_AZ 5.006 nF (1.252 nF per engine), VDD_AO 1.750 nF | `make decap-capacitance`, run 065 |
+| Decap capacitance | - | VDD_AZ 5.025 nF (1.256 nF per engine), VDD_AO 1.758 nF | `make decap-capacitance`, run 068 |
 | Top routing, antenna, placement, macros, grid | clean | pass | whole sign-off run, run 050 |
 | Top LVS | clean | pass, 11 of 11 (291,165 instances, 10,386 nets, 171 ports) | whole sign-off run, run 050 |
 | Top gate-level runs, equivalence | every run passes, proved | 24 of 24, pass | whole sign-off run, run 050 |
@@ -135,24 +134,21 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Outline | 1:1 to 1.3:1, the die area of specification 14.3 | 1.026 (3010.08 x 3088.68 um), die-area goal met at both levels | specification 14.3, run 050 |
 | Southwest keep-out, 200 x 200 um | empty | empty | floorplan check, final layouts, run 050 |
 | Channels between partitions | at most 40 um | 40 um | floorplan check, final layouts, run 050 |
-| `make signoff` from a clean clone | about five hours | 1 hour 48 minutes (6,474 s), 25 of 25 steps passed (run 050); in run 065 the engine's build took 4,026 s, the top's 4,884 s and the last group, the strict antenna deck, 2,811 s (run 064: 3,667 s, 3,894 s and 2,966 s) | runs 050, 064 and 065 |
+| `make signoff` from a clean clone | about five hours | 1 hour 48 minutes (6,474 s), 25 of 25 steps passed (run 050); 2 hours 35 minutes (9,273 s), 28 of 28 steps passed (run 068), where the engine's build took 3,575 s, the top's 3,295 s and the last group, the strict antenna deck, 2,405 s (run 065: 4,026 s, 4,884 s and 2,811 s) | runs 050, 065 and 068 |
 
 ## Open items
 
-* The strict antenna deck finds two gate shapes at 236.2 (Metal3) inside
-  a store SRAM of the engine on the top of run 065, on a net into one of
-  its inputs, which the sign-off command's antenna check and so the ECO's
-  antenna round pass (`signoff/pending`). The table SRAMs' miss of run 064
-  is gone with a diode beside each of their driven inputs. Commit 8d4e1cc
-  gives the store SRAMs the same diodes, and its engine alone passes the
-  deck (run 066), but no whole run has been made of it, so the figures
-  above come from d09b941.
 * A core reset asserted within the setup time of the group count's own
   increment edge, or a ring reset within the setup time of the edge that
   samples a write's bit 39, can still leave a register between two values
   (review rows R36 and R37). The window is the flops' setup and hold time,
   and no simulation here places it.
-* `signoff run --release` has not run on run 065's layouts.
+* `signoff run --release` has not run on run 068's layouts.
+* The top's two antenna ECO rounds skip repair_timing's buffer removal,
+  which stopped run 067 with signal 11 after it could not build one net's
+  buffered tree from the global route (RSZ-0075). The cause inside
+  OpenROAD is not traced; the same round without the move ends clean
+  (run 068).
 * `signoff run --release` fails at the engine on its full mutant draw,
   24 of 30 against 26, and so at the top's `levels` check (run 050). The
   engine's own bench, which sign-off counts as an extra bench outside a
@@ -174,8 +170,8 @@ check it catches 24 of 30 as well, so the configuration stands.
   fill's load that keeps the engine under the floorplan check's 54% took
   four trials (runs 055 to 058). Its top fails only on one antenna net in
   run 062 (review row P21), which a fifth ECO round mends (commit 6c45ef8,
-  run 063, built on run 062's stages); the tops of runs 064 and 065, built
-  with that round from a clean clone, pass the sign-off antenna check. The
+  run 063, built on run 062's stages); the tops of runs 064, 065 and 068,
+  built with that round from a clean clone, pass the sign-off antenna check. The
   top's ECO rounds detoured some nets by up to 1 mm in the
   incremental global route (run 060); a full global route at the end of
   each round mends it (runs 061 and 062, review row P20), but the cause of
@@ -223,8 +219,9 @@ of it in the mutant runs, 27 to 28 minutes on commits 18cacb0 and cd599a6
 at a lower priority beside `make signoff`, 13 minutes on commit ba4b00c
 beside two DRC runs, 12 minutes on commit cf84e59 beside density, DRC
 and release runs, 11 minutes on commit 7906e14, 26 minutes on commit b8dbd92 beside an
-engine build, and 15 minutes on commit d09b941 beside an engine build and
-density and DRC runs (15 of 15 steps passed each time).
+engine build, 15 minutes on commit d09b941 beside an engine build and
+density and DRC runs, and 14 minutes on commit b4730b8 beside an engine
+build and a DRC run (15 of 15 steps passed each time).
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each, checks every final netlist and layout with the
