@@ -102,6 +102,6 @@ rules, 0 markers, 3,848 s with two jobs, on run 067's engine, which
 strmcmp finds equal to this run's), the engine's density run misses only
 TopMetal2's global minimum (TM2.c), as planned (817 s, the same engine),
 and the top's density run passes every rule (1,190 s with two jobs).
-The top's extra DRC run was started at 08:32 beside the run's last group
-and had not ended when this record was written. ``signoff run --release``
-was not run.
+The top's extra DRC rules pass as well (862 rules, 0 markers, 3,490 s
+with two jobs, started beside the run's last group).
+``signoff run --release`` was not run.

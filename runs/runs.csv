@@ -90,4 +90,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 067,2026-12-25,5183337,azp_engine,signoff,0.259,0.000,0.034,0,0,819098,make signoff SIGNOFF_RECORD=--record from a clean clone: SIGNOFF PASS (28); 174 diodes beside the store SRAMs' driven inputs; the same engine as run 066; extra DRC 862 rules 0 markers (3848 s with two jobs); density misses only TM2.c (817 s)
 067,2026-12-25,5183337,azp_top,5_6_eco,0.325,,0.031,,,,same run stopped: the fourth ECO round's setup repair ended with signal 11 in the buffer-removal move (stitchTrees after RSZ-0075) at +0.325 ns (flow estimate); every later step not run
 068,2026-12-25,b4730b8,azp_engine,signoff,0.259,0.000,0.034,0,0,819098,make signoff SIGNOFF_RECORD=--record from a clean clone: SIGNOFF PASS (28); the engine of run 067 (same final database; GDS equal by strmcmp); utilization 53.6%; with its fill grounded +0.207 ns (floor 0.175)
-068,2026-12-25,b4730b8,azp_top,signoff,0.311,0.000,0.033,0,0,246140,same run: SIGNOFF PASS (29) and 28 of 28 steps; ECO rounds +0.266 +0.330 +0.325 +0.330 +0.330 ns with the two antenna rounds skipping buffer removal; strict antenna deck passes (0 gate shapes over 200); flat +0.312 ns and +0.030 ns; with both fills +0.291 ns; combined drop 1.026% VDD_AZ; extra DRC and density of the top in runs of their own
+068,2026-12-25,b4730b8,azp_top,signoff,0.311,0.000,0.033,0,0,246140,same run: SIGNOFF PASS (29) and 28 of 28 steps; ECO rounds +0.266 +0.330 +0.325 +0.330 +0.330 ns with the two antenna rounds skipping buffer removal; strict antenna deck passes (0 gate shapes over 200); flat +0.312 ns and +0.030 ns; with both fills +0.291 ns; combined drop 1.026% VDD_AZ; top extra DRC 862 rules 0 markers (3490 s with two jobs) and density passes (1190 s) in runs of their own

@@ -57,8 +57,8 @@ b4730b8. What stands on it:
   combined drop is 1.026% (VDD_AZ) against 2%.
 * On the same layouts, in runs of their own, the engine's extra DRC rules
   pass, the engine's density run misses only TopMetal2's global minimum,
-  as planned, and the top's density run passes every rule; the top's extra
-  DRC run had not ended at this commit. `signoff run --release` has not run on them, and fails at the engine's
+  as planned, the top's density run passes every rule, and the top's extra
+  DRC rules pass. `signoff run --release` has not run on them, and fails at the engine's
   mutant draw at a release (below).
 * The run before it, run 067 of commit 5183337, stopped in the top's
   fourth ECO round, where OpenROAD's buffer-removal move ended with
@@ -110,7 +110,7 @@ check it catches 24 of 30 as well, so the configuration stands.
 | Density, engine with decap and fill | every rule but TopMetal2's global minimum | only TM2.c missed: Activ 39.25%, GatPoly 22.61%, Metal1 41.83%, Metal2 36.61%, Metal3 37.47%, Metal4 42.46%, Metal5 53.24%, TopMetal1 40.26%; 1,504 s with three jobs (run 062), the same in run 060 | density runs of their own, runs 060 and 062; only TM2.c missed again in runs 064 (718 s), 065 (1,009 s) and 068 (817 s, on run 067's engine, equal to run 068's) |
 | Density, top with decap and fill | every rule | pass: Activ 37.55%, GatPoly 21.46%, Metal1 40.20%, Metal2 37.17%, Metal3 37.77%, Metal4 41.27%, Metal5 49.54%, TopMetal1 41.42%, TopMetal2 41.25%; every window within its limits; 3,271 s with three jobs | density run of its own on the top of run 063 (runs 055, 064, 065 and 068 passed too, 1,190 s with two jobs in run 068) |
 | Engine DRC, the kit's extra rules, with decap and fill | clean | pass: 862 rules, 0 markers, 3,848 s with two jobs beside `make signoff` on run 067's engine, equal to run 068's (4,297 s in run 065, 5,945 s in run 062, 3,154 s in run 060); run 055's fill failed M2Fil.a1 and M2Fil.b at 8 points, mended by narrower fill boxes | extra-rules runs of their own, runs 055, 060, 062, 065 and 067 |
-| Top DRC, the kit's extra rules, with fill | clean | pass: 862 rules, 0 markers, 1,772 s with three jobs, with the narrower fill boxes (run 065); run 055's fill failed M2Fil.a1 and M2Fil.b at two points | extra-rules runs of their own, runs 053, 055 and 065 |
+| Top DRC, the kit's extra rules, with fill | clean | pass: 862 rules, 0 markers, 3,490 s with two jobs beside `make signoff` (run 068; 1,772 s with three jobs in run 065, the first with the narrower fill boxes); run 055's fill failed M2Fil.a1 and M2Fil.b at two points | extra-rules runs of their own, runs 053, 055, 065 and 068 |
 | Top antenna, strict deck, with fill | ratio at most 200, up to 220 tolerated | pass: 2 gate shapes at 200.2, none over 220 | `make antenna-strict-top`, run 055 |
 | Engine setup with its fill, grounded | no smaller than release 1.0's +0.175 ns | +0.247 ns (+0.326 ns without fill); hold +0.038 ns; no slew or capacitance miss | `make fill-timing`, run 062 |
 | Flat setup and hold with both levels' fill, grounded | no smaller than release 1.0's +0.080 ns, hold met | setup +0.264 ns (+0.413 ns without fill), hold +0.036 ns, no slew or capacitance miss, on the top of run 062, which fails its antenna check (Status) | `make fill-timing`, run 062 |
@@ -177,7 +177,7 @@ check it catches 24 of 30 as well, so the configuration stands.
   each round mends it (runs 061 and 062, review row P20), but the cause of
   the two gcells over capacity that draw the detours is not found. The
   top's fill with the narrower fill boxes of commit 5ac9468 passes the
-  kit's extra rules on run 065's layout.
+  kit's extra rules on the layouts of runs 065 and 068.
 * The last ECO round at each level judges slew and capacitance without
   the fill's 15% allowance (review row P18); `make fill-timing` fails on
   any such miss with the fill.
