@@ -220,8 +220,9 @@ at a lower priority beside `make signoff`, 13 minutes on commit ba4b00c
 beside two DRC runs, 12 minutes on commit cf84e59 beside density, DRC
 and release runs, 11 minutes on commit 7906e14, 26 minutes on commit b8dbd92 beside an
 engine build, 15 minutes on commit d09b941 beside an engine build and
-density and DRC runs, and 14 minutes on commit b4730b8 beside an engine
-build and a DRC run (15 of 15 steps passed each time).
+density and DRC runs, 14 minutes on commit b4730b8 beside an engine
+build and a DRC run, and 15 minutes on commit 955c3af beside a DRC run
+(15 of 15 steps passed each time).
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command on each, checks every final netlist and layout with the
